@@ -1,0 +1,726 @@
+Bonobo-IWF interface
+====================
+
+Bonobo-IWF takes an OBSAI RP3-01 link from a baseband and drives a CPRI
+option-1 link to a radio unit, and carries the radio's uplink back the other
+way. This page gives everything that can be seen at the pins: the ports, the
+two line formats as this part uses them, the timing between the links, the
+register map, the resets and the cases where two requests meet on one
+resource. The plan of the design is in the specification.
+
+Figures in this page are exact unless a range is given. One basic frame
+(BF) lasts 260.417 ns: 36 ``core_clk`` cycles, 16 ``cpri_*`` byte clocks
+and 20 ``rp3_*`` byte clocks.
+
+Ports
+-----
+
+All line ports are single data rate, sampled or launched on the rising edge
+of their clock. Inputs are LVCMOS pads (``sg13g2_IOPadIn``), outputs are
+10 pF-rated drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 
+     - core clock, 138.24 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, low active
+   * - ``rp3_rx_clk``
+     - in
+     - 
+     - RP3 receive clock from the SerDes, 76.8 MHz
+   * - ``rp3_rx_data[7:0]``, ``rp3_rx_k``
+     - in
+     - ``rp3_rx_clk``
+     - RP3 receive byte and its K flag
+   * - ``rp3_tx_clk``
+     - in
+     - 
+     - RP3 transmit reference, 76.8 MHz
+   * - ``rp3_tx_fwd_clk``
+     - out
+     - 
+     - ``rp3_tx_clk`` forwarded with the data
+   * - ``rp3_tx_data[7:0]``, ``rp3_tx_k``
+     - out
+     - ``rp3_tx_fwd_clk``
+     - RP3 transmit byte and its K flag
+   * - ``cpri_rx_clk``
+     - in
+     - 
+     - CPRI recovered clock from the SerDes, 61.44 MHz
+   * - ``cpri_rx_data[7:0]``, ``cpri_rx_k``
+     - in
+     - ``cpri_rx_clk``
+     - CPRI receive byte and its K flag
+   * - ``cpri_tx_clk``
+     - in
+     - 
+     - CPRI transmit reference, 61.44 MHz
+   * - ``cpri_tx_fwd_clk``
+     - out
+     - 
+     - ``cpri_tx_clk`` forwarded with the data
+   * - ``cpri_tx_data[7:0]``, ``cpri_tx_k``
+     - out
+     - ``cpri_tx_fwd_clk``
+     - CPRI transmit byte and its K flag
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - async
+     - configuration port, SPI mode 0
+   * - ``spi_miso``
+     - out
+     - async
+     - configuration read data
+   * - ``irq``
+     - out
+     - ``core_clk``
+     - interrupt, high active
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - scan test; both must be low in use
+
+The SerDes on each side does the 8b/10b coding. A byte with its K flag set is
+a K character: only K28.5 (``0xBC``) and K28.7 (``0xFC``) are used. A K flag on
+any other byte value is a line error.
+
+All five clocks come from one clock cleaner, so their frequencies are in the
+exact ratio 9:5:5:4:4 (``core_clk`` : RP3 : CPRI), while their phases are
+unknown and may wander by a small amount of jitter.
+
+Pin timing
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay at the pins (min, max)
+     - Output delay at the forwarded clock pin (min, max)
+   * - RP3 receive
+     - 1.0 ns, 5.2 ns after ``rp3_rx_clk`` rises
+     -
+   * - CPRI receive
+     - 1.0 ns, 6.5 ns after ``cpri_rx_clk`` rises
+     -
+   * - RP3 transmit
+     -
+     - -1.0 ns, 5.9 ns against ``rp3_tx_fwd_clk``
+   * - CPRI transmit
+     -
+     - -1.0 ns, 7.3 ns against ``cpri_tx_fwd_clk``
+
+Each output drives a 10 pF board load, the forwarded clocks included. A
+transmit byte therefore changes between 1.05 ns and 6.73 ns (RP3) or 8.49 ns
+(CPRI) after the rising edge of its forwarded clock at the pins, which is the
+window the receiving SerDes samples around.
+
+RP3 receive link
+----------------
+
+The baseband sends 10 ms frames of 1,920 message groups. A group is 400
+bytes: 21 messages of 19 bytes each (slots 0 to 20, slot *i* in bytes 19\ *i*
+to 19\ *i* + 18) and one idle byte. The idle byte is K28.5 in groups 0 to
+1,918 and K28.7 in group 1,919, so a K28.7 ends every frame.
+
+.. list-table:: Message layout
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0 to 2
+     - header, 24 bits, byte 0 first: address (bits 23:11), type (bits 10:6),
+       time stamp (bits 5:0)
+   * - 3 to 18
+     - payload
+
+.. list-table:: Message types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Handling
+   * - ``5'h00``
+     - control
+     - to the CPRI vendor-specific control words
+   * - ``5'h02``
+     - sample
+     - four I/Q samples to the carrier that the address map gives
+   * - ``5'h0E``
+     - timing
+     - to the CPRI vendor-specific control words
+   * - ``5'h1F``
+     - empty
+     - ignored
+   * - others
+     - 
+     - dropped, counted as malformed
+
+A sample message carries four samples. Sample *k* (0 to 3) is in payload
+bytes 4\ *k* to 4\ *k* + 3 as I[15:8], I[7:0], Q[15:8], Q[7:0], two's
+complement. The time stamp of a sample message is its sequence number *m*
+(0 to 4) among the five messages of its carrier in the group. A sample
+message with a time stamp above 4 is dropped and counted as malformed. The
+sample's position in the 10 ms frame is
+
+    *s* = 20 *g* + 4 *m* + *k*
+
+where *g* is the group number (0 to 1,919). Positions count basic frames, so
+position *s* belongs to CPRI hyperframe *s* div 256 and basic frame *s* mod
+256. The slot that carries a message does not matter, and any slot may hold
+any type. Five messages per carrier per group keep all four carriers at
+3.84 Msps.
+
+Alignment
+~~~~~~~~~
+
+After its reset the receiver looks for K28.7 in any position. The byte after
+a K28.7 is byte 0 of group 0. From then on it expects a K character in
+every idle position: a K28.7 there starts a new frame (group 0 follows,
+whatever the group count was), and a K28.5 continues the count. A data byte
+in the idle position is an alignment error, and four alignment errors in
+consecutive groups lose alignment (``RP3_RX_ALIGN_LOSS``). A message that
+contains a K character is a line error and is dropped.
+
+Address map
+~~~~~~~~~~~
+
+Registers ``MAP0`` to ``MAP15`` map RP3 addresses to antenna-carriers 0 to
+3. A sample message takes the carrier of the lowest-numbered valid entry
+whose address equals the message's address. A sample message that matches no
+valid entry is dropped and counted (``UNMAPPED_COUNT``, ``IRQ_STATUS.UNMAPPED``).
+A sample message for a downlink carrier that ``CARRIER_ENABLE`` turns off is
+dropped without a count.
+
+CPRI transmit link
+------------------
+
+Bonobo-IWF sends CPRI line bit rate option 1 (614.4 Mbit/s). A basic frame
+is 16 bytes: byte 0 is the control word, bytes 1 to 15 hold 120 bits of I/Q,
+*B*\ [119:0], with byte 1 = *B*\ [119:112] and byte 15 = *B*\ [7:0].
+Carrier *c* occupies *B*\ [119 − 30\ *c* : 90 − 30\ *c*] as {I[14:0],
+Q[14:0]}. There are 256 basic frames (W = 0 to 255) to a hyperframe, 150
+hyperframes (HFN = 0 to 149) to a 10 ms radio frame, and the radio frame
+number BFN counts 0 to 4,095.
+
+A downlink sample of 16 bits becomes 15 bits as (*x* + 1) >> 1 with an
+arithmetic shift, and *x* = 32,767 gives 16,383 (rounding half up, with
+saturation).
+
+The downlink sample at RP3 position *s* is sent in the CPRI basic frame at
+position *P* = 256 HFN + W = *s*. A position that has received no sample
+since it was last sent is sent as zero I/Q.
+
+Control words
+~~~~~~~~~~~~~
+
+The control word of basic frame W is control word X = W of the hyperframe,
+in subchannel Ns = W mod 64 at index Xs = W div 64. Only the sync byte has
+the K flag set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ns
+     - Xs
+     - Content
+   * - 0
+     - 0
+     - K28.5
+   * - 0
+     - 1
+     - HFN
+   * - 0
+     - 2
+     - BFN[7:0]
+   * - 0
+     - 3
+     - {4'b0, BFN[11:8]}
+   * - 1
+     - any
+     - 0 (slow C&M is not used)
+   * - 2
+     - 0
+     - Z.2.0, protocol version, ``L1_TX_VERSION_STARTUP[7:0]``
+   * - 2
+     - 1
+     - Z.66.0, start-up information, ``L1_TX_VERSION_STARTUP[15:8]``
+   * - 2
+     - 2
+     - Z.130.0: bit 0 reset (``L1_TX_CONTROL.RESET``), bit 1 RAI, bit 2
+       SDI (``L1_TX_CONTROL.SDI``), bit 3 LOS, bit 4 LOF, bits 7:5 zero
+   * - 2
+     - 3
+     - Z.194.0: {2'b0, p} from ``CW_POINTER``
+   * - 3 to 15
+     - any
+     - 0
+   * - 16 to *p*\ :sub:`e` − 1
+     - any
+     - vendor-specific byte
+   * - *p*\ :sub:`e` to 63
+     - any
+     - 0
+
+LOF is set while the CPRI receiver has no hyperframe sync. The part has no
+signal-detect input, so LOS is always 0. RAI is set while LOF is set.
+*p*\ :sub:`e` is the pointer ``CW_POINTER`` or 64 when that is 0 (no fast
+C&M).
+
+Vendor-specific records
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The vendor-specific bytes of a hyperframe, in the order they are sent, are
+numbered *v* = (*p*\ :sub:`e` − 16) Xs + (Ns − 16), from 0 to
+4 (*p*\ :sub:`e` − 16) − 1. They hold records of 17 bytes: record *r* takes
+*v* = 17 *r* to 17 *r* + 16, and the bytes after the last whole record are
+zero. A hyperframe therefore carries *R* = ⌊4 (*p*\ :sub:`e` − 16) / 17⌋
+records.
+
+.. list-table:: Record capacity
+   :header-rows: 1
+
+   * - *p*\ :sub:`e`
+     - Vendor bytes per hyperframe
+     - Records per hyperframe
+     - Records per 10 ms
+   * - 64 (``CW_POINTER`` = 0)
+     - 192
+     - 11
+     - 1,650
+   * - 48
+     - 128
+     - 7
+     - 1,050
+   * - 32
+     - 64
+     - 3
+     - 450
+   * - 21
+     - 20
+     - 1
+     - 150
+   * - 20
+     - 16
+     - 0
+     - 0
+
+Record byte 0 is the descriptor: bit 7 valid, bit 6 set for a timing message
+and clear for a control message, bits 5:0 the message's time stamp. Bytes 1
+to 16 are the message's payload bytes 3 to 18. An unused record is 17 zero
+bytes. The RP3 address of a downlink control or timing message is not
+carried.
+
+The RP3 link offers one control slot per group, 12.8 per hyperframe, which
+is more than any *R*. Received control and timing messages wait in a queue
+of four. Each record position of the hyperframe takes the oldest waiting
+message, or stays unused, when the writer of the control-word buffer reaches
+it, 32 basic frames behind the transmitter. Every record is sent once. A
+message that arrives while four are waiting is dropped: ``DL_CW_DROPS``
+counts it and ``IRQ_STATUS.DL_CW_DROP`` is set. Rates up to *R* per
+hyperframe, spread over the groups, therefore pass without loss, and
+rates above *R* lose the excess.
+
+CPRI receive link
+-----------------
+
+The receiver uses the same basic frame, hyperframe and record layout, with
+the same ``CW_POINTER``.
+
+Hyperframe sync
+~~~~~~~~~~~~~~~
+
+Out of sync, the receiver takes any K28.5 as byte 0 of W = 0. When the next
+K28.5 comes exactly 4,096 bytes later, the receiver is in sync. In sync, a
+missing K28.5 at byte 0 of W = 0 is a miss, and three misses in consecutive
+hyperframes lose sync (``IRQ_STATUS.CPRI_RX_SYNC_LOSS``). Any other K
+character is a line error. HFN is read from the control word at W = 64. Basic
+frames of a hyperframe before its HFN byte take the previous HFN plus one,
+modulo 150. The receiver forwards nothing until it has read one HFN in sync.
+
+Uplink samples
+~~~~~~~~~~~~~~
+
+The uplink sample of carrier *c* in the basic frame at position *P* is
+*B*\ [119 − 30\ *c* : 90 − 30\ *c*] = {I[14:0], Q[14:0]} and becomes 16
+bits as {I[14:0], 1'b0} and {Q[14:0], 1'b0}.
+
+Received control words
+~~~~~~~~~~~~~~~~~~~~~~
+
+The L1 in-band words Z.2.0, Z.66.0, Z.130.0 and Z.194.0 of every hyperframe
+in sync are shown in ``RX_L1_VERSION_STARTUP`` and ``RX_L1_CONTROL``. Each
+valid vendor-specific record becomes one RP3 message for the control slot of
+a later transmit group: type control or timing from descriptor bit 6, the
+descriptor's time stamp, the address ``UL_CTRL_ADDR`` and the record's 16
+bytes as payload. The records wait in a queue of four, and one that arrives
+while four wait is dropped (``UL_CW_DROPS``, ``IRQ_STATUS.UL_CW_DROP``).
+Records are read half a hyperframe after they arrive. After each sync
+acquisition, the receiver's records are used from the first W = 128 on.
+
+RP3 transmit link
+-----------------
+
+The transmitter sends the group and frame format of the receive link. Slot
+*i* of group *g*, for *i* from 0 to 19, is a sample message of carrier
+*c* = *i* mod 4 with sequence number *m* = *i* div 4: address
+``UL_ADDRc``, type sample, time stamp *m*, and the uplink samples at
+positions 20 *g* + 4 *m* + *k* for *k* = 0 to 3. A position that has
+received no sample since it was last sent gives zero I/Q. Slot 20 carries
+the oldest waiting control or timing message, or an empty message. An empty
+message has address 0, type ``5'h1F``, time stamp 0 and a zero payload. The
+slots of an uplink carrier that ``CARRIER_ENABLE`` turns off carry empty
+messages.
+
+Frame timing
+------------
+
+Both directions follow the timing of the link they receive from, plus an
+offset counted in basic frames.
+
+Downlink. Basic frame *P* of the CPRI radio frame (*P* = 256 HFN + W) starts
+at ``cpri_tx_data`` *L*\ :sub:`DL` after RP3 group *G* starts at
+``rp3_rx_data``, where 20 *G* = *P* + ``DL_OFFSET`` (mod 38,400). BFN
+counts radio frames on its own from 0 after the chip reset.
+
+Uplink. RP3 group *g* starts at ``rp3_tx_data`` *L*\ :sub:`UL` after CPRI
+basic frame *P* starts at ``cpri_rx_data``, where *P* = 20 *g* +
+``UL_OFFSET`` (mod 38,400).
+
+*L*\ :sub:`DL` and *L*\ :sub:`UL` are fixed latencies between 0 and 260 ns.
+Once locked, each stays within two byte clocks of its transmit link of the
+same value across resets of any domain, across realignments and from one
+radio frame to the next. Both offsets are limited so that every sample has
+arrived before it is sent and is sent before the next hyperframe's sample
+overwrites it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Legal range
+     - Reset value
+     - Limit below
+     - Limit above
+   * - ``DL_OFFSET``
+     - 24 to 236
+     - 40
+     - a carrier's five messages may come last in their group
+     - a carrier's first message of a group may come first
+   * - ``UL_OFFSET``
+     - 8 to 250
+     - 40
+     - the last message of a group reads samples 4 BF after the first
+     - one hyperframe of storage
+
+A write outside the range leaves the register unchanged and sets
+``IRQ_STATUS.CONFIG_REJECT``.
+
+Lock and realignment
+~~~~~~~~~~~~~~~~~~~~
+
+The core checks the timing of each direction at every reference event: each
+RP3 receive group start (once aligned) for the downlink and each CPRI receive
+hyperframe start (once HFN is known) for the uplink. The first event after a
+reset locks the direction. Later events leave the timing alone while the
+error is at most 4 core cycles, and relock it otherwise
+(``IRQ_STATUS.DL_RELOCK`` or ``UL_RELOCK``). The last error, in core cycles,
+is in ``DL_ALIGN_ERROR`` and ``UL_ALIGN_ERROR``. Without a reference the
+timing runs on as it was.
+
+Each transmitter runs on its own counters and is aligned to the core's
+timing at the first mark after its reset: once per hyperframe for the CPRI
+transmitter and once every five groups for the RP3 transmitter. After that
+it runs free and only moves again when a mark finds it more than two byte
+clocks away. So once aligned, every CPRI basic frame is 16 bytes and every
+RP3 group 400 bytes. Before its first mark, a transmitter starts its frame at
+its reset release and sends zero I/Q (CPRI) or zero samples (RP3), with its
+control words and idle bytes in the normal format.
+
+Configuration port
+------------------
+
+The SPI port works in mode 0 (clock idle low, data sampled on the rising
+edge and changed on the falling edge) at up to 10 MHz, and is sampled by
+``core_clk``. A transaction is 24 bits with ``spi_cs_n`` low: a command byte
+(bit 7 set for a read, bits 6:0 the register address) and 16 data bits, MSB
+first. A write takes effect within four core cycles after the 24th rising
+edge. A read returns the register's value at the 8th rising edge on
+``spi_miso``, each bit driven after a falling edge, bit 15 after the 8th.
+``spi_miso`` is low outside the data bits of a read. A transaction that ends
+before 24 bits writes nothing. Bits after the 24th are ignored.
+
+.. list-table:: SPI timing
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - ``spi_sclk`` high and low time
+     - at least 45 ns
+   * - ``spi_cs_n`` low to first rising edge
+     - at least 50 ns
+   * - last falling edge to ``spi_cs_n`` high
+     - at least 50 ns
+   * - ``spi_cs_n`` high between transactions
+     - at least 100 ns
+   * - ``spi_miso`` valid after the falling edge
+     - at most 45 ns
+
+Registers
+---------
+
+Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, as
+do unlisted bits. RW1C bits clear where a 1 is written. Counters saturate,
+and a write of any value to a counter clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0xB01F``
+     - identification
+   * - ``0x01``
+     - ``CONTROL``
+     - RW
+     - ``0x0003``
+     - bit 0 ``DL_ENABLE``, bit 1 ``UL_ENABLE``
+   * - ``0x02``
+     - ``CARRIER_ENABLE``
+     - RW
+     - ``0x00FF``
+     - bits 3:0 downlink carriers 0 to 3, bits 7:4 uplink carriers 0 to 3
+   * - ``0x03``
+     - ``SOFT_RESET``
+     - RW
+     - ``0x0000``
+     - bit 0 ``RP3_RX``, bit 1 ``CPRI_TX``, bit 2 ``CPRI_RX``, bit 3
+       ``RP3_TX``; a set bit holds that line domain in reset
+   * - ``0x04``
+     - ``DL_OFFSET``
+     - RW
+     - 40
+     - bits 7:0, basic frames, 24 to 236
+   * - ``0x05``
+     - ``UL_OFFSET``
+     - RW
+     - 40
+     - bits 7:0, basic frames, 8 to 250
+   * - ``0x06``
+     - ``CW_POINTER``
+     - RW
+     - 0
+     - bits 5:0, pointer *p*: 0, or 20 to 63; other values are rejected
+       like an illegal offset
+   * - ``0x07``
+     - ``L1_TX_VERSION_STARTUP``
+     - RW
+     - ``0x0001``
+     - bits 7:0 Z.2.0, bits 15:8 Z.66.0
+   * - ``0x08``
+     - ``L1_TX_CONTROL``
+     - RW
+     - 0
+     - bit 0 ``RESET``, bit 2 ``SDI``
+   * - ``0x09``
+     - ``UL_CTRL_ADDR``
+     - RW
+     - 0
+     - bits 12:0, address of uplink control and timing messages
+   * - ``0x0A`` to ``0x0D``
+     - ``UL_ADDR0`` to ``UL_ADDR3``
+     - RW
+     - 0
+     - bits 12:0, address of uplink sample messages of carrier 0 to 3
+   * - ``0x10``
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 ``RP3_RX_ALIGNED``, bit 1 ``CPRI_RX_SYNC``, bit 2
+       ``DL_LOCKED``, bit 3 ``UL_LOCKED``, bit 4 ``CPRI_TX_ALIGNED``, bit 5
+       ``RP3_TX_ALIGNED``
+   * - ``0x11``
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 ``DL_CW_DROP``, bit 1 ``CONFIG_REJECT``, bit 2
+       ``RP3_RX_ALIGN_LOSS``, bit 3 ``CPRI_RX_SYNC_LOSS``, bit 4
+       ``UNMAPPED``, bit 5 ``MALFORMED``, bit 6 ``DL_RELOCK``, bit 7
+       ``UL_RELOCK``, bit 8 ``UL_CW_DROP``, bit 9 ``RP3_RX_LINE_ERROR``,
+       bit 10 ``CPRI_RX_LINE_ERROR``
+   * - ``0x12``
+     - ``IRQ_ENABLE``
+     - RW
+     - ``0x0001``
+     - one enable per ``IRQ_STATUS`` bit
+   * - ``0x13``
+     - ``DL_CW_DROPS``
+     - counter
+     - 0
+     - downlink control and timing messages dropped
+   * - ``0x14``
+     - ``UL_CW_DROPS``
+     - counter
+     - 0
+     - uplink records dropped
+   * - ``0x15``
+     - ``UNMAPPED_COUNT``
+     - counter
+     - 0
+     - sample messages that matched no map entry
+   * - ``0x16``
+     - ``DL_ALIGN_ERROR``
+     - RO
+     - 0
+     - signed core cycles, sign-extended, saturating at ±127
+   * - ``0x17``
+     - ``UL_ALIGN_ERROR``
+     - RO
+     - 0
+     - as ``DL_ALIGN_ERROR``
+   * - ``0x18``
+     - ``RX_L1_VERSION_STARTUP``
+     - RO
+     - 0
+     - bits 7:0 received Z.2.0, bits 15:8 received Z.66.0
+   * - ``0x19``
+     - ``RX_L1_CONTROL``
+     - RO
+     - 0
+     - bits 7:0 received Z.130.0, bits 13:8 received pointer
+   * - ``0x1A``
+     - ``LINE_ERRORS``
+     - RO
+     - 0
+     - bits 7:0 RP3 receive, bits 15:8 CPRI receive; each cleared only by
+       its domain's reset
+   * - ``0x1B``
+     - ``MALFORMED_COUNT``
+     - counter
+     - 0
+     - messages dropped as malformed
+   * - ``0x20`` to ``0x2F``
+     - ``MAP0`` to ``MAP15``
+     - RW
+     - 0
+     - bit 15 ``VALID``, bits 14:13 carrier, bits 12:0 RP3 address
+
+``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable.
+``RP3_RX_LINE_ERROR`` and ``CPRI_RX_LINE_ERROR`` are set when the count of
+that receiver changes. ``STATUS`` bits 0, 1, 4 and 5 come from the line
+domains through synchronizers, so they follow the line by a few core cycles.
+
+Configuration that a line domain uses (``CW_POINTER`` and
+``L1_TX_VERSION_STARTUP``) must be written while that domain is in soft reset,
+or the first hyperframe after the write may carry a mix of old and new
+values. The other registers can be written at any time.
+
+Enables
+~~~~~~~
+
+``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
+datapath: the direction accepts no messages or basic frames and sends zero
+I/Q, and its control-message queue is emptied. A carrier's bit in
+``CARRIER_ENABLE`` stops the clock of its sample FIFO. A carrier that is
+turned on again has its FIFO cleared first, which takes 256 core cycles, and
+sends zero I/Q until new samples reach it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect while held
+     - After release
+   * - ``rst_n`` low
+     - every domain in reset; every register at its reset value;
+       ``cpri_tx_data``, ``rp3_tx_data``, the K outputs, ``spi_miso`` and
+       ``irq`` low; forwarded clocks keep running
+     - sample FIFOs and control-word buffers are cleared (256 core cycles);
+       both transmitters start their frames at once; the receivers start to
+       look for alignment
+   * - ``SOFT_RESET.RP3_RX``
+     - RP3 receiver not aligned, its crossing FIFO empty, every RP3 byte
+       ignored; the downlink timing runs on; downlink samples already
+       received are sent and then zero
+     - alignment at the next K28.7; samples resume at their positions
+   * - ``SOFT_RESET.CPRI_TX``
+     - ``cpri_tx_data`` and ``cpri_tx_k`` low; no basic frame is read from
+       the core; downlink samples keep arriving
+     - frame starts at release; the next hyperframe mark puts it back in
+       place, and samples leave at their positions from then on
+   * - ``SOFT_RESET.CPRI_RX``
+     - no sync, its crossing FIFO empty, every CPRI byte ignored; LOF and RAI
+       sent; the uplink timing runs on; uplink samples already received are
+       sent and then zero
+     - sync search; samples and records resume once HFN is read
+   * - ``SOFT_RESET.RP3_TX``
+     - ``rp3_tx_data`` and ``rp3_tx_k`` low; no message is read from the
+       core
+     - frame starts at release; the next mark, within five groups, puts it
+       back in place
+
+A soft reset acts on its line domain only. While a line domain is in reset,
+its port accepts nothing, the crossing FIFO between it and the core is held
+empty on both sides, and the core side of that FIFO stays in reset until the
+line side has been released and has reported back. A byte that arrives in
+the first line clock cycle after a receive domain's release is taken. An SPI
+transaction may start at any time after ``rst_n`` rises, as long as
+``spi_sclk`` has no rising edge in the first 50 ns.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - downlink control-word buffer (two-port)
+     - core write of entry *j*, ``cpri_tx`` read of entry *j*
+     - cannot meet: the core writes only entries that the transmitter has
+       passed at least 16 basic frames before and will not reach for another
+       16. An RTL assertion holds the window in every bench run.
+   * - uplink control-word buffer (two-port)
+     - ``cpri_rx`` write of entry *j*, core read of entry *j*
+     - cannot meet: the core reads 128 entries behind the receiver, and the
+       same assertion holds the window
+   * - sample FIFO (single port)
+     - a read for the transmitter, the zero write after it, a sample write
+     - the read goes first, the zero write of the read entry next, sample
+       writes wait in a staging buffer; with a legal offset they never hold
+       the entry being read
+   * - address map
+     - SPI write of an entry, lookup of a message
+     - order is free: a message parsed in the same cycle uses the old or the
+       new entry
+   * - offsets, ``CW_POINTER``
+     - SPI write, traffic
+     - the new offset applies at the next reference event and relocks that
+       direction
+   * - counters
+     - SPI clear, an increment in the same cycle
+     - the clear wins and the increment is lost
+   * - ``IRQ_STATUS``
+     - RW1C write, a new event on that bit in the same cycle
+     - the event wins and the bit stays set
