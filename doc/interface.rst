@@ -481,8 +481,10 @@ Registers
 ---------
 
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, as
-do unlisted bits. RW1C bits clear where a 1 is written. Counters saturate,
-and a write of any value to a counter clears it.
+do unlisted bits. RW1C bits clear where a 1 is written. Counters are 16 bits
+and stop at ``0xFFFF``, and a write of any value to a counter clears it. The
+range checks of ``DL_OFFSET``, ``UL_OFFSET`` and ``CW_POINTER`` look at the
+listed field bits only.
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +626,11 @@ and a write of any value to a counter clears it.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable.
 ``RP3_RX_LINE_ERROR`` and ``CPRI_RX_LINE_ERROR`` are set when the count of
-that receiver changes. ``STATUS`` bits 0, 1, 4 and 5 come from the line
-domains through synchronizers, so they follow the line by a few core cycles.
+that receiver changes, which includes the return to zero at that domain's
+reset. ``RP3_RX_ALIGN_LOSS`` and ``CPRI_RX_SYNC_LOSS`` are set whenever the
+status bit falls, so a soft reset of an aligned receiver sets them too.
+``STATUS`` bits 0, 1, 4 and 5 come from the line domains through
+synchronizers, so they follow the line by a few core cycles.
 
 Configuration that a line domain uses (``CW_POINTER`` and
 ``L1_TX_VERSION_STARTUP``) must be written while that domain is in soft reset,

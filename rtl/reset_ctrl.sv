@@ -1,0 +1,98 @@
+`default_nettype none
+
+// Reset of every clock domain. The chip reset is asserted at once everywhere and released
+// through a synchronizer in each domain; a line domain is also held by its soft reset bit.
+// The core side of a line FIFO leaves reset only after its line side has been released and
+// that has been reported back into the core. In test mode every reset follows rst_n directly.
+
+module reset_ctrl (
+  input  logic       rst_n,
+  input  logic       test_mode,
+  input  logic       core_clk,
+  input  logic       rp3_rx_clk,
+  input  logic       cpri_tx_clk,
+  input  logic       cpri_rx_clk,
+  input  logic       rp3_tx_clk,
+  input  logic [3:0] soft_reset,
+  output logic       core_rst_n,
+  output logic       rp3_rx_rst_n,
+  output logic       cpri_tx_rst_n,
+  output logic       cpri_rx_rst_n,
+  output logic       rp3_tx_rst_n,
+  output logic [3:0] fifo_core_rst_n
+);
+
+  logic       core_sync_rst_n;
+  logic [3:0] line_clk;
+  logic [3:0] line_raw_rst_n;
+  logic [3:0] line_sync_rst_n;
+  logic [3:0] line_rst_n;
+  logic [3:0] line_released_q;
+  logic [3:0] line_released_core;
+  logic [3:0] fifo_core_rst_n_q;
+
+  // Core
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_core_sync (
+    .clk  (core_clk),
+    .rst_n(rst_n),
+    .d    (1'b1),
+    .q    (core_sync_rst_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_n : core_sync_rst_n;
+
+  // Line domains, in the bit order of soft_reset
+  assign line_clk = {rp3_tx_clk, cpri_rx_clk, cpri_tx_clk, rp3_rx_clk};
+
+  for (genvar line = 0; line < 4; line++) begin : g_line
+    assign line_raw_rst_n[line] = rst_n && (test_mode || !soft_reset[line]);
+
+    sync_2ff #(
+      .WIDTH(1)
+    ) u_sync (
+      .clk  (line_clk[line]),
+      .rst_n(line_raw_rst_n[line]),
+      .d    (1'b1),
+      .q    (line_sync_rst_n[line])
+    );
+
+    assign line_rst_n[line] = test_mode ? rst_n : line_sync_rst_n[line];
+
+    always_ff @(posedge line_clk[line] or negedge line_rst_n[line]) begin
+      if (!line_rst_n[line]) begin
+        line_released_q[line] <= 1'b0;
+      end else begin
+        line_released_q[line] <= 1'b1;
+      end
+    end
+
+    sync_2ff #(
+      .WIDTH(1)
+    ) u_released_sync (
+      .clk  (core_clk),
+      .rst_n(core_rst_n),
+      .d    (line_released_q[line]),
+      .q    (line_released_core[line])
+    );
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        fifo_core_rst_n_q[line] <= 1'b0;
+      end else begin
+        fifo_core_rst_n_q[line] <= line_released_core[line] && !soft_reset[line];
+      end
+    end
+
+    assign fifo_core_rst_n[line] = test_mode ? rst_n : fifo_core_rst_n_q[line];
+  end
+
+  assign rp3_rx_rst_n = line_rst_n[0];
+  assign cpri_tx_rst_n = line_rst_n[1];
+  assign cpri_rx_rst_n = line_rst_n[2];
+  assign rp3_tx_rst_n = line_rst_n[3];
+
+endmodule
+
+`default_nettype wire

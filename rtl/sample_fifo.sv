@@ -1,0 +1,203 @@
+`default_nettype none
+
+// Sample store of one carrier and direction: a 256x32 SRAM addressed by the sample's
+// position in the hyperframe. A read takes the SRAM at once and returns its word three
+// cycles later; the entry read is then zeroed. Sample writes and these zero writes wait
+// in a staging queue of six and drain in order whenever no read holds the SRAM.
+// After reset, and on each clear pulse, all 256 entries are zeroed first.
+
+module sample_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  output logic        clear_done,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data
+);
+
+  localparam int STAGES = 6;
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(STAGES - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  logic        clearing_q;
+  logic [7:0]  clear_addr_q;
+  logic        clear_done_q;
+  logic        clear_active;
+
+  logic [7:0]  stage_addr [STAGES];
+  logic [31:0] stage_data [STAGES];
+  logic [2:0]  head_q;
+  logic [2:0]  tail_q;
+  logic [2:0]  count_q;
+  logic        push_zero;
+  logic        push_sample;
+  logic        pop;
+  logic [2:0]  second_slot;
+
+  logic        sram_enable_q;
+  logic        sram_write_q;
+  logic        sram_read_q;
+  logic [7:0]  sram_addr_q;
+  logic [31:0] sram_wdata_q;
+  logic [31:0] sram_rdata;
+
+  logic        read_valid1_q;
+  logic        read_valid2_q;
+  logic        read_zero1_q;
+  logic        read_zero2_q;
+  logic        rd_valid_q;
+  logic        read_keep_q;
+  logic [31:0] rd_data_q;
+
+  // Clear sequence
+  assign clear_active = clear || clearing_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_q <= 1'b1;
+      clear_addr_q <= 8'd0;
+      clear_done_q <= 1'b0;
+    end else if (clear) begin
+      clearing_q <= 1'b1;
+      clear_addr_q <= 8'd0;
+      clear_done_q <= 1'b0;
+    end else if (clearing_q) begin
+      clear_addr_q <= clear_addr_q + 8'd1;
+      if (clear_addr_q == 8'hFF) begin
+        clearing_q <= 1'b0;
+        clear_done_q <= 1'b1;
+      end
+    end
+  end
+
+  assign clear_done = clear_done_q;
+
+  // Staging queue
+  assign push_zero = rd_en && !clear_active;
+  assign push_sample = wr_en && !clear_active;
+  assign pop = !clear_active && !rd_en && (count_q != 3'd0);
+  assign second_slot = next_slot(tail_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= 3'd0;
+      tail_q <= 3'd0;
+      count_q <= 3'd0;
+    end else if (clear) begin
+      head_q <= 3'd0;
+      tail_q <= 3'd0;
+      count_q <= 3'd0;
+    end else begin
+      if (pop) begin
+        head_q <= next_slot(head_q);
+      end
+      if (push_zero && push_sample) begin
+        tail_q <= next_slot(second_slot);
+      end else if (push_zero || push_sample) begin
+        tail_q <= second_slot;
+      end
+      count_q <= count_q + 3'(push_zero) + 3'(push_sample) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_zero) begin
+      stage_addr[tail_q] <= rd_addr;
+      stage_data[tail_q] <= 32'd0;
+    end
+    if (push_sample) begin
+      stage_addr[push_zero ? second_slot : tail_q] <= wr_addr;
+      stage_data[push_zero ? second_slot : tail_q] <= wr_data;
+    end
+  end
+
+  // SRAM port: clear, then read, then the oldest staged write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable_q <= 1'b0;
+      sram_write_q <= 1'b0;
+      sram_read_q <= 1'b0;
+    end else begin
+      sram_enable_q <= !clear && (clearing_q || rd_en || pop);
+      sram_write_q <= !clear && (clearing_q || pop);
+      sram_read_q <= !clear_active && rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing_q) begin
+      sram_addr_q <= clear_addr_q;
+      sram_wdata_q <= 32'd0;
+    end else begin
+      sram_addr_q <= rd_en ? rd_addr : stage_addr[head_q];
+      sram_wdata_q <= stage_data[head_q];
+    end
+  end
+
+  sram_sp_256x32 u_sram (
+    .clk  (clk),
+    .enable(sram_enable_q),
+    .write(sram_write_q),
+    .read (sram_read_q),
+    .addr (sram_addr_q),
+    .wdata(sram_wdata_q),
+    .rdata(sram_rdata)
+  );
+
+  // Read return
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid1_q <= 1'b0;
+      read_valid2_q <= 1'b0;
+      read_zero1_q <= 1'b0;
+      read_zero2_q <= 1'b0;
+      rd_valid_q <= 1'b0;
+      read_keep_q <= 1'b0;
+    end else begin
+      read_valid1_q <= rd_en;
+      read_zero1_q <= clear_active;
+      read_valid2_q <= read_valid1_q;
+      read_zero2_q <= read_zero1_q;
+      rd_valid_q <= read_valid2_q;
+      read_keep_q <= read_valid2_q && !read_zero2_q;
+    end
+  end
+
+  // The SRAM output goes straight into this flop because the macro's slow-corner access
+  // leaves about 1.1 ns of the core period. Zeroing is done after the flop.
+  always_ff @(posedge clk) begin
+    rd_data_q <= sram_rdata;
+  end
+
+  assign rd_valid = rd_valid_q;
+  assign rd_data = rd_data_q & {32{read_keep_q}};
+
+  // Usage checks
+  always_ff @(posedge clk) begin
+    if (!clearing_q && !clear) begin
+      assert (32'(count_q) + 32'(push_zero) + 32'(push_sample) - 32'(pop) <= STAGES)
+        else $error("sample_fifo: staging queue overflow");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clearing_q && !clear && rd_en) begin
+      for (int position = 0; position < STAGES; position++) begin
+        if (position < 32'(count_q)) begin
+          assert (stage_addr[(32'(head_q) + position) % STAGES] != rd_addr)
+            else $error("sample_fifo: read of entry %0d while a write to it is staged", rd_addr);
+        end
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire

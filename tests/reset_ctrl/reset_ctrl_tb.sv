@@ -1,0 +1,156 @@
+// Unit test of reset_ctrl: release order, soft resets, a stopped line clock, test bypass
+`timescale 1ns/1ps
+`default_nettype none
+
+module reset_ctrl_tb;
+
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       core_clk = 1'b0;
+  logic       rp3_rx_clk = 1'b0;
+  logic       cpri_tx_clk = 1'b0;
+  logic       cpri_rx_clk = 1'b0;
+  logic       rp3_tx_clk = 1'b0;
+  logic [3:0] soft_reset = 4'h0;
+  logic       core_rst_n;
+  logic       rp3_rx_rst_n;
+  logic       cpri_tx_rst_n;
+  logic       cpri_rx_rst_n;
+  logic       rp3_tx_rst_n;
+  logic [3:0] fifo_core_rst_n;
+  logic [3:0] line_stopped = 4'h0;
+  int         errors = 0;
+
+  reset_ctrl dut (.*);
+
+  always #3.6169 core_clk = !core_clk;
+  initial begin #1.1; forever #6.5104 rp3_rx_clk = !rp3_rx_clk || line_stopped[0]; end
+  initial begin #2.3; forever #8.1380 cpri_tx_clk = !cpri_tx_clk || line_stopped[1]; end
+  initial begin #5.9; forever #8.1380 cpri_rx_clk = !cpri_rx_clk || line_stopped[2]; end
+  initial begin #0.4; forever #6.5104 rp3_tx_clk = !rp3_tx_clk || line_stopped[3]; end
+
+  logic [3:0] line_clk;
+  logic [3:0] line_rst_n;
+  assign line_clk = {rp3_tx_clk, cpri_rx_clk, cpri_tx_clk, rp3_rx_clk};
+  assign line_rst_n = {rp3_tx_rst_n, cpri_rx_rst_n, cpri_tx_rst_n, rp3_rx_rst_n};
+
+  // Release after exactly two edges of the domain's own clock
+  int core_edges;
+  int line_edges [4];
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) core_edges <= 0;
+    else core_edges <= core_edges + 1;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (!test_mode && core_edges != 2) begin
+      $display("core_rst_n released after %0d core edges", core_edges);
+      errors++;
+    end
+  end
+
+  for (genvar line = 0; line < 4; line++) begin : g_line
+    always @(posedge line_clk[line] or negedge rst_n or posedge soft_reset[line]) begin
+      if (!rst_n || soft_reset[line]) line_edges[line] <= 0;
+      else line_edges[line] <= line_edges[line] + 1;
+    end
+
+    always @(posedge line_rst_n[line]) begin
+      if (!test_mode && line_edges[line] != 2) begin
+        $display("line %0d reset released after %0d line edges", line, line_edges[line]);
+        errors++;
+      end
+    end
+
+    always @(posedge fifo_core_rst_n[line]) begin
+      if (!test_mode && !line_rst_n[line]) begin
+        $display("FIFO core reset %0d released before its line domain", line);
+        errors++;
+      end
+    end
+  end
+
+  task automatic expect_levels(input logic core, input logic [3:0] line, input logic [3:0] fifo, input string when);
+    if (core_rst_n !== core || line_rst_n !== line || fifo_core_rst_n !== fifo) begin
+      $display("%s: core %b line %b fifo %b, expected %b %b %b", when, core_rst_n, line_rst_n, fifo_core_rst_n,
+               core, line, fifo);
+      errors++;
+    end
+  endtask
+
+  task automatic set_soft_reset(input logic [3:0] value);
+    @(posedge core_clk);
+    #0.3;
+    soft_reset = value;
+  endtask
+
+  initial begin
+    #0.5;
+    expect_levels(1'b0, 4'h0, 4'h0, "in reset");
+    #40.3;
+    rst_n = 1'b1;
+    #1;
+    expect_levels(1'b0, 4'h0, 4'h0, "just after rst_n rises");
+    #200;
+    expect_levels(1'b1, 4'hF, 4'hF, "200 ns after rst_n rises");
+
+    // Soft reset of cpri_tx: its line and FIFO side only
+    set_soft_reset(4'b0010);
+    #0.2;
+    expect_levels(1'b1, 4'b1101, 4'hF, "at a soft reset");
+    #16;
+    expect_levels(1'b1, 4'b1101, 4'b1101, "two core cycles into a soft reset");
+    #300;
+    set_soft_reset(4'b0000);
+    #1;
+    expect_levels(1'b1, 4'b1101, 4'b1101, "just after a soft reset ends");
+    #200;
+    expect_levels(1'b1, 4'hF, 4'hF, "200 ns after a soft reset");
+
+    // Soft reset of rp3_rx released while its clock is stopped
+    set_soft_reset(4'b0001);
+    #50;
+    line_stopped[0] = 1'b1;
+    #50;
+    set_soft_reset(4'b0000);
+    #500;
+    expect_levels(1'b1, 4'b1110, 4'b1110, "line clock stopped");
+    line_stopped[0] = 1'b0;
+    #300;
+    expect_levels(1'b1, 4'hF, 4'hF, "line clock running again");
+
+    // Chip reset in mid-run
+    #3.3;
+    rst_n = 1'b0;
+    #0.2;
+    expect_levels(1'b0, 4'h0, 4'h0, "at a chip reset");
+    #50;
+    rst_n = 1'b1;
+    #200;
+    expect_levels(1'b1, 4'hF, 4'hF, "after a chip reset");
+
+    // Test mode follows rst_n and ignores soft resets
+    test_mode = 1'b1;
+    set_soft_reset(4'b1111);
+    #100;
+    expect_levels(1'b1, 4'hF, 4'hF, "test mode with soft resets");
+    rst_n = 1'b0;
+    #0.2;
+    expect_levels(1'b0, 4'h0, 4'h0, "test mode, rst_n low");
+    #20;
+    rst_n = 1'b1;
+    #0.2;
+    expect_levels(1'b1, 4'hF, 4'hF, "test mode, rst_n high");
+
+    if (errors == 0) begin
+      $display("reset_ctrl_tb PASS");
+    end else begin
+      $display("reset_ctrl_tb FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
+
+`default_nettype wire
