@@ -398,6 +398,10 @@ Uplink. RP3 group *g* starts at ``rp3_tx_data`` *L*\ :sub:`UL` after CPRI
 basic frame *P* starts at ``cpri_rx_data``, where *P* = 20 *g* +
 ``UL_OFFSET`` (mod 38,400).
 
+A byte starts at the pins at the rising edge of its clock after which the
+sender drives it: the receive clock for the receive links, the forwarded clock
+for the transmit links. A group or basic frame starts with its byte 0.
+
 *L*\ :sub:`DL` and *L*\ :sub:`UL` are fixed latencies between 0 and 260 ns.
 Once locked, each stays within two byte clocks of its transmit link of the
 same value across resets of any domain, across realignments and from one
@@ -591,7 +595,8 @@ listed field bits only.
      - ``DL_ALIGN_ERROR``
      - RO
      - 0
-     - signed core cycles, sign-extended, saturating at ±127
+     - signed core cycles, sign-extended, saturating at ±127; positive when
+       the reference event came later than the timing expected
    * - ``0x17``
      - ``UL_ALIGN_ERROR``
      - RO

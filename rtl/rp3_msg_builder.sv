@@ -1,0 +1,215 @@
+`default_nettype none
+
+// Uplink RP3 message builder.
+//
+// Each synchronized request from the RP3 transmitter names a group and slot. We compare it with
+// the scheduler's slot in progress advanced by two, and only on a match read the carrier's four
+// samples at (20 g + 4 m + k) mod 256 or take the oldest control message for slot 20. Otherwise
+// the slot gets zero samples, or an empty message in slot 20, and the control queue is left alone.
+// Every request writes exactly one message, 12 cycles after its strobe.
+module rp3_msg_builder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_toggle,
+  input  logic [10:0]  req_group,
+  input  logic [4:0]   req_slot,
+  input  logic [10:0]  sched_ul_group,
+  input  logic [4:0]   sched_ul_slot,
+  input  logic         sched_ul_locked,
+  output logic [3:0]   fifo_rd_en,
+  output logic [7:0]   fifo_rd_addr,
+  input  logic [3:0]   fifo_rd_valid,
+  input  logic [127:0] fifo_rd_data,
+  input  logic         ctrl_valid,
+  input  logic         ctrl_timing,
+  input  logic [5:0]   ctrl_timestamp,
+  input  logic [127:0] ctrl_payload,
+  output logic         ctrl_pop,
+  input  logic [51:0]  cfg_ul_addr,
+  input  logic [12:0]  cfg_ul_ctrl_addr,
+  input  logic [3:0]   cfg_carrier_enable,
+  output logic         tx_wr_en,
+  output logic [167:0] tx_wr_data,
+  input  logic         tx_full
+);
+
+  localparam logic [4:0]  TYPE_CONTROL = 5'h00;
+  localparam logic [4:0]  TYPE_SAMPLE  = 5'h02;
+  localparam logic [4:0]  TYPE_TIMING  = 5'h0E;
+  localparam logic [23:0] EMPTY_HEADER = {13'd0, 5'h1F, 6'd0};
+  localparam logic [10:0] LAST_GROUP   = 11'd1919;
+
+  // Request synchronizer
+  // The edge detector takes the synchronized level as it is for three cycles after reset.
+  logic       req_sync;
+  logic       req_seen;
+  logic [1:0] settle_count;
+  logic       strobe;
+
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_toggle),
+    .q     (req_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      req_seen     <= 1'b0;
+    end else begin
+      if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 2'd1;
+      end
+      req_seen <= req_sync;
+    end
+  end
+
+  assign strobe = settle_count == 2'd3 && req_sync != req_seen;
+
+  // step[n] is high in cycle n + 1 after the strobe
+  logic [10:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[9:0], strobe};
+    end
+  end
+
+  // Cycle 0: request and scheduler snapshot
+  logic [10:0] slot_group;
+  logic [4:0]  slot_index;
+  logic [10:0] sched_group;
+  logic [4:0]  sched_slot;
+  logic        sched_locked;
+
+  always_ff @(posedge clk) begin
+    if (strobe) begin
+      slot_group   <= req_group;
+      slot_index   <= req_slot;
+      sched_group  <= sched_ul_group;
+      sched_slot   <= sched_ul_slot;
+      sched_locked <= sched_ul_locked;
+    end
+  end
+
+  // Cycles 1 and 2: scheduler slot plus two, compare, FIFO base address
+  logic [10:0] expect_group;
+  logic [4:0]  expect_slot;
+  logic        slot_match;
+  logic [5:0]  base_quad;
+  logic [1:0]  carrier;
+  logic        is_control_slot;
+
+  assign carrier         = slot_index[1:0];
+  assign is_control_slot = slot_index == 5'd20;
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      if (sched_slot >= 5'd19) begin
+        expect_group <= (sched_group == LAST_GROUP) ? 11'd0 : sched_group + 11'd1;
+        expect_slot  <= sched_slot - 5'd19;
+      end else begin
+        expect_group <= sched_group;
+        expect_slot  <= sched_slot + 5'd2;
+      end
+      base_quad <= {slot_group[3:0], 2'b0} + slot_group[5:0] + {3'b0, slot_index[4:2]};
+    end
+    if (step[1]) begin
+      slot_match <= sched_locked && expect_group == slot_group && expect_slot == slot_index;
+    end
+  end
+
+  // Cycle 3: decision
+  logic read_go;
+  logic control_go;
+  logic carrier_on;
+
+  assign carrier_on = cfg_carrier_enable[carrier];
+  assign read_go    = step[2] && slot_match && !is_control_slot && carrier_on;
+  assign control_go = step[2] && slot_match && is_control_slot && ctrl_valid;
+
+  // Cycles 4 to 7: reads, data back in cycles 7 to 10
+  logic [1:0] read_index;
+  logic       reading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading    <= 1'b0;
+      read_index <= '0;
+      fifo_rd_en <= '0;
+      ctrl_pop   <= 1'b0;
+    end else begin
+      ctrl_pop <= control_go;
+      if (read_go) begin
+        reading    <= 1'b1;
+        read_index <= '0;
+        fifo_rd_en <= 4'b0001 << carrier;
+      end else if (reading) begin
+        read_index <= read_index + 2'd1;
+        if (read_index == 2'd3) begin
+          reading    <= 1'b0;
+          fifo_rd_en <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      fifo_rd_addr <= {base_quad, 2'd0};
+    end else if (reading) begin
+      fifo_rd_addr <= {base_quad, read_index + 2'd1};
+    end
+  end
+
+  // Message assembly
+  // Samples are shifted in as they return; a missing rd_valid leaves a zero sample.
+  logic [23:0]  header;
+  logic [127:0] payload;
+  logic [31:0]  sample;
+  logic         sample_valid;
+
+  assign sample       = fifo_rd_data[32 * carrier +: 32];
+  assign sample_valid = fifo_rd_valid[carrier];
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      payload <= '0;
+      if (is_control_slot) begin
+        header <= EMPTY_HEADER;
+        if (control_go) begin
+          header  <= {cfg_ul_ctrl_addr, ctrl_timing ? TYPE_TIMING : TYPE_CONTROL, ctrl_timestamp};
+          payload <= ctrl_payload;
+        end
+      end else if (carrier_on) begin
+        header <= {cfg_ul_addr[13 * carrier +: 13], TYPE_SAMPLE, 3'b0, slot_index[4:2]};
+      end else begin
+        header <= EMPTY_HEADER;
+      end
+    end
+    if (step[6] || step[7] || step[8] || step[9]) begin
+      payload <= {payload[95:0], sample_valid ? sample : 32'd0};
+    end
+  end
+
+  // Cycle 11: write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_wr_en <= 1'b0;
+    end else begin
+      tx_wr_en <= step[10] && !tx_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[10]) begin
+      tx_wr_data <= {slot_group, slot_index, header, payload};
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,11 @@
+#!/bin/sh
+# Builds and runs the RP3 receive framer unit testbench; exits non-zero on failure.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/rtl_rp3/rp3_rx_framer
+mkdir -p "$out"
+verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module rp3_rx_framer_tb --Mdir "$out" -o sim \
+  "$root/rtl/rp3_rx_framer.sv" "$root/tests/rp3_rx_framer/rp3_rx_framer_tb.sv" > "$out/build.log"
+"$out/sim" | tee "$out/run.log"
+grep -q "^TEST PASS" "$out/run.log"
