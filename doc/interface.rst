@@ -190,8 +190,11 @@ a K28.7 is byte 0 of group 0. From then on it expects a K character in
 every idle position: a K28.7 there starts a new frame (group 0 follows,
 whatever the group count was), and a K28.5 continues the count. A data byte
 in the idle position is an alignment error, and four alignment errors in
-consecutive groups lose alignment (``RP3_RX_ALIGN_LOSS``). A message that
-contains a K character is a line error and is dropped.
+consecutive groups lose alignment (``RP3_RX_ALIGN_LOSS``). After group 1,919
+a K28.5 continues with group 0. A message that contains a K character is
+dropped and counts one line error. A K character other than K28.5 and K28.7
+in the idle position, or any such K character while not aligned, counts one
+line error and, in the idle position, one alignment error.
 
 Address map
 ~~~~~~~~~~~
@@ -367,7 +370,8 @@ descriptor's time stamp, the address ``UL_CTRL_ADDR`` and the record's 16
 bytes as payload. The records wait in a queue of four, and one that arrives
 while four wait is dropped (``UL_CW_DROPS``, ``IRQ_STATUS.UL_CW_DROP``).
 Records are read half a hyperframe after they arrive. After each sync
-acquisition, the receiver's records are used from the first W = 128 on.
+acquisition, records are used from the first hyperframe that starts after
+HFN has been read.
 
 RP3 transmit link
 -----------------
@@ -616,8 +620,8 @@ listed field bits only.
      - ``LINE_ERRORS``
      - RO
      - 0
-     - bits 7:0 RP3 receive, bits 15:8 CPRI receive; each cleared only by
-       its domain's reset
+     - bits 7:0 RP3 receive, bits 15:8 CPRI receive; each stops at 255
+       and is cleared only by its domain's reset
    * - ``0x1B``
      - ``MALFORMED_COUNT``
      - counter
@@ -646,8 +650,11 @@ Enables
 ~~~~~~~
 
 ``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
-datapath: the direction accepts no messages or basic frames and sends zero
-I/Q, and its control-message queue is emptied. A carrier's bit in
+datapath, and the direction accepts no messages or basic frames. With
+``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
+With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
+slot. When a direction is turned on again, up to ``LINE_FIFO_DEPTH`` messages
+or basic frames that waited in its crossing FIFO are used first. A carrier's bit in
 ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A carrier that is
 turned on again has its FIFO cleared first, which takes 256 core cycles, and
 sends zero I/Q until new samples reach it.

@@ -1,0 +1,212 @@
+Bonobo-IWF design review
+========================
+
+The plan was reviewed against the specification's requirements before any
+design work, by reviewers who had no part in it. Each fault below was shown
+with a concrete failing case and has been fixed in the plan, or kept with its
+reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
+``+test=`` argument, and project scripts are named by their path. "Planned"
+marks a run or script that had not been seen to run when this table was
+written. Sign-off checks are those of the ``signoff`` command.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1
+     - At fast, the data pad falls 0.50 ns faster than the clock pad rises
+       (10 pF, 5% OCV), so TX data changes 0.45 ns after the forwarded clock
+       edge against 1.05 ns required, on all 18 TX pins.
+     - serious
+     - Data path 1.7 ns longer than the clock path at fast (about 4.4 ns at
+       slow), same pad cell for clock and data, about 80 delay cells.
+     - signoff timing, output_hold/func/fast and setup func/slow on every TX pin
+     - sign-off check
+   * - R2
+     - Transmit framers counted from their own reset, so the radio frame
+       landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
+       every reset.
+     - serious
+     - Scheduler marks align each transmit framer; the remaining error is
+       reported in core cycles.
+     - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx`` (frame alignment at
+       the pins before and after the reset)
+     - planned
+   * - R3
+     - No source for the CPRI L1 in-band words, so version 0 or a set reset
+       bit could go out and hold the radio in setup or reset it.
+     - serious
+     - ``cpri_tx_framer`` builds them from registers and the receiver's LOF;
+       the buffer carries only subchannels 16 to *p*\ :sub:`e` − 1; received
+       words go to status registers; both buffers cleared after reset.
+     - ``+test=control_words``, ``+test=reset_chip`` (words straight after
+       reset)
+     - planned
+   * - R4
+     - 12.8 control messages per hyperframe against at most 192 vendor bytes,
+       with no account of the loss.
+     - serious
+     - Capacity stated per pointer (11 records of 17 bytes at
+       *p*\ :sub:`e` = 64 after S5); excess dropped, counted and raised on
+       ``irq``; empty slots not translated.
+     - ``+test=cw_rate`` (at capacity and above it)
+     - planned
+   * - R5
+     - A throughput window of two hyperframes cuts a carrier's burst and
+       reads 36.28 cycles per sample on a correct design.
+     - serious
+     - Measure after the FIFOs fill, over whole RP3 groups (720 core cycles).
+     - ``+test=workload``, ``FIGURE core_cycles_per_sample``
+     - planned
+   * - R6
+     - A 20-state reflected Gray pointer at depth 10 wraps from 11010 to
+       00000, three bits at once.
+     - serious
+     - Centred range of the reflected code; depth 4 to 16 checked at
+       elaboration.
+     - ``tests/line_fifo/run.sh`` at a depth that is not a power of two, at
+       both clocks' ratios
+     - planned
+   * - R7
+     - A 10 us ``cpri_tx`` reset lets 38 extra samples into each downlink
+       FIFO, shifting the stream for good and overwriting unread samples near
+       the top of the offset range.
+     - serious
+     - FIFOs addressed by position; opposite side sends zero until new
+       samples arrive.
+     - ``+test=reset_rp3_rx``, ``reset_cpri_tx``, ``reset_cpri_rx``,
+       ``reset_rp3_tx`` (positions in the first frame after release)
+     - planned
+   * - R8
+     - At offset 5 a sample is needed before it arrives; at 250 early
+       samples wait 268 frames in 256 entries.
+     - serious
+     - Legal ranges derived in the specification (24 to 236, 8 to 250); the
+       register rejects others and flags them.
+     - ``+test=offsets`` (both ends and one step past each)
+     - planned
+   * - R9
+     - No load was given for the forwarded clocks; at 3 pF the clock edge is
+       0.56 ns earlier at fast and hides most of R1.
+     - serious
+     - Locked limits give both forwarded clocks 10 pF in func and every line
+       output 10 pF in shift. The cell ceiling stays at twice the estimate,
+       because the depth parameter sets the real count.
+     - signoff timing, sdc
+     - sign-off check
+   * - R10
+     - SRAM clocks planned early spend most of the 0.6 ns skew and save no
+       delay cells.
+     - serious
+     - SRAM clock pins balanced with their flops; skew measured over every
+       sink; one or two delay cells per SRAM input.
+     - clock insertion and skew script; signoff timing, hold at slow and fast
+     - planned, and sign-off check
+   * - R11
+     - A flop at the control-word buffer's outputs makes its read two
+       ``cpri_tx`` cycles.
+     - minor
+     - The output rule applies to core-clock ports; the buffer read goes
+       through the 2:1 select into the register in one cycle.
+     - signoff timing, setup func/slow on that path, no exception
+     - sign-off check
+   * - R12
+     - After a resync the uplink buffer's writer can sit under 16 entries
+       from the reader until the next reset.
+     - minor
+     - Reader restarts 128 entries behind the writer at each sync
+       acquisition.
+     - ``+test=line_errors`` (sync loss and reacquisition) with the window
+       assertion
+     - planned
+   * - R13
+     - Two pin edges facing one 60 um channel leave no room for the output
+       flops inside the halos.
+     - minor
+     - 120 um where two pin edges share a channel.
+     - CI floorplan check script; signoff timing, setup func/slow on the SRAM
+       read paths
+     - planned, and sign-off check
+   * - R14
+     - Chains were to be ordered by clock-tree leaf before the tree existed.
+     - minor
+     - Reorder the chains once the tree is built.
+     - lockup list script; hold-buffer report
+     - planned
+   * - R15
+     - Wrong figures for SRAM input hold, derated SRAM read and the place of
+       the core-written crossing FIFO storage.
+     - minor
+     - Corrected to 0.91 ns, 5.6 ns and near the line side's pads. No test of
+       its own, since the figures only feed the budgets.
+     - signoff timing (the budgets that use them)
+     - sign-off check
+
+Further cases from reading the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - Transmit framers reloaded at every frame start slip the line frame by
+       one byte when a mark crosses with one cycle of jitter, making a basic
+       frame 15 or 17 bytes long.
+     - serious
+     - Free-run once aligned; reload only when a mark finds the framer more
+       than two bytes away.
+     - ``+test=jitter``
+     - planned
+   * - S2
+     - The downlink offset was applied twice, once in the scheduler's W and
+       once more in the read address.
+     - serious
+     - The read address is the transmitted W itself.
+     - ``+test=offsets``
+     - planned
+   * - S3
+     - Uplink FIFOs mix old and new samples at some fibre lengths, because
+       the RP3 transmit frame followed the RP3 receive frame.
+     - serious
+     - RP3 transmit frame timed from the CPRI receive frame plus its own
+       ``UL_OFFSET``.
+     - ``+test=offsets`` over several radio delays
+     - planned
+   * - S4
+     - Sample FIFOs replay the last hyperframe for ever when new samples
+       stop.
+     - serious
+     - Zero written after each read.
+     - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``
+     - planned
+   * - S5
+     - Control messages repeat every hyperframe and carry no valid mark or
+       type.
+     - serious
+     - 17-byte records with a descriptor, every record position rewritten
+       every hyperframe.
+     - ``+test=control_words``
+     - planned
+   * - S6
+     - A reload can leave a stale answer in the transmit FIFO, which then
+       shifts every later frame by one.
+     - serious
+     - Request tags; each framer discards entries older than its position.
+     - ``+test=reset_cpri_tx`` with a sweep of the release phase
+     - planned

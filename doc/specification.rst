@@ -1,0 +1,877 @@
+Bonobo-IWF specification
+========================
+
+Bonobo-IWF lets a legacy OBSAI baseband drive a CPRI radio unit. On the
+downlink it receives an OBSAI RP3-01 link, takes the I/Q samples of four
+antenna-carriers and the control and timing messages out of the RP3 message
+groups, and sends them as CPRI line bit rate option 1 basic frames. On the
+uplink it receives the radio's CPRI link, unpacks the same four carriers and the
+vendor-specific control words, and rebuilds RP3 message groups for the
+baseband. Both links are full in both directions.
+
+The part is a packaged chip on IHP SG13G2: one flat level, ``bonobo_iwf``, with
+the pad ring and one instance of ``iwf_core``, about 32,000 standard cells and
+ten SRAMs. What can be seen at the pins (formats, frame timing, registers,
+resets and shared resources) is specified in the interface specification,
+*Bonobo-IWF interface*. This page is the plan behind it: rates, units, memories,
+timing budgets, resets, test modes, floorplan, power and clocks. We refer to the
+requirements as the specification's requirements.
+
+Clocks and rates
+----------------
+
+All five clocks come from one board clock cleaner. Their frequencies are locked
+and their phases are unknown, so every pair of them is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+   * - ``core_clk``
+     - 138.24 MHz
+     - 7.2338 ns
+     - corner pad, southwest
+   * - ``rp3_rx_clk``
+     - 76.8 MHz
+     - 13.0208 ns
+     - forwarded by the RP3 SerDes
+   * - ``rp3_tx_clk``
+     - 76.8 MHz
+     - 13.0208 ns
+     - reference pad, forwarded out as ``rp3_tx_fwd_clk``
+   * - ``cpri_rx_clk``
+     - 61.44 MHz
+     - 16.2760 ns
+     - recovered and forwarded by the CPRI SerDes
+   * - ``cpri_tx_clk``
+     - 61.44 MHz
+     - 16.2760 ns
+     - reference pad, forwarded out as ``cpri_tx_fwd_clk``
+
+Each line carries one byte per clock. A carrier runs at 3.84 Msps, which is also
+the CPRI basic-frame rate, so the core sees one sample per carrier and direction
+every 138.24 / 3.84 = 36 core cycles. The RP3 link carries 76.8 / 3.84 = 20
+bytes in the same time, and the CPRI link 61.44 / 3.84 = 16 bytes, which is one
+basic frame (BF). The three rates are therefore in the ratio 36 : 20 : 16, or
+9 : 5 : 4, and the testbench runs its clocks in exactly that ratio.
+
+Four carriers need 4 x 3.84 Msps = 15.36 Msamples/s, or 80 samples in every
+5.21 us. An RP3 message carries four samples, so 20 sample messages are needed in
+each 400-byte group (76.8 MB/s / 400 = 192 kHz), and one slot is left for a
+control or timing message. Twenty-one messages of 19 bytes and one idle byte
+fill the group exactly. The frame sizes line up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Basic frames
+     - Core cycles
+     - RP3 bytes
+     - CPRI bytes
+   * - basic frame
+     - 1
+     - 36
+     - 20
+     - 16
+   * - RP3 message slot
+     - 0.95
+     - 34.2
+     - 19
+     - 15.2
+   * - RP3 group
+     - 20
+     - 720
+     - 400
+     - 320
+   * - CPRI hyperframe
+     - 256
+     - 9,216
+     - 5,120
+     - 4,096
+   * - 10 ms frame
+     - 38,400
+     - 1,382,400
+     - 768,000
+     - 614,400
+
+A 10 ms frame holds 1,920 groups and 150 hyperframes. A hyperframe spans 12.8
+groups, so the RP3 link offers 12.8 control slots per hyperframe, and 64
+groups equal exactly five hyperframes.
+
+Units and data flow
+-------------------
+
+The line domains only capture, frame and serialize. Everything that needs
+memory or arithmetic runs on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rp3_rx_framer``
+     - rp3_rx
+     - pad capture, K28.5 and K28.7 detection, group and frame alignment,
+       19-byte message assembly, group start toggle to the core
+   * - ``rp3_msg_parser``, ``address_map``
+     - core
+     - header parsing, 16-entry address table, sample writes by position,
+       control and timing messages to the translator
+   * - ``sample_fifo`` (eight)
+     - core, gated per carrier
+     - one hyperframe of 16-bit I/Q per carrier and direction, addressed by
+       position, zero written after each read
+   * - ``dl_frame_builder``
+     - core
+     - on each transmit request, reads the four downlink FIFOs, rounds to 15
+       bits and packs the 120-bit I/Q field with its position tag
+   * - ``dl_cw_translator``
+     - core
+     - control-message queue and 17-byte records, written into the downlink
+       control-word buffer 32 BF behind the transmitter
+   * - ``cpri_tx_framer``
+     - cpri_tx
+     - control-word select (sync byte, HFN, BFN, L1 in-band words, buffer,
+       zero), 16-byte serializer, pad registers, requests to the core
+   * - ``cpri_rx_framer``
+     - cpri_rx
+     - pad capture, hyperframe sync, HFN recovery, basic-frame assembly,
+       control words into the uplink control-word buffer, received L1 words
+   * - ``ul_sample_unpack``
+     - core
+     - 15-bit to 16-bit samples, writes to the four uplink FIFOs
+   * - ``ul_cw_translator``
+     - core
+     - reads the uplink control-word buffer 128 entries behind the receiver,
+       parses records into a queue of four
+   * - ``rp3_msg_builder``
+     - core
+     - on each slot request, builds a sample message from the slot's carrier
+       FIFO, or the control slot from the queue
+   * - ``rp3_tx_framer``
+     - rp3_tx
+     - group and frame format, idle bytes, pad registers, slot requests to
+       the core
+   * - ``scheduler``
+     - core
+     - downlink and uplink frame timing, locks, marks to the transmit framers,
+       alignment error
+   * - ``spi_slave``, ``reg_file``
+     - core
+     - SPI mode 0 oversampled by the core clock, register map, interrupt
+   * - ``reset_ctrl``
+     - all
+     - reset synchronizers, soft resets, line FIFO reset handshake, test bypass
+   * - ``line_fifo`` (four)
+     - two each
+     - the only data crossings between a line domain and the core
+   * - wrappers
+     -
+     - ``sram_sp_256x32``, ``sram_dp_256x16``, ``clock_gate``, ``sync_2ff``,
+       ``output_delay``
+
+On the downlink, a message leaves ``rp3_rx_framer`` as one word of the receive
+crossing FIFO. The parser looks up the address, writes the four samples into
+the carrier's FIFO at their positions and passes control and timing messages to
+``dl_cw_translator``. The CPRI transmitter asks for each basic frame two frames
+ahead. The core answers with the frame's I/Q, and the transmitter adds the
+control word. On the uplink, ``cpri_rx_framer`` passes each basic frame with its
+position to the core, where the samples go into the uplink FIFOs at that
+position. The RP3 transmitter asks for each message slot two slots ahead, and
+the core answers with a sample message or the control slot's message.
+
+Line crossing FIFOs
+~~~~~~~~~~~~~~~~~~~
+
+Each crossing between a line domain and the core is a ``line_fifo`` whose entry
+is one whole message or one whole basic frame. The storage is flip-flops
+clocked by the write side and placed near the pads of the FIFO's line side, also
+when the core writes it. The read side takes the entry through a multiplexer
+(first-word fall-through).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - From, to
+     - Width
+     - Word
+   * - ``u_rp3_rx_fifo``
+     - rp3_rx to core
+     - 168
+     - group[10:0], slot[4:0], message[151:0] (byte 0 in bits 151:144)
+   * - ``u_cpri_tx_fifo``
+     - core to cpri_tx
+     - 136
+     - position {HFN[7:0], W[7:0]}, I/Q[119:0]
+   * - ``u_cpri_rx_fifo``
+     - cpri_rx to core
+     - 136
+     - position {HFN[7:0], W[7:0]}, I/Q[119:0]
+   * - ``u_rp3_tx_fifo``
+     - core to rp3_tx
+     - 168
+     - group[10:0], slot[4:0], message[151:0]
+
+The I/Q field has the layout of the CPRI basic frame, carrier *c* in bits
+119 − 30\ *c* down to 90 − 30\ *c*. The position that follows {149, 255} is
+{0, 0}.
+
+Each pointer counts through 2\ *N* states for a depth *N*, and crosses as a Gray
+code through two flops. A plain reflected Gray counter only changes one bit at
+its wrap when 2\ *N* is a power of two. At *N* = 10 its 20th state, 11010, wraps
+to 00000 and changes three bits, so the far side can see a pointer that never
+existed. We use the centred range of the reflected code instead. With *n* =
+⌈log2(2\ *N*)⌉ bits, the binary count *b* runs from 0 to 2\ *N* − 1 and the
+pointer that crosses is the Gray code of *b* + 2\ :sup:`n−1` − *N*. The reflected
+code is a mirror image about its middle, where Gray(2\ :sup:`n−1` − 1 − *j*) and
+Gray(2\ :sup:`n−1` + *j*) differ only in the top bit. The range from
+2\ :sup:`n−1` − *N* to 2\ :sup:`n−1` + *N* − 1 is symmetric about that middle, so
+its two ends are such a pair, and the wrap changes one bit for any *N*. At *N* =
+10 the count runs over codes 6 to 25, and the wrap goes from 10101 to 00101. The
+depth parameter ``LINE_FIFO_DEPTH`` is therefore legal from 4 to 16, and an
+elaboration check rejects other values.
+
+Every other value that crosses between clocks is a synchronized level, a
+Gray-coded count (the receivers' line error counts) or a held value with a
+toggle. A sender keeps a held value stable from at least
+4 of its cycles before it flips the toggle until at least 16 cycles after, and
+the receiver samples it in the cycle where its synchronized toggle shows the
+change. Every synchronizer is a ``sync_2ff``, whose first stage feeds only its
+second.
+
+The crossing paths are timed with ``set_max_delay -ignore_clock_latency`` at the
+period of the faster of the two clocks, and their hold checks are removed path
+by path, each with its reason above it. Clock groups are never used, so every
+other path between domains stays timed.
+
+Sample FIFOs
+------------
+
+Each sample FIFO is a 256 x 32 single-port SRAM holding one hyperframe of one
+carrier, I in bits 31:16 and Q in bits 15:0. It has no pointers. Every sample is
+stored at its position in the hyperframe, and every read names the position
+that the transmitter is about to send. A reset, a lost line clock or a
+realignment can therefore never shift a stream. The next sample that arrives
+goes to its own place, and the next read takes the place that belongs to the
+frame on the line.
+
+Downlink. A sample message of group *g* with time stamp *m* holds positions *s*
+= 20\ *g* + 4\ *m* + *k* for *k* = 0 to 3, and the parser writes sample *k* to
+entry *s* mod 256 of the carrier that the address map gives. The read address is
+the transmitted W itself. The CPRI transmitter sends the sample of position *s*
+in the basic frame with 256 HFN + W = *s*, so it asks for position {HFN, W} and
+``dl_frame_builder`` reads entry W of all four carriers. The offset between the
+two links enters only in the scheduler's lock. It is never subtracted from an
+address, because it is already in the W that the transmitter asks for.
+
+Uplink. ``ul_sample_unpack`` writes the samples of the received basic frame
+{HFN, W} to entry W of each uplink FIFO. The RP3 transmitter asks for slot *i* of
+group *g*, and ``rp3_msg_builder`` reads entries (20\ *g* + 4\ *m* + *k*) mod 256
+for *k* = 0 to 3 from the FIFO of carrier *i* mod 4, with *m* = *i* div 4.
+
+Each read is followed by a write of zero to the entry it read. A position that
+has received nothing since it was last sent therefore goes out as zero, and a
+stream that stops (a receive reset, a lost link, a carrier turned off) falls
+silent within one hyperframe instead of repeating its last one. For example,
+when carrier 1 misses its message with *m* = 2 in group 3, positions 68 to 71 of
+carrier 1 are sent as zero in that hyperframe, and entries 68 to 71 are zero
+again for the next one unless new samples arrive.
+
+The SRAM has one port and three kinds of request. The read for the transmitter
+goes first, the zero write of the entry it read goes next, and sample writes
+wait in a staging queue of six entries that drains in order whenever the SRAM
+is free. Per carrier there is at most one read and one zero write per basic
+frame (36 cycles) against 20 sample writes per 720 cycles, so the queue never
+holds more than a few entries. With a legal offset a staged write never holds
+the entry that is being read. RTL assertions check both facts in every bench
+run.
+
+After reset each FIFO clears its 256 entries (256 core cycles), and a carrier
+that is turned on again is cleared first in the same way. Reads during a clear
+return zero, and writes are dropped.
+
+Frame timing and the scheduler
+------------------------------
+
+Each direction follows the link that it receives from, plus its own offset in
+basic frames.
+
+Downlink lock. Once the RP3 receiver is aligned, every group start crosses into
+the core as a toggle with its group number *G*. At the first one the scheduler
+loads its downlink counters with position (20\ *G* − ``DL_OFFSET``) mod 38,400
+and a fixed cycle count within the basic frame, chosen so that the latency
+*L*\ :sub:`DL` at the pins lies between 0 and 260 ns. At every later group start
+it compares its counters with the value that it would load. An error of at most
+4 core cycles leaves the timing alone. A larger one reloads the counters and
+sets ``DL_RELOCK``. The last error goes to ``DL_ALIGN_ERROR``, saturated at
+±127 cycles. Without group starts the counters run on.
+
+Uplink lock. The RP3 transmit frame is timed from the CPRI receive frame, never
+from the RP3 receive frame. At each CPRI receive hyperframe start with HFN *h*
+(once HFN is known) the expected RP3 transmit position is *X* = (256\ *h* −
+``UL_OFFSET``) mod 38,400 basic frames, so the group is *X* div 20 and the cycle
+in the group is 36 (*X* mod 20) plus a fixed count. The slot in progress is the
+largest *i* ≤ 20 with 171\ *i* ≤ 5 *t* for a cycle *t* in the group, because a
+slot lasts 34.2 cycles. Tolerance, relock and ``UL_ALIGN_ERROR`` work as on the
+downlink. Timing the uplink from the RP3 receive frame would tie the read
+positions to the downlink and let the fibre delay decide where the uplink reads
+fall against its writes. At some delays they would meet and mix two
+hyperframes.
+
+Marks. The scheduler sends each transmit framer a mark as a toggle with held
+values. The downlink mark comes at W = 0 of every hyperframe with that
+hyperframe's HFN and BFN, and the uplink mark at the start of every group whose
+number is a multiple of five, with that number. BFN counts radio frames from 0
+after the chip reset.
+
+Free-running framers. After its reset a transmit framer starts its frame at
+once and sends zero I/Q or zero samples, with control words and idle bytes in
+their normal format. The first mark aligns it, with a constant that makes up
+for the synchronizer. From then on it runs on its own counters and moves only
+when a mark finds it more than two byte clocks away. The marks cross into a
+line domain with one line cycle of uncertainty, and the clock phases wander by
+a little jitter. A framer that reloaded at every mark would therefore make an
+occasional basic frame 15 or 17 bytes long, and the radio would lose its
+hyperframe sync.
+
+Requests and tags. The CPRI framer asks for position W + 2 at byte 8 of basic
+frame W, and the RP3 framer asks for slot *i* + 2 at byte 9 of slot *i*
+(wrapping into the next group after slot 20). A request is a toggle with the
+held tag ({HFN, W}, or {group, slot}). The core serves it only while it is
+locked and the tag equals its own position plus two. Otherwise it answers with
+zero I/Q, or with an empty control slot, so that the control queue is not
+popped. Every answer carries its tag into the transmit crossing FIFO. At each
+basic-frame or slot start the framer discards entries whose tag is older than
+the current position, sends the matching one, or sends zero I/Q (CPRI) or an
+empty message (RP3) when none matches. A reload can leave requests in flight
+that belong to the old timing, and without the tags one such answer would stay
+in the FIFO and shift every later frame by one.
+
+A request is early enough. At byte 8 the CPRI framer has 24 bytes (1.5 BF, 54
+core cycles) before the frame starts. The request takes up to 3 core cycles to
+synchronize, the read path takes 5 and the crossing FIFO about 3 core cycles and
+2 line cycles, about 15 cycles in all. The RP3 framer asks 29 bytes (1.45 BF, 52
+cycles) ahead with the same path.
+
+Offset ranges
+~~~~~~~~~~~~~
+
+An offset is legal when every sample has reached its FIFO before it is read and
+is read before the sample of the next hyperframe overwrites it. We count in
+basic frames, with each group starting at 20\ *g* on the RP3 side. Slot *i*
+ends 0.95 (*i* + 1) BF after its group starts. A latency counts in full where it
+works against a limit and not at all where it helps.
+
+.. list-table:: Terms of the derivation
+   :header-rows: 1
+
+   * - Term
+     - Value (BF)
+     - Basis
+   * - last slot of a group complete
+     - 19.95
+     - 21 slots of 0.95
+   * - downlink receive pipeline *p*\ :sub:`DL`, last byte at the pins to
+       the fourth sample in the SRAM
+     - 0.53 (estimate)
+     - in core cycles, pad flop and assembly 3.6, crossing 1.8 + 3, parser
+       and address map 4, four sample writes 4, staging 2, SRAM 1, total 19
+   * - uplink receive pipeline *p*\ :sub:`UL`, last byte at the pins to the
+       samples in the SRAM
+     - 0.42 (estimate)
+     - in core cycles, pad flop and assembly 4.5, crossing 2.3 + 3, unpack 2,
+       staging 2, SRAM 1, total 15
+   * - downlink read ahead
+     - 1.625
+     - 24 bytes from the request to the frame, 2 bytes of pad registers
+   * - uplink read ahead
+     - 1.55
+     - 29 bytes from the request to the slot, 2 bytes of pad registers
+   * - tolerance
+     - 0.236 (DL), 0.211 (UL)
+     - 4 core cycles of lock tolerance and 2 line bytes of framer tolerance
+   * - *L*\ :sub:`DL`, *L*\ :sub:`UL`
+     - 0 to 1
+     - fixed latency at the pins, up to 260 ns
+
+DL_OFFSET, lower limit. A carrier's five messages may come last in their group,
+with *m* = 0 in slot 20. Positions 20\ *g* to 20\ *g* + 3 are then complete at
+19.95 BF, and position 20\ *g* is sent at ``DL_OFFSET`` BF, so
+
+    ``DL_OFFSET`` ≥ 19.95 + *p*\ :sub:`DL` + 1.625 + 0.236 = 21.81 + *p*\ :sub:`DL`.
+
+With the estimated *p*\ :sub:`DL` of 0.53 BF this is 22.34, and the register
+limit of 24 leaves 1.66 BF. The limit holds as long as the downlink receive
+pipeline stays at or under 78 core cycles (2.17 BF), and the design must keep it
+there.
+
+DL_OFFSET, upper limit. A carrier's message with *m* = 4 may come first, in
+slot 0. Position 20\ *g* + 19 then arrives at 0.95 BF and overwrites entry
+(20\ *g* + 19) mod 256, whose previous sample, position 20\ *g* + 19 − 256, is
+sent at 19 − 256 + ``DL_OFFSET`` + *L*\ :sub:`DL`. The old sample must go first,
+so
+
+    ``DL_OFFSET`` ≤ 256 − 19 + 0.95 − 1 − 0.236 = 236.71,
+
+counting neither the receive pipeline nor the read ahead, both of which help.
+The largest legal value is 236.
+
+UL_OFFSET, lower limit. RP3 transmit group *g* starts ``UL_OFFSET`` BF after
+CPRI basic frame 20\ *g* starts. Slot *i* = 4\ *m* + *c* starts 0.95 *i* BF into
+the group and carries positions up to 20\ *g* + 4\ *m* + 3, whose basic frame
+ends at 4\ *m* + 4. The read is earliest against its data in slot 16, which starts
+at 15.2 BF and needs position 19, complete at 20 BF, 4.8 BF later. So
+
+    ``UL_OFFSET`` ≥ 4.8 + *p*\ :sub:`UL` + 1.55 + 0.211 = 6.56 + *p*\ :sub:`UL`.
+
+With the estimated 0.42 BF this is 6.98, and the limit of 8 leaves 1.02 BF. It
+holds as long as the uplink receive pipeline stays at or under 51 core cycles
+(1.42 BF).
+
+UL_OFFSET, upper limit. Slot 3 reads position 20\ *g* at 2.85 BF into its group,
+and the sample of position 20\ *g* + 256 reaches the same entry when its basic
+frame ends, at 257 BF. So
+
+    ``UL_OFFSET`` ≤ 257 − 2.85 − 1 − 0.211 = 252.94,
+
+again without the pipeline or the read ahead, and the limit of 250 leaves 2.94
+BF.
+
+The reset value 40 lies well inside both ranges. The register rejects values
+outside them, as the interface specification states in its section on frame
+timing. The model computes the same four margins from these terms.
+
+Control words
+-------------
+
+``cpri_tx_framer`` selects each control word from its own sources. It builds the
+sync byte, HFN and BFN from the mark, and the L1 in-band words Z.2.0, Z.66.0,
+Z.130.0 and Z.194.0 from ``L1_TX_VERSION_STARTUP``, ``L1_TX_CONTROL``,
+``CW_POINTER`` and the receiver's loss of frame (LOF, which also drives RAI).
+Subchannels 16 to *p*\ :sub:`e` − 1 come from the downlink control-word buffer,
+and every other word is zero. None of them can come from the SRAM's power-up
+content, because both buffers are cleared after reset and the buffer bytes stay
+zero until the framer is aligned.
+
+Vendor records
+~~~~~~~~~~~~~~
+
+The vendor-specific bytes of a hyperframe carry 17-byte records. Byte 0 is a
+descriptor (valid, control or timing, time stamp) and bytes 1 to 16 are the
+message's payload. The descriptor matters because the buffer is sent again in
+every hyperframe. A record without it could not be told from the one before,
+and a message written once would repeat until it was overwritten. The writer
+therefore rewrites every record position in every hyperframe, with a new
+message or with 17 zero bytes.
+
+A hyperframe holds 4 (*p*\ :sub:`e` − 16) vendor bytes and ⌊4 (*p*\ :sub:`e` −
+16) / 17⌋ records. At *p*\ :sub:`e` = 64 that is 192 bytes and 11 records, whose
+first bytes lie at W = 16, 33, 50, 83, 100, 117, 150, 167, 184, 217 and 234. The
+records come in threes in the first three quarters of the hyperframe and in a
+pair in the last, so the gaps between them are 17, 17, 33, 17, 17, 33, 17, 17,
+33, 17 and 38 basic frames. The capacity for each pointer is tabled in the
+interface specification, section on vendor-specific records. The RP3 link offers
+12.8 control slots per hyperframe, more than any pointer's capacity, so excess
+messages are dropped, counted in ``DL_CW_DROPS`` and raise ``DL_CW_DROP``.
+
+Downlink writer
+~~~~~~~~~~~~~~~
+
+``dl_cw_translator`` keeps the received control and timing messages in a queue
+of four. It writes one buffer entry per basic frame, at W\ :sub:`write` =
+W\ :sub:`sched` − 32 (mod 256), so every byte that it writes is sent 224 BF
+later. When it reaches the first byte of a record, it takes the oldest waiting
+message into its own record register, or none, and writes that record's 17
+bytes over the next entries of the grid. The message leaves the queue at that
+moment. A message that arrives while four wait is dropped.
+
+At 11 messages per hyperframe spread evenly over the groups (one in 55 of every
+64 groups, each in slot 20), the reference model finds no drop for any phase of
+the pattern against the record grid. At most three messages wait at once, and
+at most four if the one in the record register is counted, so the queue of four
+is enough. At 12.8 messages per hyperframe, 9 of every 64 messages are dropped
+in steady state.
+
+The two-port SRAM has no conflict handling, so the writer stays clear of the
+reader. The writer may write entry *j* only while (W\ :sub:`sched` − *j*) mod
+256 lies in 16 to 240. Thirty-two behind leaves 16 entries of slack on the near
+side for the framer's tolerance and the crossing, and an RTL assertion checks
+the window on every write. After reset the writer clears all 256 entries
+through port A before the scheduler starts.
+
+Uplink reader
+~~~~~~~~~~~~~
+
+``cpri_rx_framer`` writes every control word that it receives in sync to entry
+W of the uplink buffer, through port A on ``cpri_rx_clk``. The writer follows the
+radio and cannot wait, so the core reads 128 entries behind it, half a
+hyperframe. ``ul_cw_translator`` follows the receiver's W from the hyperframe
+start strobes (36 core cycles an entry). After each sync acquisition it starts
+to read entry 0 when the receiver is at entry 128, and at each later strobe it
+checks that it is at 128 ± 1 and restarts otherwise. The same window assertion
+(16 to 240) covers every read. The records parsed go into a queue of four, and
+slot 20 of each RP3 group takes the oldest one. Slot 20 comes every 20 BF,
+faster than any record rate, and the model finds at most two records waiting at
+*p*\ :sub:`e` = 64, so uplink drops occur only while the RP3 transmitter is not
+locked.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Size (um, from the kit's LEF)
+   * - ``u_dl_fifo[0..3]``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - one port, core clock gated per carrier; writes from the parser, reads
+       for ``dl_frame_builder``
+     - 416.64 x 118.78
+   * - ``u_ul_fifo[0..3]``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - one port, core clock gated per carrier; writes from
+       ``ul_sample_unpack``, reads for ``rp3_msg_builder``
+     - 416.64 x 118.78
+   * - ``u_dl_cwbuf``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - port A core (write), port B ``cpri_tx_clk`` (read)
+     - 419.95 x 136.97
+   * - ``u_ul_cwbuf``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - port A ``cpri_rx_clk`` (write), port B core (read)
+     - 419.95 x 136.97
+
+Every macro has all its pins on one long edge. Bit masks are tied to ones, BIST
+inputs off and ``*_DLY`` to one, so the driven inputs are address, data and the
+three enables.
+
+The SRAM clock-to-output is 5.1 to 5.3 ns at the slow corner, 5.6 ns with the 5%
+derate, against 7.23 − 0.22 = 7.01 ns of core period after the setup
+uncertainty. Each core-clock SRAM output therefore goes straight into a flop
+placed at its pins, with no logic between, which leaves about 1.1 ns for the
+wire and the flop's setup. The downlink buffer's read port is the exception. Its
+output passes a 2:1 select (buffer byte or the framer's own word) into the
+control-word register in one ``cpri_tx_clk`` cycle, because a flop at the pins
+would make the read two cycles. That path has 16.28 − 0.49 = 15.79 ns for 5.6
+ns of SRAM and one multiplexer, with no exception. The framer reads entry W in
+the last byte of the basic frame before W.
+
+On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
+against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
+clock pins are balanced with their flops, and each SRAM input gets one delay
+cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case.
+
+Core read path
+~~~~~~~~~~~~~~
+
+The downlink read path runs from the synchronized basic-frame request to the
+write into the transmit crossing FIFO. It is fixed, because the radio measures
+the link delay once for CPRI delay calibration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - synchronized request seen, tag checked, read of all four FIFOs issued
+   * - 1
+     - address flop inside ``sample_fifo``
+   * - 2
+     - SRAM access
+   * - 3
+     - data flop at the SRAM pins
+   * - 4
+     - rounding and saturation flop
+   * - 5
+     - write into ``u_cpri_tx_fifo``
+
+Five cycles are planned against the limit of 8 in the specification's
+requirements. An RTL assertion checks that every write follows its request by
+exactly 5 cycles, also when the answer is zero, and the project script
+``tests/read_path/run.sh`` measures it.
+
+Resets
+------
+
+``rst_n`` resets every domain. It is asserted asynchronously and released
+through a two-flop synchronizer in each domain. Each line domain also has a
+soft reset bit in ``SOFT_RESET``, and its raw reset is ``rst_n`` and not that
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Inside the chip
+   * - ``rst_n``
+     - every register at its reset value; after release the sample FIFOs and
+       both buffers clear (256 core cycles) and the scheduler starts when all
+       clears are done; both transmitters start their frames at once
+   * - ``RP3_RX``
+     - framer and receive FIFO held; no group starts reach the scheduler, so
+       the downlink timing runs on; the downlink FIFOs send what they hold and
+       then zeros, because every read leaves a zero
+   * - ``CPRI_TX``
+     - framer and transmit FIFO held; no requests reach the core, so no
+       downlink FIFO entry is read; samples keep arriving at their positions;
+       after release the next hyperframe mark aligns the framer
+   * - ``CPRI_RX``
+     - framer and receive FIFO held, LOF and RAI sent; the uplink timing runs
+       on and the uplink FIFOs go to zero after one hyperframe; the uplink
+       reader restarts at the next sync acquisition
+   * - ``RP3_TX``
+     - framer and transmit FIFO held; after release the next mark, within
+       five groups, aligns the framer
+
+No port accepts a transfer while the logic behind it is in reset. A line domain
+in reset ignores its pads, and its crossing FIFO is held empty on both sides.
+The core side of that FIFO has its own reset in ``reset_ctrl``. It is asserted in
+the cycle after the soft reset bit rises, and it is released only when the bit
+is low again and the line side has come out of reset and reported back. The line
+side reports through a flop that its reset clears and that then goes high, and
+that flop crosses into the core through a ``sync_2ff``. Neither side of the FIFO
+can therefore see a pointer of the other side in mid-reset. A byte in the first
+line cycle after a receive domain's release is taken, and the bench checks it.
+
+In test mode every domain reset is ``rst_n`` directly, bypassing the
+synchronizers, and the soft resets are ignored.
+
+Clock gating
+------------
+
+Ten clock gates, each a ``clock_gate`` wrapper around sg13g2_slgcp_1 with
+``scan_en`` as its test enable, cut the core clock where a part of the design
+has nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock of
+     - Enabled while
+   * - ``u_gate_dl_carrier[0..3]``
+     - downlink sample FIFO of the carrier
+     - the carrier's downlink bit is set or its clear is running
+   * - ``u_gate_ul_carrier[0..3]``
+     - uplink sample FIFO of the carrier
+     - the carrier's uplink bit is set or its clear is running
+   * - ``u_gate_dl_path``
+     - ``rp3_msg_parser``, ``address_map``, ``dl_frame_builder``
+     - ``DL_ENABLE``
+   * - ``u_gate_ul_path``
+     - ``ul_sample_unpack``, ``rp3_msg_builder``
+     - ``UL_ENABLE``
+
+The scheduler, the translators, the register file and the crossing FIFOs' core
+sides run on the free core clock. The gated branches reach their flops about
+0.3 ns after the free ones (estimate), which the clock tree balances.
+
+Modes
+-----
+
+The design has two modes, ``func`` and ``shift``. In ``shift`` all five clock
+pads are driven at 20 MHz in phase, so a shift path between domains is timed
+like any other path.
+
+Full scan uses eight chains. In test mode the scan inputs come from line data
+pads and the scan outputs leave through a ``test_mode`` multiplexer in front of
+eight transmit data pads. The multiplexers stand in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan in
+     - Scan out
+   * - 0 to 3
+     - ``rp3_rx_data[3:0]``
+     - ``rp3_tx_data[3:0]``
+   * - 4 to 7
+     - ``cpri_rx_data[3:0]``
+     - ``cpri_tx_data[3:0]``
+
+Our own OpenDB scripts insert scan. After synthesis they swap each flop for its
+scan flop, after global placement they stitch the chains by location, and once
+the clock tree is built they reorder each chain by clock-tree leaf. Where a
+chain changes clock domain it passes a lockup latch, sg13g2_dllrq_1 clocked by
+the launching domain's clock on its active-low enable. The latch holds the old
+value while the launching clock is high and passes the new one after its
+falling edge, which gives every crossing shift path half a shift period (25 ns)
+of hold margin against the difference between the long core tree and the short
+line trees. A script lists the lockup latches, and the list must match the
+chains. No chain ends on a synchronizer's first stage.
+
+Pads and floorplan
+------------------
+
+The die is square inside a full pad ring. Every pad cell is 80 x 180 um, with
+a 70 um bond pad and a 70 um seal offset outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Total
+   * - West
+     - ``core_clk`` (slot next to the southwest corner), ``rp3_rx_clk``,
+       ``rp3_rx_data[7:0]``, ``rp3_rx_k``, ``test_mode``, ``scan_en`` (13)
+     - core pair, IO pair
+     - 17
+   * - South
+     - ``rp3_tx_clk``, ``rp3_tx_fwd_clk``, ``rp3_tx_data[7:0]``, ``rp3_tx_k``
+       (11)
+     - core pair, IO pair
+     - 15
+   * - North
+     - ``cpri_tx_clk``, ``cpri_tx_fwd_clk``, ``cpri_tx_data[7:0]``,
+       ``cpri_tx_k`` (11)
+     - core pair, IO pair
+     - 15
+   * - East
+     - ``cpri_rx_clk``, ``cpri_rx_data[7:0]``, ``cpri_rx_k``, four SPI pads,
+       ``rst_n``, ``irq`` (16)
+     - core pair
+     - 18
+
+``core_clk`` keeps the corner slot of the previous part's pinout, so that
+boards carry over. Each line clock pad sits in the middle of its own data pads.
+The east side gets only the core pair, and the ring's IO rails reach it through
+the pad cells.
+
+The size is an estimate until the first synthesis. About 700,000 um\ :sup:`2` of
+standard cells after scan and 510,949 um\ :sup:`2` of SRAM (8 x 49,488 plus 2 x
+57,520) at 53% utilization need 2.28 mm\ :sup:`2` of core, about 1,510 um
+square. The ring adds 180 + 70 + 70 = 320 um per side, and the core ring with its
+spacing about 50 um more, so the die is near 2,250 um square. Between the
+corner cells that leaves 2,250 − 2 x 140 − 2 x 180 = 1,610 um per side, room for
+20 pad cells, and the fullest side needs 18.
+
+The SRAMs stand in two columns in the middle of the core, each macro with its
+pin edge horizontal, in back-to-back pairs whose pin edges face away from each
+other. The downlink column holds the four downlink FIFOs with ``u_dl_cwbuf`` at
+its north end, next to the CPRI transmitter, and stands west of centre. The
+uplink column holds the four uplink FIFOs with ``u_ul_cwbuf`` at its south end
+and stands east of centre. RP3 receive logic and its crossing FIFO lie along the
+west edge, CPRI transmit along the north, CPRI receive, SPI and reset along the
+east, and RP3 transmit along the south. The downlink thus flows from west to
+north through its column, and the uplink from east to south through the other.
+
+A channel that one pin edge faces is at least 60 um wide, and one that two pin
+edges share is at least 120 um, so that the SRAM output flops fit at the pins
+inside the 40 um halos. A column is then about 137 + 60 + 2 x 119 + 120 + 2 x
+119 = 793 um tall and 420 um wide (estimate). Soft blockages keep other logic out
+of the narrow channels. The floorplan script finds every macro and pad by query,
+and a CI script holds the placed design to these rules.
+
+Power
+-----
+
+Core power enters on TopMetal1 and TopMetal2 from a core ring fed by the four
+core supply pairs of the pad ring. Metal1 rails are strapped up to the top
+metals through stacked vias, and Metal5 straps cross each SRAM's Metal4 supply
+pins. Signals use Metal1 to Metal5 only. The design is one flat level, so the
+whole static IR drop limit of 3% per rail (36 mV at the nominal 1.2 V) belongs
+to it, counted from the pads' feed points. A project script checks every grid
+segment and via against the DC current limits of the technology LEF.
+
+Clock trees
+-----------
+
+The core tree starts at the southwest corner pad, runs a buffered trunk of
+about 1.5 mm (estimate) to the core centre and fans out from there to the two SRAM columns
+and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns,
+measured over every sink, SRAM clock pins and clock gate pins included.
+
+Each line tree starts at its pad in the middle of a side and stays local,
+within 3.5 ns of insertion and 0.5 ns of skew. At the fast corner it must also
+stay under about 0.85 ns from the pad to the capture flops. The clock and data
+inputs use the same pad cell, so their pad delays cancel, and the 1.0 ns input
+minimum must cover the tree, the 50 ps hold uncertainty and the flop's hold
+time of up to about 0.1 ns at fast. The capture flops therefore sit at the pads.
+A project script measures insertion and skew of all five trees.
+
+The receive budgets of the specification's requirements already contain the
+SerDes total jitter, peak to peak at 1e-12, so no jitter is added to the
+uncertainty. A jitter figure must be known as peak to peak at a stated error
+rate before it enters a budget. At 1e-12 the total jitter is about 14 times the
+random RMS jitter, so a peak-to-peak figure taken for an RMS one overstates the
+edge error about fourteenfold ("Gigabit Ethernet on Artix-7 without a vendor
+toolchain", section on the dual-Dirac split). A forwarded-clock link
+samples each edge afresh against the clock that travelled beside it, so its
+jitter does not build up over a frame (same reference, section on the margin
+law).
+
+TX output hold
+--------------
+
+The forwarded clock leaves through a short path from its reference pad, and its
+data flops sit at the pads on the same tree. Clock and data use the same output
+pad cell, 16 mA or 30 mA as the slow-corner output budget requires. The data
+must change between 1.0 + 0.05 = 1.05 ns and 13.02 − 5.9 − 0.39 = 6.73 ns
+(RP3) or 16.28 − 7.3 − 0.49 = 8.49 ns (CPRI) after the forwarded clock edge at
+the pins.
+
+At the fast corner a 10 pF pad rises in 1.84 ns and falls in 1.50 ns. With 5%
+OCV the clock pin is late at 1.93 ns and a falling data pin early at 1.43 ns,
+so a falling data bit gains 0.50 ns on the rising clock. If the data path inside
+the chip is longer than the clock path by Δ, the data changes Δ − 0.50 after the
+clock edge at the pins. With the natural Δ of about 0.95 ns this is 0.45 ns,
+0.6 ns short of 1.05 ns, on all 18 TX data and K pins. We need Δ ≥ 1.55 ns and
+plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
+and four or five placed delay cells per pin in the ``output_delay`` wrapper,
+about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
+both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
+checks it on every TX pin.
+
+Hold budget
+-----------
+
+Hold buffers must stay under 8% of the standard-cell area over all corners and
+modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_1
+(16.3 um\ :sup:`2`). Our estimate is 420 SRAM input pins (43 on each FIFO, 38
+on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
+one cell on about 15% of the 7,500 scan hops once the chains follow the
+clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
+(estimate). A report from the final database gives the real share.
+
+Sizing
+------
+
+The four line crossing FIFOs set the size. Their words add up to 608 bits, so
+each entry of depth costs 608 storage flops plus their share of the read
+multiplexers. ``LINE_FIFO_DEPTH`` is 8 in the plan and may be set from 4 to 16
+after the first synthesis to come nearest 32,000 cells. Throughput does not
+depend on it, because the core reads each crossing FIFO once per basic frame or
+slot. The cell count of the first synthesis and the depth chosen are recorded
+in this section.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is written from the interface
+specification. It takes an RP3 receive byte stream and gives the CPRI basic
+frames that must leave at each position, and takes a CPRI receive stream and
+gives the RP3 groups. It also holds the record grid, the control-message
+queues, the offset margins of this page and the register map. Its tests run
+with ``python3 -m pytest -q tests/model``.
+
+The self-checking testbench is written from the specification by someone other
+than the RTL's author. Its workload run keeps both links full and prints
+``FIGURE core_cycles_per_sample``, the largest over the eight carrier streams,
+measured after the FIFOs have filled and over a whole number of groups (720
+core cycles). A window that cuts a carrier's five-message burst reads 36.28 on a
+correct design, and over 26 groups every stream counts 520 samples, or 36.00.
+The other runs and project scripts, and the design faults that each covers, are
+listed in *Bonobo-IWF design review*.
