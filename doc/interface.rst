@@ -344,11 +344,13 @@ the same ``CW_POINTER``.
 Hyperframe sync
 ~~~~~~~~~~~~~~~
 
-Out of sync, the receiver takes any K28.5 as byte 0 of W = 0. When the next
-K28.5 comes exactly 4,096 bytes later, the receiver is in sync. In sync, a
+Out of sync, the receiver takes any K28.5 as byte 0 of W = 0, and a later
+K28.5 restarts that candidate. When the next K28.5 comes exactly 4,096 bytes
+later, the receiver is in sync. In sync, a
 missing K28.5 at byte 0 of W = 0 is a miss, and three misses in consecutive
-hyperframes lose sync (``IRQ_STATUS.CPRI_RX_SYNC_LOSS``). Any other K
-character is a line error. HFN is read from the control word at W = 64. Basic
+hyperframes lose sync (``IRQ_STATUS.CPRI_RX_SYNC_LOSS``). In sync, any other
+K character, a K28.5 elsewhere included, is a line error. A received HFN of
+149 or more is followed by 0. HFN is read from the control word at W = 64. Basic
 frames of a hyperframe before its HFN byte take the previous HFN plus one,
 modulo 150. The receiver forwards nothing until it has read one HFN in sync.
 
@@ -451,7 +453,10 @@ Each transmitter runs on its own counters and is aligned to the core's
 timing at the first mark after its reset: once per hyperframe for the CPRI
 transmitter and once every five groups for the RP3 transmitter. After that
 it runs free and only moves again when a mark finds it more than two byte
-clocks away. So once aligned, every CPRI basic frame is 16 bytes and every
+clocks away, or finds another HFN or BFN (CPRI). The hyperframe or group in
+which such a move happens is cut short or lengthened, its first sync byte
+may be missing, and up to three basic frames or messages after it carry zero
+samples. So once aligned, every CPRI basic frame is 16 bytes and every
 RP3 group 400 bytes. Before its first mark, a transmitter starts its frame at
 its reset release and sends zero I/Q (CPRI) or zero samples (RP3), with its
 control words and idle bytes in the normal format.

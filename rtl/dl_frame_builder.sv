@@ -1,0 +1,137 @@
+`default_nettype none
+
+// Downlink basic-frame builder. Each request from the CPRI transmitter reads the four
+// sample FIFOs at the requested W, provided the scheduler is locked and the request is two
+// frames ahead of the scheduler's own position, rounds the samples to 15 bits and writes
+// one word to the transmit crossing FIFO. Every request gives a word with the same fixed
+// latency, with zero I/Q where nothing was read.
+module dl_frame_builder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_toggle,
+  input  logic [15:0]  req_pos,
+  input  logic [15:0]  sched_dl_pos,
+  input  logic         sched_dl_locked,
+  input  logic [3:0]   cfg_carrier_enable,
+  output logic         fifo_rd_en,
+  output logic [7:0]   fifo_rd_addr,
+  input  logic [3:0]   fifo_rd_valid,
+  input  logic [127:0] fifo_rd_data,
+  output logic         tx_wr_en,
+  output logic [135:0] tx_wr_data,
+  input  logic         tx_full
+);
+
+  localparam logic [7:0] LAST_HFN = 8'd149;
+
+  function automatic logic [14:0] round_sample(input logic [15:0] sample);
+    if (sample == 16'h7FFF) begin
+      return 15'h3FFF;
+    end
+    return sample[15:1] + {14'd0, sample[0]};
+  endfunction
+
+  // request strobe
+  logic request_sync;
+  logic request_seen;
+  logic strobe;
+
+  sync_2ff u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (req_toggle),
+    .q    (request_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+    end
+  end
+
+  assign strobe = request_sync != request_seen;
+
+  // expected request
+  // The scheduler position plus two is registered, so the compare in the strobe cycle is a
+  // plain equality. Requests land near the middle of a basic frame, so the one cycle of
+  // lag at the frame boundary never matters.
+  logic [15:0] expected_pos;
+  logic        locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_pos <= 16'd0;
+      locked <= 1'b0;
+    end else begin
+      locked <= sched_dl_locked;
+      if (sched_dl_pos[7:1] == 7'h7F) begin
+        expected_pos[15:8] <= (sched_dl_pos[15:8] == LAST_HFN) ? 8'd0 : sched_dl_pos[15:8] + 8'd1;
+      end else begin
+        expected_pos[15:8] <= sched_dl_pos[15:8];
+      end
+      expected_pos[7:0] <= sched_dl_pos[7:0] + 8'd2;
+    end
+  end
+
+  // sample FIFO read, cycle 0
+  // req_pos is held by the transmitter from four of its cycles before the toggle, so it is
+  // taken here in the strobe cycle without a register of its own.
+  assign fifo_rd_en = strobe && locked && (req_pos == expected_pos);
+  assign fifo_rd_addr = req_pos[7:0];
+
+  // pipeline control, cycles 1 to 4
+  logic [4:1]  stage_valid;
+  logic [3:1]  stage_read;
+  logic [15:0] word_pos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 4'd0;
+      stage_read <= 3'd0;
+      word_pos <= 16'd0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], strobe};
+      stage_read <= {stage_read[2:1], fifo_rd_en};
+      if (strobe) begin
+        word_pos <= req_pos;
+      end
+    end
+  end
+
+  // rounding, cycle 3 into the flop of cycle 4
+  logic [119:0] rounded_iq;
+
+  always_ff @(posedge clk) begin
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      if (stage_read[3] && fifo_rd_valid[carrier] && cfg_carrier_enable[carrier]) begin
+        rounded_iq[119 - 30 * carrier -: 30] <= {round_sample(fifo_rd_data[32 * carrier + 16 +: 16]),
+                                                 round_sample(fifo_rd_data[32 * carrier +: 16])};
+      end else begin
+        rounded_iq[119 - 30 * carrier -: 30] <= 30'd0;
+      end
+    end
+  end
+
+  // transmit FIFO write, stored at the edge that ends cycle 4
+  assign tx_wr_en = stage_valid[4] && !tx_full;
+  assign tx_wr_data = {word_pos, rounded_iq};
+
+  // Requests come 36 cycles apart, so one word_pos register serves the whole pipeline.
+  // The write must follow its strobe by exactly five edges: the core read path latency is
+  // fixed for CPRI delay calibration and the specification allows at most 8 cycles.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n, 5)) begin
+      assert (!strobe || (stage_valid == 4'd0))
+        else $error("request strobe while the previous word is in the pipeline");
+      assert (!tx_wr_en || $past(strobe, 4))
+        else $error("transmit FIFO write not five cycles after its strobe");
+      assert (!$past(strobe, 4) || tx_wr_en || tx_full)
+        else $error("request strobe without its transmit FIFO write");
+    end
+  end
+
+endmodule
+
+`default_nettype wire

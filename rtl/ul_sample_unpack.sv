@@ -1,0 +1,39 @@
+`default_nettype none
+
+// Uplink basic frames from the crossing FIFO to the four sample FIFOs, at the frame's W
+module ul_sample_unpack (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fifo_empty,
+  input  logic [135:0] fifo_data,
+  output logic         fifo_pop,
+  input  logic [3:0]   cfg_carrier_enable,
+  output logic [3:0]   sample_wr_en,
+  output logic [7:0]   sample_wr_addr,
+  output logic [127:0] sample_wr_data
+);
+
+  assign fifo_pop = !fifo_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_wr_en <= 4'd0;
+    end else begin
+      sample_wr_en <= {4{!fifo_empty}} & cfg_carrier_enable;
+    end
+  end
+
+  // 15-bit I and Q become 16 bits with a zero below
+  always_ff @(posedge clk) begin
+    if (!fifo_empty) begin
+      sample_wr_addr <= fifo_data[127:120];
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        sample_wr_data[32 * carrier +: 32] <= {fifo_data[119 - 30 * carrier -: 15], 1'b0,
+                                               fifo_data[104 - 30 * carrier -: 15], 1'b0};
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire
