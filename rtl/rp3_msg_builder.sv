@@ -78,6 +78,14 @@ module rp3_msg_builder (
     end
   end
 
+  // One request at a time, since the snapshot below feeds the whole pipeline
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!strobe || step == '0)
+        else $error("request strobe while the previous message is being built");
+    end
+  end
+
   // Cycle 0: request and scheduler snapshot
   logic [10:0] slot_group;
   logic [4:0]  slot_index;
@@ -103,8 +111,7 @@ module rp3_msg_builder (
   logic [1:0]  carrier;
   logic        is_control_slot;
 
-  assign carrier         = slot_index[1:0];
-  assign is_control_slot = slot_index == 5'd20;
+  assign carrier = slot_index[1:0];
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
@@ -115,7 +122,8 @@ module rp3_msg_builder (
         expect_group <= sched_group;
         expect_slot  <= sched_slot + 5'd2;
       end
-      base_quad <= {slot_group[3:0], 2'b0} + slot_group[5:0] + {3'b0, slot_index[4:2]};
+      base_quad       <= {slot_group[3:0], 2'b0} + slot_group[5:0] + {3'b0, slot_index[4:2]};
+      is_control_slot <= slot_index == 5'd20;
     end
     if (step[1]) begin
       slot_match <= sched_locked && expect_group == slot_group && expect_slot == slot_index;
@@ -166,7 +174,8 @@ module rp3_msg_builder (
   end
 
   // Message assembly
-  // Samples are shifted in as they return; a missing rd_valid leaves a zero sample.
+  // Samples are shifted in as they return, and a missing rd_valid leaves a zero sample. The
+  // control slot skips the shift to keep the control payload.
   logic [23:0]  header;
   logic [127:0] payload;
   logic [31:0]  sample;
@@ -190,7 +199,7 @@ module rp3_msg_builder (
         header <= EMPTY_HEADER;
       end
     end
-    if (step[6] || step[7] || step[8] || step[9]) begin
+    if ((step[6] || step[7] || step[8] || step[9]) && !is_control_slot) begin
       payload <= {payload[95:0], sample_valid ? sample : 32'd0};
     end
   end

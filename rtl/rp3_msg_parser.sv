@@ -2,10 +2,10 @@
 
 // Downlink RP3 message parser.
 //
-// We take one message from the receive crossing FIFO at a time. The cycle after the pop looks the
-// address up in the map and works out the sample base address (20 g + 4 m) mod 256, the next one
-// decides, and a sample message then writes its four samples to its carrier's FIFO on four
-// consecutive cycles. Control and timing messages go to the control-word translator as a pulse.
+// We take one message at a time from the receive crossing FIFO and hold it while the address map
+// looks it up over two cycles. The cycle after that decides: a mapped sample message for an
+// enabled carrier writes its four samples to entries (20 g + 4 m + k) mod 256 on four consecutive
+// cycles, and a control or timing message goes to the control-word translator as a pulse.
 module rp3_msg_parser (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,13 +38,17 @@ module rp3_msg_parser (
   logic [5:0]   word_timestamp;
   logic [127:0] word_payload;
 
-  logic         lookup_step;
-  logic         decide_step;
+  logic         busy;
+  logic [2:0]   step;
   logic         writing;
   logic [1:0]   write_index;
+  logic         write_start;
+  logic         write_last;
+  logic         done;
 
   // Pop and hold
-  assign fifo_pop = !fifo_empty && !lookup_step && !decide_step && !writing;
+  // busy is a flop of its own so that the pop, which enables every word flop, stays shallow.
+  assign fifo_pop = !fifo_empty && !busy;
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
@@ -58,14 +62,13 @@ module rp3_msg_parser (
   assign word_timestamp = word_message[133:128];
   assign word_payload   = word_message[127:0];
 
-  // Lookup
+  // Lookup, two cycles
   logic       map_hit;
   logic [1:0] map_carrier;
-  logic       lookup_hit;
-  logic [1:0] lookup_carrier;
   logic [5:0] base_quad;
 
   address_map u_address_map (
+    .clk     (clk),
     .cfg_map (cfg_map),
     .address (word_address),
     .hit     (map_hit),
@@ -74,10 +77,8 @@ module rp3_msg_parser (
 
   // 20 g + 4 m is a multiple of four, so only (5 g + m) mod 64 is kept.
   always_ff @(posedge clk) begin
-    if (lookup_step) begin
-      lookup_hit     <= map_hit;
-      lookup_carrier <= map_carrier;
-      base_quad      <= {word_group[3:0], 2'b0} + word_group[5:0] + word_timestamp;
+    if (step[0]) begin
+      base_quad <= {word_group[3:0], 2'b0} + word_group + word_timestamp;
     end
   end
 
@@ -86,19 +87,21 @@ module rp3_msg_parser (
   logic is_cw;
   logic is_known;
   logic stamp_legal;
-  logic write_start;
+  logic decide;
 
+  assign decide      = step[2];
   assign is_sample   = word_type == TYPE_SAMPLE;
   assign is_cw       = word_type == TYPE_CONTROL || word_type == TYPE_TIMING;
   assign is_known    = is_sample || is_cw || word_type == TYPE_EMPTY;
   assign stamp_legal = word_timestamp <= 6'd4;
-  assign write_start = decide_step && is_sample && stamp_legal && lookup_hit
-                       && cfg_carrier_enable[lookup_carrier];
+  assign write_start = decide && is_sample && stamp_legal && map_hit && cfg_carrier_enable[map_carrier];
+  assign write_last  = writing && write_index == 2'd3;
+  assign done        = (decide && !write_start) || write_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_step  <= 1'b0;
-      decide_step  <= 1'b0;
+      busy         <= 1'b0;
+      step         <= '0;
       writing      <= 1'b0;
       write_index  <= '0;
       cw_msg_valid <= 1'b0;
@@ -106,18 +109,18 @@ module rp3_msg_parser (
       ev_malformed <= 1'b0;
       sample_wr_en <= 1'b0;
     end else begin
-      lookup_step  <= fifo_pop;
-      decide_step  <= lookup_step;
-      cw_msg_valid <= decide_step && is_cw;
-      ev_malformed <= decide_step && (!is_known || (is_sample && !stamp_legal));
-      ev_unmapped  <= decide_step && is_sample && stamp_legal && !lookup_hit;
+      busy         <= fifo_pop || (busy && !done);
+      step         <= {step[1:0], fifo_pop};
+      cw_msg_valid <= decide && is_cw;
+      ev_malformed <= decide && (!is_known || (is_sample && !stamp_legal));
+      ev_unmapped  <= decide && is_sample && stamp_legal && !map_hit;
       sample_wr_en <= writing;
       if (write_start) begin
         writing     <= 1'b1;
         write_index <= '0;
       end else if (writing) begin
         write_index <= write_index + 2'd1;
-        if (write_index == 2'd3) begin
+        if (write_last) begin
           writing <= 1'b0;
         end
       end
@@ -125,9 +128,14 @@ module rp3_msg_parser (
   end
 
   // Sample writes, sample k in payload bytes 4k to 4k + 3
+  logic [1:0] write_carrier;
+
   always_ff @(posedge clk) begin
+    if (write_start) begin
+      write_carrier <= map_carrier;
+    end
     if (writing) begin
-      sample_wr_carrier <= lookup_carrier;
+      sample_wr_carrier <= write_carrier;
       sample_wr_addr    <= {base_quad, write_index};
       sample_wr_data    <= word_payload[127 - 32 * write_index -: 32];
     end
@@ -135,13 +143,21 @@ module rp3_msg_parser (
 
   // Control and timing messages, held in word_message while the pulse is high
   always_ff @(posedge clk) begin
-    if (decide_step) begin
+    if (decide) begin
       cw_msg_timing    <= word_type == TYPE_TIMING;
       cw_msg_timestamp <= word_timestamp;
     end
   end
 
   assign cw_msg_payload = word_payload;
+
+  // No pop before the held message has been used
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fifo_pop && (step != 3'b000 || writing)))
+        else $error("message popped while the previous one is in use");
+    end
+  end
 
 endmodule
 
