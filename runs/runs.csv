@@ -1,0 +1,2 @@
+run,commit,stage,wns_core_ns,wns_rp3_ns,wns_cpri_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,utilization_pct,notes
+synth_first,02b7bd2,synth,,,,,,,,882313,34309,,"LINE_FIFO_DEPTH=8; logic cells as the size check counts them; 46042 standard cells with ties; 12093 flops; top RTL not yet committed"
