@@ -28,27 +28,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2338, "target_ns": 7.2338},
-    {"port": "rp3_rx_clk", "period_ns": 13.0208, "target_ns": 13.0208},
-    {"port": "cpri_rx_clk", "period_ns": 16.2760, "target_ns": 16.2760},
-    {"port": "rp3_tx_clk", "period_ns": 13.0208, "target_ns": 13.0208},
-    {"port": "cpri_tx_clk", "period_ns": 16.2760, "target_ns": 16.2760}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "rp3_rx_clk",
+      "period_ns": 13.0208,
+      "target_ns": 13.0208
+    },
+    {
+      "port": "cpri_rx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "rp3_tx_clk",
+      "period_ns": 13.0208,
+      "target_ns": 13.0208
+    },
+    {
+      "port": "cpri_tx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "bonobo_iwf_tb",
-    "files": ["tb/bonobo_iwf_tb.sv"],
+    "files": [
+      "tb/bonobo_iwf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=jitter",
+      "+test=reset_chip",
+      "+test=reset_rp3_rx",
+      "+test=reset_cpri_rx",
+      "+test=reset_cpri_tx",
+      "+test=reset_rp3_tx",
+      "+test=registers",
+      "+test=offsets",
+      "+test=control_words",
+      "+test=control_rate",
+      "+test=line_errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bonobo_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_core_cycles_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_core_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

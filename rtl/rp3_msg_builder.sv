@@ -65,24 +65,20 @@ module rp3_msg_builder (
     end
   end
 
-  assign strobe = settle_count == 2'd3 && req_sync != req_seen;
-
   // step[n] is high in cycle n + 1 after the strobe
   logic [10:0] step;
+
+  // A request that comes while a message is still being built is dropped, and
+  // the transmitter then sends an empty message in that slot. In use requests
+  // are 34 cycles apart; only a clock gate that stops the build halfway through
+  // brings two closer together.
+  assign strobe = settle_count == 2'd3 && req_sync != req_seen && step == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
       step <= {step[9:0], strobe};
-    end
-  end
-
-  // One request at a time, since the snapshot below feeds the whole pipeline
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!strobe || step == '0)
-        else $error("request strobe while the previous message is being built");
     end
   end
 
