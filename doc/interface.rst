@@ -382,8 +382,8 @@ The transmitter sends the group and frame format of the receive link. Slot
 *i* of group *g*, for *i* from 0 to 19, is a sample message of carrier
 *c* = *i* mod 4 with sequence number *m* = *i* div 4: address
 ``UL_ADDRc``, type sample, time stamp *m*, and the uplink samples at
-positions 20 *g* + 4 *m* + *k* for *k* = 0 to 3. A position that has
-received no sample since it was last sent gives zero I/Q. Slot 20 carries
+positions 20 *g* + 4 *m* + *k* for *k* = 0 to 3. A position gives zero I/Q
+unless its sample arrived in the same hyperframe and has not been sent yet. Slot 20 carries
 the oldest waiting control or timing message, or an empty message. An empty
 message has address 0, type ``5'h1F``, time stamp 0 and a zero payload. The
 slots of an uplink carrier that ``CARRIER_ENABLE`` turns off carry empty

@@ -104,6 +104,7 @@ module rp3_msg_builder (
   logic [4:0]  expect_slot;
   logic        slot_match;
   logic [5:0]  base_quad;
+  logic        hfn_parity;
   logic [1:0]  carrier;
   logic        is_control_slot;
 
@@ -118,7 +119,8 @@ module rp3_msg_builder (
         expect_group <= sched_group;
         expect_slot  <= sched_slot + 5'd2;
       end
-      base_quad       <= {slot_group[3:0], 2'b0} + slot_group[5:0] + {3'b0, slot_index[4:2]};
+      // 20 g + 4 m is 4 (5 g + m); its bit 8, the HFN parity, is bit 6 of 5 g + m
+      {hfn_parity, base_quad} <= {slot_group[4:0], 2'b0} + slot_group[6:0] + {4'b0, slot_index[4:2]};
       is_control_slot <= slot_index == 5'd20;
     end
     if (step[1]) begin
@@ -177,8 +179,10 @@ module rp3_msg_builder (
   logic [31:0]  sample;
   logic         sample_valid;
 
-  assign sample       = fifo_rd_data[32 * carrier +: 32];
-  assign sample_valid = fifo_rd_valid[carrier];
+  // A sample whose HFN parity is not the slot's came from the last hyperframe
+  // and was never read, so it goes out as zero.
+  assign sample       = {fifo_rd_data[32 * carrier + 17 +: 15], 1'b0, fifo_rd_data[32 * carrier +: 16]};
+  assign sample_valid = fifo_rd_valid[carrier] && fifo_rd_data[32 * carrier + 16] == hfn_parity;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin

@@ -13,22 +13,35 @@ module ul_sample_unpack (
   output logic [127:0] sample_wr_data
 );
 
-  assign fifo_pop = !fifo_empty;
+  // Pops are at least eight cycles apart. A backlog in the crossing FIFO (after
+  // UL_ENABLE comes back) would otherwise write every FIFO in back-to-back cycles
+  // and overrun the sample FIFOs' staging queues while a message is being read.
+  logic [2:0] pace_count;
+  logic       pop;
+
+  assign pop = !fifo_empty && pace_count == 3'd0;
+  assign fifo_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pace_count   <= 3'd0;
       sample_wr_en <= 4'd0;
     end else begin
-      sample_wr_en <= {4{!fifo_empty}} & cfg_carrier_enable;
+      if (pop || pace_count != 3'd0) begin
+        pace_count <= pace_count + 3'd1;
+      end
+      sample_wr_en <= {4{pop}} & cfg_carrier_enable;
     end
   end
 
-  // 15-bit I and Q become 16 bits with a zero below
+  // 15-bit I and Q become 16 bits with a zero below. Until the sample is read,
+  // the LSB of I holds the parity of its HFN, so that the builder can tell a
+  // sample of this hyperframe from one left over from the last.
   always_ff @(posedge clk) begin
-    if (!fifo_empty) begin
+    if (pop) begin
       sample_wr_addr <= fifo_data[127:120];
       for (int carrier = 0; carrier < 4; carrier++) begin
-        sample_wr_data[32 * carrier +: 32] <= {fifo_data[119 - 30 * carrier -: 15], 1'b0,
+        sample_wr_data[32 * carrier +: 32] <= {fifo_data[119 - 30 * carrier -: 15], fifo_data[128],
                                                fifo_data[104 - 30 * carrier -: 15], 1'b0};
       end
     end

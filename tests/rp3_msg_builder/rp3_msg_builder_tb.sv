@@ -155,8 +155,13 @@ module rp3_msg_builder_tb;
     end else begin
       header = {cfg_ul_addr[13 * carrier +: 13], 5'h02, 6'(sequence_number)};
       if (match) begin
+        // I[0] holds the HFN parity of the sample: one from another hyperframe goes out as zero
         for (int k = 0; k < 4; k++) begin
-          payload[127 - 32 * k -: 32] = memory[carrier][(20 * group + 4 * sequence_number + k) % 256];
+          int          position;
+          logic [31:0] word;
+          position = 20 * group + 4 * sequence_number + k;
+          word = memory[carrier][position % 256];
+          payload[127 - 32 * k -: 32] = (word[16] == position[8]) ? {word[31:17], 1'b0, word[15:0]} : 32'd0;
         end
         reads_expected += 4;
       end
