@@ -371,7 +371,9 @@ a later transmit group: type control or timing from descriptor bit 6, the
 descriptor's time stamp, the address ``UL_CTRL_ADDR`` and the record's 16
 bytes as payload. The records wait in a queue of four, and one that arrives
 while four wait is dropped (``UL_CW_DROPS``, ``IRQ_STATUS.UL_CW_DROP``).
-Records are read half a hyperframe after they arrive. After each sync
+Records are read half a hyperframe after they arrive. At a loss of sync the
+records received in sync are still read, and a record cut by the loss is
+dropped without a count. After each sync
 acquisition, records are used from the first hyperframe that starts after
 HFN has been read.
 
@@ -658,7 +660,9 @@ Enables
 datapath, and the direction accepts no messages or basic frames. With
 ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
 With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
-slot. When a direction is turned on again, up to ``LINE_FIFO_DEPTH`` messages
+slot. Control messages waiting when ``DL_ENABLE`` falls are dropped, but a
+record already begun is completed. When a direction is turned on again, up to
+``LINE_FIFO_DEPTH`` messages
 or basic frames that waited in its crossing FIFO are used first. A carrier's bit in
 ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A carrier that is
 turned on again has its FIFO cleared first, which takes 256 core cycles, and

@@ -37,6 +37,7 @@ module dl_cw_translator (
   logic         queue_push;
   logic         queue_pop;
   logic [134:0] head_entry;
+  logic         keep_head;
 
   assign queue_push = cw_msg_valid && cfg_dl_enable && (queue_count != 3'(QUEUE_DEPTH));
   assign head_entry = queue_entry[queue_head];
@@ -55,10 +56,12 @@ module dl_cw_translator (
       ev_dl_cw_drop <= 1'b0;
     end else begin
       ev_dl_cw_drop <= cw_msg_valid && cfg_dl_enable && (queue_count == 3'(QUEUE_DEPTH));
+      // Turning the direction off drops the waiting messages but keeps the one whose
+      // descriptor is already in the buffer, so that its record still goes out whole.
       if (!cfg_dl_enable) begin
-        queue_head <= 2'd0;
-        queue_tail <= 2'd0;
-        queue_count <= 3'd0;
+        queue_head <= queue_head + 2'(queue_pop);
+        queue_tail <= queue_head + 2'(queue_pop) + 2'(keep_head);
+        queue_count <= 3'(keep_head);
       end else begin
         if (queue_push) begin
           queue_tail <= queue_tail + 2'd1;
@@ -169,6 +172,7 @@ module dl_cw_translator (
   assign decide = (step == LAST_STEP) && vendor && sched_dl_locked && (sched_dl_pos[7:0] == entry_frame);
   assign matched = holding && (holding_record == record);
   assign queue_pop = decide && whole && (remainder == 8'd16) && matched && (queue_count != 3'd0);
+  assign keep_head = holding && !queue_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,9 +201,6 @@ module dl_cw_translator (
             holding <= 1'b0;
           end
         end
-      end
-      if (!cfg_dl_enable) begin
-        holding <= 1'b0;
       end
     end
   end

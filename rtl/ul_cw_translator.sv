@@ -2,9 +2,10 @@
 
 // Uplink vendor-specific control words to RP3 control and timing messages. The receiver's
 // W is tracked from its hyperframe strobe, and after each sync acquisition the buffer is
-// read from entry 0 when the receiver reaches entry 128, one entry per basic frame. The
-// read bytes are parsed into 17-byte records, and each valid record waits in a queue of
-// four for the message builder.
+// read from entry 0 when the receiver reaches entry 128, one entry per basic frame. When
+// sync is lost, the reader drains what the receiver wrote in sync and then waits for the
+// next acquisition. The read bytes are parsed into 17-byte records, and each valid record
+// waits in a queue of four for the message builder.
 module ul_cw_translator (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,41 +46,81 @@ module ul_cw_translator (
     end
   end
 
-  // receiver position
+  // sync loss
+  // After a loss the reader goes on up to the entry before the tracked writer position.
+  // Normally the loss comes at W = 0 with the tracker at entry 255, which never holds a
+  // record byte. After a soft reset in mid-hyperframe the tracked entry may be one whose
+  // write was cut off, and its old contents must not complete a record.
+  logic       sync_seen;
+  logic       sync_fall;
+  logic       drain_start;
+  logic       draining;
+  logic [7:0] drain_last;
+  logic       drain_hit;
+  logic       drain_end;
+  logic       idle;
   logic       tracking;
   logic [7:0] rx_entry;
   logic [5:0] rx_cycle;
+  logic       reading;
+  logic [7:0] read_entry;
+  logic       issue;
 
+  assign sync_fall = sync_seen && !rx_sync;
+  assign drain_start = sync_fall && tracking && (reading || ((rx_entry != 8'd0) && !rx_entry[7]));
+  assign drain_end = draining && (rx_sync || drain_hit);
+  assign idle = !rx_sync && !sync_seen && !draining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_seen <= 1'b0;
+      draining <= 1'b0;
+      drain_last <= 8'd0;
+      drain_hit <= 1'b0;
+    end else begin
+      sync_seen <= rx_sync;
+      drain_hit <= draining && issue && (read_entry == drain_last);
+      if (drain_start) begin
+        draining <= 1'b1;
+        drain_last <= rx_entry - 8'd1;
+      end else if (drain_end) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  // receiver position
+  // The count runs on through a drain as the estimate of the stopped writer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking <= 1'b0;
       rx_entry <= 8'd0;
       rx_cycle <= 6'd0;
-    end else if (!rx_sync) begin
-      tracking <= 1'b0;
-    end else if (rx_hf_strobe) begin
-      tracking <= 1'b1;
-      rx_entry <= 8'd0;
-      rx_cycle <= 6'd1;
-    end else if (rx_cycle == LAST_CYCLE) begin
-      rx_entry <= rx_entry + 8'd1;
-      rx_cycle <= 6'd0;
     end else begin
-      rx_cycle <= rx_cycle + 6'd1;
+      if (rx_sync && rx_hf_strobe) begin
+        tracking <= 1'b1;
+        rx_entry <= 8'd0;
+        rx_cycle <= 6'd1;
+      end else if (rx_cycle == LAST_CYCLE) begin
+        rx_entry <= rx_entry + 8'd1;
+        rx_cycle <= 6'd0;
+      end else begin
+        rx_cycle <= rx_cycle + 6'd1;
+      end
+      if (idle || drain_end) begin
+        tracking <= 1'b0;
+      end
     end
   end
 
   // reader
   // The reader keeps its own counters, so that a strobe that moves by a cycle never skips
   // or repeats an entry. It restarts when a strobe finds it more than one entry off.
-  logic       reading;
-  logic [7:0] read_entry;
   logic [5:0] read_cycle;
   logic       start;
   logic       reader_off;
-  logic       issue;
 
-  assign start = !reading && tracking && clear_done && rx_sync && !rx_hf_strobe
+  assign start = !reading && tracking && clear_done && (rx_sync || draining) && !rx_hf_strobe
               && (rx_entry == READ_DISTANCE) && (rx_cycle == 6'd0);
   assign reader_off = (read_entry < READ_DISTANCE - 8'd1) || (read_entry > READ_DISTANCE + 8'd1);
   assign issue = reading && (read_cycle == 6'd0);
@@ -89,7 +130,7 @@ module ul_cw_translator (
       reading <= 1'b0;
       read_entry <= 8'd0;
       read_cycle <= 6'd0;
-    end else if (!rx_sync || (reading && rx_hf_strobe && reader_off)) begin
+    end else if (idle || drain_end || (reading && rx_sync && rx_hf_strobe && reader_off)) begin
       reading <= 1'b0;
     end else if (start) begin
       reading <= 1'b1;
@@ -237,6 +278,15 @@ module ul_cw_translator (
     if (rst_n && issue) begin
       assert (tracking && ((rx_entry - read_entry) >= 8'd16) && ((rx_entry - read_entry) <= 8'd240))
         else $error("control-word buffer read of entry %0d too close to receiver W %0d", read_entry, rx_entry);
+    end
+  end
+
+  // A new acquisition needs two K28.5 a hyperframe apart, and a drain lasts at most 128
+  // entries, so the drain is always over when sync returns.
+  always_ff @(posedge clk) begin
+    if (rst_n && draining) begin
+      assert (!rx_sync)
+        else $error("sync acquired again while the reader still drains up to entry %0d", drain_last);
     end
   end
 

@@ -1,4 +1,4 @@
-// Unit testbench of dl_cw_translator: clear, record layout, queue and drops
+// Unit testbench of dl_cw_translator: clear, record layout, queue, drops and DL_ENABLE
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -18,6 +18,7 @@ module dl_cw_translator_tb;
   logic [5:0]   sched_cycle = 6'd0;
   logic         locked = 1'b0;
   logic [5:0]   cfg_cw_pointer = 6'd0;
+  logic         dl_enable = 1'b1;
   logic         cwbuf_enable;
   logic         cwbuf_write;
   logic [7:0]   cwbuf_addr;
@@ -30,7 +31,7 @@ module dl_cw_translator_tb;
     .cw_msg_valid(cw_msg_valid), .cw_msg_timing(cw_msg_timing),
     .cw_msg_timestamp(cw_msg_timestamp), .cw_msg_payload(cw_msg_payload),
     .sched_dl_pos(sched_pos), .sched_dl_cycle(sched_cycle), .sched_dl_locked(locked),
-    .cfg_cw_pointer(cfg_cw_pointer), .cfg_dl_enable(1'b1),
+    .cfg_cw_pointer(cfg_cw_pointer), .cfg_dl_enable(dl_enable),
     .cwbuf_enable(cwbuf_enable), .cwbuf_write(cwbuf_write), .cwbuf_addr(cwbuf_addr),
     .cwbuf_wdata(cwbuf_wdata), .clear_done(clear_done), .ev_dl_cw_drop(ev_dl_cw_drop)
   );
@@ -52,7 +53,11 @@ module dl_cw_translator_tb;
   endtask
 
   // buffer writes, reassembled into records in the order they are written
+  // messages that may be lost when the direction is turned off are optional
   logic [135:0] expected[$];
+  bit           optional[$];
+  logic [2:0]   enable_history = 3'b111;
+  int           off_descriptors = 0;
   bit           cleared[256];
   int           clear_writes = 0;
   int           drops = 0;
@@ -63,6 +68,7 @@ module dl_cw_translator_tb;
   logic [7:0]   record_bytes[17];
 
   always @(posedge clk) begin
+    enable_history <= {enable_history[1:0], dl_enable};
     if (ev_dl_cw_drop) drops++;
     if (rst_n && cwbuf_write) begin
       check(cwbuf_enable, "write without enable");
@@ -81,6 +87,7 @@ module dl_cw_translator_tb;
         check(cwbuf_wdata[15:8] == 8'h00, "upper byte not zero");
         check(8'(sched_pos[7:0] - cwbuf_addr) == 8'd32, "entry not 32 frames behind the scheduler");
         if (v == 0) started = 1'b1;
+        if ((v % 17 == 0) && cwbuf_wdata[7] && (enable_history == 3'b000)) off_descriptors++;
         if (started) begin
           if (v >= 17 * ((4 * (pe - 16)) / 17)) begin
             check(cwbuf_wdata == 16'd0, $sformatf("byte %0d after the last record not zero", v));
@@ -92,8 +99,15 @@ module dl_cw_translator_tb;
               for (int b = 0; b < 17; b++) record[135 - 8 * b -: 8] = record_bytes[b];
               if (record[135]) begin
                 records++;
+                while (expected.size() > 1 && optional[0] && expected[0] != record) begin
+                  void'(expected.pop_front());
+                  void'(optional.pop_front());
+                end
                 if (expected.size() == 0) check(1'b0, "record without a message");
-                else check(record == expected.pop_front(), $sformatf("record %0d differs from its message", records));
+                else begin
+                  check(record == expected.pop_front(), $sformatf("record %0d differs from its message: %h", records, record));
+                  void'(optional.pop_front());
+                end
               end else begin
                 empty_records++;
                 check(record == 136'd0, "unused record not zero");
@@ -112,7 +126,10 @@ module dl_cw_translator_tb;
       cw_msg_timing = 1'($urandom);
       cw_msg_timestamp = 6'($urandom);
       cw_msg_payload = {$urandom, $urandom, $urandom, $urandom};
-      if (dut.queue_count != 3'd4) expected.push_back({1'b1, cw_msg_timing, cw_msg_timestamp, cw_msg_payload});
+      if (dl_enable && dut.queue_count != 3'd4) begin
+        expected.push_back({1'b1, cw_msg_timing, cw_msg_timestamp, cw_msg_payload});
+        optional.push_back(1'b0);
+      end
     end
     @(negedge clk);
     cw_msg_valid = 1'b0;
@@ -132,6 +149,8 @@ module dl_cw_translator_tb;
     empty_records = 0;
     tail_zero_bytes = 0;
     expected.delete();
+    optional.delete();
+    off_descriptors = 0;
     foreach (cleared[i]) cleared[i] = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -161,7 +180,48 @@ module dl_cw_translator_tb;
              pointer, records, empty_records, tail_zero_bytes, drops);
   endtask
 
+  // DL_ENABLE falls while a record is being written: the record must still go out whole,
+  // the waiting messages may be dropped, and no new record starts while it is low
+  task automatic run_disable(input logic [5:0] pointer, input int turns);
+    int cut_turns;
+    int first_record;
+    cut_turns = 0;
+    run_pointer(pointer, 0, 1);
+    repeat (36 * 256) @(posedge clk);
+    first_record = records;
+    for (int t = 0; t < turns; t++) begin
+      while (dut.queue_count > 3'd1) @(negedge clk);
+      send(2);
+      @(negedge clk);
+      while (!dut.holding) @(negedge clk);
+      repeat ($urandom_range(0, 36 * 8)) @(negedge clk);
+      if (dut.holding) cut_turns++;
+      dl_enable = 1'b0;
+      foreach (optional[i]) optional[i] = 1'b1;
+      // messages offered while the direction is off are ignored
+      repeat ($urandom_range(36, 36 * 40)) begin
+        @(negedge clk);
+        cw_msg_valid = ($urandom_range(0, 15) == 0);
+        cw_msg_payload = {$urandom, $urandom, $urandom, $urandom};
+      end
+      cw_msg_valid = 1'b0;
+      dl_enable = 1'b1;
+      repeat ($urandom_range(0, 36 * 40)) @(negedge clk);
+    end
+    while (dut.queue_count > 3'd1) @(negedge clk);
+    send(3);
+    repeat (36 * 256 * 5) @(posedge clk);
+    foreach (optional[i]) check(optional[i], "message sent after the last turn never went out");
+    check(cut_turns >= turns / 2, $sformatf("only %0d of %0d turns fell inside a record", cut_turns, turns));
+    check(off_descriptors == 0, $sformatf("%0d records started while DL_ENABLE was low", off_descriptors));
+    check(drops == 3, $sformatf("%0d drops", drops));
+    $display("pointer %0d, DL_ENABLE turned off %0d times (%0d inside a record): records %0d",
+             pointer, turns, cut_turns, records - first_record);
+  endtask
+
   initial begin
+    run_disable(6'd0, 40);
+    run_disable(6'd21, 12);
     run_pointer(6'd0, 30, 28);
     check(records == 34, "records at pointer 0");
     run_pointer(6'd21, 5, 300);

@@ -1,5 +1,6 @@
 // Unit testbench of ul_cw_translator: records sent on a CPRI line, received by
-// cpri_rx_framer into the uplink buffer, and parsed back into messages
+// cpri_rx_framer into the uplink buffer, and parsed back into messages, across sync
+// losses and receiver resets
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -12,6 +13,7 @@ module ul_cw_translator_tb;
   logic cpri_clk = 1'b0;
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rx_rst_n = 1'b1;
   always #(CPRI_PERIOD / 2.0) cpri_clk = !cpri_clk;
   always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
 
@@ -41,7 +43,7 @@ module ul_cw_translator_tb;
   logic         rx_sync;
 
   cpri_rx_framer u_rx (
-    .clk(cpri_clk), .rst_n(rst_n), .rx_data(rx_data), .rx_k(rx_k),
+    .clk(cpri_clk), .rst_n(rst_n && rx_rst_n), .rx_data(rx_data), .rx_k(rx_k),
     .bf_valid(), .bf_word(), .fifo_full(1'b0),
     .hf_toggle(hf_toggle), .hf_hfn(hf_hfn), .sync(sync), .lof(),
     .cwbuf_write(cwbuf_write_rx), .cwbuf_addr(cwbuf_addr_rx), .cwbuf_wdata(cwbuf_wdata_rx),
@@ -106,6 +108,28 @@ module ul_cw_translator_tb;
     return record[135 - 8 * (v % 17) -: 8];
   endfunction
 
+  // W of the last byte of record r
+  function automatic int record_end_w(input int r);
+    int v;
+    v = 17 * r + 16;
+    return 64 * (v / 48) + 16 + v % 48;
+  endfunction
+
+  // Records that may be missing after a sync loss: those of window_optional up to
+  // window_from may or may not come out, and those from window_from up to window_to must
+  // not (not received in sync, cut, or before the first hyperframe after HFN).
+  int  window_optional[$];
+  int  window_from[$];
+  int  window_to[$];
+  int  misses = 0;
+  bit  await_candidate = 1'b0;
+
+  function automatic int window_of(input int index);
+    for (int i = 0; i < window_from.size(); i++)
+      if (index >= window_optional[i] && index < window_to[i]) return i;
+    return -1;
+  endfunction
+
   int  line_hfn = 20;
   int  line_w = 0;
   int  line_b = 0;
@@ -118,6 +142,18 @@ module ul_cw_translator_tb;
     if (drop_sync && rx_k) begin
       rx_data = 8'h00;
       rx_k = 1'b0;
+      misses++;
+      // the third miss loses sync, and hyperframes before it were received in sync
+      if (misses == 3) begin
+        window_optional.push_back(line_hfn * RECORDS);
+        window_from.push_back(line_hfn * RECORDS);
+        window_to.push_back(1 << 30);
+      end
+    end
+    // records are used from the hyperframe after the one whose HFN is read first
+    if (rx_k && await_candidate && rx_rst_n) begin
+      await_candidate = 1'b0;
+      window_to[window_to.size() - 1] = (line_hfn + 2) * RECORDS;
     end
     line_b++;
     if (line_b == 16) begin
@@ -151,10 +187,6 @@ module ul_cw_translator_tb;
       drops++;
       pending_drops++;
     end
-    if (!rx_sync) begin
-      last_index = -1;
-      pending_drops = 0;
-    end
     ctrl_pop <= 1'b0;
     if (ctrl_valid && !ctrl_pop && !hold_pop) begin
       pop_wait++;
@@ -171,14 +203,16 @@ module ul_cw_translator_tb;
         check({1'b1, ctrl_timing, ctrl_timestamp, ctrl_payload} == record_of(hfn, r),
               $sformatf("message from record %0d.%0d", hfn, r));
         index = hfn * RECORDS + r;
+        if (window_of(index) >= 0)
+          check(index < window_from[window_of(index)], $sformatf("record %0d.%0d was not received whole in a used hyperframe", hfn, r));
         if (last_index >= 0) begin
           skipped = 0;
           for (int i = last_index + 1; i < index; i++) begin
-            if (record_used(i / RECORDS, i % RECORDS)) skipped++;
+            if (record_used(i / RECORDS, i % RECORDS) && window_of(i) < 0) skipped++;
           end
           check(index > last_index, "record out of order");
           check(skipped <= pending_drops, $sformatf("%0d records missing, %0d dropped", skipped, pending_drops));
-          pending_drops -= skipped;
+          pending_drops = (skipped > pending_drops) ? 0 : pending_drops - skipped;
         end
         last_index = index;
       end
@@ -200,14 +234,51 @@ module ul_cw_translator_tb;
     repeat (4096 * 4) @(posedge cpri_clk);
     check(pending_drops == 0, $sformatf("%0d drops not matched by missing records", pending_drops));
 
-    // sync loss stops the reader, and it starts again after the next acquisition
+    // Sync loss at the third missing K28.5: the reader still delivers the records of the
+    // last hyperframe received in sync, then starts again after the next acquisition.
     drop_sync = 1'b1;
-    repeat (4096 * 3 + 100) @(posedge cpri_clk);
-    check(!rx_sync, "sync not lost");
+    misses = 0;
+    wait (misses == 3);
     drop_sync = 1'b0;
+    await_candidate = 1'b1;
+    @(posedge cpri_clk);
+    check(rx_sync, "sync lost before the third missing K28.5");
+    repeat (100) @(posedge cpri_clk);
+    check(!rx_sync, "sync not lost");
     messages = 0;
     repeat (4096 * 6) @(posedge cpri_clk);
-    check(messages > 10, $sformatf("%0d messages after the new acquisition", messages));
+    check(messages > 15, $sformatf("%0d messages after the new acquisition", messages));
+    check(window_to[0] < (1 << 30), "no K28.5 after the sync loss");
+    check(last_index >= window_to[0], "no record from the hyperframes after the new acquisition");
+
+    // Receiver reset in mid-hyperframe, up to three basic frames before the last byte of a
+    // used record, or in the first bytes of that basic frame: records that ended at least
+    // two basic frames before it are delivered, and the record it cuts never comes out.
+    for (int k = 0; k < 8; k++) begin
+      int reset_w;
+      int reset_b;
+      int record_first;
+      int cut;
+      wait (line_w == 0);
+      do cut = $urandom_range(1, RECORDS - 1); while (!record_used(line_hfn, cut));
+      reset_w = record_end_w(cut) - ((k % 2 == 0) ? 0 : $urandom_range(1, 3));
+      reset_b = (k % 2 == 0) ? k / 2 : $urandom_range(0, 15);
+      wait (line_w == reset_w && line_b == reset_b);
+      record_first = 0;
+      while (record_first < RECORDS && record_end_w(record_first) < reset_w - 2) record_first++;
+      window_optional.push_back(line_hfn * RECORDS + record_first);
+      while (record_first < RECORDS && record_end_w(record_first) <= reset_w) record_first++;
+      window_from.push_back(line_hfn * RECORDS + record_first);
+      window_to.push_back(1 << 30);
+      rx_rst_n = 1'b0;
+      repeat (4096 + 2048) @(posedge cpri_clk);
+      rx_rst_n = 1'b1;
+      await_candidate = 1'b1;
+      messages = 0;
+      repeat (4096 * 5) @(posedge cpri_clk);
+      check(messages > 8, $sformatf("%0d messages after the receiver reset at W %0d", messages, reset_w));
+      check(last_index >= window_to[window_to.size() - 1], "no record after the receiver reset");
+    end
 
     $display("drops %0d, last record %0d", drops, last_index);
     if (errors == 0) $display("TEST PASS");
