@@ -1,0 +1,77 @@
+# Bonobo-IWF implementation flow
+include flow/flow.mk
+
+BUILD = build/flow
+REPORTS = $(BUILD)/reports
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+SYNTH_SCRIPT = flow/synth.tcl
+RTL = $(wildcard rtl/*.sv)
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_init -no_splash -threads $(THREADS) -exit
+STAGE = $(PYTHON) flow/stage.py --build $(BUILD)
+
+FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE CORE_UTILIZATION IO_LENGTH IO_WIDTH IO_BONDPAD_SIZE \
+                     IO_BONDPAD_NAME IO_SEALRING_OFFSET IO_CORE_GAP MACRO_HALO CHANNEL_SHARED CHANNEL_SINGLE \
+                     BACK_TO_BACK_GAP COLUMN_GAP NARROW_CHANNEL ROW_MIN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
+               PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
+PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+                 GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
+
+export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
+export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+
+SCAN_SWAP = $(wildcard flow/scan_swap.py)
+SCAN_STITCH = $(wildcard flow/scan_stitch.py)
+
+.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow
+
+synth:
+	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
+	  -- yosys -c $(SYNTH_SCRIPT)
+
+# The scan swap runs on the floorplan, before the grid exists.
+floorplan: synth
+	$(STAGE) floorplan --outputs $(BUILD)/2_floorplan.odb --inputs $(SYNTH_NETLIST) flow/floorplan.py flow/supplies.tcl $(SCAN_SWAP) \
+	  --settings $(FLOORPLAN_SETTINGS) -- sh -c '\
+	  NETLIST=$(SYNTH_NETLIST) OUTPUT=$(BUILD)/2_1_floorplan.odb REPORT=$(REPORTS)/2_floorplan.txt \
+	    $(OPENROAD_PYTHON) flow/floorplan.py && \
+	  $(if $(SCAN_SWAP),$(OPENROAD_PYTHON) $(SCAN_SWAP) $(BUILD)/2_1_floorplan.odb $(BUILD)/2_floorplan.odb, \
+	    cp $(BUILD)/2_1_floorplan.odb $(BUILD)/2_floorplan.odb)'
+
+pdn: floorplan
+	$(STAGE) pdn --outputs $(BUILD)/3_pdn.odb --inputs $(BUILD)/2_floorplan.odb flow/supplies.tcl flow/pdn.tcl --settings $(PDN_SETTINGS) \
+	  -- env INPUT=$(BUILD)/2_floorplan.odb OUTPUT=$(BUILD)/3_pdn.odb $(OPENROAD) flow/pdn.tcl
+
+# The scan stitch orders the chains by the global placement.
+global_place: pdn
+	$(STAGE) global_place --outputs $(BUILD)/4_global_place.odb \
+	  --inputs $(BUILD)/3_pdn.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/global_place.tcl $(SCAN_STITCH) \
+	  --settings $(PLACE_SETTINGS) -- sh -c '\
+	  INPUT=$(BUILD)/3_pdn.odb OUTPUT=$(BUILD)/4_1_global_place.odb SDC_FILE=$(SDC_FILE) \
+	    $(OPENROAD) flow/global_place.tcl && \
+	  $(if $(SCAN_STITCH),$(OPENROAD_PYTHON) $(SCAN_STITCH) $(BUILD)/4_1_global_place.odb $(BUILD)/4_global_place.odb $(BUILD)/scan, \
+	    cp $(BUILD)/4_1_global_place.odb $(BUILD)/4_global_place.odb)'
+
+place: global_place
+	$(STAGE) place --outputs $(BUILD)/5_place.odb $(REPORTS)/5_place.png \
+	  --inputs $(BUILD)/4_global_place.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/place.tcl flow/picture.py \
+	  --settings $(PLACE_SETTINGS) -- sh -c '\
+	  INPUT=$(BUILD)/4_global_place.odb OUTPUT=$(BUILD)/5_place.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
+	    $(OPENROAD) flow/place.tcl && \
+	  $(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/5_place.boxes $(REPORTS)/5_place.png'
+
+# CI: the flow through global placement, its checks and the floorplan targets, all reported before it fails
+ci-flow: global_place
+	status=0; \
+	INPUT=$(BUILD)/4_global_place.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/ci_checks.tcl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb flow/flow.mk || status=1; \
+	exit $$status
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb flow/flow.mk
+
+clean-flow:
+	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def

@@ -1,0 +1,63 @@
+# Flow settings of bonobo_iwf by stage
+
+# design and kit
+DESIGN = bonobo_iwf
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+THREADS = 4
+
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+            $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+            $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(sram).lef)
+
+SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+SDC_FILE = constraints/func.sdc
+
+# synthesis
+LINE_FIFO_DEPTH = 6
+SYNTH_NETLIST = build/flow/synth/$(DESIGN).synth.v
+
+# floorplan
+PLACE_SITE = CoreSite
+CORE_UTILIZATION = 53
+IO_LENGTH = 180
+IO_WIDTH = 80
+IO_BONDPAD_SIZE = 70
+IO_BONDPAD_NAME = bondpad_70x70
+IO_SEALRING_OFFSET = 70
+IO_CORE_GAP = 50
+MACRO_HALO = 40
+CHANNEL_SHARED = 120
+CHANNEL_SINGLE = 60
+BACK_TO_BACK_GAP = 0
+COLUMN_GAP = 120
+NARROW_CHANNEL = 160
+ROW_MIN_WIDTH = 14
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+
+# power grid
+PDN_RING_WIDTH = 10
+PDN_RING_SPACING = 4
+PDN_RING_OFFSET = 4
+PDN_STRAP_WIDTH = 4
+PDN_STRAP_PITCH = 75.6
+PDN_SRAM_STRAP_WIDTH = 2
+PDN_SRAM_STRAP_PITCH = 10
+
+# placement
+PLACE_DENSITY = 0.70
+GPL_TIMING_DRIVEN = 1
+GPL_ROUTABILITY_DRIVEN = 1
+CELL_PAD_GLOBAL = 1
+CELL_PAD_DETAIL = 0
+REPORT_PATHS = 20
