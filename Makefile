@@ -75,3 +75,36 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def
+
+# Tests and CI
+# The README's test command is `make ci`. The function checks run beside the flow.
+SIGNOFF = signoff run signoff/$(DESIGN).toml
+UNIT_TESTS = $(sort $(wildcard tests/*/run.sh))
+
+.PHONY: test-units test-model test-scripts lockups signoff-function signoff-early ci ci-physical
+
+test-units:
+	@set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+# The lockup check must pass on the good case and fail on both bad ones.
+test-scripts:
+	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
+	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
+	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
+
+lockups: global_place
+	$(OPENROAD_PYTHON) scripts/list_lockups.py $(BUILD)/4_global_place.odb $(BUILD)/scan/chains.json
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j 6
+
+signoff-early: ci-flow
+	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
+
+ci-physical: test-units test-model test-scripts ci-flow lockups signoff-early
+
+ci:
+	$(MAKE) -j2 --output-sync=target signoff-function ci-physical

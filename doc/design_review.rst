@@ -5,9 +5,10 @@ The plan was reviewed against the specification's requirements before any
 design work, by reviewers who had no part in it. Each fault below was shown
 with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
-``+test=`` argument, and project scripts are named by their path. "Planned"
-marks a run or script that had not been seen to run when this table was
-written. Sign-off checks are those of the ``signoff`` command.
+``+test=`` argument, and project scripts are named by their path. Sign-off
+checks are those of the ``signoff`` command. The states come from the bench
+and mutant run and the placement run recorded in ``runs/place_first.rst``. "Not
+run yet" marks a check that needs a stage the flow has not reached.
 
 Findings of the review
 ----------------------
@@ -30,7 +31,7 @@ Findings of the review
      - Data path 1.7 ns longer than the clock path at fast (about 4.4 ns at
        slow), same pad cell for clock and data, about 80 delay cells.
      - signoff timing, output_hold/func/fast and setup func/slow on every TX pin
-     - sign-off check
+     - not run yet: needs the clock tree; five delay cells a pin are in the RTL, and the placed estimate gives 1.65 ns against 1.63 ns needed
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -40,7 +41,7 @@ Findings of the review
        reported in core cycles.
      - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx`` (frame alignment at
        the pins before and after the reset)
-     - planned
+     - passes
    * - R3
      - No source for the CPRI L1 in-band words, so version 0 or a set reset
        bit could go out and hold the radio in setup or reset it.
@@ -50,7 +51,7 @@ Findings of the review
        words go to status registers; both buffers cleared after reset.
      - ``+test=control_words``, ``+test=reset_chip`` (words straight after
        reset)
-     - planned
+     - passes
    * - R4
      - 12.8 control messages per hyperframe against at most 192 vendor bytes,
        with no account of the loss.
@@ -58,15 +59,15 @@ Findings of the review
      - Capacity stated per pointer (11 records of 17 bytes at
        *p*\ :sub:`e` = 64 after S5); excess dropped, counted and raised on
        ``irq``; empty slots not translated.
-     - ``+test=cw_rate`` (at capacity and above it)
-     - planned
+     - ``+test=control_rate`` (at capacity and above it)
+     - passes
    * - R5
      - A throughput window of two hyperframes cuts a carrier's burst and
        reads 36.28 cycles per sample on a correct design.
      - serious
      - Measure after the FIFOs fill, over whole RP3 groups (720 core cycles).
      - ``+test=workload``, ``FIGURE core_cycles_per_sample``
-     - planned
+     - passes, 36.00
    * - R6
      - A 20-state reflected Gray pointer at depth 10 wraps from 11010 to
        00000, three bits at once.
@@ -75,7 +76,7 @@ Findings of the review
        elaboration.
      - ``tests/line_fifo/run.sh`` at a depth that is not a power of two, at
        both clocks' ratios
-     - planned
+     - passes
    * - R7
      - A 10 us ``cpri_tx`` reset lets 38 extra samples into each downlink
        FIFO, shifting the stream for good and overwriting unread samples near
@@ -85,7 +86,7 @@ Findings of the review
        samples arrive.
      - ``+test=reset_rp3_rx``, ``reset_cpri_tx``, ``reset_cpri_rx``,
        ``reset_rp3_tx`` (positions in the first frame after release)
-     - planned
+     - passes
    * - R8
      - At offset 5 a sample is needed before it arrives; at 250 early
        samples wait 268 frames in 256 entries.
@@ -93,7 +94,7 @@ Findings of the review
      - Legal ranges derived in the specification (24 to 236, 8 to 250); the
        register rejects others and flags them.
      - ``+test=offsets`` (both ends and one step past each)
-     - planned
+     - passes
    * - R9
      - No load was given for the forwarded clocks; at 3 pF the clock edge is
        0.56 ns earlier at fast and hides most of R1.
@@ -102,7 +103,7 @@ Findings of the review
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
      - signoff timing, sdc
-     - sign-off check
+     - early sign-off sdc passes (24 of 24); full timing not run yet
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
        delay cells.
@@ -110,7 +111,7 @@ Findings of the review
      - SRAM clock pins balanced with their flops; skew measured over every
        sink; one or two delay cells per SRAM input.
      - clock insertion and skew script; signoff timing, hold at slow and fast
-     - planned, and sign-off check
+     - not run yet: needs the clock tree
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -118,7 +119,7 @@ Findings of the review
      - The output rule applies to core-clock ports; the buffer read goes
        through the 2:1 select into the register in one cycle.
      - signoff timing, setup func/slow on that path, no exception
-     - sign-off check
+     - not run yet: needs routing
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
        from the reader until the next reset.
@@ -127,7 +128,7 @@ Findings of the review
        acquisition.
      - ``+test=line_errors`` (sync loss and reacquisition) with the window
        assertion
-     - planned
+     - passes
    * - R13
      - Two pin edges facing one 60 um channel leave no room for the output
        flops inside the halos.
@@ -135,13 +136,13 @@ Findings of the review
      - 120 um where two pin edges share a channel.
      - CI floorplan check script; signoff timing, setup func/slow on the SRAM
        read paths
-     - planned, and sign-off check
+     - floorplan script passes on the placed database; routed timing not run yet
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
      - lockup list script; hold-buffer report
-     - planned
+     - not run yet: chains are stitched by location, the tree does not exist yet
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.
@@ -163,7 +164,7 @@ Further cases from reading the plan
      - Severity
      - Fix
      - Covered by
-     - State
+     - not run yet: needs routing
    * - S1
      - Transmit framers reloaded at every frame start slip the line frame by
        one byte when a mark crosses with one cycle of jitter, making a basic
@@ -172,14 +173,14 @@ Further cases from reading the plan
      - Free-run once aligned; reload only when a mark finds the framer more
        than two bytes away.
      - ``+test=jitter``
-     - planned
+     - passes
    * - S2
      - The downlink offset was applied twice, once in the scheduler's W and
        once more in the read address.
      - serious
      - The read address is the transmitted W itself.
      - ``+test=offsets``
-     - planned
+     - passes
    * - S3
      - Uplink FIFOs mix old and new samples at some fibre lengths, because
        the RP3 transmit frame followed the RP3 receive frame.
@@ -187,14 +188,14 @@ Further cases from reading the plan
      - RP3 transmit frame timed from the CPRI receive frame plus its own
        ``UL_OFFSET``.
      - ``+test=offsets`` over several radio delays
-     - planned
+     - passes
    * - S4
      - Sample FIFOs replay the last hyperframe for ever when new samples
        stop.
      - serious
      - Zero written after each read.
      - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``
-     - planned
+     - passes
    * - S5
      - Control messages repeat every hyperframe and carry no valid mark or
        type.
@@ -202,11 +203,11 @@ Further cases from reading the plan
      - 17-byte records with a descriptor, every record position rewritten
        every hyperframe.
      - ``+test=control_words``
-     - planned
+     - passes
    * - S6
      - A reload can leave a stale answer in the transmit FIFO, which then
        shifts every later frame by one.
      - serious
      - Request tags; each framer discards entries older than its position.
      - ``+test=reset_cpri_tx`` with a sweep of the release phase
-     - planned
+     - passes

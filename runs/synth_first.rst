@@ -72,8 +72,10 @@ the read multiplexers map differently at each index width.
      - 34,309
      - 12,093
 
-Depth 6 comes nearest 32,000 (1.3% over) and is our recommendation. Depth 5
-would be 7.4% under. At depth 6 the standard cells take 806,898 um2 before
+Depth 6 comes nearest 32,000 (1.3% over), and the design now uses it. Depth 5
+would be 7.4% under. The RTL fixes that followed the first bench runs moved
+the count at depth 6 to 32,686 (``signoff run --only size`` on commit
+4f83567), 2.1% over. At depth 6 the standard cells take 806,898 um2 before
 scan and about 965,000 um2 after it, against the 700,000 um2 that sized the
 first floorplan, so the core grows from about 1,510 um to about 1,670 um at
 53% utilization.
