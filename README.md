@@ -1,0 +1,77 @@
+# Bonobo-IWF
+
+Bonobo-IWF is an OBSAI RP3-01 to CPRI line converter on IHP SG13G2. It lets a
+legacy OBSAI baseband drive a CPRI option-1 radio unit: four antenna-carriers
+at 3.84 Msps each way, control and timing messages carried as vendor-specific
+control words, and the CPRI frame locked to the RP3 frame plus a programmable
+offset. The chip is one flat level, `bonobo_iwf`, with a full pad ring, about
+32,000 standard cells and ten SRAMs, five asynchronous clocks and a scan shift
+mode.
+
+![Placed layout](runs/place_first.png)
+
+The design is not signed off. The flow reaches detailed placement; clock trees,
+routing, GDS and the whole sign-off run are the next work.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 | `signoff --only mutants` |
+| Logic cells | about 32,000 | 32,686 at `LINE_FIFO_DEPTH` = 6 | `signoff --only size` |
+| Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
+| Utilization at the floorplan | 53% | 53.0% (die 2,412 um square) | [first placement](runs/place_first.rst) |
+| Core setup slack at slow, placed, ideal clocks | within 5% of 7.23 ns | +0.571 ns | [first placement](runs/place_first.rst) |
+| Line clocks setup slack at slow, placed | within 5% of the period | +4.70 ns or more | [first placement](runs/place_first.rst) |
+| Constraints (sdc, constrained, exceptions), both modes | pass | pass | `signoff --early` on the placed database |
+| Setup and hold, all modes and corners | pass | not run yet | |
+| Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns | not run yet | |
+| Hold buffers | under 8% of cell area | not run yet | |
+| Static IR drop | 3% per rail | not run yet | |
+| DRC, LVS | clean | not run yet | |
+
+Every open item stands in `signoff/pending` with its figure. The mutant
+survivors are in `build/signoff/function/mutants/mutants.csv` after a run.
+
+## Test command
+
+    make ci
+
+It runs the unit tests under `tests/`, the reference model's tests, the
+lockup script on its own cases, the flow through global placement with its
+checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), `scripts/check_floorplan.py`, the lockup list
+against the stitched chains, `signoff run --early` on the placed database,
+and, beside these, `signoff run signoff/bonobo_iwf.toml --only
+lock,design,bench,mutants`. `.ci/run` installs pytest and calls it.
+
+Other targets: `make place` (the flow through detailed placement, with the
+picture and timing report in `build/flow/reports/`), `make synth`,
+`make floorplan`, `make pdn`, `make global_place`.
+
+## Tools
+
+The project needs the installed tools of an IHP SG13G2 open flow: the
+`signoff` command, which is the project's sign-off (only SIGNOFF PASS is
+signed off), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python
+module (`$PYTHON_EXE`), Python 3 with pytest, and the kit in `$PDK_ROOT`
+with the flow platform in `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Path | Contents |
+| --- | --- |
+| `doc/` | specification, interface (pins, registers, resets), design review table |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the Python reference model |
+| `tests/` | unit benches, the line FIFO and read-path tests, model tests, script cases |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), arranged by clock and interface |
+| `flow/` | synthesis, floorplan, power grid, scan and placement stages; `flow.mk` holds the settings |
+| `scripts/` | floorplan and lockup checks |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | run table and run records |
+
+The design is one flat level, so flat timing across a hierarchy does not apply.
