@@ -274,6 +274,14 @@ Uplink. ``ul_sample_unpack`` writes the samples of the received basic frame
 {HFN, W} to entry W of each uplink FIFO. The RP3 transmitter asks for slot *i* of
 group *g*, and ``rp3_msg_builder`` reads entries (20\ *g* + 4\ *m* + *k*) mod 256
 for *k* = 0 to 3 from the FIFO of carrier *i* mod 4, with *m* = *i* div 4.
+The receiver gives 15-bit samples, so the LSB of I is free until the sample is
+read. The unpacker stores the parity of the sample's HFN there, and the builder
+sends zero for a sample whose parity is not that of the slot's position. Without
+it, an entry written before the RP3 transmitter's first mark was never read, so
+never zeroed, and went out one hyperframe late (the ``reset_cpri_rx`` bench run
+showed this). The unpacker also pops at most one basic frame every eight cycles,
+because a backlog in the crossing FIFO after ``UL_ENABLE`` returns would
+otherwise overrun the staging queues.
 
 Each read is followed by a write of zero to the entry it read. A position that
 has received nothing since it was last sent therefore goes out as zero, and a
@@ -379,9 +387,10 @@ works against a limit and not at all where it helps.
      - 21 slots of 0.95
    * - downlink receive pipeline *p*\ :sub:`DL`, last byte at the pins to
        the fourth sample in the SRAM
-     - 0.53 (estimate)
+     - 0.56 (estimate)
      - in core cycles, pad flop and assembly 3.6, crossing 1.8 + 3, parser
-       and address map 4, four sample writes 4, staging 2, SRAM 1, total 19
+       and two-stage address map 5, four sample writes 4, staging 2, SRAM 1,
+       total 20
    * - uplink receive pipeline *p*\ :sub:`UL`, last byte at the pins to the
        samples in the SRAM
      - 0.42 (estimate)
@@ -406,8 +415,8 @@ with *m* = 0 in slot 20. Positions 20\ *g* to 20\ *g* + 3 are then complete at
 
     ``DL_OFFSET`` ≥ 19.95 + *p*\ :sub:`DL` + 1.625 + 0.236 = 21.81 + *p*\ :sub:`DL`.
 
-With the estimated *p*\ :sub:`DL` of 0.53 BF this is 22.34, and the register
-limit of 24 leaves 1.66 BF. The limit holds as long as the downlink receive
+With the estimated *p*\ :sub:`DL` of 0.56 BF this is 22.37, and the register
+limit of 24 leaves 1.63 BF. The limit holds as long as the downlink receive
 pipeline stays at or under 78 core cycles (2.17 BF), and the design must keep it
 there.
 
@@ -489,7 +498,9 @@ W\ :sub:`sched` − 32 (mod 256), so every byte that it writes is sent 224 BF
 later. When it reaches the first byte of a record, it takes the oldest waiting
 message into its own record register, or none, and writes that record's 17
 bytes over the next entries of the grid. The message leaves the queue at that
-moment. A message that arrives while four wait is dropped.
+moment. A message that arrives while four wait is dropped. When ``DL_ENABLE``
+falls, the waiting messages are dropped, but a record already begun is written
+to its end, so the radio never receives a cut record.
 
 At 11 messages per hyperframe spread evenly over the groups (one in 55 of every
 64 groups, each in slot 20), the reference model finds no drop for any phase of
@@ -514,8 +525,12 @@ radio and cannot wait, so the core reads 128 entries behind it, half a
 hyperframe. ``ul_cw_translator`` follows the receiver's W from the hyperframe
 start strobes (36 core cycles an entry). After each sync acquisition it starts
 to read entry 0 when the receiver is at entry 128, and at each later strobe it
-checks that it is at 128 ± 1 and restarts otherwise. The same window assertion
-(16 to 240) covers every read. The records parsed go into a queue of four, and
+checks that it is at 128 ± 1 and restarts otherwise. At a loss of sync it goes
+on reading up to one entry short of the receiver's last entry, so the records
+received in sync in the last half hyperframe still reach the baseband, and a
+record that the loss cuts is dropped without a count. Sync acquisition takes
+more than a hyperframe, so this drain always ends first, which an assertion
+checks. The same window assertion (16 to 240) covers every read. The records parsed go into a queue of four, and
 slot 20 of each RP3 group takes the oldest one. Slot 20 comes every 20 BF,
 faster than any record rate, and the model finds at most two records waiting at
 *p*\ :sub:`e` = 64, so uplink drops occur only while the RP3 transmitter is not
@@ -854,8 +869,12 @@ each entry of depth costs 608 storage flops plus their share of the read
 multiplexers. ``LINE_FIFO_DEPTH`` is 8 in the plan and may be set from 4 to 16
 after the first synthesis to come nearest 32,000 cells. Throughput does not
 depend on it, because the core reads each crossing FIFO once per basic frame or
-slot. The cell count of the first synthesis and the depth chosen are recorded
-in this section.
+slot. The first synthesis counted 34,309 logic cells at depth 8 and 32,430 at
+depth 6, the nearest to 32,000, so the design uses depth 6. After the fixes that
+followed the first bench runs the count at depth 6 is 32,686 (recorded in
+``runs/synth_first.rst``). The standard cells take about 970,000 um2 after scan
+rather than the 700,000 um2 of the first estimate, so the core is 1,672 um and
+the die 2,412 um square at 53%.
 
 Verification
 ------------
