@@ -97,7 +97,8 @@ any other byte value is a line error.
 
 All five clocks come from one clock cleaner, so their frequencies are in the
 exact ratio 9:5:5:4:4 (``core_clk`` : RP3 : CPRI), while their phases are
-unknown and may wander by a small amount of jitter.
+unknown and may wander. A receive link whose phase moves by up to four core
+cycles (28.9 ns) against the core is followed without a relock.
 
 Pin timing
 ~~~~~~~~~~
@@ -444,8 +445,9 @@ Lock and realignment
 
 The core checks the timing of each direction at every reference event: each
 RP3 receive group start (once aligned) for the downlink and each CPRI receive
-hyperframe start (once HFN is known) for the uplink. The first event after a
-reset locks the direction. Later events leave the timing alone while the
+hyperframe start (once HFN is known) for the uplink. The first event after the
+chip reset locks the direction, and a soft reset of a line domain leaves the
+lock as it was. Later events leave the timing alone while the
 error is at most 4 core cycles, and relock it otherwise
 (``IRQ_STATUS.DL_RELOCK`` or ``UL_RELOCK``). The last error, in core cycles,
 is in ``DL_ALIGN_ERROR`` and ``UL_ALIGN_ERROR``. Without a reference the
@@ -662,7 +664,8 @@ datapath, and the direction accepts no messages or basic frames. With
 With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
 slot. Control messages waiting when ``DL_ENABLE`` falls are dropped, but a
 record already begun is completed. When a direction is turned on again, up to
-``LINE_FIFO_DEPTH`` messages
+six messages or basic frames (the depth of the crossing FIFOs,
+``LINE_FIFO_DEPTH``)
 or basic frames that waited in its crossing FIFO are used first. A carrier's bit in
 ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A carrier that is
 turned on again has its FIFO cleared first, which takes 256 core cycles, and

@@ -19,7 +19,7 @@ routing, GDS and the whole sign-off run are the next work.
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` |
 | Logic cells | about 32,000 | 32,686 at `LINE_FIFO_DEPTH` = 6 | `signoff --only size` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 | Utilization at the floorplan | 53% | 53.0% (die 2,412 um square) | [first placement](runs/place_first.rst) |
@@ -32,8 +32,23 @@ routing, GDS and the whole sign-off run are the next work.
 | Static IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
-Every open item stands in `signoff/pending` with its figure. The mutant
-survivors are in `build/signoff/function/mutants/mutants.csv` after a run.
+Every open item stands in `signoff/pending` with its figure.
+
+Mutants that survive the bench, with the reason:
+
+| Mutant | Reason |
+| --- | --- |
+| `rp3_msg_parser` done flag stuck | catchable: the parser overlaps two messages only when its crossing FIFO drains after `DL_ENABLE` returns, and the bench does not yet model messages that waited there |
+| `reset_ctrl` FIFO core-side reset two cycles late | the specification gives no latency from the SPI write to the FIFO, so which message in flight is lost is not defined |
+| clock gate test enable stuck low | `scan_en` is low in use, so function does not change |
+| downlink control-word buffer read clock inverted | a zero-delay simulation gives the same data; only timing shows the lost half cycle |
+| `rp3_msg_builder` read index never reset | used only after it is loaded; no behaviour changes |
+| `dl_cw_translator` vendor byte count step inverted | the count is loaded before it is used either way; no behaviour changes |
+| `sample_fifo` clear gate in the read enable | the extra read during a clear is marked zero anyway |
+| `cpri_tx_framer` following position at byte 0 | differs only at byte 1 of a frame, and after a frame move only while zero I/Q is allowed |
+
+The survivor list is in `build/signoff/function/mutants/mutants.csv` after a
+run.
 
 ## Test command
 
