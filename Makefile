@@ -17,16 +17,19 @@ FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE CORE_UTILIZATION IO_LENGTH IO_W
                      BACK_TO_BACK_GAP COLUMN_GAP NARROW_CHANNEL ROW_MIN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
                PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
+CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+               CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
 
 export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
-export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS)
 
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt clock-report-cts clock-report ci-flow check-floorplan clean-flow
 
 synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
@@ -62,6 +65,32 @@ place: global_place
 	  INPUT=$(BUILD)/4_global_place.odb OUTPUT=$(BUILD)/5_place.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
 	    $(OPENROAD) flow/place.tcl && \
 	  $(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/5_place.boxes $(REPORTS)/5_place.png'
+
+# The tree is built on the functional constraints, shift hold is repaired next, and the functional
+# repair comes last so that its reports stand.
+cts: place
+	$(STAGE) cts --outputs $(BUILD)/6_cts.odb $(REPORTS)/6_cts_timing.txt \
+	  --inputs $(BUILD)/5_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl \
+	    flow/cts.tcl flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl \
+	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) -- sh -c '\
+	  INPUT=$(BUILD)/5_place.odb OUTPUT=$(BUILD)/6_1_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts.tcl && \
+	  INPUT=$(BUILD)/6_1_cts.odb OUTPUT=$(BUILD)/6_2_cts.odb SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD) flow/cts_shift.tcl && \
+	  INPUT=$(BUILD)/6_2_cts.odb OUTPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts_repair.tcl && \
+	  INPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) $(OPENROAD) flow/cts_report.tcl'
+
+grt: cts
+	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
+	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl \
+	    flow/timing_report.tcl \
+	  --settings $(PLACE_SETTINGS) $(GRT_SETTINGS) -- \
+	  env INPUT=$(BUILD)/6_cts.odb OUTPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
+	    $(OPENROAD) flow/grt.tcl
+
+clock-report-cts: cts
+	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt
+
+clock-report: grt
+	$(PYTHON) scripts/clock_report.py $(BUILD)/7_grt.odb --spef $(BUILD)/7_grt.spef --report $(REPORTS)/7_grt_clocks.txt
 
 # CI: the flow through global placement, its checks and the floorplan targets, all reported before it fails
 ci-flow: global_place
@@ -104,7 +133,19 @@ signoff-function:
 signoff-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
 
-ci-physical: test-units test-model test-scripts ci-flow lockups signoff-early
+ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function ci-physical
+
+# Scan shift through every chain of the stitched placement
+.PHONY: scan-sim
+
+scan-sim: global_place
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/4_global_place.odb --chains $(BUILD)/scan/chains.json --build build/scan_sim
+
+# Four-state reset check of the outputs, on the RTL or on a netlist (FOUR_STATE_NETLIST=path)
+.PHONY: four-state
+
+four-state:
+	bash scripts/four_state_reset.sh $(FOUR_STATE_NETLIST)

@@ -157,9 +157,20 @@ module rp3_tx_framer (
     end
   end
 
+  // The first slot after a reset goes out before any lookup, so the message
+  // register starts as an empty message.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_message <= EMPTY_MESSAGE;
+    end else if (lookup_start) begin
+      next_message <= EMPTY_MESSAGE;
+    end else if (fifo_pop && head_match) begin
+      next_message <= fifo_data[151:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (lookup_start) begin
-      next_message <= EMPTY_MESSAGE;
       if (slot == 5'd20) begin
         target_group      <= group_next;
         target_group_next <= (group_next == LAST_GROUP) ? 11'd0 : group_next + 11'd1;
@@ -169,8 +180,6 @@ module rp3_tx_framer (
         target_group_next <= group_next;
         target_slot       <= slot + 5'd1;
       end
-    end else if (fifo_pop && head_match) begin
-      next_message <= fifo_data[151:0];
     end
   end
 
