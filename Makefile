@@ -18,7 +18,8 @@ FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE CORE_UTILIZATION IO_LENGTH IO_W
 PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
                PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
 CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-               CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+               CTS_BUF_DISTANCE CTS_TRUNK_GATES \
+               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
@@ -79,7 +80,7 @@ cts: place
 	  INPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) $(OPENROAD) flow/cts_report.tcl'
 
 grt: cts
-	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
+	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt_slow.spef $(BUILD)/7_grt_fast.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
 	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl \
 	    flow/timing_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(GRT_SETTINGS) -- \
@@ -89,8 +90,9 @@ grt: cts
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt
 
+# The estimated wires have one RC at every corner, so the slow corner's SPEF serves all three.
 clock-report: grt
-	$(PYTHON) scripts/clock_report.py $(BUILD)/7_grt.odb --spef $(BUILD)/7_grt.spef --report $(REPORTS)/7_grt_clocks.txt
+	$(PYTHON) scripts/clock_report.py $(BUILD)/7_grt.odb --spef $(BUILD)/7_grt_slow.spef --report $(REPORTS)/7_grt_clocks.txt
 
 # CI: the flow through global placement, its checks and the floorplan targets, all reported before it fails
 ci-flow: global_place

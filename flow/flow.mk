@@ -16,11 +16,18 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                  $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                  $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 SDC_FILE = constraints/func.sdc
+SHIFT_SDC_FILE = constraints/shift.sdc
+FORWARDED_CLOCKS = rp3_tx_fwd_clk cpri_tx_fwd_clk
+DESIGNED_HOLD_PORTS = rp3_tx_data[*] rp3_tx_k cpri_tx_data[*] cpri_tx_k
+DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # synthesis
 LINE_FIFO_DEPTH = 6
@@ -61,3 +68,18 @@ GPL_ROUTABILITY_DRIVEN = 1
 CELL_PAD_GLOBAL = 1
 CELL_PAD_DETAIL = 0
 REPORT_PATHS = 20
+
+# clock tree and repair after it
+CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUF = sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 200
+CTS_TRUNK_GATES = u_core.u_gate_dl_path.u_cell u_core.u_gate_ul_path.u_cell
+SETUP_SLACK_MARGIN = 0.05
+HOLD_SLACK_MARGIN = 0.03
+TNS_END_PERCENT = 100
+
+# global route
+GRT_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
+GRT_CONGESTION_ITERATIONS = 50
