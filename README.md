@@ -10,8 +10,9 @@ mode.
 
 ![Placed layout](runs/place_first.png)
 
-The design is not signed off. The flow reaches detailed placement; clock trees,
-routing, GDS and the whole sign-off run are the next work.
+The design is not signed off. The flow reaches global routing, with a first
+clock tree that still misses its insertion and skew limits; detailed routing,
+GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
@@ -26,9 +27,12 @@ routing, GDS and the whole sign-off run are the next work.
 | Core setup slack at slow, placed, ideal clocks | within 5% of 7.23 ns | +0.571 ns | [first placement](runs/place_first.rst) |
 | Line clocks setup slack at slow, placed | within 5% of the period | +4.70 ns or more | [first placement](runs/place_first.rst) |
 | Constraints (sdc, constrained, exceptions), both modes | pass | pass | `signoff --early` on the placed database |
-| Setup and hold, all modes and corners | pass | not run yet | |
-| Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns | not run yet | |
-| Hold buffers | under 8% of cell area | not run yet | |
+| Setup and hold, all modes and corners | pass | not signed off; after the trial tree and global route core setup -0.318 ns, hold -0.223 ns | [tree trial](runs/cts_grt_first.rst) |
+| Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns | core 4.82/3.80 ns, line up to 2.33/1.17 ns at slow | [tree trial](runs/cts_grt_first.rst) |
+| Hold buffers | under 8% of cell area | 3.09% (not yet routed) | [tree trial](runs/cts_grt_first.rst) |
+| TX output hold at fast, setup at slow | met | +0.150 / +1.649 ns (RP3), +0.659 / +2.370 ns (CPRI), flow timing | [tree trial](runs/cts_grt_first.rst) |
+| Scan shift through every chain | pass | 8 of 8 chains on the stitched placement | `make scan-sim` |
+| No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
 | Static IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
@@ -55,7 +59,7 @@ run.
     make ci
 
 It runs the unit tests under `tests/`, the reference model's tests, the
-lockup script on its own cases, the flow through global placement with its
+lockup script on its own cases, the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), `scripts/check_floorplan.py`, the lockup list
 against the stitched chains, `signoff run --early` on the placed database,
@@ -63,7 +67,8 @@ and, beside these, `signoff run signoff/bonobo_iwf.toml --only
 lock,design,bench,mutants`. `.ci/run` installs pytest and calls it.
 
 Other targets: `make place` (the flow through detailed placement, with the
-picture and timing report in `build/flow/reports/`), `make synth`,
+picture and timing report in `build/flow/reports/`), `make cts`, `make grt`,
+`make clock-report`, `make scan-sim`, and the earlier stages `make synth`,
 `make floorplan`, `make pdn`, `make global_place`.
 
 ## Tools
