@@ -5,7 +5,11 @@ set block [ord::get_db_block]
 # repair
 # The delay cells and port nets keep the do-not-touch mark from global placement.
 estimate_parasitics -placement
+# repair_design passes over nets under case analysis, and scan_en drives every scan flop, so
+# the test inputs are free for the repair and held low again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
