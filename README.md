@@ -24,12 +24,12 @@ GDS and the whole sign-off run are the next work.
 | Logic cells | about 32,000 | 32,686 at `LINE_FIFO_DEPTH` = 6 | `signoff --only size` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 | Utilization at the floorplan | 53% | 53.0% (die 2,412 um square) | [first placement](runs/place_first.rst) |
-| Core setup slack at slow, placed, ideal clocks | within 5% of 7.23 ns | +0.571 ns | [first placement](runs/place_first.rst) |
+| Core setup slack at slow, placed, ideal clocks | within 5% of 7.23 ns | +0.069 ns (first placement +0.571 ns) | [second placement](runs/place_second.rst) |
 | Line clocks setup slack at slow, placed | within 5% of the period | +4.70 ns or more | [first placement](runs/place_first.rst) |
 | Constraints (sdc, constrained, exceptions), both modes | pass | pass | `signoff --early` on the placed database |
 | Setup and hold, all modes and corners | pass | not signed off; after the trial tree and global route core setup -0.318 ns, hold -0.223 ns | [tree trial](runs/cts_grt_first.rst) |
 | Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns | core 4.82/3.80 ns, line up to 2.33/1.17 ns at slow | [tree trial](runs/cts_grt_first.rst) |
-| Hold buffers | under 8% of cell area | 3.09% (not yet routed) | [tree trial](runs/cts_grt_first.rst) |
+| Hold buffers | under 8% of cell area | 3.03% (not yet routed) | [second placement](runs/place_second.rst) |
 | TX output hold at fast, setup at slow | met | +0.150 / +1.649 ns (RP3), +0.659 / +2.370 ns (CPRI), flow timing | [tree trial](runs/cts_grt_first.rst) |
 | Scan shift through every chain | pass | 8 of 8 chains on the stitched placement | `make scan-sim` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
