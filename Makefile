@@ -18,19 +18,20 @@ FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE CORE_UTILIZATION IO_LENGTH IO_W
 PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
                PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
 CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-               CTS_BUF_DISTANCE CTS_TRUNK_GATES \
+               CTS_BUF_DISTANCE CTS_GATE_SPAN CTS_STAND_IN \
                SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
-GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
+GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN
+ROUTE_SETTINGS = ROUTE_THREADS FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS ANTENNA_MARGIN
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
 
 export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
-export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS)
+export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS)
 
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt clock-report-cts clock-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route clock-report-cts clock-report ci-flow check-floorplan clean-flow
 
 synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
@@ -72,9 +73,10 @@ place: global_place
 cts: place
 	$(STAGE) cts --outputs $(BUILD)/6_cts.odb $(REPORTS)/6_cts_timing.txt \
 	  --inputs $(BUILD)/5_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl \
-	    flow/cts.tcl flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl \
+	    flow/gate_clone.py flow/cts.tcl flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) -- sh -c '\
-	  INPUT=$(BUILD)/5_place.odb OUTPUT=$(BUILD)/6_1_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts.tcl && \
+	  $(OPENROAD_PYTHON) flow/gate_clone.py $(BUILD)/5_place.odb $(BUILD)/6_0_cts.odb && \
+	  INPUT=$(BUILD)/6_0_cts.odb OUTPUT=$(BUILD)/6_1_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts.tcl && \
 	  INPUT=$(BUILD)/6_1_cts.odb OUTPUT=$(BUILD)/6_2_cts.odb SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD) flow/cts_shift.tcl && \
 	  INPUT=$(BUILD)/6_2_cts.odb OUTPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts_repair.tcl && \
 	  INPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) $(OPENROAD) flow/cts_report.tcl'
@@ -83,9 +85,16 @@ grt: cts
 	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt_slow.spef $(BUILD)/7_grt_fast.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
 	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl \
 	    flow/timing_report.tcl \
-	  --settings $(PLACE_SETTINGS) $(GRT_SETTINGS) -- \
+	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) -- \
 	  env INPUT=$(BUILD)/6_cts.odb OUTPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
 	    $(OPENROAD) flow/grt.tcl
+
+route: grt
+	$(STAGE) route --outputs $(BUILD)/9_route.odb \
+	  --inputs $(BUILD)/7_grt.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/route.tcl \
+	  --settings $(PLACE_SETTINGS) $(ROUTE_SETTINGS) -- \
+	  env INPUT=$(BUILD)/7_grt.odb OUTPUT=$(BUILD)/9_route.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl
 
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt

@@ -18,16 +18,51 @@ if {[llength $forwarded] != 2 * [llength $::env(FORWARDED_CLOCKS)]} {
   error "cts: forwarded clock pads not found"
 }
 
-# SRAM clock pins off their nets
+# enable nets
+# The gate copies multiply the fanout of every enable and of scan_en, which repair_design buffers here.
+# It passes over nets under case analysis, so the test inputs are freed for it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# tree roots
+# Every clock gate and level buffer now sits among its own loads, so only the nets ahead of them get a tree.
+proc is_clock_gate {inst} {
+  return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+set roots {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [lsearch -exact {CLK GATE_N A_CLK B_CLK} $pin] < 0} {
+      continue
+    }
+    if {$pin eq "CLK" && ![is_clock_gate $inst] && ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ([is_clock_gate [$driver getInst]] || [string match clkbuf_level_* [[$driver getInst] getName]])} {
+      continue
+    }
+    dict set roots [$net getName] $net
+  }
+}
+puts "cts: tree roots [dict keys $roots]"
+
+# SRAM clock pins off the roots
 # The tree builder gives macros a branch of their own that arrives well ahead of the flops.
-# We take the SRAM clock pins off before the tree and hang each on a leaf of its own net's tree after it.
+# We take the SRAM clock pins on the roots off before the tree and hang each on a leaf of its own
+# net's tree after it. Those behind a clock gate stay with the gate.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
+        && [dict exists $roots [[$iterm getNet] getName]]} {
       lappend sram_clocks $iterm [$iterm getNet]
       $iterm disconnect
     }
@@ -35,35 +70,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
-# die-wide clock gates
-# A gate whose registers span the die gets its own tree across the die. We move it to its sinks' centre
-# and, once the trees are built, feed it from the core trunk, so that the die is not crossed twice.
-set trunk_gates {}
-foreach name $::env(CTS_TRUNK_GATES) {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    error "cts: no clock gate $name"
-  }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
-    }
-  }
-  $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-  lappend trunk_gates $gate [[$gate findITerm CLK] getNet]
-}
-
 # tree
 # The kit's fanout limit of 8 binds the clock nets too, so every leaf cluster stays at 8 or under.
 # The tree gets no non-default rule, because timing repair after the tree can stop on one (ODB-0445).
-estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets [dict keys $roots] \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable \
@@ -82,20 +93,8 @@ foreach {iterm net} $forwarded {
   }
 }
 
-# die-wide clock gates onto the trunk
-foreach {gate net} $trunk_gates {
-  set root [$block findInst clkbuf_0_[$net getName]]
-  if {$root eq "NULL"} {
-    error "cts: no tree root on [$net getName]"
-  }
-  set clock [$gate findITerm CLK]
-  $clock disconnect
-  $clock connect [[$root findITerm A] getNet]
-  puts "cts: [$gate getName] on [[[$root findITerm A] getNet] getName]"
-}
-
 # SRAM clock pins onto the register tree
-# Each SRAM gets a copy of the nearest leaf buffer that drives flops of its own net's tree, on that
+# Each SRAM gets a copy of the nearest leaf buffer that drives flops or gates of its own net's tree, on that
 # buffer's input net, so that it sees the flops' arrival while no leaf grows past eight loads.
 proc tree_leaf_buffers {net} {
   set buffers {}
@@ -108,13 +107,13 @@ proc tree_leaf_buffers {net} {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    set flops 0
+    set registers 0
     foreach load [[$output getNet] getITerms] {
-      if {[string match sg13g2_sdfrbp* [[[$load getInst] getMaster] getName]]} {
-        incr flops
+      if {[regexp {^sg13g2_(sdfrbp|slgcp)} [[[$load getInst] getMaster] getName]]} {
+        incr registers
       }
     }
-    if {$flops > 0} {
+    if {$registers > 0} {
       lappend buffers $inst
     }
     lappend buffers {*}[tree_leaf_buffers [$output getNet]]
