@@ -5,20 +5,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# repair scope
-# A scan flop captures SCD in shift, and its D pin has a hold check in every state of SCE. The D paths
-# between the line and core trees miss hold by up to the trees' difference, and no buffer there would
-# change what is shifted, so this repair leaves the D pins out.
-set data_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *]] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend data_pins $pin
-  }
-}
-set_false_path -hold -to $data_pins
 # The transmit pins' hold is set by their placed delay cells, which the repair must not touch.
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 
+# The flops' hold check on D holds in every state of SCE, so the paths that reach D across
+# the line and core trees get their buffers here too. They cross asynchronous clocks in functional
+# mode, where their bound is a core period.
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

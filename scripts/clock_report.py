@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Clock insertion and skew over every sink of each clock at the slow, typical and fast corners.
 
-clock_report.py ODB [--spef FILE] [--report FILE] [--limit CLOCK=INSERTION,SKEW ...] [--fast-insertion CLOCK=NS ...]
+clock_report.py ODB [--spef FILE | --spef CORNER=FILE ...] [--report FILE] [--limit CLOCK=INSERTION,SKEW ...] [--fast-insertion CLOCK=NS ...]
 
 Reads the library lists and constraints from the flow's settings in the environment (make clock-report).
 Exits non-zero when a limit is missed or anything it needs is missing.
@@ -57,7 +57,7 @@ def run_corner(corner, libs, odb, spef, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
-    parser.add_argument("--spef", default="")
+    parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--report", default="")
     parser.add_argument("--limit", action="append", default=[])
     parser.add_argument("--fast-insertion", action="append", default=[])
@@ -67,7 +67,17 @@ def main():
     limits.update(parse_pairs(args.limit, 2))
     fast_insertion = dict(FAST_INSERTION)
     fast_insertion.update({clock: value[0] for clock, value in parse_pairs(args.fast_insertion, 1).items()})
-    for path in [args.odb] + ([args.spef] if args.spef else []):
+    spefs = {}
+    for item in args.spef:
+        corner, _, path = item.rpartition("=")
+        if corner and corner not in [name for name, _ in CORNERS]:
+            fail(f"unknown corner in --spef {item}")
+        for name, _ in CORNERS:
+            if not corner or corner == name:
+                spefs[name] = path
+    if args.spef and len(spefs) != len(CORNERS):
+        fail("--spef names a file for some corners only")
+    for path in [args.odb] + list(spefs.values()):
         if not Path(path).is_file():
             fail(f"{path} is missing")
     for name in SETTINGS + tuple(variable for _, variable in CORNERS):
@@ -85,7 +95,7 @@ def main():
             sinks = {clock: [] for clock in CLOCKS}
             forwarded = []
             ports = []
-            for line in run_corner(corner, os.environ[variable], args.odb, args.spef, folder):
+            for line in run_corner(corner, os.environ[variable], args.odb, spefs.get(corner, ""), folder):
                 fields = line.split()
                 if fields[0] == "sink" and len(fields) == 6 and fields[1] in sinks:
                     sinks[fields[1]].append((float(fields[3]), float(fields[4]), fields[2], fields[5]))
