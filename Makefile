@@ -20,7 +20,8 @@ PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_W
 CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                CTS_BUF_DISTANCE CTS_GATE_SPAN CTS_STAND_IN \
                SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
-GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN
+GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+               GRT_HOLD_MARGIN
 ROUTE_SETTINGS = ROUTE_THREADS FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS ANTENNA_MARGIN
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
@@ -68,16 +69,18 @@ place: global_place
 	    $(OPENROAD) flow/place.tcl && \
 	  $(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/5_place.boxes $(REPORTS)/5_place.png'
 
-# The tree is built on the functional constraints, shift hold is repaired next, and the functional
-# repair comes last so that its reports stand.
+# The gates are cloned to the leaves and the tree is built on the functional constraints. The chains
+# are then reordered by leaf, shift hold is repaired, and the functional repair comes last so that
+# its reports stand.
 cts: place
-	$(STAGE) cts --outputs $(BUILD)/6_cts.odb $(REPORTS)/6_cts_timing.txt \
+	$(STAGE) cts --outputs $(BUILD)/6_cts.odb $(REPORTS)/6_cts_timing.txt $(BUILD)/scan_cts/chains.json \
 	  --inputs $(BUILD)/5_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl \
-	    flow/gate_clone.py flow/cts.tcl flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl \
+	    flow/gate_clone.py flow/cts.tcl flow/scan_reorder.py flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) -- sh -c '\
 	  $(OPENROAD_PYTHON) flow/gate_clone.py $(BUILD)/5_place.odb $(BUILD)/6_0_cts.odb && \
 	  INPUT=$(BUILD)/6_0_cts.odb OUTPUT=$(BUILD)/6_1_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts.tcl && \
-	  INPUT=$(BUILD)/6_1_cts.odb OUTPUT=$(BUILD)/6_2_cts.odb SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD) flow/cts_shift.tcl && \
+	  $(OPENROAD_PYTHON) flow/scan_reorder.py $(BUILD)/6_1_cts.odb $(BUILD)/6_1_scan.odb $(BUILD)/scan_cts && \
+	  INPUT=$(BUILD)/6_1_scan.odb OUTPUT=$(BUILD)/6_2_cts.odb SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD) flow/cts_shift.tcl && \
 	  INPUT=$(BUILD)/6_2_cts.odb OUTPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts_repair.tcl && \
 	  INPUT=$(BUILD)/6_cts.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) $(OPENROAD) flow/cts_report.tcl'
 
@@ -130,7 +133,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 # The lockup check must pass on the good case and fail on both bad ones.
-test-scripts:
+test-scripts: test-current-density
 	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
@@ -160,3 +163,66 @@ scan-sim: global_place
 
 four-state:
 	bash scripts/four_state_reset.sh $(FOUR_STATE_NETLIST)
+
+# Sign-off: the whole flow to GDS, the command in both modes at every corner, and the project's own
+# checks on the final database. Every check reports before the target fails.
+include flow/gds.mk
+
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_THREADS = 4
+FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
+CURRENT_CASES = tests/cases/current_density
+CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CASES)/tech.lef --def $(CURRENT_CASES)/grid.def
+expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
+
+.PHONY: signoff signoff-run check-floorplan-final clock-report-final hold-share current-density lockups-final scan-sim-final \
+        test-current-density test-hold-share
+
+signoff-run: gds
+	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+
+clock-report-final: gds
+	$(PYTHON) scripts/clock_report.py $(FINAL_ODB) --report $(REPORTS)/10_final_clocks.txt \
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  --spef typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+hold-share: gds
+	$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB)
+
+current-density: gds
+	$(OPENROAD_PYTHON) scripts/current_density.py $(SIGNOFF_OUT)/ir --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --odb $(FINAL_ODB)
+
+lockups-final: gds
+	$(OPENROAD_PYTHON) scripts/list_lockups.py $(FINAL_ODB) $(BUILD)/scan_cts/chains.json
+
+scan-sim-final: gds
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(BUILD)/scan_cts/chains.json --build build/scan_sim_final
+
+# Each bad case must fail with its own reason.
+test-current-density:
+	$(CURRENT_CASE) $(CURRENT_CASES)/pass
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/over_limit,FAIL: 1 segment over the limit)
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/unknown_layer,unknown layer Metal9)
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/unreadable_line,cannot read the line)
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/missing_column,no column 'Current')
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/no_limit,Metal3 has no DCCURRENTDENSITY limit)
+	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/no_current,no *.current.csv in)
+
+test-hold-share: gds
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --limit 0.1,is not under 0.1%)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --prefix eco_hold,no instance name starts with eco_hold)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(BUILD)/no_such.odb,no database at)
+
+# The command's verdict comes first; the own checks follow on its parasitics and grid files.
+signoff: gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	for check in clock-report-final hold-share current-density lockups-final scan-sim-final check-floorplan-final \
+	    test-hold-share; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+check-floorplan-final: gds
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk

@@ -65,9 +65,11 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
-repair_design
+# Sign-off reads slow with 12% more wire capacitance than these estimates, and the SRAM pins'
+# slew and load limits are tight, so the limits and hold keep a margin here.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,10 +1,14 @@
 include = "signoff/bonobo_iwf.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which a trial run in another folder can override with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
 synth = "build/flow/synth/bonobo_iwf.synth.v"
-odb = "build/flow/final/bonobo_iwf.odb"
-gds = "build/flow/final/bonobo_iwf.gds"
+odb = "$build/final/bonobo_iwf.odb"
+gds = "$build/final/bonobo_iwf.gds"
 
 # pad cells are timed and simulated from the kit's I/O library
 [[corner]]
