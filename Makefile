@@ -18,21 +18,22 @@ FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE CORE_UTILIZATION IO_LENGTH IO_W
 PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
                PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
 CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-               CTS_BUF_DISTANCE CTS_GATE_SPAN CTS_STAND_IN \
+               CTS_BUF_DISTANCE CTS_GATE_SPAN CTS_STAND_IN CTS_LEAF_BUFFER \
                SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
                GRT_HOLD_MARGIN
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
 ROUTE_SETTINGS = ROUTE_THREADS FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS ANTENNA_MARGIN
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
 
 export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
-export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS)
+export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt route clock-report-cts clock-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report ci-flow check-floorplan clean-flow
 
 synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
@@ -99,6 +100,14 @@ route: grt
 	  env INPUT=$(BUILD)/7_grt.odb OUTPUT=$(BUILD)/9_route.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl
 
+# The last repair on extracted parasitics, scripted on the routed database
+eco: route
+	$(STAGE) eco --outputs $(BUILD)/10_eco.odb $(REPORTS)/10_eco.txt $(REPORTS)/10_eco_after.txt \
+	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl \
+	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- \
+	  env INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
+
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt
 
@@ -142,7 +151,7 @@ lockups: global_place
 	$(OPENROAD_PYTHON) scripts/list_lockups.py $(BUILD)/4_global_place.odb $(BUILD)/scan/chains.json
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j 6
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
 
 signoff-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
@@ -173,9 +182,10 @@ SIGNOFF_THREADS = 4
 FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
 CURRENT_CASES = tests/cases/current_density
 CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CASES)/tech.lef --def $(CURRENT_CASES)/grid.def
+comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: signoff signoff-run check-floorplan-final clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: signoff signoff-run check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
 
 signoff-run: gds
@@ -192,6 +202,12 @@ hold-share: gds
 
 current-density: gds
 	$(OPENROAD_PYTHON) scripts/current_density.py $(SIGNOFF_OUT)/ir --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --odb $(FINAL_ODB)
+
+# Sign-off's top-layer item counts the bond pads' pins on TopMetal2, so this check of the routing itself
+# stands in for it. It must fail when Metal5 is taken away.
+signal-layers: gds
+	$(PYTHON) scripts/signal_layers.py $(BUILD)/final/$(DESIGN).def
+	$(call expect_fail,$(PYTHON) scripts/signal_layers.py $(BUILD)/final/$(DESIGN).def --layers Metal1$(comma)Metal2$(comma)Metal3$(comma)Metal4 --vias Via1$(comma)Via2$(comma)Via3,wires or vias outside the signal layers)
 
 lockups-final: gds
 	$(OPENROAD_PYTHON) scripts/list_lockups.py $(FINAL_ODB) $(BUILD)/scan_cts/chains.json
@@ -218,8 +234,8 @@ test-hold-share: gds
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	for check in clock-report-final hold-share current-density lockups-final scan-sim-final check-floorplan-final \
-	    test-hold-share; do \
+	for check in clock-report-final hold-share current-density signal-layers lockups-final scan-sim-final \
+	    check-floorplan-final test-hold-share; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ([is_clock_gate [$driver getInst]] || [string match clkbuf_level_* [[$driver getInst] getName]])} {
+    if {$driver ne "NULL" && ([is_clock_gate [$driver getInst]] || [regexp {^clkbuf_(level|gate)_} [[$driver getInst] getName]])} {
       continue
     }
     dict set roots [$net getName] $net

@@ -21,10 +21,12 @@ FRONT_KEEPOUT = {  # (layer, datatype or None for all): distance, from AFil.c/d/
 CELL_KEEPOUT = 1100
 
 # Metal: squares centred on the 5 um grid, sized per 50 um tile to reach one target density over the
-# layer. The kit allows 0.42 um from fill to metal (MFil.c); we keep 1 um, as the flow platform does.
+# layer, then smaller squares on a 2 um grid in what the routing leaves free. The kit allows 0.42 um from
+# fill to metal (MFil.c), and we keep 0.5 um.
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 METAL_SIZES = [1400, 2200, 3000, 3600, 4400]
-METAL_KEEPOUT = 1000
+METAL_KEEPOUT = 500
+FINE_UNITS = [(2000, 1400)]  # pitch, square
 METAL_GOAL = 0.45  # global; the kit wants 35% to 60%
 TILE_TARGET = (0.30, 0.70)  # the windows want 25% to 75%
 FIT = 0.85  # share of a free tile that whole grid squares reach
@@ -225,10 +227,18 @@ def fill(layout, top, die, classes, threads=4, log=print):
             size = next((size for size in METAL_SIZES if coverage(size) * FIT * free_share[key] >= need), METAL_SIZES[-1])
             by_size[size].insert(box)
         counts = []
+        rest = db.Region()
         for size, area in by_size.items():
             if area.is_empty():
                 continue
             cell = _fill_cell(layout, f"{top.name}_fill_{metal}_{size}", GRID, [((number, FILL), size)])
-            _, count = _place(top, region & area, cell, GRID, origin)
+            left, count = _place(top, region & area, cell, GRID, origin)
+            rest += left
             counts.append(f"{count} of {size / 1000:g} um")
+        for pitch, size in FINE_UNITS:
+            if rest.is_empty():
+                break
+            cell = _fill_cell(layout, f"{top.name}_fill_{metal}_fine_{pitch}", pitch, [((number, FILL), size)])
+            rest, count = _place(top, rest, cell, pitch, origin)
+            counts.append(f"{count} of {size / 1000:g} um on a {pitch / 1000:g} um grid")
         log(f"fill: {metal}, tile target {100 * target:.0f}%, {', '.join(counts) or 'none'}, {time.time() - start:.0f} s")

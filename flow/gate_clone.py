@@ -11,6 +11,7 @@ import odb
 
 CLOCK_GATE = "sg13g2_slgcp_1"
 STAND_IN = os.environ["CTS_STAND_IN"]
+LEAF_BUFFER = os.environ["CTS_LEAF_BUFFER"]
 LEAF_LOADS = int(os.environ.get("CTS_CLUSTER_SIZE", "8"))
 LEAF_SPAN = float(os.environ["CTS_GATE_SPAN"])
 REGISTER_PINS = {"CLK", "GATE_N", "A_CLK", "B_CLK"}
@@ -92,32 +93,65 @@ def is_register_pin(iterm):
     return name in REGISTER_PINS and not is_gate(iterm.getInst())
 
 
-def stand_ins(block, master, net, part, stages, serial):
-    """A chain of buffers from net to the loads of part, placed at their centre."""
+def add_buffer(block, master, source, x, y, serial):
+    """A clock buffer on source at (x, y), returning its output net."""
+    buffer = odb.dbInst_create(block, master, f"clkbuf_level_{len(serial)}")
+    output = odb.dbNet_create(block, f"clknet_level_{len(serial)}")
+    output.setSigType("CLOCK")
+    buffer.findITerm("A").connect(source)
+    buffer.findITerm("X").connect(output)
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    serial.append(buffer)
+    return output
+
+
+def stand_ins(block, masters, net, part, stages, serial):
+    """For each missing gate level, a stand-in and a leaf buffer from net to the loads of part."""
     x, y = centre(part)
     source = net
     for stage in range(stages):
-        buffer = odb.dbInst_create(block, master, f"clkbuf_level_{len(serial)}")
-        output = odb.dbNet_create(block, f"clknet_level_{len(serial)}")
-        output.setSigType("CLOCK")
-        buffer.findITerm("A").connect(source)
-        buffer.findITerm("X").connect(output)
-        buffer.setLocation(x, y)
-        buffer.setPlacementStatus("PLACED")
-        serial.append(buffer)
-        source = output
+        for master in masters:
+            source = add_buffer(block, master, source, x, y, serial)
     for _, _, iterm in part:
         iterm.disconnect()
         iterm.connect(source)
 
 
-def balance(block, master, net, serial, span):
-    """Cells between this net and its registers, made equal for every register by stand-in buffers."""
+def drive(block, master, gate, serial):
+    """A leaf buffer between a gate and its loads, for sharp edges at the registers."""
+    output = gate.findITerm("GCLK").getNet()
+    members = [(*location(iterm), iterm) for iterm in loads(output)]
+    x, y = centre(members)
+    inner = odb.dbNet_create(block, f"{output.getName()}_gate")
+    inner.setSigType("CLOCK")
+    gcl = gate.findITerm("GCLK")
+    gcl.disconnect()
+    gcl.connect(inner)
+    buffer = odb.dbInst_create(block, master, f"clkbuf_gate_{len(serial)}")
+    buffer.findITerm("A").connect(inner)
+    buffer.findITerm("X").connect(output)
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    serial.append(buffer)
+
+
+def gate_output(gate):
+    """The net that a gate's leaf buffer drives."""
+    inner = gate.findITerm("GCLK").getNet()
+    buffers = loads(inner)
+    if len(buffers) != 1:
+        sys.exit(f"gate_clone: {gate.getName()} has no single leaf buffer")
+    return buffers[0].getInst().findITerm("X").getNet()
+
+
+def balance(block, masters, net, serial, span):
+    """Gate levels between this net and its registers, made equal for every register by stand-ins."""
     needs = []
     for iterm in loads(net):
         inst = iterm.getInst()
         if is_gate(inst) and iterm.getMTerm().getName() == "CLK":
-            needs.append((1 + balance(block, master, inst.findITerm("GCLK").getNet(), serial, span), iterm))
+            needs.append((1 + balance(block, masters, gate_output(inst), serial, span), iterm))
         elif is_register_pin(iterm):
             needs.append((0, iterm))
     if not needs:
@@ -127,7 +161,7 @@ def balance(block, master, net, serial, span):
         short = [(*location(iterm), iterm) for need, iterm in needs if need == level]
         if short:
             for part in groups(short, span):
-                stand_ins(block, master, net, part, depth - level, serial)
+                stand_ins(block, masters, net, part, depth - level, serial)
     return depth
 
 
@@ -169,12 +203,19 @@ def main():
         driver = net.getFirstOutput()
         if driver is None or not is_gate(driver.getInst()):
             roots[net.getName()] = net
-    master = db.findMaster(STAND_IN)
-    if master is None:
-        sys.exit(f"gate_clone: no cell {STAND_IN}")
+    masters = [db.findMaster(name) for name in (STAND_IN, LEAF_BUFFER)]
+    if None in masters:
+        sys.exit(f"gate_clone: no cell {STAND_IN} or {LEAF_BUFFER}")
+
+    # Each gate drives its loads through a leaf buffer, because the gate's own output edge is slow.
+    drivers = []
+    for gate in gates + copies:
+        drive(block, masters[1], gate, drivers)
+
     buffers = []
-    depths = {name: balance(block, master, net, buffers, LEAF_SPAN * dbu) for name, net in sorted(roots.items())}
-    print(f"gate_clone: {len(buffers)} {STAND_IN} stand-ins, depths " + ", ".join(f"{name} {depth}" for name, depth in depths.items()))
+    depths = {name: balance(block, masters, net, buffers, LEAF_SPAN * dbu) for name, net in sorted(roots.items())}
+    print(f"gate_clone: {len(drivers)} leaf buffers, {len(buffers)} stand-in cells, depths "
+          + ", ".join(f"{name} {depth}" for name, depth in depths.items()))
     odb.write_db(db, target)
 
 

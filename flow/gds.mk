@@ -10,12 +10,12 @@ export GDS_FILES
 
 .PHONY: gds
 
-gds: route
+gds: eco
 	$(STAGE) gds --outputs $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(REPORTS)/10_gds.txt $(REPORTS)/10_final.png \
-	  --inputs $(BUILD)/9_route.odb flow/supplies.tcl flow/final.tcl flow/gds.py flow/fill.py flow/final_picture.py \
+	  --inputs $(BUILD)/10_eco.odb flow/supplies.tcl flow/final.tcl flow/gds.py flow/fill.py flow/final_picture.py \
 	  --settings $(GDS_SETTINGS) -- sh -c '\
 	  mkdir -p $(FINAL) && \
-	  INPUT=$(BUILD)/9_route.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def $(OPENROAD) flow/final.tcl && \
+	  INPUT=$(BUILD)/10_eco.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def $(OPENROAD) flow/final.tcl && \
 	  DEF=$(FINAL)/$(DESIGN).def OUTPUT=$(FINAL)/$(DESIGN).gds REPORT=$(REPORTS)/10_gds.txt \
 	    $(KLAYOUT_PYTHON) flow/gds.py && \
 	  $(KLAYOUT_PYTHON) flow/final_picture.py $(FINAL)/$(DESIGN).gds $(PLATFORM_DIR)/sg13g2.lyp $(REPORTS)/10_final.png'
