@@ -7,8 +7,7 @@ with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and project scripts are named by their path. Sign-off
 checks are those of the ``signoff`` command. The states come from the bench
-and mutant run and the placement run recorded in ``runs/place_first.rst``. "Not
-run yet" marks a check that needs a stage the flow has not reached.
+and mutant run and the whole sign-off run recorded in ``runs/signoff_first.rst``.
 
 Findings of the review
 ----------------------
@@ -31,7 +30,7 @@ Findings of the review
      - Data path 1.7 ns longer than the clock path at fast (about 4.4 ns at
        slow), same pad cell for clock and data, about 80 delay cells.
      - signoff timing, output_hold/func/fast and setup func/slow on every TX pin
-     - not run yet: needs the clock tree; five delay cells a pin are in the RTL, and the placed estimate gives 1.65 ns against 1.63 ns needed
+     - met in the whole sign-off run of commit 5eb8634: output hold at fast +0.221 ns (RP3) and +0.251 ns (CPRI), setup at slow +1.449 ns and +2.958 ns
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -103,7 +102,7 @@ Findings of the review
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
      - signoff timing, sdc
-     - early sign-off sdc passes (24 of 24); full timing not run yet
+     - sdc passes (24 of 24) in the whole sign-off run of commit 5eb8634, both modes; the 10 pF loads stand in every port timing item
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
        delay cells.
@@ -111,7 +110,7 @@ Findings of the review
      - SRAM clock pins balanced with their flops; skew measured over every
        sink; one or two delay cells per SRAM input.
      - clock insertion and skew script; signoff timing, hold at slow and fast
-     - not run yet: needs the clock tree
+     - SRAM clock pins sit on the gate copies and stand-in levels of their own flops (runs/cts_third.rst); hold at the SRAM inputs met at every corner before the ECO (worst +0.010 ns), see signoff/pending for the ECO run; skew see the clock report in signoff/pending
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -119,7 +118,7 @@ Findings of the review
      - The output rule applies to core-clock ports; the buffer read goes
        through the 2:1 select into the register in one cycle.
      - signoff timing, setup func/slow on that path, no exception
-     - not run yet: needs routing
+     - met: no setup miss on that path in the whole sign-off run of commit 5eb8634, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
        from the reader until the next reset.
@@ -136,13 +135,13 @@ Findings of the review
      - 120 um where two pin edges share a channel.
      - CI floorplan check script; signoff timing, setup func/slow on the SRAM
        read paths
-     - floorplan script passes on the placed database; routed timing not run yet
+     - floorplan script passes; the SRAM read paths meet setup in the whole sign-off run of commit 5eb8634
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
      - lockup list script; hold-buffer report
-     - not run yet: chains are stitched by location, the tree does not exist yet
+     - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold-buffer share in signoff/pending
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.
@@ -164,7 +163,7 @@ Further cases from reading the plan
      - Severity
      - Fix
      - Covered by
-     - not run yet: needs routing
+     - State
    * - S1
      - Transmit framers reloaded at every frame start slip the line frame by
        one byte when a mark crosses with one cycle of jitter, making a basic

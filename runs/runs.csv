@@ -5,3 +5,8 @@ cts_first,d092202,clock tree,0.073,5.61,7.62,-8.64,0.019,,,1160670,,60,setup/hol
 grt_first,d092202,global route,-0.318,5.59,7.37,-18.73,-0.223,0,,1160670,,60,no overflow; core setup miss is a clock-gating check; TNS includes the two-corner forwarded-clock artifact
 place_second,40969bd,detailed placement,0.069,5.094,7.120,,-0.160,,,,,55.0,test inputs buffered; ideal clocks
 cts_second,40969bd,clock tree,0.060,5.609,7.632,-8.40,0.015,,,1173931,,61,hold buffers 2182 (3.03%); slew violators only the 24 pad pins; TNS includes the forwarded-clock artifact
+cts_third,d6bede0,clock tree,0.050,4.943,7.473,,0.019,,,1081163,,57,gate copies at the leaves with stand-in levels; core insertion 3.37 ns and skew 1.09 ns at slow; hold buffers 547 (0.83%)
+grt_second,d6bede0,global route,0.049,4.530,7.146,,0.030,0,,1093797,,58,repair and antenna diodes at global route; hold buffers 643 (0.96%); no overflow
+route_run1,d6bede0,sign-off,,,,,-0.140,0,,,,,whole sign-off run; setup met; SRAM input hold and slew and output load open; shift hold -1.119 ns on 414 D pins; clock slew 329 ps at typical
+route_run2,8d880a0,sign-off,,,,,-0.112,0,density,,,,whole sign-off run; scan reorder and shift D-pin repair; shift hold misses gone but for 5 SRAM inputs; drc only density
+signoff_first,5eb8634,sign-off,-0.867,,,,0.000,0,,,31837,61,whole sign-off run after the ECO; hold met everywhere; setup miss on 95 clock-gating checks; hold buffers 3117 (4.28%)

@@ -59,7 +59,8 @@ proc trace {clock net depth} {
       set onward GCLK
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate|IOPadIn)} $master]} {
       set onward [expr {[string match sg13g2_IOPadIn $master] ? "p2c" : "Y X"}]
-    } elseif {$master eq "bondpad_70x70"} {
+    } elseif {$master eq "bondpad_70x70" || $master eq "sg13g2_antennanp"} {
+      # bond pads and antenna diodes load the clock but take no edge
       continue
     } elseif {[string match sg13g2_IOPadOut* $master] && $name eq "c2p"} {
       puts $::out [format "forwarded %s %s %.4f" $clock [get_full_name $cell] [get_property $pin arrival_max_rise]]

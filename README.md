@@ -8,35 +8,56 @@ offset. The chip is one flat level, `bonobo_iwf`, with a full pad ring, about
 32,000 standard cells and ten SRAMs, five asynchronous clocks and a scan shift
 mode.
 
-![Placed layout](runs/place_first.png)
+![Final layout](runs/final.png)
 
-The design is not signed off. The flow reaches global routing, with a first
-clock tree that still misses its insertion and skew limits; detailed routing,
-GDS and the whole sign-off run are the next work.
+The design is routed, streamed to GDS with seal ring and fill, and has been
+through a whole `signoff run` in both modes at all three corners. It is not
+signed off: the open items below stand in `signoff/pending` with their
+figures. The RTL is frozen; an RTL change now needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
+
+Figures come from the whole sign-off run of commit 5eb8634
+([record](runs/signoff_first.rst)) unless the row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` |
-| Logic cells | about 32,000 | 32,686 at `LINE_FIFO_DEPTH` = 6 | `signoff --only size` |
-| Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
-| Utilization at the floorplan | 53% | 53.0% (die 2,412 um square) | [first placement](runs/place_first.rst) |
-| Core setup slack at slow, placed, ideal clocks | within 5% of 7.23 ns | +0.069 ns (first placement +0.571 ns) | [second placement](runs/place_second.rst) |
-| Line clocks setup slack at slow, placed | within 5% of the period | +4.70 ns or more | [first placement](runs/place_first.rst) |
-| Constraints (sdc, constrained, exceptions), both modes | pass | pass | `signoff --early` on the placed database |
-| Setup and hold, all modes and corners | pass | not signed off; after the trial tree and global route core setup -0.318 ns, hold -0.223 ns | [tree trial](runs/cts_grt_first.rst) |
-| Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns | core 4.82/3.80 ns, line up to 2.33/1.17 ns at slow | [tree trial](runs/cts_grt_first.rst) |
-| Hold buffers | under 8% of cell area | 3.03% (not yet routed) | [second placement](runs/place_second.rst) |
-| TX output hold at fast, setup at slow | met | +0.150 / +1.649 ns (RP3), +0.659 / +2.370 ns (CPRI), flow timing | [tree trial](runs/cts_grt_first.rst) |
-| Scan shift through every chain | pass | 8 of 8 chains on the stitched placement | `make scan-sim` |
+| Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, gate-level bench passes | `bench`, `gatesim` |
+| Coverage | 90% lines and branches | 99.0% lines, 97.8% branches | `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `mutants` |
+| Cells | about 32,000 | 31,837 (sign-off's count) at `LINE_FIFO_DEPTH` = 6 | `size` |
+| Die, core | | 2,409 um square; core 1,668 x 1,667 um | floorplan report |
+| Utilization | 53% at the floorplan | 53.0% at the floorplan, 61% at global route | `scripts/check_floorplan.py`, global route report |
+| Setup, every mode and corner | met | -0.867 ns at slow on 95 clock-gating checks (-0.089 ns on 7 before the ECO); met elsewhere | `slack` |
+| Hold, every mode and corner | met | met | `slack` |
+| Slew, load, fanout | met | SRAM input slew on 13 pins and output load on 2 pins over their limits | `electrical` |
+| Clock edges at typical | 150 ps | met (worst register clock pin 52 ps on the placed tree) | `clocks` |
+| Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns, line 0.85 ns at fast | core 2.99/1.01 ns at slow (0.55 ns over the registers), line trees up to 1.83/0.49 ns, 0.76 ns at fast | `make clock-report-final` |
+| Hold buffers | under 8% of cell area | 4.28% (3,117 cells) | `make hold-share` |
+| TX output hold at fast, setup at slow | met | +0.221 / +1.449 ns (RP3), +0.251 / +2.958 ns (CPRI) | `slack` |
+| Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
+| Netlist against RTL | pass | 967 of 9,349 registers differ over random cycles (second routed run, see `signoff/pending`) | `rtl` |
+| Static IR drop | 3% per rail | 0.28% (VDD), 0.26% (VSS) | `ir` |
+| Grid current density | under the LEF's DC limits | met, highest use 28.5% (Metal1) | `make current-density` |
+| Routing | clean, Metal1 to Metal5 | no router violation; top-layer item see below | `routing`, `make signal-layers` |
+| Antenna | clean | clean | `antenna` |
+| DRC | clean | density only: Metal2 30% against 35%, some Metal2 and Metal3 windows under 25% (second routed run) | `drc` |
+| LVS | clean | clean | `lvs` |
+| Scan shift through every chain | pass | 8 of 8 chains on the final netlist | `make scan-sim-final` |
+| Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `make lockups-final` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 
-Every open item stands in `signoff/pending` with its figure.
+The design is one flat level, so flat timing across a hierarchy does not
+apply.
+
+Sign-off's routing item `top_layer` counts the pins of the bond pads, which
+carry every signal port on TopMetal2 as the pad ring requires. That item stays
+open as a tool row, and `scripts/signal_layers.py` stands in for it: it checks
+that no routed wire or via of a signal net lies above Metal5 in the final DEF,
+and is seen to fail when Metal5 is taken away.
 
 Mutants that survive the bench, with the reason:
 
@@ -51,33 +72,38 @@ Mutants that survive the bench, with the reason:
 | `sample_fifo` clear gate in the read enable | the extra read during a clear is marked zero anyway |
 | `cpri_tx_framer` following position at byte 0 | differs only at byte 1 of a frame, and after a frame move only while zero I/Q is allowed |
 
-The survivor list is in `build/signoff/function/mutants/mutants.csv` after a
-run.
-
 ## Test command
 
     make ci
 
 It runs the unit tests under `tests/`, the reference model's tests, the
-lockup script on its own cases, the four-state reset simulation, the flow through global placement with its
-checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies), `scripts/check_floorplan.py`, the lockup list
-against the stitched chains, `signoff run --early` on the placed database,
-and, beside these, `signoff run signoff/bonobo_iwf.toml --only
-lock,design,bench,mutants`. `.ci/run` installs pytest and calls it.
+lockup and current-density scripts on their own cases, the four-state reset
+simulation, the flow through global placement with its checks, the floorplan
+check, the lockup list against the stitched chains, `signoff run --early` on
+the placed database, and, beside these, `signoff run signoff/bonobo_iwf.toml
+--only lock,design,bench,mutants,coverage`. `.ci/run` installs pytest and
+calls it.
 
-Other targets: `make place` (the flow through detailed placement, with the
-picture and timing report in `build/flow/reports/`), `make cts`, `make grt`,
-`make clock-report`, `make scan-sim`, and the earlier stages `make synth`,
-`make floorplan`, `make pdn`, `make global_place`.
+`make signoff` rebuilds the whole flow from the RTL to the final database and
+GDS (`build/flow/final/`), runs `signoff run` with its own output folder, and
+then the project's own checks on the final database: the clock insertion and
+skew report at every corner on sign-off's parasitics, the hold-buffer share,
+the grid current density against the technology LEF, the signal-layer check,
+the lockup list, the scan shift simulation through every chain, and the
+utilization and pin-side check. It takes about three hours on 8 threads, most
+of it in the deck runs.
+
+The stages can be run one at a time: `make synth floorplan pdn global_place
+place cts grt route eco gds`, each saving its database in `build/flow/` and
+running again only when the content of its inputs changes.
 
 ## Tools
 
 The project needs the installed tools of an IHP SG13G2 open flow: the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is
-signed off), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python
-module (`$PYTHON_EXE`), Python 3 with pytest, and the kit in `$PDK_ROOT`
-with the flow platform in `$FLOW_HOME`.
+signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout and its Python module (`$PYTHON_EXE`), Python 3 with pytest, and the
+kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -89,9 +115,7 @@ with the flow platform in `$FLOW_HOME`.
 | `model/` | the Python reference model |
 | `tests/` | unit benches, the line FIFO and read-path tests, model tests, script cases |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), arranged by clock and interface |
-| `flow/` | synthesis, floorplan, power grid, scan and placement stages; `flow.mk` holds the settings |
-| `scripts/` | floorplan and lockup checks |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and GDS stages; `flow.mk` holds the settings |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run table and run records |
-
-The design is one flat level, so flat timing across a hierarchy does not apply.
