@@ -110,7 +110,7 @@ Findings of the review
      - SRAM clock pins balanced with their flops; skew measured over every
        sink; one or two delay cells per SRAM input.
      - clock insertion and skew script; signoff timing, hold at slow and fast
-     - SRAM clock pins sit on the gate copies and stand-in levels of their own flops (runs/cts_third.rst); hold at the SRAM inputs met at every corner before the ECO (worst +0.010 ns), see signoff/pending for the ECO run; skew see the clock report in signoff/pending
+     - met: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.46 to 2.72 ns at slow against the core flops' median of 2.68 ns; hold, SRAM inputs included, met in both modes at every corner in the whole sign-off run of commit 5eb8634; the core skew limit is open (signoff/pending)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -141,7 +141,7 @@ Findings of the review
      - minor
      - Reorder the chains once the tree is built.
      - lockup list script; hold-buffer report
-     - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold-buffer share in signoff/pending
+     - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold buffers 4.28% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.

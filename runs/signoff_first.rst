@@ -35,7 +35,7 @@ Results
    * - drc
      - not finished when this record was written; the second routed run found only density (see the first routed passes)
    * - rtl
-     - not finished when this record was written; the second routed run found 967 of 9,349 registers differing over random cycles (see ``signoff/pending``)
+     - 887 of 9,430 registers (the uplink sample FIFOs' staging and SRAM write data) and 4 SRAM inputs (``A_DIN[0]`` of the uplink FIFOs) differ from the RTL over random cycles; the cause is not yet found (see ``signoff/pending``)
    * - record
      - no ``runs/signoff.csv`` yet
 

@@ -38,7 +38,7 @@ Figures come from the whole sign-off run of commit 5eb8634
 | Hold buffers | under 8% of cell area | 4.28% (3,117 cells) | `make hold-share` |
 | TX output hold at fast, setup at slow | met | +0.221 / +1.449 ns (RP3), +0.251 / +2.958 ns (CPRI) | `slack` |
 | Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
-| Netlist against RTL | pass | 967 of 9,349 registers differ over random cycles (second routed run, see `signoff/pending`) | `rtl` |
+| Netlist against RTL | pass | 887 of 9,430 registers and 4 SRAM inputs of the uplink FIFOs differ over random cycles (see `signoff/pending`) | `rtl` |
 | Static IR drop | 3% per rail | 0.28% (VDD), 0.26% (VSS) | `ir` |
 | Grid current density | under the LEF's DC limits | met, highest use 28.5% (Metal1) | `make current-density` |
 | Routing | clean, Metal1 to Metal5 | no router violation; top-layer item see below | `routing`, `make signal-layers` |
