@@ -185,8 +185,12 @@ CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CAS
 comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: signoff signoff-run check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: signoff signoff-run record check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
+
+# runs/signoff.csv holds the figures that sign-off's record check compares with; this writes it again.
+record: gds
+	$(SIGNOFF) -D build=$(BUILD) --only slack,electrical,size,ir --record --out build/signoff/record -j $(SIGNOFF_THREADS)
 
 signoff-run: gds
 	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)

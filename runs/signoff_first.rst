@@ -37,7 +37,9 @@ Results
    * - rtl
      - 887 of 9,430 registers (the uplink sample FIFOs' staging and SRAM write data) and 4 SRAM inputs (``A_DIN[0]`` of the uplink FIFOs) differ from the RTL over random cycles; the cause is not yet found (see ``signoff/pending``)
    * - record
-     - no ``runs/signoff.csv`` yet
+     - no ``runs/signoff.csv`` yet; ``make record`` wrote it afterwards from
+       the slack, electrical, size and IR checks of the same database (hold
+       slack +0.018 ns, setup -0.867 ns)
 
 The transmit pins meet their budgets with margin: output hold at fast +0.221 ns
 (RP3) and +0.251 ns (CPRI), setup at slow +1.449 ns and +2.958 ns.
