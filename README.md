@@ -90,8 +90,10 @@ then the project's own checks on the final database: the clock insertion and
 skew report at every corner on sign-off's parasitics, the hold-buffer share,
 the grid current density against the technology LEF, the signal-layer check,
 the lockup list, the scan shift simulation through every chain, and the
-utilization and pin-side check. It takes about three hours on 8 threads, most
-of it in the deck runs.
+utilization and pin-side check. The recorded run spent about an hour from the
+placement to the GDS and over an hour in the deck checks
+([record](runs/signoff_first.rst)). `make record` writes `runs/signoff.csv`,
+whose figures sign-off's record check compares with.
 
 The stages can be run one at a time: `make synth floorplan pdn global_place
 place cts grt route eco gds`, each saving its database in `build/flow/` and
