@@ -7,10 +7,17 @@ every check in both modes at the three corners, and the project's own checks
 on the final database. From the placement the stages took 2 minutes for the
 tree, 2 for global routing, 37 for detailed routing with its three antenna
 rounds (on a machine shared with other runs), 21 for the ECO and 3 for the
-GDS; the sign-off run's deck checks took over an hour.
+GDS; the sign-off run took 100 minutes, most of it in the front-end deck.
 
 Results
 -------
+
+The verdict line reads SIGNOFF FAIL because the open-items file of the time
+still listed checks that now pass (coverage, gatesim, equiv, structure,
+crossings, placement, macros, grid, antenna, power, IR, LVS, corners,
+parasitics, clocks), and sign-off fails a row under which nothing fails. The
+file has been brought up to date since; the checks themselves are below. Power
+at the workload is 82.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +40,13 @@ Results
      - no router violation, no open or short; ``top_layer`` counts the bond
        pads' pins on TopMetal2
    * - drc
-     - not finished when this record was written; the second routed run found only density (see the first routed passes)
+     - density only: Metal2 30.0% globally against 35% (M2.j), 4 Metal2 and 3 Metal3
+       800 um windows under 25% (MFil.h); the 755 recommended pad exit length
+       markers where bond pads meet their I/O cells are not counted
    * - rtl
      - 887 of 9,430 registers (the uplink sample FIFOs' staging and SRAM write data) and 4 SRAM inputs (``A_DIN[0]`` of the uplink FIFOs) differ from the RTL over random cycles; the cause is not yet found (see ``signoff/pending``)
    * - record
-     - no ``runs/signoff.csv`` yet; ``make record`` wrote it afterwards from
+     - no ``runs/signoff.csv`` at the start; ``make record`` wrote it afterwards from
        the slack, electrical, size and IR checks of the same database (hold
        slack +0.018 ns, setup -0.867 ns)
 

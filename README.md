@@ -39,11 +39,11 @@ Figures come from the whole sign-off run of commit 5eb8634
 | TX output hold at fast, setup at slow | met | +0.221 / +1.449 ns (RP3), +0.251 / +2.958 ns (CPRI) | `slack` |
 | Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
 | Netlist against RTL | pass | 887 of 9,430 registers and 4 SRAM inputs of the uplink FIFOs differ over random cycles (see `signoff/pending`) | `rtl` |
-| Static IR drop | 3% per rail | 0.28% (VDD), 0.26% (VSS) | `ir` |
+| Static IR drop | 3% per rail | 0.28% (VDD), 0.26% (VSS) at 82.6 mW | `ir`, `power` |
 | Grid current density | under the LEF's DC limits | met, highest use 28.5% (Metal1) | `make current-density` |
 | Routing | clean, Metal1 to Metal5 | no router violation; top-layer item see below | `routing`, `make signal-layers` |
 | Antenna | clean | clean | `antenna` |
-| DRC | clean | density only: Metal2 30% against 35%, some Metal2 and Metal3 windows under 25% (second routed run) | `drc` |
+| DRC | clean | density only: Metal2 30.0% against 35%, 4 Metal2 and 3 Metal3 windows under 25% | `drc` |
 | LVS | clean | clean | `lvs` |
 | Scan shift through every chain | pass | 8 of 8 chains on the final netlist | `make scan-sim-final` |
 | Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `make lockups-final` |
