@@ -33,7 +33,7 @@ Figures come from the whole sign-off run of commit 5eb8634
 | Setup, every mode and corner | met | -0.867 ns at slow on 95 clock-gating checks (-0.089 ns on 7 before the ECO); met elsewhere | `slack` |
 | Hold, every mode and corner | met | met | `slack` |
 | Slew, load, fanout | met | SRAM input slew on 13 pins and output load on 2 pins over their limits | `electrical` |
-| Clock edges at typical | 150 ps | met (worst register clock pin 52 ps on the placed tree) | `clocks` |
+| Clock edges at typical | 150 ps | met | `clocks` |
 | Clock insertion and skew | core 3.5/0.6 ns, line 3.5/0.5 ns, line 0.85 ns at fast | core 2.99/1.01 ns at slow (0.55 ns over the registers), line trees up to 1.83/0.49 ns, 0.76 ns at fast | `make clock-report-final` |
 | Hold buffers | under 8% of cell area | 4.28% (3,117 cells) | `make hold-share` |
 | TX output hold at fast, setup at slow | met | +0.221 / +1.449 ns (RP3), +0.251 / +2.958 ns (CPRI) | `slack` |
@@ -49,6 +49,14 @@ Figures come from the whole sign-off run of commit 5eb8634
 | Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `make lockups-final` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
+
+Targets still missed, each with its row in `signoff/pending`: the core clock
+skew counted over every sink (1.01 ns at slow after three tree builds; the pins
+of the first of two gate levels arrive two cells ahead of their registers,
+while the registers alone spread 0.55 ns), setup on 95 clock-gating checks and
+the SRAM pins' slew and load after the ECO stage (which made both worse than
+the routed database it started from), Metal2 and Metal3 fill density, and the
+RTL comparison in the uplink FIFOs.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
