@@ -99,3 +99,15 @@ while it cleared the slew misses (``signoff run --only
 slack,electrical,clocks,antenna,placement,routing`` on its own database). The
 enables need their buffer trees built before routing, where the gate copies
 are made.
+
+Known weaknesses
+----------------
+
+* The front-end fill puts each GatPoly square fully over an Activ square. No
+  deck rule fires and LVS passes, but the kit's own filler uses crossing
+  strips.
+* ``scripts/list_lockups.py`` checks each lockup latch's launch and capture
+  ends against the chain list, not the order of the flops between them; the
+  scan shift simulation covers the order.
+* Some lockup latches stand up to about 700 um from their flops, where the
+  stitch after global placement put them, and the reorder keeps them there.
