@@ -773,6 +773,12 @@ spacing about 50 um more, so the die is near 2,250 um square. Between the
 corner cells that leaves 2,250 − 2 x 140 − 2 x 180 = 1,610 um per side, room for
 20 pad cells, and the fullest side needs 18.
 
+At RTL freeze the frozen netlist after scan, with its ten SRAMs, gave a core of
+1,668.48 x 1,666.98 um at 53% starting utilization, and so a die of 2,409 um
+square (5,803,281 um\ :sup:`2`). That outline is now a fixed setting of the
+floorplan, so that a later netlist change cannot move it, and the floorplan
+check reports the starting utilization against 53% within 2 points.
+
 The SRAMs stand in two columns in the middle of the core, each macro with its
 pin edge horizontal, in back-to-back pairs whose pin edges face away from each
 other. The downlink column holds the four downlink FIFOs with ``u_dl_cwbuf`` at
@@ -806,8 +812,15 @@ Clock trees
 
 The core tree starts at the southwest corner pad, runs a buffered trunk of
 about 1.5 mm (estimate) to the core centre and fans out from there to the two SRAM columns
-and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns,
-measured over every sink, SRAM clock pins and clock gate pins included.
+and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns.
+
+Skew is the spread of clock arrival over the tree's sinks, which are the clock
+pins of flip-flops, latches and SRAMs. A clock gate's clock pin is a node inside
+the tree, like a buffer's input. Its arrival is what the gate's enable is timed
+against, so the clock-gating checks judge it, and the clock report gives the
+gate pins' arrival on a line of their own. Because each gate copy sits a few
+cells above its registers, counting its pin as a sink would measure the depth
+of the tree rather than the spread at the registers.
 
 Each line tree starts at its pad in the middle of a side and stays local,
 within 3.5 ns of insertion and 0.5 ns of skew. At the fast corner it must also

@@ -218,6 +218,8 @@ foreach net [$block getNets] {
   incr split
 }
 
+source flow/sram_pins.tcl
+
 # legal placement of the tree
 set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
 detailed_placement

@@ -1,4 +1,6 @@
 # Last repair on the routed database, on extracted parasitics
+# The stage repairs only what fails on the extracted routes, routes and extracts what it changed, and
+# stops with an error rather than write a database with any figure worse than the one it started from.
 source flow/load.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,7 +15,63 @@ proc extract {name} {
   }
 }
 define_process_corner -ext_model_index 0 nominal
+
+# Setup and hold exceptions on the transmit pins, for the figures and the repair only: their output
+# hold comes from the five delay cells per pin in output_delay, and they are timed against the
+# forwarded clocks, which this two-corner session reads with the slow clock latency at fast too.
+# Sign-off times these pins in full, one corner at a time.
+set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
+set_false_path -setup -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
+
+# Worst and total slack, and the electrical violators apart from the output pads, whose board
+# load lies above their Liberty limit by design.
+proc figures {} {
+  set result [dict create \
+    setup [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
+    hold [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min] \
+    slew 0 capacitance 0 fanout 0]
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      set kind $section
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$kind eq ""} {
+        error "eco: violator outside a section: $line"
+      }
+      if {![string match */pad [lindex $line 0]]} {
+        dict incr result $kind
+      }
+    }
+  }
+  return $result
+}
+
+proc print_figures {title values} {
+  puts [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), %d slew, %d capacitance and %d fanout violators" \
+    $title [dict get $values setup] [dict get $values setup_tns] [dict get $values hold] [dict get $values hold_tns] \
+    [dict get $values slew] [dict get $values capacitance] [dict get $values fanout]]
+}
+
 extract [file rootname $::env(OUTPUT)]_before.spef
+utl::teeFileBegin $::env(REPORTS)/10_eco.txt
+set before [figures]
+print_figures "before the repair" $before
+set repair_setup [expr {[dict get $before setup] < 0}]
+set repair_hold [expr {[dict get $before hold] < 0}]
+set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+utl::teeFileEnd
+
+if {!$repair_setup && !$repair_hold && !$repair_electrical} {
+  utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
+  puts "eco: nothing fails on the extracted routes, so the routed database stands unchanged"
+  print_figures "after the repair" $before
+  utl::teeFileEnd
+  write_db $::env(OUTPUT)
+  exit
+}
 
 # The cell list before the repair, to find what it changes
 proc cell_states_of {inst} {
@@ -28,31 +86,28 @@ proc cell_states {} {
 }
 
 utl::teeFileBegin $::env(REPORTS)/10_eco.txt
-puts "before the repair"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
-
 remove_fillers
-set before [cell_states]
+set before_cells [cell_states]
 global_route -start_incremental
 
-# functional repair
 # The extraction is nominal, while sign-off reads slow with 12% more and fast with 12% less
 # capacitance, so the limits and hold keep a margin.
-# The transmit pins are timed against their forwarded clocks, which this two-corner session reads
-# wrongly (see the clock tree stage), so the repair leaves them to sign-off.
-set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
-set_false_path -setup -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$repair_electrical} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Only new and resized cells move in the legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_states_of $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_states_of $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -63,26 +118,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The nets on new, resized or moved cells get new guides.
-set after [cell_states]
-set touched {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+set after_cells [cell_states]
+set changed 0
+dict for {name state} $after_cells {
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $state} {
+    incr changed
   }
 }
-set removed 0
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, [dict size $touched] nets with new guides"
+puts "eco: $changed cells added, resized or moved"
+
 # The router does not read back some of its own wires (DRT-1010, non-orthogonal segments at SRAM
 # pins and on clock nets), so every signal net is routed again from its guides.
 foreach net [$block getNets] {
@@ -121,13 +165,29 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS)/10_eco_antenna.txt
 
-write_db $::env(OUTPUT)
-
-utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
-puts "after the repair"
-unset_path_exceptions -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
+# before and after on the same extraction
+# A slack counts as worse when it falls below both zero and its value before, with 5 ps for the
+# extraction's noise. Any new electrical violator counts as worse.
 extract [file rootname $::env(OUTPUT)]_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
+set after [figures]
+print_figures "before the repair" $before
+print_figures "after the repair" $after
+set worse {}
+foreach figure {setup setup_tns hold hold_tns} {
+  set floor [expr {min([dict get $before $figure], 0.0) - 0.005}]
+  if {[dict get $after $figure] < $floor} {
+    lappend worse $figure
+  }
+}
+foreach figure {slew capacitance fanout} {
+  if {[dict get $after $figure] > [dict get $before $figure]} {
+    lappend worse $figure
+  }
+}
 utl::teeFileEnd
+if {[llength $worse]} {
+  error "eco: the repair left $worse worse than the routed database, which stands; no database written"
+}
+
+write_db $::env(OUTPUT)

@@ -1,7 +1,8 @@
-# Floorplan of bonobo_iwf: die from the netlist, pad ring, SRAM columns, rows and tracks
+# Floorplan of bonobo_iwf: fixed die, pad ring, SRAM columns, rows and tracks
 import math
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
@@ -66,13 +67,14 @@ for inst in block.getInsts():
 site = tech.getDB().getLibs()[0].findSite(settings["PLACE_SITE"])
 site_width = site.getWidth() / dbu
 row_height = site.getHeight() / dbu
-utilization = micron("CORE_UTILIZATION") / 100.0
-core_side = math.sqrt((cell_area + scan_growth + macro_area) / utilization)
-core_width = round(core_side / site_width) * site_width
-core_height = round(core_side / row_height) * row_height
-
+# The outline is fixed at the frozen netlist's 53% starting utilization, so that later netlist
+# changes never move it.
+core_width = round(micron("CORE_WIDTH") / site_width) * site_width
+core_height = round(micron("CORE_HEIGHT") / row_height) * row_height
 ring_depth = micron("IO_SEALRING_OFFSET") + micron("IO_BONDPAD_SIZE") + micron("IO_LENGTH")
-die_side = math.ceil(max(core_width, core_height) + 2 * (ring_depth + micron("IO_CORE_GAP")))
+die_side = micron("DIE_SIDE")
+if max(core_width, core_height) + 2 * (ring_depth + micron("IO_CORE_GAP")) > die_side:
+    sys.exit(f"floorplan: a core of {core_width} x {core_height} um leaves no room for the pad ring in {die_side} um")
 core_x = math.floor((die_side - core_width) / 2 / site_width) * site_width
 core_y = math.floor((die_side - core_height) / 2 / row_height) * row_height
 

@@ -35,7 +35,10 @@ SYNTH_NETLIST = build/flow/synth/$(DESIGN).synth.v
 
 # floorplan
 PLACE_SITE = CoreSite
-CORE_UTILIZATION = 53
+# The outline is fixed at 53% starting utilization of the frozen netlist.
+DIE_SIDE = 2409
+CORE_WIDTH = 1668.48
+CORE_HEIGHT = 1666.98
 IO_LENGTH = 180
 IO_WIDTH = 80
 IO_BONDPAD_SIZE = 70
@@ -78,6 +81,9 @@ CTS_BUF_DISTANCE = 200
 CTS_GATE_SPAN = 200
 CTS_STAND_IN = sg13g2_buf_2
 CTS_LEAF_BUFFER = sg13g2_buf_8
+CTS_ENABLE_BUFFER = sg13g2_buf_4
+SRAM_INPUT_BUFFER = sg13g2_buf_2
+SRAM_OUTPUT_BUFFER = sg13g2_buf_4
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.03
 TNS_END_PERCENT = 100

@@ -14,6 +14,7 @@ STAND_IN = os.environ["CTS_STAND_IN"]
 LEAF_BUFFER = os.environ["CTS_LEAF_BUFFER"]
 LEAF_LOADS = int(os.environ.get("CTS_CLUSTER_SIZE", "8"))
 LEAF_SPAN = float(os.environ["CTS_GATE_SPAN"])
+ENABLE_BUFFER = os.environ["CTS_ENABLE_BUFFER"]
 REGISTER_PINS = {"CLK", "GATE_N", "A_CLK", "B_CLK"}
 
 
@@ -83,6 +84,36 @@ def clone(block, gate, serial, span):
         copy.setPlacementStatus("PLACED")
         serial.append(copy)
     return len(parts)
+
+
+def enable_tree(block, master, net, serial, span):
+    """A buffer tree on an enable net, one buffer among each cluster of the gates that it enables."""
+    pins = [(*location(iterm), iterm) for iterm in loads(net)
+            if is_gate(iterm.getInst()) and iterm.getMTerm().getName() == "GATE"]
+    if len(pins) <= 1:
+        return
+    level = 0
+    while len(pins) > 1:
+        inputs = []
+        for part in groups(pins, span * (2 ** level)):
+            x, y = centre(part)
+            buffer = odb.dbInst_create(block, master, f"enable_buf_{len(serial)}")
+            output = odb.dbNet_create(block, f"enable_net_{len(serial)}")
+            if buffer is None or output is None:
+                sys.exit(f"gate_clone: cannot buffer {net.getName()}")
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("X").connect(output)
+            for _, _, iterm in part:
+                iterm.disconnect()
+                iterm.connect(output)
+            buffer.setLocation(x, y)
+            buffer.setPlacementStatus("PLACED")
+            serial.append(buffer)
+            inputs.append((x, y, buffer.findITerm("A")))
+        if len(inputs) <= LEAF_LOADS:
+            break
+        pins = inputs
+        level += 1
 
 
 def is_register_pin(iterm):
@@ -186,6 +217,21 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     for gate in gates:
         clone(block, gate, copies, LEAF_SPAN * dbu)
+
+    # The copies' enables come from one register or gate each and would cross the die unbuffered, while
+    # the gate copies see the clock a few cells ahead of their registers. Each cluster of copies gets its
+    # own enable buffer beside it, ahead of the tree and the repairs.
+    enable_master = db.findMaster(ENABLE_BUFFER)
+    if enable_master is None:
+        sys.exit(f"gate_clone: no cell {ENABLE_BUFFER}")
+    enable_buffers = []
+    enable_nets = {}
+    for gate in gates:
+        net = gate.findITerm("GATE").getNet()
+        enable_nets[net.getName()] = net
+    for name, net in sorted(enable_nets.items()):
+        enable_tree(block, enable_master, net, enable_buffers, 2 * LEAF_SPAN * dbu)
+    print(f"gate_clone: {len(enable_buffers)} enable buffers on {len(enable_nets)} enable nets")
 
     widest = max(len(loads(inst.findITerm("GCLK").getNet())) for inst in gates + copies)
     if widest > LEAF_LOADS:

@@ -15,7 +15,12 @@ proc add_diode {iterm} {
   upvar block block diode diode diodes diodes
   lassign [$iterm getAvgXY] found x y
   set cell [odb::dbInst_create $block $diode antenna_sram_$diodes]
-  [$cell findITerm A] connect [$iterm getNet]
+  # the SRAM pin nets are dont_touch for the repair, not for their diodes
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   incr diodes
@@ -64,6 +69,10 @@ utl::teeFileBegin $::env(REPORTS)/7_grt_repair.txt
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+# Hold exception on the transmit pins, for the repair only: their output hold comes from the five
+# delay cells per pin in output_delay, and they are timed against the forwarded clocks, which this
+# two-corner session reads with slow clock latency at fast too. The repair would add buffers for a miss
+# that sign-off, one corner at a time, does not see. Sign-off times these pins in full.
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 # Sign-off reads slow with 12% more wire capacitance than these estimates, and the SRAM pins'
 # slew and load limits are tight, so the limits and hold keep a margin here.

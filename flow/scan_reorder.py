@@ -346,8 +346,8 @@ def main():
     before = [measure(elements[1:]) for elements, _, _, _ in chains]
 
     # New order
-    # The lockup latches stay where they stand, so each segment ends on the flop nearest its latch that
-    # can launch it, and the latch's enable moves to that flop's leaf. The last flop of a chain stays,
+    # Each segment ends on the flop nearest its lockup latch that can launch it, and the latch's enable
+    # moves to that flop's leaf. The latch then moves beside that flop. The last flop of a chain stays,
     # so that its test-mode mux keeps its net.
     orders = []
     joined = {}
@@ -406,6 +406,10 @@ def main():
                 gate.disconnect()
                 gate.connect(launch.findITerm("CLK").getNet())
                 drop_empty_leaf(block, old)
+                # Beside its launch flop, the latch shares that flop's leaf and the hop to it needs no hold buffer.
+                x, y = launch.getLocation()
+                lockup.setLocation(x, y)
+                lockup.setPlacementStatus("PLACED")
                 previous = lockup
 
     # Checks of the database

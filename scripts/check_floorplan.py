@@ -9,7 +9,9 @@ from pathlib import Path
 import odb
 
 TARGET_UTILIZATION = 53.0
+# The die is fixed, so synthesis and scan changes move the starting utilization a little.
 UTILIZATION_BAND = 2.0
+DIE_SIDE = 2409.0
 HALO = 40.0
 SHARED_CHANNEL = 120.0
 SINGLE_CHANNEL = 60.0
@@ -91,10 +93,10 @@ def main():
     settings = settings_of(sys.argv[3])
 
     # settings
-    for name in ("CORE_UTILIZATION", "MACRO_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+    for name in ("DIE_SIDE", "MACRO_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if not check(name in settings, f"flow.mk lacks {name}"):
             return
-    check(float(settings["CORE_UTILIZATION"]) == TARGET_UTILIZATION, f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}")
+    check(float(settings["DIE_SIDE"]) == DIE_SIDE, f"DIE_SIDE is {settings['DIE_SIDE']}, not {DIE_SIDE}")
     check(float(settings["MACRO_HALO"]) >= HALO, f"MACRO_HALO {settings['MACRO_HALO']} is under {HALO}")
     check(float(settings["CHANNEL_SHARED"]) >= SHARED_CHANNEL, f"CHANNEL_SHARED {settings['CHANNEL_SHARED']} is under {SHARED_CHANNEL}")
     check(float(settings["CHANNEL_SINGLE"]) >= SINGLE_CHANNEL, f"CHANNEL_SINGLE {settings['CHANNEL_SINGLE']} is under {SINGLE_CHANNEL}")
@@ -107,8 +109,10 @@ def main():
     die = block.getDieArea()
     core = block.getCoreArea()
     check(die.dx() == die.dy(), f"die is {um(die.dx(), block)} by {um(die.dy(), block)} um, not square")
+    check(um(die.dx(), block) == DIE_SIDE, f"die side {um(die.dx(), block):.2f} um, not {DIE_SIDE}")
     print(f"die {um(die.dx(), block):.2f} um, core {um(core.dx(), block):.2f} x {um(core.dy(), block):.2f} um, "
-          f"utilization {start:.1f}% at the floorplan and {utilization(block):.1f}% now")
+          f"utilization {start:.1f}% at the floorplan against {TARGET_UTILIZATION} +- {UTILIZATION_BAND}%, "
+          f"{utilization(block):.1f}% now")
 
     # macros: orientation, halos and channels
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

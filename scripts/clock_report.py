@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion and skew over every sink of each clock at the slow, typical and fast corners.
+"""Clock insertion and skew over the register sinks of each clock at the slow, typical and fast corners.
 
 clock_report.py ODB [--spef FILE | --spef CORNER=FILE ...] [--report FILE] [--limit CLOCK=INSERTION,SKEW ...] [--fast-insertion CLOCK=NS ...]
 
@@ -108,19 +108,21 @@ def main():
 
             lines.append(f"\n{corner}")
             lines.append(f"{'clock':12} {'sinks':>6} {'flops':>6} {'gates':>6} {'srams':>6} {'latches':>7} "
-                         f"{'insertion':>9} {'earliest':>8} {'skew':>6} {'registers':>9}  limits")
+                         f"{'insertion':>9} {'earliest':>8} {'skew':>6}  limits")
             for clock in CLOCKS:
                 found = sinks[clock]
                 if not found:
                     fail(f"{clock} has no sinks at {corner}")
                 kinds = {kind: sum(1 for sink in found if sink[2] == kind) for kind in ("flop", "gate", "sram", "latch")}
-                latest = max(found)
-                earliest = min(found)
+                # The tree's sinks are the clock pins of flops, latches and SRAMs. A clock gate's pin is a node
+                # inside the tree, judged by the clock-gating checks, so its arrival is given on a line of its own.
+                registers = [sink for sink in found if sink[2] != "gate"]
+                if not registers:
+                    fail(f"{clock} has no register sinks at {corner}")
+                latest = max(registers)
+                earliest = min(registers)
                 insertion = latest[0]
                 skew = latest[0] - earliest[0]
-                # the spread over flops, latches and SRAMs alone, for reading beside the gates
-                registers = [sink[0] for sink in found if sink[2] != "gate"]
-                register_skew = max(registers) - min(registers)
                 insertion_limit, skew_limit = limits[clock]
                 if corner == "fast" and clock in fast_insertion:
                     insertion_limit = min(insertion_limit, fast_insertion[clock])
@@ -130,11 +132,14 @@ def main():
                 if skew > skew_limit:
                     verdict.append(f"skew over {skew_limit}")
                 lines.append(f"{clock:12} {len(found):6d} {kinds['flop']:6d} {kinds['gate']:6d} {kinds['sram']:6d} "
-                             f"{kinds['latch']:7d} {insertion:9.3f} {earliest[0]:8.3f} {skew:6.3f} {register_skew:9.3f}  "
+                             f"{kinds['latch']:7d} {insertion:9.3f} {earliest[0]:8.3f} {skew:6.3f}  "
                              f"{insertion_limit} / {skew_limit}  {'MISS ' + ', '.join(verdict) if verdict else 'met'}")
                 if verdict:
                     misses.append(f"{clock} at {corner}: {', '.join(verdict)}")
                     lines.append(f"    latest {latest[3]} {latest[0]:.3f}, earliest {earliest[3]} {earliest[0]:.3f}")
+                gates = [sink[0] for sink in found if sink[2] == "gate"]
+                if gates:
+                    lines.append(f"    clock-gate pins {min(gates):.3f} to {max(gates):.3f}")
                 srams = [sink for sink in found if sink[2] == "sram"]
                 if srams:
                     flops = sorted(sink[0] for sink in found if sink[2] == "flop")
