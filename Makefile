@@ -65,7 +65,7 @@ global_place: pdn
 
 place: global_place
 	$(STAGE) place --outputs $(BUILD)/5_place.odb $(REPORTS)/5_place.png \
-	  --inputs $(BUILD)/4_global_place.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/place.tcl flow/picture.py \
+	  --inputs $(BUILD)/4_global_place.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/place.tcl flow/boxes.tcl flow/picture.py \
 	  --settings $(PLACE_SETTINGS) -- sh -c '\
 	  INPUT=$(BUILD)/4_global_place.odb OUTPUT=$(BUILD)/5_place.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
 	    $(OPENROAD) flow/place.tcl && \
@@ -255,3 +255,5 @@ signoff: gds
 
 check-floorplan-final: gds
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk
+
+include flow/handoff.mk

@@ -11,11 +11,13 @@ export GDS_FILES
 .PHONY: gds
 
 gds: eco
-	$(STAGE) gds --outputs $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(REPORTS)/10_gds.txt $(REPORTS)/10_final.png \
-	  --inputs $(BUILD)/10_eco.odb flow/supplies.tcl flow/final.tcl flow/gds.py flow/fill.py flow/final_picture.py \
+	$(STAGE) gds --outputs $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(REPORTS)/10_gds.txt $(REPORTS)/10_final.png $(REPORTS)/10_layout.png \
+	  --inputs $(BUILD)/10_eco.odb flow/supplies.tcl flow/final.tcl flow/boxes.tcl flow/picture.py flow/gds.py flow/fill.py flow/final_picture.py \
 	  --settings $(GDS_SETTINGS) -- sh -c '\
 	  mkdir -p $(FINAL) && \
-	  INPUT=$(BUILD)/10_eco.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def $(OPENROAD) flow/final.tcl && \
+	  INPUT=$(BUILD)/10_eco.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def BOXES=$(REPORTS)/10_final.boxes \
+	    $(OPENROAD) flow/final.tcl && \
+	  $(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/10_final.boxes $(REPORTS)/10_layout.png && \
 	  DEF=$(FINAL)/$(DESIGN).def OUTPUT=$(FINAL)/$(DESIGN).gds REPORT=$(REPORTS)/10_gds.txt \
 	    $(KLAYOUT_PYTHON) flow/gds.py && \
 	  $(KLAYOUT_PYTHON) flow/final_picture.py $(FINAL)/$(DESIGN).gds $(PLATFORM_DIR)/sg13g2.lyp $(REPORTS)/10_final.png'

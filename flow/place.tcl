@@ -24,38 +24,8 @@ write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 
 # boxes for the picture
-proc box_line {kind box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-set boxes [open $::env(REPORTS)/5_place.boxes w]
-puts $boxes [box_line die [$block getDieArea]]
-puts $boxes [box_line core [$block getCoreArea]]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set kind sram
-  } elseif {[$master isPad] || [$master isCover]} {
-    set kind pad
-  } else {
-    set kind cell
-  }
-  puts $boxes [box_line $kind [$inst getBBox]]
-}
-foreach blockage [$block getBlockages] {
-  puts $boxes [box_line blockage [$blockage getBBox]]
-}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [string match TopMetal* [[$shape getTechLayer] getName]]} {
-        puts $boxes [box_line strap $shape]
-      }
-    }
-  }
-}
-close $boxes
+source flow/boxes.tcl
+write_boxes $::env(REPORTS)/5_place.boxes 1
 
 # timing at the slow corner, by clock, and hold at fast
 estimate_parasitics -placement
