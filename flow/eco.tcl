@@ -59,6 +59,7 @@ extract [file rootname $::env(OUTPUT)]_before.spef
 utl::teeFileBegin $::env(REPORTS)/10_eco.txt
 set before [figures]
 print_figures "before the repair" $before
+source flow/gating_report.tcl
 set repair_setup [expr {[dict get $before setup] < 0}]
 set repair_hold [expr {[dict get $before hold] < 0}]
 set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
@@ -173,6 +174,7 @@ utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
 set after [figures]
 print_figures "before the repair" $before
 print_figures "after the repair" $after
+source flow/gating_report.tcl
 set worse {}
 foreach figure {setup setup_tns hold hold_tns} {
   set floor [expr {min([dict get $before $figure], 0.0) - 0.005}]

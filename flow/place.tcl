@@ -42,6 +42,7 @@ foreach clock [all_clocks] {
     }
   }
 }
+source flow/gating_report.tcl
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
