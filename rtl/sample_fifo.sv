@@ -31,8 +31,8 @@ module sample_fifo (
   logic        clear_done_q;
   logic        clear_active;
 
-  logic [7:0]  stage_addr [STAGES];
-  logic [31:0] stage_data [STAGES];
+  logic [STAGES-1:0][7:0]  stage_addr;
+  logic [STAGES-1:0][31:0] stage_data;
   logic [2:0]  head_q;
   logic [2:0]  tail_q;
   logic [2:0]  count_q;
@@ -40,6 +40,8 @@ module sample_fifo (
   logic        push_sample;
   logic        pop;
   logic [2:0]  second_slot;
+  logic [7:0]  head_addr;
+  logic [31:0] head_data;
 
   logic        sram_enable_q;
   logic        sram_write_q;
@@ -107,14 +109,29 @@ module sample_fifo (
     end
   end
 
+  // The stage is written and read slot by slot, so that it stays registers with the RTL's names.
+  // As a memory, synthesis drops a bit that is always zero (bit 0 on the uplink) and renumbers the rest.
   always_ff @(posedge clk) begin
-    if (push_zero) begin
-      stage_addr[tail_q] <= rd_addr;
-      stage_data[tail_q] <= 32'd0;
+    for (int slot = 0; slot < STAGES; slot++) begin
+      if (push_zero && tail_q == 3'(slot)) begin
+        stage_addr[slot] <= rd_addr;
+        stage_data[slot] <= 32'd0;
+      end
+      if (push_sample && (push_zero ? second_slot : tail_q) == 3'(slot)) begin
+        stage_addr[slot] <= wr_addr;
+        stage_data[slot] <= wr_data;
+      end
     end
-    if (push_sample) begin
-      stage_addr[push_zero ? second_slot : tail_q] <= wr_addr;
-      stage_data[push_zero ? second_slot : tail_q] <= wr_data;
+  end
+
+  always_comb begin
+    head_addr = 8'd0;
+    head_data = 32'd0;
+    for (int slot = 0; slot < STAGES; slot++) begin
+      if (head_q == 3'(slot)) begin
+        head_addr = stage_addr[slot];
+        head_data = stage_data[slot];
+      end
     end
   end
 
@@ -136,8 +153,8 @@ module sample_fifo (
       sram_addr_q <= clear_addr_q;
       sram_wdata_q <= 32'd0;
     end else begin
-      sram_addr_q <= rd_en ? rd_addr : stage_addr[head_q];
-      sram_wdata_q <= stage_data[head_q];
+      sram_addr_q <= rd_en ? rd_addr : head_addr;
+      sram_wdata_q <= head_data;
     end
   end
 
