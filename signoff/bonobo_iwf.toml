@@ -171,3 +171,12 @@ reason = "values held from 4 cycles before their toggle to 16 after, sampled whe
 scheme = "static"
 from = ["u_core.u_reg_file.cw_pointer_q", "u_core.u_reg_file.l1_version_startup_q"]
 reason = "CW_POINTER and L1_TX_VERSION_STARTUP are written only while the CPRI transmitter is in soft reset (interface, Registers)"
+
+# Synthesis folds these bits: ul_expect_cycle is 36 times the remainder plus a constant, so its two
+# low bits, ul_load_sum[0] and ul_load_cycle[0] are constants once loaded, and ul_cycle_diff[11]
+# always equals bit 10. None of them has a reset, and each is loaded before it is read.
+[[retimed]]
+registers = ["u_core.u_scheduler.ul_expect_cycle[0]", "u_core.u_scheduler.ul_expect_cycle[1]",
+             "u_core.u_scheduler.ul_load_sum[0]", "u_core.u_scheduler.ul_load_cycle[0]",
+             "u_core.u_scheduler.ul_cycle_diff[11]"]
+reason = "synthesis folds constant and duplicate bits of the uplink phase arithmetic, which has no reset and is loaded before use"
