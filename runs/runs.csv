@@ -10,3 +10,6 @@ grt_second,d6bede0,global route,0.049,4.530,7.146,,0.030,0,,1093797,,58,repair a
 route_run1,d6bede0,sign-off,,,,,-0.140,0,,,,,whole sign-off run; setup met; SRAM input hold and slew and output load open; shift hold -1.119 ns on 414 D pins; clock slew 329 ps at typical
 route_run2,8d880a0,sign-off,,,,,-0.112,0,density,,,,whole sign-off run; scan reorder and shift D-pin repair; shift hold misses gone but for 5 SRAM inputs; drc only density
 signoff_first,5eb8634,sign-off,-0.867,,,,0.018,0,,,31837,61,whole sign-off run after the ECO; hold met everywhere; setup miss on 95 clock-gating checks; hold buffers 3117 (4.28%)
+rtlq,0bc26cc,rtl check,,,,,,,,,,,floorplan netlist; 886 registers and 4 SRAM inputs of the uplink FIFOs differ (memory lane 0 removed and the rest renumbered)
+rtlfix,92dae17,rtl check,,,,,,,,,,,sample FIFO stage as registers; 22 scheduler registers differ through 5 folded bits
+rtlfix2,bf45ee3,rtl check,,,,,,,,,,,folded scheduler bits under [[retimed]]; every item passes
