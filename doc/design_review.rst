@@ -5,9 +5,13 @@ The plan was reviewed against the specification's requirements before any
 design work, by reviewers who had no part in it. Each fault below was shown
 with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
-``+test=`` argument, and project scripts are named by their path. Sign-off
-checks are those of the ``signoff`` command. The states come from the bench
-and mutant run and the whole sign-off run recorded in ``runs/signoff_first.rst``.
+``+test=`` argument, and unit tests and project scripts are named by their
+path. Sign-off checks are those of the ``signoff`` command, named by the
+check. The states come from the bench and mutant run and the whole sign-off
+run recorded in ``runs/signoff_first.rst``. The states of V1 to V5 come
+from ``signoff run --only lock,design,bench,coverage``, the mutant check and
+``make test-units`` on the present bench, and for V5 from the bench run
+``+test=realign_back``.
 
 Findings of the review
 ----------------------
@@ -29,7 +33,8 @@ Findings of the review
      - serious
      - Data path 1.7 ns longer than the clock path at fast (about 4.4 ns at
        slow), same pad cell for clock and data, about 80 delay cells.
-     - signoff timing, output_hold/func/fast and setup func/slow on every TX pin
+     - sign-off check ``slack``: output hold in func at fast and setup in func
+       at slow on every TX pin
      - met in the whole sign-off run of commit 5eb8634: output hold at fast +0.221 ns (RP3) and +0.251 ns (CPRI), setup at slow +1.449 ns and +2.958 ns
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
@@ -38,8 +43,8 @@ Findings of the review
      - serious
      - Scheduler marks align each transmit framer; the remaining error is
        reported in core cycles.
-     - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx`` (frame alignment at
-       the pins before and after the reset)
+     - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
+       (frame alignment at the pins before and after the reset)
      - passes
    * - R3
      - No source for the CPRI L1 in-band words, so version 0 or a set reset
@@ -83,8 +88,9 @@ Findings of the review
      - serious
      - FIFOs addressed by position; opposite side sends zero until new
        samples arrive.
-     - ``+test=reset_rp3_rx``, ``reset_cpri_tx``, ``reset_cpri_rx``,
-       ``reset_rp3_tx`` (positions in the first frame after release)
+     - ``+test=reset_rp3_rx``, ``+test=reset_cpri_tx``,
+       ``+test=reset_cpri_rx``, ``+test=reset_rp3_tx`` (positions in the first
+       frame after release)
      - passes
    * - R8
      - At offset 5 a sample is needed before it arrives; at 250 early
@@ -101,7 +107,7 @@ Findings of the review
      - Locked limits give both forwarded clocks 10 pF in func and every line
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
-     - signoff timing, sdc
+     - sign-off checks ``sdc`` and ``slack``
      - sdc passes (24 of 24) in the whole sign-off run of commit 5eb8634, both modes; the 10 pF loads stand in every port timing item
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
@@ -109,7 +115,8 @@ Findings of the review
      - serious
      - SRAM clock pins balanced with their flops; skew measured over every
        sink; one or two delay cells per SRAM input.
-     - clock insertion and skew script; signoff timing, hold at slow and fast
+     - ``scripts/clock_report.py`` (``make clock-report-final``); sign-off
+       check ``slack``, hold at slow and fast
      - met: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.46 to 2.72 ns at slow against the core flops' median of 2.68 ns; hold, SRAM inputs included, met in both modes at every corner in the whole sign-off run of commit 5eb8634; the core skew limit is open (signoff/pending)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
@@ -117,7 +124,8 @@ Findings of the review
      - minor
      - The output rule applies to core-clock ports; the buffer read goes
        through the 2:1 select into the register in one cycle.
-     - signoff timing, setup func/slow on that path, no exception
+     - sign-off check ``slack``, setup in func at slow on that path, no
+       exception
      - met: no setup miss on that path in the whole sign-off run of commit 5eb8634, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
@@ -133,14 +141,14 @@ Findings of the review
        flops inside the halos.
      - minor
      - 120 um where two pin edges share a channel.
-     - CI floorplan check script; signoff timing, setup func/slow on the SRAM
-       read paths
+     - ``scripts/check_floorplan.py`` in CI; sign-off check ``slack``, setup in
+       func at slow on the SRAM read paths
      - floorplan script passes; the SRAM read paths meet setup in the whole sign-off run of commit 5eb8634
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
-     - lockup list script; hold-buffer report
+     - ``scripts/list_lockups.py``; ``scripts/hold_share.py``
      - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold buffers 4.28% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
@@ -148,7 +156,7 @@ Findings of the review
      - minor
      - Corrected to 0.91 ns, 5.6 ns and near the line side's pads. No test of
        its own, since the figures only feed the budgets.
-     - signoff timing (the budgets that use them)
+     - sign-off check ``slack`` (the budgets that use them)
      - sign-off check
 
 Further cases from reading the plan
@@ -210,3 +218,89 @@ Further cases from reading the plan
      - Request tags; each framer discards entries older than its position.
      - ``+test=reset_cpri_tx`` with a sweep of the release phase
      - passes
+
+Cases found in verification
+---------------------------
+
+These cases came up while the bench and the unit tests were extended for the
+resets and the mutant survivors. They are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - V1
+     - The reset runs placed the first byte after a release only within a few
+       cycles of it, and the plan gave no edge for the release. A receiver
+       that took a byte in its last cycle in reset, or ignored its first
+       cycle out of reset, passed every run.
+     - serious
+     - Release edges given in the interface specification (Reset timing).
+       Each line domain is reset alone in mid-traffic and released at an
+       exact edge. Each receiver gets its sync character once in the last
+       cycle of the reset, where it must be ignored, and once in the first
+       cycle after, where it must be taken. Each transmitter's first byte is
+       checked at its edge, and the chip reset is followed by an SPI read
+       that starts at the release.
+     - ``+test=reset_chip``, ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
+       ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``
+     - passes; each check seen to fail with the line resets released two
+       cycles early or one cycle late
+   * - V2
+     - No latency was given from a ``SOFT_RESET`` write to the core side of
+       the crossing FIFO, so which message in flight is lost was undefined,
+       and a core side that entered reset two cycles late passed every run.
+     - serious
+     - The core side enters reset at core edge 3, one cycle after the bit,
+       and data that entered the FIFO before core edge 0 is delivered
+       (interface specification, Reset timing).
+     - ``tests/fifo_reset/run.sh`` (edge 3 on all four lines, set and
+       release); ``+test=reset_rp3_rx`` and ``+test=reset_cpri_rx`` (the
+       message or basic frame entering just after edge 0 is lost, the one
+       before it delivered)
+     - passes; the unit test reads edge 5 and both runs fail with the
+       late reset
+   * - V3
+     - Messages that waited in the receive crossing FIFO across a
+       ``DL_ENABLE`` change were never judged, so a parser that overlapped
+       them passed every run.
+     - minor
+     - The interface specification states that the FIFO keeps six and that
+       they are parsed first. The bench models short pauses and checks
+       their samples at their positions.
+     - ``+test=registers`` (two pauses of ten basic frames)
+     - passes; fails with the parser's done flag stuck
+   * - V4
+     - A downlink FIFO entry whose basic frame passes while ``DL_ENABLE`` is
+       low, or while the CPRI transmitter is in reset, is not read and so
+       not cleared. If the next hyperframe's sample for it is lost, the old
+       sample leaves one hyperframe late.
+     - minor
+     - None. The baseband keeps sending, so the next hyperframe's sample
+       overwrites the entry before it is read, and a late sample needs a lost
+       message as well. The behaviour is stated in the interface
+       specification (Enables).
+     - no run; ``+test=registers`` accepts either value at those entries,
+       and no run loses the message that would expose a late sample
+     - open, documented
+   * - V5
+     - ``DL_OFFSET`` raised by two moves the CPRI transmit frame two basic
+       frames back, with the reload at byte 4 of the old frame. The answers
+       to the old timing's last two requests carry the tags of frames 3 and
+       4 of the new timing and zero I/Q, reach the transmit FIFO first, and
+       are sent, while the real answers behind them are dropped as repeats.
+       Frames 1 to 4 after the move carry zero I/Q, one more than the
+       interface specification allows (Lock and realignment).
+     - minor
+     - Open in the RTL. A move of one frame gives three zero frames and
+       passes.
+     - ``+test=realign_back``, run by hand on the sign-off bench build; it
+       is not one of the twelve sign-off runs, because a failing run would
+       stop the mutant check
+     - fails: basic frame 4 after the move carries zero I/Q

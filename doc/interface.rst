@@ -91,6 +91,12 @@ of their clock. Inputs are LVCMOS pads (``sg13g2_IOPadIn``), outputs are
      - static
      - scan test; both must be low in use
 
+With ``test_mode`` high, every clock domain's reset follows ``rst_n``
+directly, ``SOFT_RESET`` is ignored, scan-in 0 to 3 enter on
+``rp3_rx_data[3:0]`` and 4 to 7 on ``cpri_rx_data[3:0]``, and scan-out 0 to 3
+leave on ``rp3_tx_data[3:0]`` and 4 to 7 on ``cpri_tx_data[3:0]``. ``scan_en``
+selects shift and also enables every clock gate.
+
 The SerDes on each side does the 8b/10b coding. A byte with its K flag set is
 a K character: only K28.5 (``0xBC``) and K28.7 (``0xFC``) are used. A K flag on
 any other byte value is a line error.
@@ -472,11 +478,17 @@ The SPI port works in mode 0 (clock idle low, data sampled on the rising
 edge and changed on the falling edge) at up to 10 MHz, and is sampled by
 ``core_clk``. A transaction is 24 bits with ``spi_cs_n`` low: a command byte
 (bit 7 set for a read, bits 6:0 the register address) and 16 data bits, MSB
-first. A write takes effect within four core cycles after the 24th rising
-edge. A read returns the register's value at the 8th rising edge on
+first. A read returns the register's value at the 8th rising edge on
 ``spi_miso``, each bit driven after a falling edge, bit 15 after the 8th.
 ``spi_miso`` is low outside the data bits of a read. A transaction that ends
 before 24 bits writes nothing. Bits after the 24th are ignored.
+
+Write timing is counted in core clock edges from edge 0, the first rising
+edge of ``core_clk`` after the 24th rising edge of ``spi_sclk``. A write takes
+effect at edge 2, so 2 to 3 core cycles after the edge at the pin. In silicon
+a first synchronizer stage that resolves late adds one edge, which a
+zero-delay simulation never shows. The resets that follow a write to
+``SOFT_RESET`` are counted from the same edge 0 (see Resets).
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -659,17 +671,32 @@ Enables
 ~~~~~~~
 
 ``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
-datapath, and the direction accepts no messages or basic frames. With
-``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
+datapath, so the direction takes nothing out of its receive crossing FIFO.
+With ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
 With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
-slot. Control messages waiting when ``DL_ENABLE`` falls are dropped, but a
-record already begun is completed. When a direction is turned on again, up to
-six messages or basic frames (the depth of the crossing FIFOs,
-``LINE_FIFO_DEPTH``)
-or basic frames that waited in its crossing FIFO are used first. A carrier's bit in
-``CARRIER_ENABLE`` stops the clock of its sample FIFO. A carrier that is
-turned on again has its FIFO cleared first, which takes 256 core cycles, and
-sends zero I/Q until new samples reach it.
+slot. Control messages waiting for a record when ``DL_ENABLE`` falls are
+dropped without a count, but a record already begun is completed.
+
+The receive crossing FIFO keeps taking messages (RP3) or basic frames (CPRI)
+while its direction is off, until it holds six (``LINE_FIFO_DEPTH``). Each
+later one finds the FIFO full and is lost without a count. A message that the
+parser had already taken when ``DL_ENABLE`` fell stays there. When the
+direction is turned on again, that message and then the waiting ones are used
+first, in order of arrival, and their samples go to their own positions like
+any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
+10 basic frames, the six messages that waited are parsed within about 60 core
+cycles of the write and every one of their samples is still sent in its own
+basic frame, at least 20 basic frames after its message arrived.
+
+The downlink FIFO entry of a position whose basic frame passed while
+``DL_ENABLE`` was low, or while the CPRI transmitter was in reset, is not
+read and so not cleared. Its sample leaves one hyperframe later unless a
+newer sample for that entry arrives first. Uplink entries carry the parity
+of their hyperframe, so a sample left over that way goes out as zero.
+
+A carrier's bit in ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A
+carrier that is turned on again has its FIFO cleared first, which takes 256
+core cycles, and sends zero I/Q until new samples reach it.
 
 Resets
 ------
@@ -685,8 +712,8 @@ Resets
        ``cpri_tx_data``, ``rp3_tx_data``, the K outputs, ``spi_miso`` and
        ``irq`` low; forwarded clocks keep running
      - sample FIFOs and control-word buffers are cleared (256 core cycles);
-       both transmitters start their frames at once; the receivers start to
-       look for alignment
+       both transmitters start their frames at once (Reset timing); the
+       receivers start to look for alignment
    * - ``SOFT_RESET.RP3_RX``
      - RP3 receiver not aligned, its crossing FIFO empty, every RP3 byte
        ignored; the downlink timing runs on; downlink samples already
@@ -694,7 +721,8 @@ Resets
      - alignment at the next K28.7; samples resume at their positions
    * - ``SOFT_RESET.CPRI_TX``
      - ``cpri_tx_data`` and ``cpri_tx_k`` low; no basic frame is read from
-       the core; downlink samples keep arriving
+       the core, so no downlink FIFO entry is cleared; downlink samples keep
+       arriving
      - frame starts at release; the next hyperframe mark puts it back in
        place, and samples leave at their positions from then on
    * - ``SOFT_RESET.CPRI_RX``
@@ -708,13 +736,59 @@ Resets
      - frame starts at release; the next mark, within five groups, puts it
        back in place
 
-A soft reset acts on its line domain only. While a line domain is in reset,
-its port accepts nothing, the crossing FIFO between it and the core is held
+A soft reset acts on its line domain only, and each line domain can be reset
+alone in this way. The core domain has no reset of its own: ``rst_n`` resets
+it together with every line domain. While a line domain is in reset, its
+port accepts nothing, the crossing FIFO between it and the core is held
 empty on both sides, and the core side of that FIFO stays in reset until the
-line side has been released and has reported back. A byte that arrives in
-the first line clock cycle after a receive domain's release is taken. An SPI
-transaction may start at any time after ``rst_n`` rises, as long as
-``spi_sclk`` has no rising edge in the first 50 ns.
+line side has been released and has reported back. An SPI transaction may
+start at any time after ``rst_n`` rises, as long as ``spi_sclk`` has no
+rising edge in the first 50 ns.
+
+Reset timing
+~~~~~~~~~~~~
+
+A ``SOFT_RESET`` write is timed from core edge 0 as in the configuration
+port section, and its bit changes at core edge 2. Edge *R* below is the
+release edge of the line domain, its second rising clock edge after the bit
+clears, or after ``rst_n`` rises. The core domain leaves reset at its own
+second edge after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - line domain enters reset (bit set)
+     - core edge 2, at once; transmit data and K outputs low from then on
+   * - core side of its crossing FIFO enters reset
+     - core edge 3 (core edge 0 plus 3 core cycles, 21.7 ns)
+   * - line domain leaves reset (bit cleared, or ``rst_n`` high)
+     - *R*
+   * - first byte that a receiver takes
+     - the byte launched at *R* (sampled at *R* + 1); every earlier byte is
+       ignored
+   * - byte 0 of the first RP3 transmit group
+     - launched at *R* + 1 of ``rp3_tx_clk``
+   * - byte 0 (K28.5) of the first CPRI transmit hyperframe
+     - launched at *R* + 2 of ``cpri_tx_clk``
+   * - core side of the crossing FIFO leaves reset
+     - third core edge after *R* + 1
+
+The core side's reset latency decides which receive data in flight is lost.
+A message enters the receive crossing FIFO at the third ``rp3_rx_clk`` edge
+after its last byte is launched, and a basic frame at the fourth
+``cpri_rx_clk`` edge after its byte 15. The core needs three core cycles to
+see a new entry. When ``SOFT_RESET.RP3_RX`` or ``SOFT_RESET.CPRI_RX`` is set,
+every message or basic frame that entered the FIFO before core edge 0 is
+delivered, and every later one is lost. For example, a message that enters
+one core cycle after edge 0 is stored, but the core side is in reset from
+edge 3, before the message could be read. In silicon a synchronizer that
+resolves late can move this boundary by one core cycle.
+
+On the transmit side the core only writes its crossing FIFO, so the core
+side's reset does not change what is sent. A transmitter sends low bytes
+from core edge 2 until its first frame starts as in the table.
 
 Shared resources
 ----------------
@@ -753,3 +827,40 @@ Shared resources
    * - ``IRQ_STATUS``
      - RW1C write, a new event on that bit in the same cycle
      - the event wins and the bit stays set
+   * - counters, ``IRQ_STATUS``, ``STATUS``
+     - SPI read, a change in the cycle that the read samples (the 8th rising
+       edge of ``spi_sclk`` plus the synchronizer)
+     - the read returns the value before the change, and the next read shows it
+   * - receive crossing FIFO
+     - ``SOFT_RESET`` of its receiver set, a message or basic frame in flight
+     - delivered when it entered the FIFO before core edge 0 of the write,
+       lost otherwise (Reset timing)
+   * - receive crossing FIFO
+     - ``SOFT_RESET`` of its receiver cleared, bytes at the pins
+     - the byte launched at the release edge *R* is the first taken
+   * - receive crossing FIFO (six entries)
+     - a new message or basic frame while six wait (direction turned off)
+     - the new one is lost without a count; the six are used first when the
+       direction is turned on again
+   * - RP3 message parser
+     - ``DL_ENABLE`` falls while it holds a message
+     - the message is held and completed when ``DL_ENABLE`` returns
+   * - downlink control-message queue (four)
+     - a new control or timing message while four wait
+     - the new one is dropped, counted in ``DL_CW_DROPS`` and raises
+       ``IRQ_STATUS.DL_CW_DROP``
+   * - downlink control-message queue
+     - ``DL_ENABLE`` falls while messages wait or a record is being written
+     - the waiting messages are dropped without a count, and the record
+       already begun is written to its end
+   * - uplink record queue (four)
+     - a new valid record while four wait
+     - the new one is dropped, counted in ``UL_CW_DROPS`` and raises
+       ``IRQ_STATUS.UL_CW_DROP``
+   * - sample FIFO of a carrier turned on again
+     - the 256-cycle clear, a sample write or a read
+     - writes are dropped and reads return zero until the clear ends
+   * - ``SOFT_RESET``
+     - a write that sets or clears a bit, traffic of that line domain
+     - the domain enters or leaves reset at the edges of Reset timing, other
+       domains are not disturbed

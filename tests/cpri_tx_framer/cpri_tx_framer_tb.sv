@@ -71,6 +71,7 @@ module cpri_tx_framer_tb;
   int           discarded = 0;
   int           max_fill = 0;
   logic         toggle_seen = 1'b0;
+  bit           answering = 1'b1;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
@@ -83,8 +84,10 @@ module cpri_tx_framer_tb;
     end
     if (rst_n && (req_toggle != toggle_seen)) begin
       toggle_seen <= req_toggle;
-      answer_edge.push_back(edge_count + 6);
-      answer_pos.push_back(req_pos);
+      if (answering) begin
+        answer_edge.push_back(edge_count + 6);
+        answer_pos.push_back(req_pos);
+      end
     end
     if ((answer_edge.size() != 0) && (answer_edge[0] == edge_count)) begin
       logic [15:0] position;
@@ -195,6 +198,40 @@ module cpri_tx_framer_tb;
     repeat (bytes_after) @(posedge clk);
   endtask
 
+  function automatic int position_step(input int position, input int frames);
+    return (position + frames + 38400) % 38400;
+  endfunction
+
+  function automatic logic [15:0] position_word(input int position);
+    return {8'(position / 256), 8'(position % 256)};
+  endfunction
+
+  // One entry, alone in the FIFO, shows first while the framer is at byte at_byte of frame W and
+  // carries the tag W + ahead. At byte 0 the framer takes the entry of W itself and keeps those
+  // one or two frames ahead; at any other byte it looks at W + 1 and keeps that frame and the two
+  // after it. A kept entry goes out in its own frame, and any other is popped at once.
+  int selection_cases = 0;
+
+  task automatic inject_entry(input int at_byte, input int ahead);
+    int frame;
+    int tag;
+    bit kept;
+    do @(negedge clk); while (dut.byte_index != 4'((at_byte + 15) % 16));
+    frame = int'(dut.hfn) * 256 + int'(dut.basic_frame);
+    if (at_byte == 0) frame = position_step(frame, 1);
+    tag = position_step(frame, ahead);
+    kept = (at_byte == 0) ? (ahead >= 0 && ahead <= 2) : (ahead >= 1 && ahead <= 3);
+    if (kept) supplied[tag] = 1'b1;
+    else supplied.delete(tag);
+    entries.push_back({position_word(tag), pattern(position_word(tag))});
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    if (!kept) check(entries.size() == 0, $sformatf("entry %0d frames ahead at byte %0d was kept", ahead, at_byte));
+    repeat (16 * (ahead + 2) + 4) @(posedge clk);
+    check(entries.size() == 0, $sformatf("entry %0d frames ahead at byte %0d still in the FIFO after its frame", ahead, at_byte));
+    selection_cases++;
+  endtask
+
   task automatic check(input bit condition, input string text);
     if (!condition) begin
       errors++;
@@ -259,13 +296,24 @@ module cpri_tx_framer_tb;
     send_mark(model_hfn + 7, model_bfn, 1'b1);
     repeat (5000) @(posedge clk);
 
+    // entry selection at every byte of a frame, with the core's answers held back
+    answering = 1'b0;
+    repeat (100) @(posedge clk);
+    check(entries.size() == 0, "FIFO not empty before the selection cases");
+    for (int at_byte = 0; at_byte < 16; at_byte++)
+      for (int ahead = -1; ahead <= 4; ahead++)
+        inject_entry(at_byte, ahead);
+    answering = 1'b1;
+    repeat (200) @(posedge clk);
+
+    check(selection_cases == 96, "selection cases missing");
     check(checked > 30000, "too few bytes checked");
     check(vendor_checked > 300, "too few vendor words checked");
     check(iq_checked > 20000, "too few I/Q bytes checked");
     check(discarded > 400, "stale entries were not popped");
     check(max_fill <= 6, $sformatf("FIFO grew to %0d entries", max_fill));
-    $display("bytes %0d, vendor words %0d, I/Q bytes %0d, entries discarded %0d, FIFO fill at most %0d",
-             checked, vendor_checked, iq_checked, discarded, max_fill);
+    $display("bytes %0d, vendor words %0d, I/Q bytes %0d, entries discarded %0d, FIFO fill at most %0d, selection cases %0d",
+             checked, vendor_checked, iq_checked, discarded, max_fill, selection_cases);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);
     $finish;
