@@ -77,7 +77,7 @@ place: global_place
 cts: place
 	$(STAGE) cts --outputs $(BUILD)/6_cts.odb $(REPORTS)/6_cts_timing.txt $(BUILD)/scan_cts/chains.json \
 	  --inputs $(BUILD)/5_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl \
-	    flow/gate_clone.py flow/cts.tcl flow/sram_pins.tcl flow/scan_reorder.py flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl flow/gating_report.tcl \
+	    flow/gate_clone.py flow/cts.tcl flow/sram_pins.tcl flow/sram_hold.tcl flow/scan_reorder.py flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/timing_report.tcl flow/gating_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) -- sh -c '\
 	  $(OPENROAD_PYTHON) flow/gate_clone.py $(BUILD)/5_place.odb $(BUILD)/6_0_cts.odb && \
 	  INPUT=$(BUILD)/6_0_cts.odb OUTPUT=$(BUILD)/6_1_cts.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/cts.tcl && \
@@ -88,7 +88,7 @@ cts: place
 
 grt: cts
 	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt_slow.spef $(BUILD)/7_grt_fast.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
-	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl \
+	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl flow/sram_hold.tcl \
 	    flow/timing_report.tcl flow/gating_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) -- \
 	  env INPUT=$(BUILD)/6_cts.odb OUTPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
@@ -104,7 +104,7 @@ route: grt
 # The last repair on extracted parasitics, scripted on the routed database
 eco: route
 	$(STAGE) eco --outputs $(BUILD)/10_eco.odb $(REPORTS)/10_eco.txt $(REPORTS)/10_eco_after.txt \
-	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/gating_report.tcl \
+	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/sram_hold.tcl flow/gating_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- \
 	  env INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
@@ -161,6 +161,11 @@ ci-physical: test-units test-model test-scripts four-state ci-flow lockups signo
 
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function ci-physical
+
+# A bench run outside the sign-off list; +test=realign_back is a listed miss and fails.
+.PHONY: bench-run
+bench-run:
+	bash scripts/bench_run.sh $(TEST)
 
 # Scan shift through every chain of the stitched placement
 .PHONY: scan-sim
