@@ -1,6 +1,7 @@
 # Hold repair in scan shift
 # Functional mode holds scan_en low, so the scan hops get their hold buffers here, on the shift constraints.
 source flow/load.tcl
+source flow/sram_hold.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -16,7 +17,7 @@ set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 # mode, where their bound is a core period.
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_hold_at_srams -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
 
 write_db $::env(OUTPUT)

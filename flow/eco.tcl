@@ -2,6 +2,7 @@
 # The stage repairs only what fails on the extracted routes, routes and extracts what it changed, and
 # stops with an error rather than write a database with any figure worse than the one it started from.
 source flow/load.tcl
+source flow/sram_hold.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -55,9 +56,10 @@ proc print_figures {title values} {
     [dict get $values slew] [dict get $values capacitance] [dict get $values fanout]]
 }
 
+# figures need a string redirect of their own, so they come ahead of the report file's
 extract [file rootname $::env(OUTPUT)]_before.spef
-utl::teeFileBegin $::env(REPORTS)/10_eco.txt
 set before [figures]
+utl::teeFileBegin $::env(REPORTS)/10_eco.txt
 print_figures "before the repair" $before
 source flow/gating_report.tcl
 set repair_setup [expr {[dict get $before setup] < 0}]
@@ -86,7 +88,7 @@ proc cell_states {} {
   return $states
 }
 
-utl::teeFileBegin $::env(REPORTS)/10_eco.txt
+utl::teeFileAppendBegin $::env(REPORTS)/10_eco.txt
 remove_fillers
 set before_cells [cell_states]
 global_route -start_incremental
@@ -100,7 +102,7 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 if {$repair_hold} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 # Only new and resized cells move in the legalization.
@@ -170,8 +172,8 @@ check_antennas -report_file $::env(REPORTS)/10_eco_antenna.txt
 # A slack counts as worse when it falls below both zero and its value before, with 5 ps for the
 # extraction's noise. Any new electrical violator counts as worse.
 extract [file rootname $::env(OUTPUT)]_after.spef
-utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
 set after [figures]
+utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
 print_figures "before the repair" $before
 print_figures "after the repair" $after
 source flow/gating_report.tcl

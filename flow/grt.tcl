@@ -1,5 +1,6 @@
 # Antenna diodes at the SRAMs, global routing, and repair on its parasitics
 source flow/load.tcl
+source flow/sram_hold.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -78,7 +79,7 @@ set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 # slew and load limits are tight, so the limits and hold keep a margin here.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_hold_at_srams -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

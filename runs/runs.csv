@@ -13,3 +13,6 @@ signoff_first,5eb8634,sign-off,-0.867,,,,0.018,0,,,31837,61,whole sign-off run a
 rtlq,0bc26cc,rtl check,,,,,,,,,,,floorplan netlist; 886 registers and 4 SRAM inputs of the uplink FIFOs differ (memory lane 0 removed and the rest renumbered)
 rtlfix,92dae17,rtl check,,,,,,,,,,,sample FIFO stage as registers; 22 scheduler registers differ through 5 folded bits
 rtlfix2,bf45ee3,rtl check,,,,,,,,,,,folded scheduler bits under [[retimed]]; every item passes
+trial_grt,3b5c7cc,global route,0.056,,,,0.099,0,,,,,enable buffer trees and SRAM pin drivers; clock-gating checks +0.093 / +0.150 ns; no slew or load violator; hold buffers 4.15%
+trial_eco,3b5c7cc,eco,0.165,,,0.000,0.034,0,0,,,,extracted routes before the ECO +0.174 / +0.038 ns with 6 fanout violators; after +0.165 / +0.034 ns with 3
+release_grt_first,92dae17,global route,0.056,,,,-0.148,0,,,,,SRAM input hold behind the dont_touch pin nets at g_dl_fifo[3]; led to flow/sram_hold.tcl
