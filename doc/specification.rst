@@ -573,7 +573,9 @@ The SRAM clock-to-output is 5.1 to 5.3 ns at the slow corner, 5.6 ns with the 5%
 derate, against 7.23 − 0.22 = 7.01 ns of core period after the setup
 uncertainty. Each core-clock SRAM output therefore goes straight into a flop
 placed at its pins, with no logic between, which leaves about 1.1 ns for the
-wire and the flop's setup. The downlink buffer's read port is the exception. Its
+wire and the flop's setup. In the layout a buffer stands at each read output
+pin, because the macro allows only 64 fF of load there and the flop and its
+wire can exceed it. The buffer costs about 0.15 ns of that margin at slow. The downlink buffer's read port is the exception. Its
 output passes a 2:1 select (buffer byte or the framer's own word) into the
 control-word register in one ``cpri_tx_clk`` cycle, because a flop at the pins
 would make the read two cycles. That path has 16.28 − 0.49 = 15.79 ns for 5.6
@@ -584,6 +586,10 @@ On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
 cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case.
+
+The inputs allow a slew of 0.595 ns at slow. A delay cell driving a long wire
+to a pin exceeds that, so every driven input has a buffer of its own beside
+the pin, and the delay cells always stand ahead of that buffer.
 
 Core read path
 ~~~~~~~~~~~~~~
@@ -690,6 +696,15 @@ has nothing to do.
 The scheduler, the translators, the register file and the crossing FIFOs' core
 sides run on the free core clock. The gated branches reach their flops about
 0.3 ns after the free ones (estimate), which the clock tree balances.
+
+In the layout each gate is copied down to the tree's leaves, so that no gate
+drives more than eight clock pins, and every register below a gate sees the
+same number of cells. A gate copy therefore sees the clock a few cells ahead
+of its registers, while its enable comes from a register at the leaves. We
+give each enable a buffer tree of its own, one buffer beside each cluster of
+copies, before the clock tree is built. The clock-gating checks then read
++0.085 ns of setup at slow at global route in the release build, where the
+first run had -0.089 ns on seven of them.
 
 Modes
 -----
