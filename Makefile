@@ -253,7 +253,7 @@ signoff: gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
-	    check-floorplan-final test-hold-share; do \
+	    check-floorplan-final test-hold-share test-hold-report; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
