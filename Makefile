@@ -34,7 +34,7 @@ export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PL
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route eco antenna clock-report-cts clock-report ci-flow check-floorplan clean-flow
 
 synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
@@ -109,6 +109,14 @@ eco: route
 	  env INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
 
+# Antenna nets that the ECO's rounds left are routed again from new guides.
+antenna: eco
+	$(STAGE) antenna --outputs $(BUILD)/11_antenna.odb \
+	  --inputs $(BUILD)/10_eco.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/antenna.tcl \
+	  --settings $(PLACE_SETTINGS) $(ROUTE_SETTINGS) ANTENNA_CELL DONT_USE_CELLS -- \
+	  env INPUT=$(BUILD)/10_eco.odb OUTPUT=$(BUILD)/11_antenna.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
+	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/antenna.tcl
+
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt
 
@@ -143,7 +151,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 # The lockup check must pass on the good case and fail on both bad ones.
-test-scripts: test-current-density
+test-scripts: test-current-density test-density-map
 	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
@@ -191,7 +199,7 @@ CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CAS
 comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: signoff signoff-run record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: test-density-map signoff signoff-run record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
 
 # runs/signoff.csv holds the figures that sign-off's record check compares with; this writes it again.
@@ -230,6 +238,17 @@ lockups-final: gds
 
 scan-sim-final: gds
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(BUILD)/scan_cts/chains.json --build build/scan_sim_final
+
+# The density map must pass the good case and fail each bad one with its own reason.
+DENSITY_CASE = $(KLAYOUT_PYTHON) scripts/density_map.py tests/cases/density_map
+test-density-map:
+	$(DENSITY_CASE)/pass.txt > /dev/null
+	$(call expect_fail,$(DENSITY_CASE)/low_metal2.txt,M2.j 20.00% < 35%)
+	$(call expect_fail,$(DENSITY_CASE)/overlap_metal2.txt,M2.j 30.00% < 35%)
+	$(call expect_fail,$(DENSITY_CASE)/empty_corner_metal3.txt,M3Fil.h 3 of 9 windows under 25%)
+	$(call expect_fail,$(DENSITY_CASE)/no_metal2.txt,no shapes on Metal2)
+	$(call expect_fail,$(DENSITY_CASE)/not_a_layout.txt,cannot read)
+	$(call expect_fail,$(DENSITY_CASE)/missing.txt,no layout at)
 
 # Each bad case must fail with its own reason.
 test-current-density:

@@ -120,14 +120,28 @@ before = fill.density_table(layout, top, die, threads)
 fill.fill(layout, top, die, {name: classes[name] for name in masters}, threads, report)
 after = fill.density_table(layout, top, die, threads)
 report(f"gds: fill {time.time() - step:.0f} s")
-report("gds: density in %, before and after fill (global, lowest and highest 800 um window)")
-for layer, (total, lowest, highest) in after.items():
-    report(f"  {layer:10} {100 * before[layer][0]:5.1f} -> {100 * total:5.1f}   windows {100 * lowest:5.1f} to {100 * highest:5.1f}")
+report("gds: global density in %, before and after fill")
+for layer, total in after.items():
+    report(f"  {layer:10} {100 * before[layer]:5.1f} -> {100 * total:5.1f}")
 
 # write
 step = time.time()
 writer = db.SaveLayoutOptions()
 writer.format, writer.write_context_info = "GDS2", False
 top.write(settings["OUTPUT"], writer)
-report(f"gds: wrote {settings['OUTPUT']}, {time.time() - step:.0f} s, {time.time() - start:.0f} s in all")
+report(f"gds: wrote {settings['OUTPUT']}, {time.time() - step:.0f} s")
+
+# density over the kit's windows
+# A density miss is reported here and left to the deck, so that the sign-off still runs on this GDS.
+step = time.time()
+density_map = Path(__file__).resolve().parents[1] / "scripts" / "density_map.py"
+result = subprocess.run([sys.executable, str(density_map), settings["OUTPUT"], "--threads", str(threads)],
+                        capture_output=True, text=True)
+lines = result.stdout.splitlines()
+if not any(line.startswith(("density_map: PASS", "density_map: FAIL")) for line in lines):
+    fail(f"density_map.py did not finish: {result.stdout[-500:]}{result.stderr[-500:]}")
+for line in lines[next(number for number, line in enumerate(lines) if line.startswith("layer ")):]:
+    if line:
+        report(f"  {line}")
+report(f"gds: density map {time.time() - step:.0f} s, {time.time() - start:.0f} s in all")
 Path(settings["REPORT"]).write_text("\n".join(report_lines) + "\n")
