@@ -34,7 +34,7 @@ export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PL
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt route eco antenna clock-report-cts clock-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report ci-flow check-floorplan clean-flow
 
 synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
@@ -108,14 +108,6 @@ eco: route
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- \
 	  env INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
-
-# Antenna nets that the ECO's rounds left are routed again from new guides.
-antenna: eco
-	$(STAGE) antenna --outputs $(BUILD)/11_antenna.odb \
-	  --inputs $(BUILD)/10_eco.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/antenna.tcl \
-	  --settings $(PLACE_SETTINGS) $(ROUTE_SETTINGS) ANTENNA_CELL DONT_USE_CELLS -- \
-	  env INPUT=$(BUILD)/10_eco.odb OUTPUT=$(BUILD)/11_antenna.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
-	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/antenna.tcl
 
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt

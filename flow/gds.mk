@@ -10,12 +10,12 @@ export GDS_FILES
 
 .PHONY: gds
 
-gds: antenna
+gds: eco
 	$(STAGE) gds --outputs $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(REPORTS)/10_gds.txt $(REPORTS)/10_final.png $(REPORTS)/10_layout.png \
-	  --inputs $(BUILD)/11_antenna.odb flow/supplies.tcl flow/final.tcl flow/boxes.tcl flow/picture.py flow/gds.py flow/fill.py scripts/density_map.py flow/final_picture.py \
+	  --inputs $(BUILD)/10_eco.odb flow/supplies.tcl flow/final.tcl flow/boxes.tcl flow/picture.py flow/gds.py flow/fill.py scripts/density_map.py flow/final_picture.py \
 	  --settings $(GDS_SETTINGS) -- sh -c '\
 	  mkdir -p $(FINAL) && \
-	  INPUT=$(BUILD)/11_antenna.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def BOXES=$(REPORTS)/10_final.boxes \
+	  INPUT=$(BUILD)/10_eco.odb OUTPUT=$(FINAL)/$(DESIGN).odb DEF=$(FINAL)/$(DESIGN).def BOXES=$(REPORTS)/10_final.boxes \
 	    $(OPENROAD) flow/final.tcl && \
 	  $(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/10_final.boxes $(REPORTS)/10_layout.png && \
 	  DEF=$(FINAL)/$(DESIGN).def OUTPUT=$(FINAL)/$(DESIGN).gds REPORT=$(REPORTS)/10_gds.txt \
