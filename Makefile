@@ -147,6 +147,8 @@ test-scripts: test-current-density test-density-map
 	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
+	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_buffered.v tests/cases/scan_lockups/chains.json
+	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_buffer_elsewhere.v tests/cases/scan_lockups/chains.json
 
 lockups: global_place
 	$(OPENROAD_PYTHON) scripts/list_lockups.py $(BUILD)/4_global_place.odb $(BUILD)/scan/chains.json

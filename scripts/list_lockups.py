@@ -12,6 +12,8 @@ import sys
 LOCKUP = "sg13g2_dllrq_1"
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d$")
 TIE_HIGH = "sg13g2_tiehi"
+# Repair puts plain buffers on the long hop from a lockup beside its launch flop to the capturing flop.
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
@@ -82,6 +84,7 @@ def main():
         errors.append(f"{name} is in the design but in no chain")
     for name in sorted(set(listed) - set(found)):
         errors.append(f"{name} is listed in chain {listed[name][0]} but not in the design")
+    buffered = {pins_of.get("A") for cell_of, pins_of in cells.values() if BUFFER.match(cell_of)}
     for name in sorted(set(found) & set(listed)):
         index, entry = listed[name]
         pins = found[name]
@@ -97,8 +100,17 @@ def main():
             errors.append(f"{name}: D is {pins.get('D')}, not the Q of {entry['launch']}")
         if pins.get("GATE_N") is None or pins.get("GATE_N") != launch[1].get("CLK"):
             errors.append(f"{name}: GATE_N is {pins.get('GATE_N')}, not the clock of {entry['launch']}")
-        if pins.get("Q") is None or pins.get("Q") != capture[1].get("SCD"):
-            errors.append(f"{name}: Q is {pins.get('Q')}, not the scan input of {entry['capture']}")
+        reached = pins.get("Q")
+        for _ in range(8):
+            if reached is None or reached == capture[1].get("SCD"):
+                break
+            buffers = [pins_of for cell_of, pins_of in cells.values()
+                       if pins_of.get("A") == reached and BUFFER.match(cell_of)] if reached in buffered else []
+            if len(buffers) != 1:
+                break
+            reached = buffers[0].get("X")
+        if reached is None or reached != capture[1].get("SCD"):
+            errors.append(f"{name}: Q is {pins.get('Q')}, which reaches no scan input of {entry['capture']} through buffers")
         if pins.get("RESET_B") not in drivers:
             errors.append(f"{name}: RESET_B is not tied high")
 
