@@ -72,7 +72,8 @@ if {!$repair_setup && !$repair_hold && !$repair_electrical} {
   puts "eco: nothing fails on the extracted routes, so the routed database stands unchanged"
   print_figures "after the repair" $before
   utl::teeFileEnd
-  write_db $::env(OUTPUT)
+  # The extraction drops the router's patches from the wires in memory, so the routed file stands as it is.
+  file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
@@ -171,6 +172,9 @@ check_antennas -report_file $::env(REPORTS)/10_eco_antenna.txt
 # before and after on the same extraction
 # A slack counts as worse when it falls below both zero and its value before, with 5 ps for the
 # extraction's noise. Any new electrical violator counts as worse.
+# The extraction drops the router's patches (min-area and spacing fixes) from the wires in memory,
+# so the database is written ahead of it and kept only if nothing got worse.
+write_db $::env(OUTPUT).new
 extract [file rootname $::env(OUTPUT)]_after.spef
 set after [figures]
 utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
@@ -191,7 +195,8 @@ foreach figure {slew capacitance fanout} {
 }
 utl::teeFileEnd
 if {[llength $worse]} {
+  file delete $::env(OUTPUT).new
   error "eco: the repair left $worse worse than the routed database, which stands; no database written"
 }
 
-write_db $::env(OUTPUT)
+file rename -force $::env(OUTPUT).new $::env(OUTPUT)
