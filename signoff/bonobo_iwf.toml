@@ -180,3 +180,9 @@ registers = ["u_core.u_scheduler.ul_expect_cycle[0]", "u_core.u_scheduler.ul_exp
              "u_core.u_scheduler.ul_load_sum[0]", "u_core.u_scheduler.ul_load_cycle[0]",
              "u_core.u_scheduler.ul_cycle_diff[11]"]
 reason = "synthesis folds constant and duplicate bits of the uplink phase arithmetic, which has no reset and is loaded before use"
+
+# Bits 0 and 4 of the RP3 message type are equal in every type that the builder writes (0x00, 0x02,
+# 0x0E and the empty 0x1F), so synthesis merges next_message[134] into next_message[138].
+[[retimed]]
+registers = ["u_core.u_rp3_tx_framer.next_message[134]"]
+reason = "synthesis merges type bit 0 of the transmit framer's next message with type bit 4, which always equals it"
