@@ -18,6 +18,6 @@ trial_eco,3b5c7cc,eco,0.165,,,0.000,0.034,0,0,,,,extracted routes before the ECO
 release_grt_first,92dae17,global route,0.056,,,,-0.148,0,,,,,SRAM input hold behind the dont_touch pin nets at g_dl_fifo[3]; led to flow/sram_hold.tcl
 release_grt,b9bc0da,global route,0.056,,,,0.085,0,,1186100,,,SRAM hold repair through the pin drivers; clock-gating checks +0.085 / +0.176 ns; hold buffers 4.13%
 release_eco,b9bc0da,eco,0.330,,,0.000,0.088,0,,,,,extracted routes before +0.306 / -0.036 ns with 3 fanout violators; 62 cells; 1 antenna net left
-release_signoff,0c9511b,sign-off,0.004,,,,0.083,0,,1187619,31261,52.7,whole run with --record; slack and electrical pass; routing min-area violations (ECO wrote after extraction); 1 antenna net; rtl 23 registers behind a merged bit
+release_signoff,0c9511b,sign-off,0.004,,,,0.083,0,43489,1187619,31261,52.7,whole run with --record; slack and electrical pass; routing min-area violations (ECO wrote after extraction); 1 antenna net; rtl 23 registers behind a merged bit
 release_rel2,a2a89e1,sign-off (routing antenna slack electrical),0.004,,,,0.083,0,,,,,fixed ECO on the same routed database; routing clean but the top_layer tool row; the same antenna net
 rtl_release,cf267df,rtl check,,,,,,,,,,,final netlist of the release build with next_message[134] under [[retimed]]; every item passes

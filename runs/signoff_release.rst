@@ -1,6 +1,10 @@
 Release build and whole sign-off run
 ====================================
 
+Verdict: ``SIGNOFF FAIL bonobo_iwf (not signed off): 25 passed; failed: rtl,
+drc; open: routing, antenna``. The run took 105 minutes, 100 of them in the
+front-end DRC deck.
+
 ``make signoff BUILD=build/flow SIGNOFF_THREADS=8`` on an empty build folder:
 the flow from the RTL of 92dae17 with the stages of b9bc0da through the ECO,
 the GDS with the fill of 627e501, and ``signoff run --record`` with the
@@ -55,8 +59,9 @@ Sign-off
      - fail, 5 of 6 items: 23 registers behind
        ``u_core.u_rp3_tx_framer.next_message[134]``, which has no partner
    * - drc, record, goals
-     - not finished when this record was written: the front-end deck was
-       still running after 95 minutes
+     - drc fails on 4 Metal2 spacing (M2.b) and 39,921 Metal2, 3,144 Metal3 and 420 Metal4 minimum-area markers (M2.d, M3.d, M4.d) in the release build; no density marker (the lost patches, below); record
+       not applicable, since this run recorded ``runs/signoff.csv``; goals
+       pass (die 5,803,281 um2 against at most 5,803,300)
 
 The rtl check on the floorplan netlist had passed (``runs/rtl_check.rst``),
 and its random cycles there did not reach this difference. Bits 0 and 4 of the

@@ -19,7 +19,7 @@ off, and this is not yet release 1.0. Setup and hold in both modes at every
 corner, the electrical limits at every SRAM pin, clock trees, IR, LVS, power
 and fill density now pass. Three things stay open: the release build's ECO
 stage wrote its database after an extraction that drops the router's patches,
-so its routing check found minimum-area violations (the stage is fixed in
+so its routing and DRC checks found minimum-area violations (the stage is fixed in
 a2a89e1, and that database's routing check passes, but the whole run has not
 been repeated on it); one antenna net; and the netlist-against-RTL check,
 which failed in the release run on a register that synthesis merges and
@@ -55,7 +55,7 @@ the flow of b9bc0da through the ECO, the GDS and sign-off of 0c9511b,
 | Grid current density | under the LEF's DC limits | met, highest use 28.1% (Metal1) | `scripts/current_density.py` |
 | Routing | clean, Metal1 to Metal5 | release build: 9,477 minimum-area and 11 spacing violations (ECO wrote after extraction); fixed ECO: clean but the `top_layer` tool row | `routing`, `scripts/signal_layers.py` |
 | Antenna | clean | 1 net (ratio 299 against 200) | `antenna` |
-| DRC | clean | not finished when this was written (front-end deck still running); see the record | `drc` |
+| DRC | clean | 4 Metal2 spacing (M2.b) and 39,921 Metal2, 3,144 Metal3 and 420 Metal4 minimum-area markers (M2.d, M3.d, M4.d) in the release build; no density marker; same cause as the routing row | `drc` |
 | Fill density | kit rules | every layer and 800 um window passes; Metal2 37.8% | `scripts/density_map.py` |
 | LVS | clean | clean | `lvs` |
 | Scan shift through every chain | pass | 8 of 8 chains, 10,975 flops, 16 lockups | `scripts/scan_shift_sim.py` |
@@ -74,7 +74,9 @@ Open items, each with its row in `signoff/pending`:
   violations, because its ECO stage wrote the database after extraction. With
   the fixed stage the same repair gives a database whose routing check passes
   (`build/signoff/rel2`, see the record); DRC and the whole run are still to be
-  repeated on it.
+  repeated on it. The release build's DRC found the same minimum-area faults
+  (39,921 Metal2, 3,144 Metal3, 420 Metal4 markers) and 4 Metal2 spacing
+  markers, and no density marker.
 - `+test=realign_back` fails (design review V5): a `DL_OFFSET` step of two
   frames back gives four CPRI basic frames of zero I/Q where the interface
   specification allows three. It runs with `make bench-run TEST=realign_back`.
