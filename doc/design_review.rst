@@ -33,8 +33,8 @@ Findings of the review
      - serious
      - Data path 1.7 ns longer than the clock path at fast (about 4.4 ns at
        slow), same pad cell for clock and data, about 80 delay cells.
-     - sign-off check ``slack``: output hold in func at fast and setup in func
-       at slow on every TX pin
+     - ``make signoff``, sign-off check ``slack``: output hold in func at
+       fast and setup in func at slow on every TX pin
      - met in the whole sign-off run of commit 5eb8634: output hold at fast +0.221 ns (RP3) and +0.251 ns (CPRI), setup at slow +1.449 ns and +2.958 ns
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
@@ -107,7 +107,7 @@ Findings of the review
      - Locked limits give both forwarded clocks 10 pF in func and every line
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
-     - sign-off checks ``sdc`` and ``slack``
+     - ``make signoff``, sign-off checks ``sdc`` and ``slack``
      - sdc passes (24 of 24) in the whole sign-off run of commit 5eb8634, both modes; the 10 pF loads stand in every port timing item
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
@@ -115,8 +115,8 @@ Findings of the review
      - serious
      - SRAM clock pins balanced with their flops; skew measured over every
        sink; one or two delay cells per SRAM input.
-     - ``scripts/clock_report.py`` (``make clock-report-final``); sign-off
-       check ``slack``, hold at slow and fast
+     - ``scripts/clock_report.py`` (``make clock-report-final``); ``make
+       signoff``, sign-off check ``slack``, hold at slow and fast
      - met: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.46 to 2.72 ns at slow against the core flops' median of 2.68 ns; hold, SRAM inputs included, met in both modes at every corner in the whole sign-off run of commit 5eb8634; the core skew limit is open (signoff/pending)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
@@ -124,8 +124,9 @@ Findings of the review
      - minor
      - The output rule applies to core-clock ports; the buffer read goes
        through the 2:1 select into the register in one cycle.
-     - sign-off check ``slack``, setup in func at slow on that path, no
-       exception
+     - ``make signoff``, sign-off check ``slack``, setup in func at slow on
+       that path, no exception; ``scripts/cw_read_slack.tcl`` (``make
+       cw-read-slack``)
      - met: no setup miss on that path in the whole sign-off run of commit 5eb8634, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
@@ -141,14 +142,16 @@ Findings of the review
        flops inside the halos.
      - minor
      - 120 um where two pin edges share a channel.
-     - ``scripts/check_floorplan.py`` in CI; sign-off check ``slack``, setup in
-       func at slow on the SRAM read paths
+     - ``scripts/check_floorplan.py`` (``make check-floorplan``, ``make
+       check-floorplan-final``); ``make signoff``, sign-off check ``slack``,
+       setup in func at slow on the SRAM read paths
      - floorplan script passes; the SRAM read paths meet setup in the whole sign-off run of commit 5eb8634
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
-     - ``scripts/list_lockups.py``; ``scripts/hold_share.py``
+     - ``scripts/list_lockups.py`` (``make lockups-final``);
+       ``scripts/hold_share.py`` (``make hold-share``)
      - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold buffers 4.28% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
@@ -156,7 +159,7 @@ Findings of the review
      - minor
      - Corrected to 0.91 ns, 5.6 ns and near the line side's pads. No test of
        its own, since the figures only feed the budgets.
-     - sign-off check ``slack`` (the budgets that use them)
+     - ``make signoff``, sign-off check ``slack`` (the budgets that use them)
      - sign-off check
 
 Further cases from reading the plan
@@ -304,3 +307,67 @@ resets and the mutant survivors. They are kept here in the same form.
        is not one of the twelve sign-off runs, because a failing run would
        stop the mutant check
      - fails: basic frame 4 after the move carries zero I/Q
+   * - V6
+     - The requirements ask for each clock domain to be reset alone in
+       mid-traffic, with an access in the first cycle after the reset ends.
+       The core domain has no reset of its own, so it cannot be reset alone
+       and no run does so.
+     - minor
+     - The four line domains are covered as below. For the core, ``rst_n``
+       is the only reset, and ``+test=reset_chip`` resets it together with
+       every line domain and starts an SPI read at the release. Open: no
+       run resets the core domain alone, and the design gives no way to.
+     - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
+       ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
+     - passes for the line domains and the chip reset (sign-off check
+       ``bench``, release build, ``runs/signoff_release.rst``); open for the
+       core domain alone
+
+Resets of one domain alone
+--------------------------
+
+Each run below starts with both links full and resets its domain while
+traffic runs. The first-cycle access is the one that the run checks at the
+release edge given in the interface specification (Reset timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Run
+     - Reset in mid-traffic
+     - Access in the first cycle after the reset
+   * - ``rp3_rx``
+     - ``+test=reset_rp3_rx``
+     - ``SOFT_RESET.RP3_RX`` set while a sample message enters the crossing
+       FIFO; that message must be lost and the one before it delivered
+     - a K28.7 launched at the release edge *R* must align the receiver; in
+       a first pass a K28.7 one cycle earlier, in the last cycle of the
+       reset, must be ignored
+   * - ``cpri_rx``
+     - ``+test=reset_cpri_rx``
+     - ``SOFT_RESET.CPRI_RX`` set while a basic frame enters the crossing
+       FIFO; that frame must be lost and the one before it delivered
+     - a K28.5 launched at *R* must become the sync candidate; in a first
+       pass a K28.5 in the last cycle of the reset must be ignored
+   * - ``cpri_tx``
+     - ``+test=reset_cpri_tx``
+     - ``SOFT_RESET.CPRI_TX`` set and released four times, at four release
+       phases ahead of a hyperframe mark
+     - K28.5 must be launched at *R* + 2, and the frame must be back in place
+       after the next mark
+   * - ``rp3_tx``
+     - ``+test=reset_rp3_tx``
+     - ``SOFT_RESET.RP3_TX`` set for 1.5 hyperframes
+     - byte 0 of the first group must be launched at *R* + 1, and the frame
+       must be back in place within five groups
+   * - all, with the core
+     - ``+test=reset_chip``
+     - ``rst_n`` low for about 1 us
+     - an SPI read of ``ID`` with ``spi_cs_n`` falling at the release, then
+       ``DL_OFFSET`` and ``IRQ_STATUS`` at their reset values; both
+       transmitters' first bytes checked as above
+   * - core alone
+     - none
+     - not possible, the core has no soft reset
+     - open

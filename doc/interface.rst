@@ -16,8 +16,9 @@ Ports
 -----
 
 All line ports are single data rate, sampled or launched on the rising edge
-of their clock. Inputs are LVCMOS pads (``sg13g2_IOPadIn``), outputs are
-10 pF-rated drivers.
+of their clock. Every input, the clocks included, uses ``sg13g2_IOPadIn``.
+The transmit data, K and forwarded clock outputs use ``sg13g2_IOPadOut16mA``
+and ``spi_miso`` and ``irq`` use ``sg13g2_IOPadOut4mA``, all rated for 10 pF.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +584,7 @@ listed field bits only.
    * - ``0x10``
      - ``STATUS``
      - RO
-     - 
+     - 0
      - bit 0 ``RP3_RX_ALIGNED``, bit 1 ``CPRI_RX_SYNC``, bit 2
        ``DL_LOCKED``, bit 3 ``UL_LOCKED``, bit 4 ``CPRI_TX_ALIGNED``, bit 5
        ``RP3_TX_ALIGNED``
@@ -654,7 +655,13 @@ listed field bits only.
      - 0
      - bit 15 ``VALID``, bits 14:13 carrier, bits 12:0 RP3 address
 
-``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable.
+``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable. It
+follows the register by one core cycle, so it rises two core edges after the
+event and falls two core edges after the write that clears the bit or its
+enable. A write to a read-only register is ignored, and the hardware value
+stands. ``RX_L1_VERSION_STARTUP`` and ``RX_L1_CONTROL`` are loaded once per
+received hyperframe in sync, with the words of the hyperframe that has just
+ended.
 ``RP3_RX_LINE_ERROR`` and ``CPRI_RX_LINE_ERROR`` are set when the count of
 that receiver changes, which includes the return to zero at that domain's
 reset. ``RP3_RX_ALIGN_LOSS`` and ``CPRI_RX_SYNC_LOSS`` are set whenever the
@@ -735,9 +742,41 @@ Resets
        core
      - frame starts at release; the next mark, within five groups, puts it
        back in place
+   * - core domain alone
+     - not possible: the core has no soft reset, and only ``rst_n`` resets it,
+       together with every line domain
+     - as for ``rst_n``
 
 A soft reset acts on its line domain only, and each line domain can be reset
-alone in this way. The core domain has no reset of its own: ``rst_n`` resets
+alone in this way. Several bits may be set by one write, and each domain then
+behaves as if it were reset alone. A soft reset leaves every register as it
+was, with these exceptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change at a soft reset of the domain named
+   * - ``STATUS``
+     - ``RP3_RX_ALIGNED``, ``CPRI_RX_SYNC``, ``CPRI_TX_ALIGNED`` or
+       ``RP3_TX_ALIGNED`` of that domain falls a few core cycles later;
+       ``DL_LOCKED`` and ``UL_LOCKED`` stay set
+   * - ``IRQ_STATUS``
+     - ``RP3_RX_ALIGN_LOSS`` or ``CPRI_RX_SYNC_LOSS`` is set if the receiver
+       was aligned; ``RP3_RX_LINE_ERROR`` or ``CPRI_RX_LINE_ERROR`` is set if
+       its count was not zero
+   * - ``LINE_ERRORS``
+     - the byte of that receiver returns to 0
+   * - ``RX_L1_VERSION_STARTUP``, ``RX_L1_CONTROL`` (``CPRI_RX``)
+     - read 0 when the receiver had passed an odd number of hyperframe
+       starts to the core since its previous reset, and keep their values
+       otherwise; they show the received words again from the first
+       hyperframe after sync and HFN are regained
+
+The last case is a side effect: the receiver's hyperframe toggle returns to
+its reset value, and when it was high the core takes that as one more
+hyperframe and loads the receiver's cleared words. The uplink timing and the
+uplink reader ignore it, because the sync status falls in the same cycle. The core domain has no reset of its own: ``rst_n`` resets
 it together with every line domain. While a line domain is in reset, its
 port accepts nothing, the crossing FIFO between it and the core is held
 empty on both sides, and the core side of that FIFO stays in reset until the
@@ -803,30 +842,77 @@ Shared resources
      - core write of entry *j*, ``cpri_tx`` read of entry *j*
      - cannot meet: the core writes only entries that the transmitter has
        passed at least 16 basic frames before and will not reach for another
-       16. An RTL assertion holds the window in every bench run.
+       16. An RTL assertion holds the window in every bench run. The macro
+       gives no defined data for a read of an entry in the cycle it is
+       written, which is why the window is kept.
+   * - downlink control-word buffer, after ``rst_n``
+     - the clear of all 256 entries through port A, ``cpri_tx`` reads
+     - cannot meet: the transmitter reads the buffer only once a mark has
+       aligned it, and the first mark comes after the clear has ended
    * - uplink control-word buffer (two-port)
      - ``cpri_rx`` write of entry *j*, core read of entry *j*
      - cannot meet: the core reads 128 entries behind the receiver, and the
        same assertion holds the window
+   * - uplink control-word buffer, after ``rst_n``
+     - the clear through port B (core), ``cpri_rx`` writes through port A
+     - cannot meet: the receiver writes only in sync, which takes more than
+       one hyperframe after its release, and the clear takes 256 core cycles
+   * - uplink control-word buffer
+     - ``SOFT_RESET.CPRI_RX`` set or sync lost, the core reading behind the
+       receiver
+     - the core reads on up to the entry before the receiver's last one;
+       a record that the stop cuts is dropped without a count
    * - sample FIFO (single port)
      - a read for the transmitter, the zero write after it, a sample write
      - the read goes first, the zero write of the read entry next, sample
        writes wait in a staging buffer; with a legal offset they never hold
        the entry being read
+   * - sample FIFO, one entry
+     - a read of entry *j* and a new sample for entry *j* in the same cycle
+     - the read returns the old contents, the zero write goes in first and
+       the sample after it, so the new sample stays for the next hyperframe
+   * - sample FIFO, one entry
+     - a read of entry *j* while a sample for *j* waits in the staging buffer
+       (only with an illegal offset, which the register rejects)
+     - the read returns the old contents and the waiting sample is then
+       overwritten by the zero write, so it is never sent; an RTL assertion
+       flags the case in every bench run
    * - address map
      - SPI write of an entry, lookup of a message
-     - order is free: a message parsed in the same cycle uses the old or the
-       new entry
-   * - offsets, ``CW_POINTER``
+     - the lookup compares address and ``VALID`` in one core cycle and takes
+       the carrier field in the next. A write that takes effect between the
+       two gives a message the old entry's match with the new entry's
+       carrier. Otherwise the message uses the old or the new entry, and
+       the order is free. To move an address without the mixed case, first
+       clear ``VALID`` and keep the carrier, then write the new entry.
+   * - ``DL_OFFSET``, ``UL_OFFSET``
      - SPI write, traffic
-     - the new offset applies at the next reference event and relocks that
-       direction
+     - each reference event takes the offset in the register in its own
+       cycle, so a new value applies from the next event (or the one after,
+       when the write takes effect at the event's edge) and relocks that
+       direction if the value changed
+   * - ``CW_POINTER``, ``L1_TX_VERSION_STARTUP``, ``L1_TX_CONTROL``
+     - SPI write, traffic
+     - used by the line domains at once, without a lock; a write outside the
+       domain's soft reset may give one hyperframe a mix of old and new
+       values (Registers)
+   * - read-only registers
+     - SPI write, a hardware update in the same cycle
+     - the write is ignored and the hardware value stands
    * - counters
      - SPI clear, an increment in the same cycle
      - the clear wins and the increment is lost
+   * - counters at ``0xFFFF``
+     - an increment
+     - the counter stays at ``0xFFFF``; the ``IRQ_STATUS`` bit of the event
+       is still set
    * - ``IRQ_STATUS``
      - RW1C write, a new event on that bit in the same cycle
-     - the event wins and the bit stays set
+     - the event wins and the bit stays set; ``irq`` stays high if the bit
+       is enabled
+   * - ``IRQ_STATUS``
+     - RW1C write, a new event on another bit in the same cycle
+     - the written bits clear and the other bit is set
    * - counters, ``IRQ_STATUS``, ``STATUS``
      - SPI read, a change in the cycle that the read samples (the 8th rising
        edge of ``spi_sclk`` plus the synchronizer)
@@ -841,12 +927,27 @@ Shared resources
    * - receive crossing FIFO (six entries)
      - a new message or basic frame while six wait (direction turned off)
      - the new one is lost without a count; the six are used first when the
-       direction is turned on again
+       direction is turned on again. The receiver sees the core's reads
+       about three of its cycles late, so a message or basic frame that
+       ends within that time of the core's read is lost as well.
+   * - transmit crossing FIFO (six entries)
+     - a core write while six wait
+     - cannot happen in normal operation, since the core writes one word
+       per request and the transmitter takes one per basic frame or slot. If
+       it did, the word would be dropped and that position sent as zero I/Q
+       (CPRI) or an empty message (RP3); a control message in that word
+       would be lost without a count.
+   * - transmit crossing FIFO
+     - core writes while its core side is in reset
+     - the words are lost; the transmitter is in reset then and sends low
+       bytes
    * - RP3 message parser
      - ``DL_ENABLE`` falls while it holds a message
      - the message is held and completed when ``DL_ENABLE`` returns
    * - downlink control-message queue (four)
-     - a new control or timing message while four wait
+     - a new control or timing message while four wait, the one whose
+       record is being written included, also in the cycle in which one
+       leaves
      - the new one is dropped, counted in ``DL_CW_DROPS`` and raises
        ``IRQ_STATUS.DL_CW_DROP``
    * - downlink control-message queue
@@ -854,9 +955,15 @@ Shared resources
      - the waiting messages are dropped without a count, and the record
        already begun is written to its end
    * - uplink record queue (four)
-     - a new valid record while four wait
+     - a new valid record while four wait, also in the cycle in which the
+       oldest leaves for slot 20
      - the new one is dropped, counted in ``UL_CW_DROPS`` and raises
        ``IRQ_STATUS.UL_CW_DROP``
+   * - uplink record queue
+     - new records while ``UL_ENABLE`` is low
+     - the queue keeps taking records; once four wait, each later one is
+       dropped and counted as above, and the four go out first when
+       ``UL_ENABLE`` returns
    * - sample FIFO of a carrier turned on again
      - the 256-cycle clear, a sample write or a read
      - writes are dropped and reads return zero until the clear ends

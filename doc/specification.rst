@@ -496,16 +496,18 @@ Downlink writer
 of four. It writes one buffer entry per basic frame, at W\ :sub:`write` =
 W\ :sub:`sched` − 32 (mod 256), so every byte that it writes is sent 224 BF
 later. When it reaches the first byte of a record, it takes the oldest waiting
-message into its own record register, or none, and writes that record's 17
-bytes over the next entries of the grid. The message leaves the queue at that
-moment. A message that arrives while four wait is dropped. When ``DL_ENABLE``
+message, or none, and writes that record's 17 bytes over the next entries of
+the grid. The message stays at the head of the queue, and counts among the
+four, until its last byte is written, and leaves the queue then. A message
+that arrives while four wait is dropped, also in the cycle in which one
+leaves. When ``DL_ENABLE``
 falls, the waiting messages are dropped, but a record already begun is written
 to its end, so the radio never receives a cut record.
 
 At 11 messages per hyperframe spread evenly over the groups (one in 55 of every
 64 groups, each in slot 20), the reference model finds no drop for any phase of
 the pattern against the record grid. At most three messages wait at once, and
-at most four if the one in the record register is counted, so the queue of four
+at most four if the one whose record is being written is counted, so the queue of four
 is enough. At 12.8 messages per hyperframe, 9 of every 64 messages are dropped
 in steady state.
 
@@ -794,6 +796,21 @@ square (5,803,281 um\ :sup:`2`). That outline is now a fixed setting of the
 floorplan, so that a later netlist change cannot move it, and the floorplan
 check reports the starting utilization against 53% within 2 points.
 
+The fixed outline follows from the same rule with the real areas. The
+utilization counts the standard cells and the SRAM macros against the core
+area, as ``scripts/check_floorplan.py`` does. The core of 1,668.48 x 1,666.98
+um is 2,781,323 um\ :sup:`2`, and 53% of it is 1,474,101 um\ :sup:`2`. Less
+the 510,949 um\ :sup:`2` of SRAM, that leaves 963,152 um\ :sup:`2` for the
+standard cells of the frozen netlist after scan. Each side of the die adds the
+pad cell (180 um, ``IO_LENGTH``), the bond pad (70 um), the seal offset (70
+um) and the gap for the core ring (50 um, ``IO_CORE_GAP``), 370 um in all. The
+wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
+um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
+``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
+x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
+the east side. In the release build the floorplan check read 52.7% at the
+floorplan on this outline (release build, ``runs/signoff_release.rst``).
+
 The SRAMs stand in two columns in the middle of the core, each macro with its
 pin edge horizontal, in back-to-back pairs whose pin edges face away from each
 other. The downlink column holds the four downlink FIFOs with ``u_dl_cwbuf`` at
@@ -808,7 +825,24 @@ A channel that one pin edge faces is at least 60 um wide, and one that two pin
 edges share is at least 120 um, so that the SRAM output flops fit at the pins
 inside the 40 um halos. A column is then about 137 + 60 + 2 x 119 + 120 + 2 x
 119 = 793 um tall and 420 um wide (estimate). Soft blockages keep other logic out
-of the narrow channels. The floorplan script finds every macro and pad by query,
+of the narrow channels.
+
+The columns stand 120 um apart (``COLUMN_GAP``) about the core centre, so
+together they take 960 um of the 1,668 um core width and leave about 354 um
+of logic on each side, and about 437 um above and below. We place them from
+the data flow. Every sample goes once into a FIFO and once out, so the FIFOs
+belong between the unit that writes them and the unit that reads them. A
+downlink sample enters at the west pads, is written by the parser and is read
+for the CPRI transmitter at the north pads, so the downlink column stands on
+the west half and its control-word buffer at the north end, where its port B
+runs on ``cpri_tx_clk`` and its one-cycle read ends at the framer's pad
+register. The uplink enters at the east pads and leaves at the south pads, so
+its column stands on the east half and its buffer, written from
+``cpri_rx_clk``, at the south end beside the reader in the core. The core clock
+reaches the columns from the core centre, which is why the core tree runs its
+trunk there first. No SRAM pin is then more than about 500 um of wire from
+the logic that drives it or reads it (estimate), which matters because a
+core-clock read has only about 1.1 ns after the SRAM. The floorplan script finds every macro and pad by query,
 and a CI script holds the placed design to these rules.
 
 Power
@@ -819,8 +853,29 @@ core supply pairs of the pad ring. Metal1 rails are strapped up to the top
 metals through stacked vias, and Metal5 straps cross each SRAM's Metal4 supply
 pins. Signals use Metal1 to Metal5 only. The design is one flat level, so the
 whole static IR drop limit of 3% per rail (36 mV at the nominal 1.2 V) belongs
-to it, counted from the pads' feed points. A project script checks every grid
-segment and via against the DC current limits of the technology LEF.
+to it, counted from the pads' feed points. The package and the board come
+before those feed points and are not part of this budget. A project script
+checks every grid segment and via against the DC current limits of the
+technology LEF (its average DC current density, per um of width or per cut),
+and the budget is 100% of that limit on every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Budget
+     - Measured
+   * - static IR drop, VDD
+     - 3%, 36 mV
+     - 0.27% (release build, ``runs/signoff_release.rst``)
+   * - static IR drop, VSS
+     - 3%, 36 mV
+     - 0.25% (same run)
+   * - DC current density, worst segment or via
+     - 100% of the LEF limit
+     - 28.1%, on Metal1 (same run, ``scripts/current_density.py``)
+
+Both rails use about a tenth of their IR budget.
 
 Clock trees
 -----------
@@ -828,6 +883,20 @@ Clock trees
 The core tree starts at the southwest corner pad, runs a buffered trunk of
 about 1.5 mm (estimate) to the core centre and fans out from there to the two SRAM columns
 and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns.
+
+Both limits come from the specification's requirements, and we size the tree
+against them as follows. The trunk has buffers every 200 um
+(``CTS_BUF_DISTANCE``), so about eight stages from the pad to the centre, and
+below it the gate copies and the leaf buffers add three or four more. At about
+0.2 ns a stage at slow that is near 2.5 ns (estimate), plus the pad's 0.13 ns, inside the
+3.5 ns. Insertion costs nothing in ``func`` between clocks, because every
+crossing is timed without clock latency. It does cost in ``shift``, where the
+core tree arrives later than the short line trees by the difference of the
+insertions on every path between domains, and at the SRAMs, whose input hold
+is checked against their own clock pins. The 0.6 ns of skew is set by the SRAM
+read paths. They have about 1.1 ns left after the derated SRAM access (see
+Memories), and a capture flop whose clock came the whole 0.6 ns before its
+SRAM's would still keep about 0.5 ns for the pin buffer (0.15 ns) and the wire.
 
 Skew is the spread of clock arrival over the tree's sinks, which are the clock
 pins of flip-flops, latches and SRAMs. A clock gate's clock pin is a node inside
@@ -840,10 +909,35 @@ of the tree rather than the spread at the registers.
 Each line tree starts at its pad in the middle of a side and stays local,
 within 3.5 ns of insertion and 0.5 ns of skew. At the fast corner it must also
 stay under about 0.85 ns from the pad to the capture flops. The clock and data
-inputs use the same pad cell, so their pad delays cancel, and the 1.0 ns input
+inputs use the same pad cell, so their rising delays cancel, and the 1.0 ns input
 minimum must cover the tree, the 50 ps hold uncertainty and the flop's hold
 time of up to about 0.1 ns at fast. The capture flops therefore sit at the pads.
+With the pad delays of Port timing below, 1.0 + 0.049 − 0.055 − 0.05 − 0.1 =
+0.84 ns is left for the tree at fast. The 0.5 ns of skew covers a tree that
+reaches only one side's pads and the crossing FIFO storage beside them.
 A project script measures insertion and skew of all five trees.
+
+.. list-table:: Clock trees in the release build (``scripts/clock_report.py``, ``runs/signoff_release.rst``)
+   :header-rows: 1
+
+   * - Tree
+     - Limit, insertion and skew
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 3.5 ns, 0.6 ns
+     - 2.985 ns, 0.533 ns
+     - 1.892 ns, 0.361 ns
+     - 1.270 ns, 0.253 ns
+   * - line clocks
+     - 3.5 ns, 0.5 ns; about 0.85 ns insertion at fast
+     - 1.46 to 1.72 ns, 0.12 to 0.20 ns
+     -
+     - 0.59 to 0.82 ns insertion
+
+The core figures are over flip-flops, latches and SRAMs. The core gate pins
+arrive at 1.987 to 2.659 ns at slow in the same run.
 
 The receive budgets of the specification's requirements already contain the
 SerDes total jitter, peak to peak at 1e-12, so no jitter is added to the
@@ -855,6 +949,69 @@ toolchain", section on the dual-Dirac split). A forwarded-clock link
 samples each edge afresh against the clock that travelled beside it, so its
 jitter does not build up over a frame (same reference, section on the margin
 law).
+
+Port timing
+-----------
+
+The line budgets are given at the pins, so the pad cells sit inside them.
+The table gives the kit's Liberty delays of the two pad cells that the line
+ports use, for a sharp board edge (0.12 ns) into a capture flop (24 fF) on the
+input side and for 10 pF on the output side. The 5% OCV derate of the
+constraints applies to them like any other cell.
+
+.. list-table:: Pad delays (ns)
+   :header-rows: 1
+
+   * - Pad cell, edge
+     - Slow
+     - Typical
+     - Fast
+   * - sg13g2_IOPadIn, rising
+     - 0.13
+     - 0.08
+     - 0.05
+   * - sg13g2_IOPadIn, falling
+     - 0.68
+     - 0.45
+     - 0.30
+   * - sg13g2_IOPadOut16mA at 10 pF, rising
+     - 4.27
+     - 2.60
+     - 1.84
+   * - sg13g2_IOPadOut16mA at 10 pF, falling
+     - 4.05
+     - 2.26
+     - 1.50
+
+Receive. Clock and data enter through sg13g2_IOPadIn, so a rising data bit
+and the clock see the same pad delay. A falling bit is 0.55 ns later at slow
+and 0.25 ns later at fast, which costs setup and helps hold. The setup window
+inside the chip is 13.02 − 5.2 − 0.39 = 7.43 ns (RP3) or 16.28 − 6.5 − 0.49
+= 9.29 ns (CPRI). A falling bit at slow takes 0.68 x 1.05 − 0.13 x 0.95 = 0.59
+ns of it, which leaves 6.8 ns (RP3) and 8.7 ns (CPRI) for the wire and the
+setup time of a flop at the pad. Hold is the harder side, and it sets the 0.85
+ns limit on the line trees at fast (Clock trees).
+
+Transmit. Data, K and the forwarded clock all leave through
+sg13g2_IOPadOut16mA into 10 pF. The 16 mA cell is enough, because at slow a
+rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
+4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
+longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
+= 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. The
+first sign-off run measured +1.449 ns and +2.958 ns of setup on these pins
+(``runs/signoff_first.rst``). At typical a rising bit loses 2.60 x 1.05 −
+2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
+a little more than at fast. The inside difference is larger there, about
+2.5 ns between the 1.7 ns at fast and the 4.4 ns at slow (estimate), so
+typical is not the hold case.
+
+Host pins. The SPI inputs and ``rst_n`` have no clock and go straight into
+synchronizers, so their paths are held to one core period without hold
+checks. ``spi_miso`` and ``irq`` use sg13g2_IOPadOut4mA, which takes about 8.7
+ns into 10 pF at slow. ``spi_miso`` changes at most three core cycles (21.7
+ns) after a falling ``spi_sclk`` edge, so its register-to-pin path gets 15 ns
+and the pin is valid 36.7 ns after the edge, inside the 45 ns of the
+interface specification.
 
 TX output hold
 --------------
@@ -901,8 +1058,10 @@ slot. The first synthesis counted 34,309 logic cells at depth 8 and 32,430 at
 depth 6, the nearest to 32,000, so the design uses depth 6. After the fixes that
 followed the first bench runs the count at depth 6 is 32,686 (recorded in
 ``runs/synth_first.rst``). The standard cells take about 970,000 um2 after scan
-rather than the 700,000 um2 of the first estimate, so the core is 1,672 um and
-the die 2,412 um square at 53%.
+rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
+the die 2,412 um square at 53% in the first placement
+(``runs/place_first.rst``). The netlist frozen later fixed the outline at
+2,409 um (Pads and floorplan).
 
 Verification
 ------------
