@@ -322,6 +322,18 @@ resets and the mutant survivors. They are kept here in the same form.
      - passes for the line domains and the chip reset (sign-off check
        ``bench``, release build, ``runs/signoff_release.rst``); open for the
        core domain alone
+   * - V7
+     - A ``SOFT_RESET.CPRI_RX`` returns the receiver's hyperframe toggle to
+       its reset value. When the toggle was high, the core takes that as
+       one more hyperframe and loads the receiver's cleared L1 words, so
+       ``RX_L1_VERSION_STARTUP`` and ``RX_L1_CONTROL`` read 0 after about
+       half of such resets. Timing is not affected, since sync falls in the
+       same cycle.
+     - minor
+     - None in the RTL. The outcome is stated in the interface
+       specification (Resets).
+     - no run reads those registers across a ``CPRI_RX`` reset
+     - open, documented
 
 Resets of one domain alone
 --------------------------

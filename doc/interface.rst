@@ -776,8 +776,10 @@ was, with these exceptions:
 The last case is a side effect: the receiver's hyperframe toggle returns to
 its reset value, and when it was high the core takes that as one more
 hyperframe and loads the receiver's cleared words. The uplink timing and the
-uplink reader ignore it, because the sync status falls in the same cycle. The core domain has no reset of its own: ``rst_n`` resets
-it together with every line domain. While a line domain is in reset, its
+uplink reader ignore it, because the sync status falls in the same cycle.
+
+The core domain has no reset of its own: ``rst_n`` resets it together with
+every line domain. While a line domain is in reset, its
 port accepts nothing, the crossing FIFO between it and the core is held
 empty on both sides, and the core side of that FIFO stays in reset until the
 line side has been released and has reported back. An SPI transaction may
