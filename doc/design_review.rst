@@ -301,12 +301,17 @@ resets and the mutant survivors. They are kept here in the same form.
        Frames 1 to 4 after the move carry zero I/Q, one more than the
        interface specification allows (Lock and realignment).
      - minor
-     - Open in the RTL. A move of one frame gives three zero frames and
-       passes.
-     - ``+test=realign_back``, run by hand on the sign-off bench build; it
-       is not one of the twelve sign-off runs, because a failing run would
-       stop the mutant check
-     - fails: basic frame 4 after the move carries zero I/Q
+     - ``dl_frame_builder`` gives an answer that it did not serve the tag
+       HFN 255, which names no position, so the transmitter discards it and
+       sends the real answers behind it. Frames 1 and 2 after the move still
+       carry zero I/Q, because no request of the new timing asked for them.
+     - ``+test=realign_back``, run by hand on the sign-off bench build,
+       because the twelve sign-off runs are all in use;
+       ``tests/read_path/run.sh`` (the tag of every unserved word, among them
+       requests for a real position two frames ahead)
+     - passes with two zero frames among the eight after the move, against
+       four before; the unit test fails on the old builder, whose unserved
+       words keep their own tags
    * - V6
      - The requirements ask for each clock domain to be reset alone in
        mid-traffic, with an access in the first cycle after the reset ends.

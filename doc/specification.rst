@@ -354,7 +354,12 @@ frame W, and the RP3 framer asks for slot *i* + 2 at byte 9 of slot *i*
 held tag ({HFN, W}, or {group, slot}). The core serves it only while it is
 locked and the tag equals its own position plus two. Otherwise it answers with
 zero I/Q, or with an empty control slot, so that the control queue is not
-popped. Every answer carries its tag into the transmit crossing FIFO. At each
+popped. Every answer carries its tag into the transmit crossing FIFO, except
+a downlink answer that was not served, which carries HFN 255. That names no
+position, so the CPRI framer discards the word at once. With its own tag, the
+answer to a request made just before a move of two basic frames back matches
+a frame of the new timing and is sent in place of the real answer behind it,
+which is then dropped as a repeat. At each
 basic-frame or slot start the framer discards entries whose tag is older than
 the current position, sends the matching one, or sends zero I/Q (CPRI) or an
 empty message (RP3) when none matches. A reload can leave requests in flight

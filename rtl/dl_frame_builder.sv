@@ -4,7 +4,7 @@
 // sample FIFOs at the requested W, provided the scheduler is locked and the request is two
 // frames ahead of the scheduler's own position, rounds the samples to 15 bits and writes
 // one word to the transmit crossing FIFO. Every request gives a word with the same fixed
-// latency, with zero I/Q where nothing was read.
+// latency. Where nothing was read the word has zero I/Q and a tag that names no position.
 module dl_frame_builder (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,6 +23,7 @@ module dl_frame_builder (
 );
 
   localparam logic [7:0] LAST_HFN = 8'd149;
+  localparam logic [15:0] NO_POSITION = 16'hFFFF;
 
   function automatic logic [14:0] round_sample(input logic [15:0] sample);
     if (sample == 16'h7FFF) begin
@@ -82,6 +83,10 @@ module dl_frame_builder (
   assign fifo_rd_addr = req_pos[7:0];
 
   // pipeline control, cycles 1 to 4
+  // A request that is not served gets NO_POSITION (HFN 255) as its tag, so the transmitter
+  // discards the word. With its own tag, the answer to a request made under the old timing
+  // can match a frame after a move of two frames back and displace the real answer behind it.
+  // The tag is replaced in cycle 1 to keep the compare off the crossing path into word_pos.
   logic [4:1]  stage_valid;
   logic [3:1]  stage_read;
   logic [15:0] word_pos;
@@ -96,6 +101,8 @@ module dl_frame_builder (
       stage_read <= {stage_read[2:1], fifo_rd_en};
       if (strobe) begin
         word_pos <= req_pos;
+      end else if (stage_valid[1] && !stage_read[1]) begin
+        word_pos <= NO_POSITION;
       end
     end
   end

@@ -75,6 +75,8 @@ module read_path_tb;
   // Each toggle changes between core edges. The two-flop synchronizer in the builder shows
   // it at the second core edge after the change, which starts the strobe cycle.
   int strobe_edge[$];
+  logic [15:0] request_tag[$];
+  bit request_may_match[$];
   int measured = 0;
   int zero_words = 0;
 
@@ -83,8 +85,23 @@ module read_path_tb;
       if (strobe_edge.size() == 0) begin
         $display("BENCH ERROR write without a request");
       end else begin
+        logic [15:0] tag;
+        bit may_match;
         $display("read_path_cycles %0d", core_edges + 1 - strobe_edge.pop_front());
         measured++;
+        tag = request_tag.pop_front();
+        may_match = request_may_match.pop_front();
+
+        // A matching request can still miss when the scheduler steps between its tag and its
+        // strobe, so a word with samples counts as served. An unserved word must not carry a
+        // position that a later frame can match.
+        if (!may_match && tx_wr_data[119:0] != 120'd0)
+          $display("BENCH ERROR request %h that cannot match was written with samples", tag);
+        if (tx_wr_data[119:0] != 120'd0 && tx_wr_data[135:120] != tag)
+          $display("BENCH ERROR served request %h written with tag %h", tag, tx_wr_data[135:120]);
+        if (tx_wr_data[119:0] == 120'd0 && tx_wr_data[135:120] != 16'hFFFF)
+          $display("BENCH ERROR unserved request %h written with tag %h, not FFFF", tag, tx_wr_data[135:120]);
+
         if (tx_wr_data[119:0] == 120'd0) zero_words++;
         else begin
           for (int carrier = 0; carrier < 4; carrier++) begin
@@ -113,15 +130,23 @@ module read_path_tb;
     sample_wr_en = 1'b0;
     repeat (20) @(posedge core_clk);
 
-    // requests in the cpri_tx domain, one per basic frame; every third one does not match
+    // requests in the cpri_tx domain, one per basic frame
+    // Every third one does not match: either no position, or a real one two frames further on,
+    // as the old timing asks just after the transmitter moves two frames back.
     for (int request = 0; request < REQUESTS; request++) begin
       repeat (16) @(posedge cpri_clk);
       #0.5;
-      req_pos = (request % 3 == 2) ? 16'hFFFF : {8'd3, sched_pos[7:0] + 8'd2};
+      case (request % 6)
+        2: req_pos = 16'hFFFF;
+        5: req_pos = {8'd3, sched_pos[7:0] + 8'd4};
+        default: req_pos = {8'd3, sched_pos[7:0] + 8'd2};
+      endcase
       repeat (4) @(posedge cpri_clk);
       #0.5;
       req_toggle = !req_toggle;
       strobe_edge.push_back(core_edges + 2);
+      request_tag.push_back(req_pos);
+      request_may_match.push_back(request % 3 != 2);
     end
     repeat (40) @(posedge core_clk);
     if (REQUESTS - zero_words < 8) $display("BENCH ERROR only %0d requests read samples", REQUESTS - zero_words);
