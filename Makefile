@@ -23,9 +23,9 @@ CTS_SETTINGS = DONT_USE_CELLS FORWARDED_CLOCKS DESIGNED_HOLD_PORTS CTS_BUF_LIST 
                SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
                GRT_HOLD_MARGIN
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ANTENNA_BUFFER ANTENNA_BUFFER_ROUNDS
 ROUTE_SETTINGS = ROUTE_THREADS FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS ANTENNA_MARGIN
-PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CAPTURE_PORTS CAPTURE_INSET \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
 
 export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
@@ -159,15 +159,21 @@ signoff-function:
 signoff-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
 
-ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
+ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early bench-realign-back
 
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function ci-physical
 
-# A bench run outside the sign-off list; +test=realign_back is a listed miss and fails.
+# A bench run outside the sign-off list, whose twelve runs are all in use. +test=realign_back_ul
+# is a listed miss and fails (design review V8).
 .PHONY: bench-run
 bench-run:
 	bash scripts/bench_run.sh $(TEST)
+
+# the move of two frames back (design review V5)
+.PHONY: bench-realign-back
+bench-realign-back:
+	bash scripts/bench_run.sh realign_back
 
 # Scan shift through every chain of the stitched placement
 .PHONY: scan-sim

@@ -10,8 +10,8 @@ path. Sign-off checks are those of the ``signoff`` command, named by the
 check. The states come from the bench and mutant run and the whole sign-off
 run recorded in ``runs/signoff_first.rst``. The states of V1 to V5 come
 from ``signoff run --only lock,design,bench,coverage``, the mutant check and
-``make test-units`` on the present bench, and for V5 from the bench run
-``+test=realign_back``.
+``make test-units`` on the present bench, for V5 from the bench run
+``+test=realign_back`` and for V8 from the bench run ``+test=realign_back_ul``.
 
 Findings of the review
 ----------------------
@@ -339,6 +339,39 @@ resets and the mutant survivors. They are kept here in the same form.
        specification (Resets).
      - no run reads those registers across a ``CPRI_RX`` reset
      - open, documented
+   * - V8
+     - ``UL_OFFSET`` raised by *n* moves the RP3 transmit frame 20 *n*
+       bytes back at the next mark, with the reload at byte 3 of slot 0.
+       The answers to the old timing's last requests were not served but
+       keep their tags, and the one for slot *n* + 1 reaches the transmit
+       FIFO ahead of the real answers. The transmitter waits behind it
+       while it is at most four slots ahead, so slots 1 to *n* carry empty
+       messages, and then sends it with zero samples in slot *n* + 1 and
+       drops the real answer behind it as stale. Steps of three and four
+       basic frames give four and five such messages after the move, where
+       the interface specification allows three (Lock and realignment).
+     - minor
+     - Open in the RTL. The fix of V5 alone does not carry over: an
+       uplink answer with a tag that names no position would also turn the
+       zero-sample messages sent before the first mark into empty ones,
+       which the interface specification does not allow. With that fix,
+       only slot 1 should stay empty, because no request of the new timing
+       asks for it. A step of five shows that
+       case already, since the old answer is then too far ahead to be
+       waited for and is discarded.
+     - ``+test=realign_back_ul``, run by hand on the sign-off bench build
+       (steps of one to five basic frames, the 39 sample messages after
+       slot 0 of the moved group judged from the pins, the later groups by
+       the monitor). The run also counts the messages with zero samples
+       between the write and the move (11 to 70 in this run, since the
+       span from the relock to the move can last up to five groups), which
+       the interface specification does not bound and the run does not
+       judge.
+     - fails with four and five zero messages after steps of three and
+       four, and passes with two, three and one after steps of one, two
+       and five; the check was seen to fail on every step with no zero
+       message allowed, and on the samples with every expected position
+       moved on by one
 
 Resets of one domain alone
 --------------------------

@@ -102,8 +102,11 @@ if {$repair_electrical} {
 if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
+# The new delay cells' nets have no parasitics until they are routed, so the repair sees their
+# paths too fast. In a trial, four new cells on one path lost 0.29 ns of setup once routed, so
+# hold repair keeps that much setup slack.
 if {$repair_hold} {
-  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 }
 
 # Only new and resized cells move in the legalization.
@@ -167,6 +170,90 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1
 }
+
+# buffers at the gates that the diodes leave over the limit
+# A diode counts only for the piece of wire that it joins below the layer in question. A long Metal2
+# run that the router reaches through Metal3 at both ends keeps its ratio however many diodes are
+# added, so a strong buffer beside the gate ends that run on its own, larger input instead.
+proc antenna_gate_pins {report} {
+  set pins {}
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq ""} {
+        error "eco: antenna violation outside a pin in $report"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
+set buffers 0
+for {set round 1} {$round <= $::env(ANTENNA_BUFFER_ROUNDS)} {incr round} {
+  set report $::env(REPORTS)/10_eco_antenna_buffer_$round.txt
+  set violations [check_antennas -report_file $report]
+  puts "eco: antenna buffer round $round, $violations nets over the limit"
+  if {$violations == 0} {
+    break
+  }
+  set pins [antenna_gate_pins $report]
+  if {![llength $pins]} {
+    error "eco: $violations antenna violations but no gate pin in $report"
+  }
+
+  remove_fillers
+  set before_cells [cell_states]
+  global_route -start_incremental
+  foreach name $pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set wire [[$block findNet [get_full_name $net]] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name antenna_buffer_$buffers -net_name antenna_net_$buffers
+    puts "eco: $::env(ANTENNA_BUFFER) antenna_buffer_$buffers ahead of [get_full_name $pin]"
+    incr buffers
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_states_of $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+
+  detailed_route \
+    -output_drc $::env(REPORTS)/10_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+puts "eco: $buffers antenna buffers"
 check_antennas -report_file $::env(REPORTS)/10_eco_antenna.txt
 
 # before and after on the same extraction
@@ -192,6 +279,11 @@ foreach figure {slew capacitance fanout} {
   if {[dict get $after $figure] > [dict get $before $figure]} {
     lappend worse $figure
   }
+}
+if {[llength $worse]} {
+  puts "\nworst setup path at slow and hold path at fast after the repair"
+  report_checks -path_delay max -corner slow -format full_clock_expanded
+  report_checks -path_delay min -corner fast -format full_clock_expanded
 }
 utl::teeFileEnd
 if {[llength $worse]} {

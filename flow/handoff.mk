@@ -41,11 +41,15 @@ handoff: gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(PARASITICS)/$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef &&) true
 
 	INPUT=$(FINAL_ODB) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff.tcl
+	# one session for each model, with one corner loaded, so that no corner's delays reach another's view
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  env CORNER_LIB_FILES="$(LIBS_$(corner))" INPUT=$(FINAL_ODB) SPEF=$(PARASITICS)/$(corner).spef \
-	    SDC_FILE=$(SDC_$(mode)) MODE=$(mode) CORNER=$(corner) OUTPUT=$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib \
-	    SDC_OUTPUT=$(if $(filter slow%,$(corner)),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+	    SDC_FILE=$(SDC_$(mode)) MODE=$(mode) CORNER=$(corner) OUTPUT=$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib SDC_OUTPUT= \
 	    $(OPENROAD) flow/handoff_model.tcl &&)) true
+	$(foreach mode,$(HANDOFF_MODES),\
+	  env CORNER_LIB_FILES="$(LIBS_slow_1p08V_125C)" INPUT=$(FINAL_ODB) SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	    SDC_FILE=$(SDC_$(mode)) MODE=$(mode) CORNER=slow_1p08V_125C OUTPUT= SDC_OUTPUT=$(HANDOFF)/$(DESIGN)_$(mode).sdc \
+	    $(OPENROAD) flow/handoff_model.tcl &&) true
 
 	$(pad_map)
 	$(PYTHON) scripts/hold_report.py $(FINAL_ODB) --routed $(BUILD)/9_route.odb \
