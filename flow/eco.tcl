@@ -102,11 +102,11 @@ if {$repair_electrical} {
 if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-# The new delay cells' nets have no parasitics until they are routed, so the repair sees their
-# paths too fast. In a trial, four new cells on one path lost 0.29 ns of setup once routed, so
-# hold repair keeps that much setup slack.
+# Hold repair here takes only the endpoints close to failing. The new delay cells' nets have no
+# parasitics until they are routed, so the repair sees their paths too fast: with a 0.1 ns margin a
+# trial put 52 cells on 59 endpoints, and one path lost 0.29 ns of setup once they were routed.
 if {$repair_hold} {
-  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 # Only new and resized cells move in the legalization.
