@@ -196,46 +196,108 @@ proc antenna_gate_pins {report} {
   return $pins
 }
 
+proc antenna_buffer_rounds {stage} {
+  global buffers
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(ANTENNA_BUFFER_ROUNDS)} {incr round} {
+    set report $::env(REPORTS)/10_eco_antenna_${stage}_$round.txt
+    set violations [check_antennas -report_file $report]
+    puts "eco: antenna buffer round $round after the $stage, $violations nets over the limit"
+    if {$violations == 0} {
+      break
+    }
+    set pins [antenna_gate_pins $report]
+    if {![llength $pins]} {
+      error "eco: $violations antenna violations but no gate pin in $report"
+    }
+
+    remove_fillers
+    set before_cells [cell_states]
+    global_route -start_incremental
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set wire [[$block findNet [get_full_name $net]] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name antenna_buffer_$buffers -net_name antenna_net_$buffers
+      puts "eco: $::env(ANTENNA_BUFFER) antenna_buffer_$buffers ahead of [get_full_name $pin]"
+      incr buffers
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_states_of $inst]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+
+    detailed_route \
+      -output_drc $::env(REPORTS)/10_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+  }
+}
+
 set buffers 0
-for {set round 1} {$round <= $::env(ANTENNA_BUFFER_ROUNDS)} {incr round} {
-  set report $::env(REPORTS)/10_eco_antenna_buffer_$round.txt
-  set violations [check_antennas -report_file $report]
-  puts "eco: antenna buffer round $round, $violations nets over the limit"
-  if {$violations == 0} {
+antenna_buffer_rounds diodes
+
+# fanout after the diodes
+# A diode's pin is a load, so the antenna rounds can take a net past the fanout limit. Those nets
+# are split again and routed, and any antenna fault that brings is taken by buffers, not diodes.
+proc fanout_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && ![string match */pad [lindex $line 0]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [fanout_violators]
+  puts "eco: fanout round $round, $violators nets over the limit"
+  if {$violators == 0} {
     break
   }
-  set pins [antenna_gate_pins $report]
-  if {![llength $pins]} {
-    error "eco: $violations antenna violations but no gate pin in $report"
-  }
-
   remove_fillers
   set before_cells [cell_states]
   global_route -start_incremental
-  foreach name $pins {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set wire [[$block findNet [get_full_name $net]] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net $net -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name antenna_buffer_$buffers -net_name antenna_net_$buffers
-    puts "eco: $::env(ANTENNA_BUFFER) antenna_buffer_$buffers ahead of [get_full_name $pin]"
-    incr buffers
-  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
   set locked {}
+  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_states_of $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_states_of $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend touched $inst
     }
   }
   detailed_placement
@@ -243,6 +305,15 @@ for {set round 1} {$round <= $::env(ANTENNA_BUFFER_ROUNDS)} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: [llength $touched] cells added or resized for fanout"
   global_route -end_incremental
 
   detailed_route \
@@ -252,6 +323,7 @@ for {set round 1} {$round <= $::env(ANTENNA_BUFFER_ROUNDS)} {incr round} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
+  antenna_buffer_rounds fanout_$round
 }
 puts "eco: $buffers antenna buffers"
 check_antennas -report_file $::env(REPORTS)/10_eco_antenna.txt
