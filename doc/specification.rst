@@ -847,8 +847,18 @@ its column stands on the east half and its buffer, written from
 reaches the columns from the core centre, which is why the core tree runs its
 trunk there first. No SRAM pin is then more than about 500 um of wire from
 the logic that drives it or reads it (estimate), which matters because a
-core-clock read has only about 1.1 ns after the SRAM. The floorplan script finds every macro and pad by query,
-and a CI script holds the placed design to these rules.
+core-clock read has only about 1.1 ns after the SRAM. The floorplan script
+finds every macro and pad by query, and a CI script holds the placed design to
+these rules.
+
+Left to itself, global placement pulls the receive capture flops towards the
+framers they feed, up to 1,147 um from their pads in the first release build.
+So each of the 18 capture flops is fixed in the core's first rows, level with
+its pad and 10 um inside the core edge, before the rest of the logic is placed
+(``flow/global_place.tcl``). That puts it about 160 um from the pad cell's
+centre (the pad cell, the 50 um gap and the inset). The transmit launch flops
+need no such step, because the five delay cells of each output pin are placed
+at the pad and pull their flop there.
 
 Power
 -----
