@@ -8,11 +8,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Sign-off reads the same nominal extraction with its capacitance unit scaled: 1.12 pF at slow and
+# 0.88 pF at fast (the *C_UNIT line of its SPEF). The stage judges and repairs on the same figures,
+# since on nominal capacitance the first release build read the clock-gating checks +0.193 ns at slow
+# where sign-off found -0.272 ns on the same routes.
+proc scaled_spef {name corner scale} {
+  set in [open $name r]
+  set text [read $in]
+  close $in
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+    error "eco: $name has no '*C_UNIT 1 PF' line to scale"
+  }
+  set scaled [file rootname $name]_$corner.spef
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+  return $scaled
+}
+
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $name
-  foreach corner {slow fast} {
-    read_spef -corner $corner $name
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    read_spef -corner $corner [scaled_spef $name $corner $scale]
   }
 }
 define_process_corner -ext_model_index 0 nominal
@@ -94,8 +112,7 @@ remove_fillers
 set before_cells [cell_states]
 global_route -start_incremental
 
-# The extraction is nominal, while sign-off reads slow with 12% more and fast with 12% less
-# capacitance, so the limits and hold keep a margin.
+# The limits and hold keep a margin over the extraction's noise.
 if {$repair_electrical} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }

@@ -21,3 +21,7 @@ release_eco,b9bc0da,eco,0.330,,,0.000,0.088,0,,,,,extracted routes before +0.306
 release_signoff,0c9511b,sign-off,0.004,,,,0.083,0,43489,1187619,31261,52.7,whole run with --record; slack and electrical pass; routing min-area violations (ECO wrote after extraction); 1 antenna net; rtl 23 registers behind a merged bit
 release_rel2,a2a89e1,sign-off (routing antenna slack electrical),0.004,,,,0.083,0,,,,,fixed ECO on the same routed database; routing clean but the top_layer tool row; the same antenna net
 rtl_release,cf267df,rtl check,,,,,,,,,,,final netlist of the release build with next_message[134] under [[retimed]]; every item passes
+release1_grt,0e1354f,global route,0.062,,,,0.065,0,,,,,release run; clock-gating checks +0.161 / +0.107 ns; capture flops fixed at their pads
+release1_eco,0e1354f,eco,0.193,,,0.000,0.031,0,,,,,nominal capacitance: before +0.200 / +0.032 ns with 5 fanout violators; 8 buffers; antenna 31 nets to 0; 2 fanout cells
+release1_signoff,0e1354f,sign-off,-0.272,,,,0.011,0,,,31304,,release run with --record; setup fails on 46 clock-gating checks at slow (sign-off reads slow with 1.12 x capacitance); hold +0.011 ns at fast; antenna clean; routing open only on the top_layer tool row
+eco_trial,0e1354f,eco,-0.047,,,-0.093,0.018,0,,,,,ECO reading sign-off's capacitance scale on the release routes: before -0.246 ns (TNS -4.368); 2 cells resized; 2 gating checks left

@@ -12,94 +12,87 @@ mode.
 
 The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing.png).
 
-The design is routed, streamed with seal ring and fill, and has been through a
-whole `signoff run --record` in both modes at all three corners on a build
-from an empty folder ([record](runs/signoff_release.rst)). It is not signed
-off, and this is not yet release 1.0. Setup and hold in both modes at every
-corner, the electrical limits at every SRAM pin, clock trees, IR, LVS, power
-and fill density now pass. Three things stay open: the release build's ECO
-stage wrote its database after an extraction that drops the router's patches,
-so its routing and DRC checks found minimum-area violations (the stage is fixed in
-a2a89e1, and that database's routing check passes, but the whole run has not
-been repeated on it); one antenna net; and the netlist-against-RTL check,
-which failed in the release run on a register that synthesis merges and
-passed on the same netlist once that register was listed under `[[retimed]]`.
-Every open item stands in `signoff/pending` with its figure.
+## Release 1.0
+
+Release 1.0 is commit 0e1354f, and its release run is one `make signoff` from
+a clean checkout with an empty build folder ([record](runs/release_1.rst)).
+Its verdict is **SIGNOFF FAIL**, so the design is not signed off. Two checks failed: slack (setup at slow, below) and DRC, whose front-end deck `extra0` had not finished after sign-off's 180-minute time-out on this machine, so DRC gave no verdict.
+
+What is closed, in that run: hold in both modes at all three corners, the
+electrical limits at every SRAM pin, antenna, LVS, IR, power, the netlist
+against the RTL, equivalence, gate-level simulation, the bench, coverage and
+mutants, the clock trees, and fill density, with routing clean apart from the
+`top_layer` tool row.
+
+What is open:
+
+- **Setup at slow, functional mode: -0.272 ns** on 46 clock-gating checks
+  (the enable of `enable_gate_154` from `u_reg_file.carrier_enable_q[4]`).
+  The ECO stage judged the routes on nominal capacitance, while sign-off reads
+  slow with 12% more; the stage now reads sign-off's scaling and repairs on it
+  (`flow/eco.tcl`). On the release routes the changed stage reads -0.246 ns before repair, as sign-off does, and -0.047 ns on 2 checks after it (`eco_trial` in `runs/runs.csv`), so it does not close setup alone. The whole run has not been repeated with it.
+- DRC gave no verdict: its deck `extra0` ran past sign-off's 180-minute
+  time-out on this machine (the previous release build's whole DRC took about
+  100 minutes). It has to run again on the next release build.
+- Sign-off's routing item `top_layer` counts the pins of the bond pads, which
+  carry every signal port on TopMetal2 as the pad ring requires. It stays
+  open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
+  stands in: no routed wire or via of a signal net lies above Metal5 in the
+  final DEF, and the script fails when Metal5 is taken away.
+- `+test=realign_back_ul` fails (design review V8): `UL_OFFSET` steps of three
+  and four basic frames give four and five RP3 messages with zero samples where
+  the interface specification allows three. It is a listed miss in
+  `signoff/pending`, run with `make bench-run TEST=realign_back_ul`.
+
+`signoff run --release` was not run, since items stay open.
 
 ## Targets and results
 
-Figures come from the release build (`make signoff` on an empty build folder:
-the flow of b9bc0da through the ECO, the GDS and sign-off of 0c9511b,
-[record](runs/signoff_release.rst)) unless the row names another run.
+Figures come from the release run (commit 0e1354f, [record](runs/release_1.rst))
+unless the row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
 | Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, 24 of 24 gate-level items | `bench`, `gatesim` |
-| Coverage | 90% lines and branches | 99.0% lines, 97.8% branches | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `mutants` |
-| Cells | about 32,000 | 31,261 (sign-off's count) at `LINE_FIFO_DEPTH` = 6 | `size` |
+| Coverage | 90% lines and branches | pass (3 of 3 items) | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | pass (3 of 3 items) | `mutants` |
+| Cells | about 32,000 | 31,304 (sign-off's count) at `LINE_FIFO_DEPTH` = 6 | `size` |
 | Die | at most 5,803,300 um2 | 2,409 um square (5,803,281 um2), core 1,668.48 x 1,666.98 um, fixed in `flow/flow.mk` | `goals`, floorplan report |
-| Utilization | 53% at the floorplan | 52.7% at the floorplan, 53.7% after global placement | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | met | met; worst +0.004 ns at slow on the clock-gating checks of `enable_gate_243` (enable from `u_reg_file.control_q[0]`) | `slack` |
-| Hold, every mode and corner | met | met; worst +0.083 ns at fast in both modes (SRAM data inputs) | `slack` |
+| Utilization | 53% at the floorplan | 52.7% at the floorplan, against 53% +- 2 | `scripts/check_floorplan.py` |
+| Setup, every mode and corner | met | **missed**: -0.272 ns at slow in the functional mode, 46 clock-gating checks; every other mode and corner met (shift +2.133 ns at slow) | `slack` |
+| Hold, every mode and corner | met | met; worst +0.011 ns at fast in both modes, +0.063 at typical, +0.146 at slow | `slack` |
 | Slew, load, fanout | met | met, every SRAM pin included | `electrical` |
+| Antenna | clean | clean | `antenna` |
 | Clock edges at typical | 150 ps | met | `clocks` |
-| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | core 2.985 / 0.533 ns at slow, 1.892 / 0.361 at typical; line trees up to 1.72 / 0.20 ns at slow, 0.82 ns at fast; gate pins on their own line | `scripts/clock_report.py` |
-| Hold cells | under 8% of cell area | 4.32% (3,143 cells), of which 3.10% on paths between domains that shift times | `scripts/hold_share.py` |
-| TX output hold at fast, setup at slow | met | +0.198 / +3.461 ns (RP3), +0.340 / +4.804 ns (CPRI) | `scripts/clock_report.py` |
-| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.612 ns at slow | `scripts/cw_read_slack.tcl` |
-| Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
-| Netlist against RTL | pass | pass on the final netlist, with the merged `u_rp3_tx_framer.next_message[134]` under `[[retimed]]` (rerun `rtl_release`); the release run itself failed before that entry | `rtl` |
-| Static IR drop | 3% per rail | 0.27% (VDD), 0.25% (VSS) | `ir`, `power` |
-| Grid current density | under the LEF's DC limits | met, highest use 28.1% (Metal1) | `scripts/current_density.py` |
-| Routing | clean, Metal1 to Metal5 | release build: 9,477 minimum-area and 11 spacing violations (ECO wrote after extraction); fixed ECO: clean but the `top_layer` tool row | `routing`, `scripts/signal_layers.py` |
-| Antenna | clean | 1 net (ratio 299 against 200) | `antenna` |
-| DRC | clean | 4 Metal2 spacing (M2.b) and 39,921 Metal2, 3,144 Metal3 and 420 Metal4 minimum-area markers (M2.d, M3.d, M4.d) in the release build; no density marker; same cause as the routing row | `drc` |
-| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.8% | `scripts/density_map.py` |
+| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | all limits met at every corner (fast: core 1.171 / 0.224 ns, line trees up to 0.822 / 0.202 ns); gate pins on their own line | `scripts/clock_report.py` |
+| Hold cells | under 8% of cell area | 4.20% (3,073 cells): in-domain 0.09%, SRAM inputs 0.66%, scan D pins 0.25%, paths between domains in shift 3.08%, transmit delay chains 0.12%, ECO 0 | `scripts/hold_share.py` |
+| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.75 ns at slow | `scripts/cw_read_slack.tcl` |
+| Crossings, structure, equivalence, netlist against RTL | pass | pass | `crossings`, `structure`, `equiv`, `rtl` |
+| Static IR drop | 3% per rail | 0.27% (VDD), 0.23% (VSS) | `ir`, `power` |
+| Grid current density | under the LEF's DC limits | met, highest use 26.5% (Metal1) | `scripts/current_density.py` |
+| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,584 of 56,638 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
+| DRC | clean | **no verdict**: the front-end deck `extra0` timed out after 180 minutes; the finished decks found only markers inside the kit's pad and bond-pad cells | `drc` |
+| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.6% globally, lowest window 33.51% | `scripts/density_map.py` |
 | LVS | clean | clean | `lvs` |
 | Scan shift through every chain | pass | 8 of 8 chains, 10,975 flops, 16 lockups | `scripts/scan_shift_sim.py` |
 | Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `scripts/list_lockups.py` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 
-Open items, each with its row in `signoff/pending`:
-
-- The antenna net `u_core.u_rp3_rx_framer.pad_data[6]`: Metal2 ratio 299
-  against 200 at the D pin of `message[6]`, after the ECO's three antenna
-  rounds. The net runs about 1 mm from the receive pads, because the receive
-  capture flops do not sit at their pads as the specification plans (the
-  `rp3_rx_k` flop stands 1,111 um from its pad).
-- The routing check of the release build: 9,477 minimum-area and 11 spacing
-  violations, because its ECO stage wrote the database after extraction. With
-  the fixed stage the same repair gives a database whose routing check passes
-  (`build/signoff/rel2`, see the record); DRC and the whole run are still to be
-  repeated on it. The release build's DRC found the same minimum-area faults
-  (39,921 Metal2, 3,144 Metal3, 420 Metal4 markers) and 4 Metal2 spacing
-  markers, and no density marker.
-- `+test=realign_back` fails (design review V5): a `DL_OFFSET` step of two
-  frames back gives four CPRI basic frames of zero I/Q where the interface
-  specification allows three. It runs with `make bench-run TEST=realign_back`.
-- Sign-off's routing item `top_layer` counts the pins of the bond pads, which
-  carry every signal port on TopMetal2 as the pad ring requires. That item
-  stays open as a tool row, and `scripts/signal_layers.py` stands in for it:
-  it checks that no routed wire or via of a signal net lies above Metal5 in
-  the final DEF, and is seen to fail when Metal5 is taken away.
-
 Known weaknesses, found in this work and not yet closed:
 
-- The setup margin at slow is +0.004 ns, on the clock-gating checks of the
-  copies of `enable_gate_243`, whose enable comes from
-  `u_reg_file.control_q[0]`.
+- Hold at fast is met by +0.011 ns, on SRAM data inputs; the ECO stage now
+  judges fast with sign-off's 12% less capacitance too.
 - The rtl check's random cycles never moved the 21 scheduler registers behind
   the folded bits listed under `[[retimed]]`; they rest on the bench alone.
-- Repair cells on paths between domains that only scan shift times make up
-  3.10% of the 4.32% hold share.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); no run checks it.
+- The core domain has no reset of its own apart from the chip reset (design
+  review V6), and a `CPRI_RX` soft reset can clear control words in `RX_L1`
+  (design review V7).
 - The ECO stage counts a slack as worse only when it falls below zero and
-  below its value before; a met slack may move by a few picoseconds
-  (+0.174 to +0.165 ns in the trial).
+  below its value before; a met slack may move by a few picoseconds.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -116,6 +109,7 @@ proved equivalent), with the reason:
 | `dl_cw_translator` vendor byte count step inverted | the count is loaded before it is used either way; no behaviour changes |
 | `sample_fifo` clear gate in the read enable | the extra read during a clear is marked zero anyway |
 | `cpri_tx_framer` following position at byte 0 | caught by `tests/cpri_tx_framer`; at the pins it shows only after a frame move with `DL_ENABLE` low, where the design sends zero |
+
 
 ## Test command
 
