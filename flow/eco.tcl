@@ -8,8 +8,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Sign-off reads the same nominal extraction with its capacitance unit scaled: 1.12 pF at slow and
-# 0.88 pF at fast (the *C_UNIT line of its SPEF). The stage judges and repairs on the same figures,
+# Sign-off reads the same nominal extraction with its capacitance unit scaled (CAP_SCALE): 1.12 pF at
+# slow and 0.88 pF at fast (the *C_UNIT line of its SPEF). The stage judges and repairs on the same figures,
 # since on nominal capacitance the first release build read the clock-gating checks +0.193 ns at slow
 # where sign-off found -0.272 ns on the same routes.
 proc scaled_spef {name corner scale} {
@@ -29,7 +29,7 @@ proc scaled_spef {name corner scale} {
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $name
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} $::env(CAP_SCALE) {
     read_spef -corner $corner [scaled_spef $name $corner $scale]
   }
 }

@@ -87,6 +87,8 @@ CTS_ENABLE_BUFFER = sg13g2_buf_4
 SRAM_INPUT_BUFFER = sg13g2_buf_2
 SRAM_OUTPUT_BUFFER = sg13g2_buf_4
 SETUP_SLACK_MARGIN = 0.05
+# sign-off's capacitance scale per corner, on the estimates before routing and on the ECO's extraction
+CAP_SCALE = slow 1.12 fast 0.88
 HOLD_SLACK_MARGIN = 0.03
 TNS_END_PERCENT = 100
 
@@ -100,7 +102,7 @@ REPAIR_CAP_MARGIN = 25
 GRT_HOLD_MARGIN = 0.1
 
 # detailed route
-ROUTE_THREADS = 8
+ROUTE_THREADS = 12
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 DETAILED_ROUTE_END_ITERATION = 64
 ANTENNA_ROUNDS = 3

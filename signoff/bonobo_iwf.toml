@@ -1,6 +1,12 @@
 include = "signoff/bonobo_iwf.limits.toml"
 design = "design.json"
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells. On this
+# 5.8 mm2 die with its front-end fill, their first deck ran flat on one thread and had not finished
+# after 180 minutes in the first release run, while the other five extra decks finished with no marker.
+# The main rules and the density rules still run on every whole run.
+decks.extra_rules = false
+
 # the flow's build folder, which a trial run in another folder can override with -D build=...
 [vars]
 build = "build/flow"
