@@ -42,6 +42,61 @@ define_process_corner -ext_model_index 0 nominal
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 set_false_path -setup -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 
+# Scan shift in the same session
+# Sign-off times both modes. Shift holds both test inputs high and times hold on the paths between
+# domains, which the functional constraints leave without a hold check (the nine set_false_path -hold
+# lines of crossings.tcl, beside their set_max_delay bounds); the shift hold repair after the tree ran
+# on placement estimates, and the first routed database of this flow missed shift hold by 0.019 ns on
+# three such paths. For hold, the two constraint files differ only in that case analysis and those nine
+# exceptions: their clocks' periods differ, but every clock rises at zero in both, so each hold check
+# between domains is made against the same edge. The session switches between the modes by them.
+proc crossing_hold_pairs {} {
+  set name [file join [file dirname $::env(SDC_FILE)] crossings.tcl]
+  set file [open $name]
+  set pairs {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_false_path\s+-hold\s+-from\s+\[get_clocks\s+(\S+)\]\s+-to\s+\[get_clocks\s+(\S+)\]\s*$} $line -> from to]} {
+      lappend pairs $from $to
+    } elseif {[regexp {^\s*set_false_path} $line]} {
+      error "eco: cannot read the exception in $name: $line"
+    }
+  }
+  close $file
+  if {[llength $pairs] == 0} {
+    error "eco: no hold exception between clocks in $name"
+  }
+  return $pairs
+}
+set crossing_hold [crossing_hold_pairs]
+puts "eco: [expr {[llength $crossing_hold] / 2}] hold exceptions between clocks in the functional mode"
+
+proc set_test_inputs {value} {
+  foreach port {test_mode scan_en} {
+    unset_case_analysis [get_ports $port]
+    set_case_analysis $value [get_ports $port]
+  }
+}
+proc to_shift {} {
+  global crossing_hold
+  set_test_inputs 1
+  foreach {from to} $crossing_hold {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+proc to_func {} {
+  global crossing_hold
+  set_test_inputs 0
+  foreach {from to} $crossing_hold {
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+proc shift_figures {} {
+  to_shift
+  set result [dict create shift_hold [sta::worst_slack -min] shift_hold_tns [sta::total_negative_slack -min]]
+  to_func
+  return $result
+}
+
 # Worst and total slack, and the electrical violators apart from the output pads, whose board
 # load lies above their Liberty limit by design.
 proc figures {} {
@@ -65,12 +120,13 @@ proc figures {} {
       }
     }
   }
-  return $result
+  return [dict merge $result [shift_figures]]
 }
 
 proc print_figures {title values} {
-  puts [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), %d slew, %d capacitance and %d fanout violators" \
+  puts [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), shift hold %.3f ns (TNS %.3f), %d slew, %d capacitance and %d fanout violators" \
     $title [dict get $values setup] [dict get $values setup_tns] [dict get $values hold] [dict get $values hold_tns] \
+    [dict get $values shift_hold] [dict get $values shift_hold_tns] \
     [dict get $values slew] [dict get $values capacitance] [dict get $values fanout]]
 }
 
@@ -82,10 +138,11 @@ print_figures "before the repair" $before
 source flow/gating_report.tcl
 set repair_setup [expr {[dict get $before setup] < 0}]
 set repair_hold [expr {[dict get $before hold] < 0}]
+set repair_shift_hold [expr {[dict get $before shift_hold] < 0}]
 set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 utl::teeFileEnd
 
-if {!$repair_setup && !$repair_hold && !$repair_electrical} {
+if {!$repair_setup && !$repair_hold && !$repair_shift_hold && !$repair_electrical} {
   utl::teeFileBegin $::env(REPORTS)/10_eco_after.txt
   puts "eco: nothing fails on the extracted routes, so the routed database stands unchanged"
   print_figures "after the repair" $before
@@ -124,6 +181,14 @@ if {$repair_setup} {
 # trial put 52 cells on 59 endpoints, and one path lost 0.29 ns of setup once they were routed.
 if {$repair_hold} {
   repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+# The shift repair sees the shift setup bounds only; on the paths between domains the functional
+# max_delay bounds stand in the final comparison, which stops the stage if setup got worse.
+if {$repair_shift_hold} {
+  to_shift
+  puts "eco: hold repair in scan shift"
+  repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
+  to_func
 }
 
 # Only new and resized cells move in the legalization.
@@ -358,7 +423,7 @@ print_figures "before the repair" $before
 print_figures "after the repair" $after
 source flow/gating_report.tcl
 set worse {}
-foreach figure {setup setup_tns hold hold_tns} {
+foreach figure {setup setup_tns hold hold_tns shift_hold shift_hold_tns} {
   set floor [expr {min([dict get $before $figure], 0.0) - 0.005}]
   if {[dict get $after $figure] < $floor} {
     lappend worse $figure
