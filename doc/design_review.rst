@@ -1,8 +1,8 @@
 Bonobo-IWF design review
 ========================
 
-The plan was reviewed against the specification's requirements before any
-design work, by reviewers who had no part in it. Each fault below was shown
+The plan was held against the specification's requirements before any
+design work. Each fault below was shown
 with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and unit tests and project scripts are named by their
@@ -305,7 +305,7 @@ resets and the mutant survivors. They are kept here in the same form.
        HFN 255, which names no position, so the transmitter discards it and
        sends the real answers behind it. Frames 1 and 2 after the move still
        carry zero I/Q, because no request of the new timing asked for them.
-     - ``+test=realign_back``, run by hand on the sign-off bench build,
+     - ``+test=realign_back``, run with ``make bench-run`` on the sign-off bench build,
        because the twelve sign-off runs are all in use;
        ``tests/read_path/run.sh`` (the tag of every unserved word, among them
        requests for a real position two frames ahead)
@@ -359,7 +359,7 @@ resets and the mutant survivors. They are kept here in the same form.
        asks for it. A step of five shows that
        case already, since the old answer is then too far ahead to be
        waited for and is discarded.
-     - ``+test=realign_back_ul``, run by hand on the sign-off bench build
+     - ``+test=realign_back_ul``, run with ``make bench-run`` on the sign-off bench build
        (steps of one to five basic frames, the 39 sample messages after
        slot 0 of the moved group judged from the pins, the later groups by
        the monitor). The run also counts the messages with zero samples

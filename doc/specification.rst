@@ -1055,11 +1055,34 @@ Hold budget
 
 Hold buffers must stay under 8% of the standard-cell area over all corners and
 modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_1
-(16.3 um\ :sup:`2`). Our estimate is 420 SRAM input pins (43 on each FIFO, 38
+(16.3 um\ :sup:`2`). The estimate is 420 SRAM input pins (43 on each FIFO, 38
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
 (estimate). A report from the final database gives the real share.
+
+Parasitics in the flow
+----------------------
+
+Sign-off extracts one nominal set of parasitics from the routed database and
+reads it with the capacitance unit scaled: 1.12 at the slow corner and 0.88 at
+the fast one. The flow times on the same scale. Its wire estimates before
+routing (``CAP_SCALE`` in ``flow/flow.mk``, applied in ``flow/load.tcl``) and
+the ECO stage's extraction are scaled per corner, so that every repair sees the
+capacitance that sign-off will time. Unscaled, the first release build read its
+clock-gating checks +0.062 ns at global route while sign-off found -0.272 ns on
+the routed database (``runs/release_1.rst``); the scaled estimates read the
+same global-route database at -0.28 ns.
+
+Functional mode leaves the paths between clock domains without a hold check,
+since they are synchronised crossings, while shift mode runs all five clocks in
+phase and checks hold on them. The ECO stage therefore judges hold in both
+modes, switching one session between them by the test inputs' case analysis and
+the nine hold exceptions of ``constraints/crossings.tcl``, which are all that
+the two modes' constraints differ in for hold (every clock rises at zero in
+both). It repairs each mode where it fails and stops, writing no database, when
+any setup, hold or electrical figure of either mode ends worse than on the
+routed database.
 
 Sizing
 ------
@@ -1088,8 +1111,8 @@ gives the RP3 groups. It also holds the record grid, the control-message
 queues, the offset margins of this page and the register map. Its tests run
 with ``python3 -m pytest -q tests/model``.
 
-The self-checking testbench is written from the specification by someone other
-than the RTL's author. Its workload run keeps both links full and prints
+The self-checking testbench is written from the specification alone, apart
+from the RTL. Its workload run keeps both links full and prints
 ``FIGURE core_cycles_per_sample``, the largest over the eight carrier streams,
 measured after the FIFOs have filled and over a whole number of groups (720
 core cycles). A window that cuts a carrier's five-message burst reads 36.28 on a

@@ -77,15 +77,21 @@ proc set_test_inputs {value} {
   }
 }
 proc to_shift {} {
-  global crossing_hold
   set_test_inputs 1
+  open_crossing_hold
+}
+proc to_func {} {
+  set_test_inputs 0
+  close_crossing_hold
+}
+proc open_crossing_hold {} {
+  global crossing_hold
   foreach {from to} $crossing_hold {
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }
-proc to_func {} {
+proc close_crossing_hold {} {
   global crossing_hold
-  set_test_inputs 0
   foreach {from to} $crossing_hold {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
@@ -182,13 +188,17 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-# The shift repair sees the shift setup bounds only; on the paths between domains the functional
-# max_delay bounds stand in the final comparison, which stops the stage if setup got worse.
+# The shift misses lie on the paths between domains. Their repair keeps the functional case analysis
+# and only adds the crossings' hold checks, so that each delay cell is weighed against the path's
+# functional setup. Run in the shift case analysis, where the test inputs change which paths are
+# active, the repair put two delay cells on an in-domain core path (to word_message[43]) whose
+# functional setup then missed by 0.757 ns, and the stage stopped. The final comparison judges true
+# shift hold in both directions.
 if {$repair_shift_hold} {
-  to_shift
-  puts "eco: hold repair in scan shift"
+  open_crossing_hold
+  puts "eco: hold repair on the paths between domains that shift times"
   repair_hold_at_srams -hold_margin $::env(ECO_HOLD_MARGIN)
-  to_func
+  close_crossing_hold
 }
 
 # Only new and resized cells move in the legalization.

@@ -94,7 +94,7 @@ The ECO stage now writes its extraction twice more with the capacitance unit
 that sign-off uses, 1.12 pF at slow and 0.88 pF at fast, and reads each into its
 corner, so that it judges and repairs on sign-off's figures (``flow/eco.tcl``,
 the commit after this record's run). It stops with an error if the SPEF has no nominal
-``*C_UNIT`` line to scale. It was tried by hand on the release
+``*C_UNIT`` line to scale. It was tried outside the flow on the release
 build's routed database (``build/eco_trial``, 8 threads)::
 
     before the repair: setup -0.246 ns (TNS -4.368), hold 0.012 ns (TNS 0.000), 0 slew, 0 capacitance and 5 fanout violators
@@ -118,7 +118,7 @@ Neither the trial's GDS nor a sign-off run on it was made.
 Own checks on the final database
 --------------------------------
 
-Run by hand with the Makefile's own targets on the final database while the
+Run with the Makefile's own targets on the final database while the
 DRC deck ran (``make -o gds ...``); the log is ``build/runlogs/own_checks.log``.
 
 - ``scripts/clock_report.py``: all limits met at every corner; fast: core

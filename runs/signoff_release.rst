@@ -92,7 +92,7 @@ the bond pads' top layer covered the whole check, so the verdict line shows
 the check as open rather than failed. That row now names the ``top_layer``
 item alone.
 
-The fixed stage, run by hand on the same routed database into
+The fixed stage, run alone on the same routed database into
 ``build/rel2``, made the same repair (62 cells; before +0.306 / -0.036 ns,
 after +0.330 / +0.088 ns, no violator) and the same three antenna rounds.
 ``signoff run --only routing,antenna,slack,electrical,placement`` on its GDS
@@ -148,6 +148,6 @@ Not checked or left open
   lost when a later ``make`` in the same folder started the changed ECO stage
   again and was stopped; the lines above come from the stage's log as read
   during the run.
-- The project's own checks ran by hand on the final database after the
+- The project's own checks ran alone on the final database after the
   ``make signoff`` process was stopped for that reason; the commands are the
   Makefile's.
