@@ -103,6 +103,30 @@ proc shift_figures {} {
   return $result
 }
 
+# Sign-off counts an antenna diode's pin as capacitance and not as fanout, and so does the stage: a
+# fanout violator counts only when its loads other than diodes pass the limit. Counted with the
+# diodes, the routed database of the second release build had six fanout violators that sign-off
+# passed, and the buffers that split them put an sg13g2_buf_1 with 0.95 ns of delay on a core path
+# that then missed setup by 0.757 ns.
+proc over_logic_fanout {line} {
+  lassign $line name limit
+  if {![string is double -strict $limit]} {
+    error "eco: cannot read the fanout line: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: no pin $name for the fanout line: $line"
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [llength [get_ports -quiet -of_objects $net]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne $::env(ANTENNA_CELL)} {
+      incr loads
+    }
+  }
+  return [expr {$loads > $limit}]
+}
+
 # Worst and total slack, and the electrical violators apart from the output pads, whose board
 # load lies above their Liberty limit by design.
 proc figures {} {
@@ -121,7 +145,7 @@ proc figures {} {
       if {$kind eq ""} {
         error "eco: violator outside a section: $line"
       }
-      if {![string match */pad [lindex $line 0]]} {
+      if {![string match */pad [lindex $line 0]] && ($kind ne "fanout" || [over_logic_fanout $line])} {
         dict incr result $kind
       }
     }
@@ -361,7 +385,7 @@ proc fanout_violators {} {
   set text [utl::teeStringEnd]
   set count 0
   foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)*" $line] && ![string match */pad [lindex $line 0]]} {
+    if {[string match "*(VIOLATED)*" $line] && ![string match */pad [lindex $line 0]] && [over_logic_fanout $line]} {
       incr count
     }
   }
