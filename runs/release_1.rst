@@ -1,5 +1,5 @@
-Release 1.0 run
-===============
+First release run
+=================
 
 Verdict: ``SIGNOFF FAIL bonobo_iwf (not signed off)``, with one check failed:
 slack, on 46 clock-gating checks at slow in the functional mode; and DRC,

@@ -25,3 +25,8 @@ release1_grt,0e1354f,global route,0.062,,,,0.065,0,,,,,release run; clock-gating
 release1_eco,0e1354f,eco,0.193,,,0.000,0.031,0,,,,,nominal capacitance: before +0.200 / +0.032 ns with 5 fanout violators; 8 buffers; antenna 31 nets to 0; 2 fanout cells
 release1_signoff,0e1354f,sign-off,-0.272,,,,0.011,0,,,31304,,release run with --record; setup fails on 46 clock-gating checks at slow (sign-off reads slow with 1.12 x capacitance); hold +0.011 ns at fast; antenna clean; routing open only on the top_layer tool row
 eco_trial,0e1354f,eco,-0.047,,,-0.093,0.018,0,,,,,ECO reading sign-off's capacitance scale on the release routes: before -0.246 ns (TNS -4.368); 2 cells resized; 2 gating checks left
+release2_grt,e9f1d5f,global route,0.032,3.891,6.626,,0.100,0,,,,,release run 1.0; wire capacitance scaled 1.12 slow / 0.88 fast; clock-gating checks +0.044 / +0.200 ns; hold buffers 4.03%
+release2_route_judge,e9f1d5f,detailed route,0.036,,,,-0.019,0,,,,,sign-off slack and electrical on the routed database: setup met; shift hold -0.019 ns at fast on 3 paths between domains; electrical 19 of 19
+release2_eco_try1,a6317c7,eco,-0.757,,,-11.435,0.069,,,,,,no database written: shift hold repaired (+0.063) but a fanout buffer (sg13g2_buf_1 driving a split diode net) broke a core path
+release2_eco,2fc67cb,eco,0.052,,,0.000,0.064,,,,,,before +0.036 / hold +0.072 / shift hold -0.019; after shift hold +0.039; 5 delay cells; fanout counted without antenna diodes
+release2_signoff,2fc67cb,sign-off,0.052,,,,0.039,0,0,1196058,31304,,release 1.0 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); DRC main and density rules clean; hold share 4.15%
