@@ -18,7 +18,8 @@ Release 1.0 is commit 2fc67cb. Its release run is `make signoff` on an empty
 build folder ([record](runs/release_2.rst)): started on e9f1d5f, it was
 restarted in the same folder after each of three ECO fixes, so synthesis to
 detailed routing stand as built from the empty folder (their inputs did not
-change) and the ECO, GDS, sign-off and own checks ran on 2fc67cb. Its verdict
+change) and the ECO, GDS, sign-off and own checks ran on 2fc67cb. The whole
+run has not yet been repeated from an empty folder at 2fc67cb alone. Its verdict
 is **SIGNOFF OPEN**: 28 checks passed, and the one open item is the
 routing check's `top_layer`, a tool row in `signoff/pending` (below). By the
 sign-off command's rule only SIGNOFF PASS is signed off, so this release is not
