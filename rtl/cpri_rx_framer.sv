@@ -4,10 +4,13 @@
 // one exactly 4096 bytes later gives sync; three missing K28.5 in consecutive hyperframes
 // lose it. In sync, every control word is written to the uplink buffer at its W, HFN is
 // read at W = 64, and once an HFN is known each basic frame goes to the crossing FIFO with
-// its position and a hyperframe toggle marks every W = 0.
+// its position and a hyperframe toggle marks every W = 0. The toggle is reset by the chip
+// reset alone and keeps its level through a soft reset, so that the core sees no hyperframe
+// that the line did not bring.
 module cpri_rx_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,
   input  logic [7:0]   rx_data,
   input  logic         rx_k,
   output logic         bf_valid,
@@ -150,15 +153,11 @@ module cpri_rx_framer (
       hfn <= 8'd0;
       hfn_known <= 1'b0;
       hf_hfn <= 8'd0;
-      hf_toggle <= 1'b0;
     end else if (!sync) begin
       hfn_known <= 1'b0;
     end else if (control) begin
       if (basic_frame == 8'd0) begin
         hfn <= hf_hfn;
-        if (hfn_known) begin
-          hf_toggle <= !hf_toggle;
-        end
       end
       if (basic_frame == 8'd64) begin
         hfn <= byte_data;
@@ -167,6 +166,15 @@ module cpri_rx_framer (
       if (basic_frame == 8'd128) begin
         hf_hfn <= (hfn >= LAST_HFN) ? 8'd0 : hfn + 8'd1;
       end
+    end
+  end
+
+  // Hyperframe toggle, on the chip reset only. A soft reset holds sync low, which stops it.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      hf_toggle <= 1'b0;
+    end else if (control && basic_frame == 8'd0 && hfn_known) begin
+      hf_toggle <= !hf_toggle;
     end
   end
 

@@ -8,6 +8,7 @@
 module cpri_tx_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,
   input  logic         fifo_empty,
   input  logic [135:0] fifo_data,
   output logic         fifo_pop,
@@ -141,7 +142,6 @@ module cpri_tx_framer (
     if (!rst_n) begin
       following_position <= 16'd0;
       req_pos <= 16'd0;
-      req_toggle <= 1'b0;
       request_ready <= 1'b0;
     end else begin
       if (reload) begin
@@ -155,9 +155,16 @@ module cpri_tx_framer (
       end else if (byte_index == TOGGLE_BYTE) begin
         request_ready <= 1'b0;
       end
-      if ((byte_index == TOGGLE_BYTE) && request_ready) begin
-        req_toggle <= !req_toggle;
-      end
+    end
+  end
+
+  // Request toggle, on the chip reset only, so that a soft reset does not hand the core a
+  // request that was never made.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if ((byte_index == TOGGLE_BYTE) && request_ready) begin
+      req_toggle <= !req_toggle;
     end
   end
 

@@ -38,6 +38,10 @@ module iwf_core #(
   logic       cpri_rx_rst_n;
   logic       rp3_tx_rst_n;
   logic [3:0] fifo_core_rst_n;
+  logic       rp3_rx_chip_rst_n;
+  logic       cpri_tx_chip_rst_n;
+  logic       cpri_rx_chip_rst_n;
+  logic       rp3_tx_chip_rst_n;
   logic [3:0] cfg_soft_reset;
 
   reset_ctrl u_reset_ctrl (
@@ -54,6 +58,10 @@ module iwf_core #(
     .cpri_tx_rst_n  (cpri_tx_rst_n),
     .cpri_rx_rst_n  (cpri_rx_rst_n),
     .rp3_tx_rst_n   (rp3_tx_rst_n),
+    .rp3_rx_chip_rst_n (rp3_rx_chip_rst_n),
+    .cpri_tx_chip_rst_n(cpri_tx_chip_rst_n),
+    .cpri_rx_chip_rst_n(cpri_rx_chip_rst_n),
+    .rp3_tx_chip_rst_n (rp3_tx_chip_rst_n),
     .fifo_core_rst_n(fifo_core_rst_n)
   );
 
@@ -242,6 +250,7 @@ module iwf_core #(
   rp3_rx_framer u_rp3_rx_framer (
     .clk             (rp3_rx_clk),
     .rst_n           (rp3_rx_rst_n),
+    .chip_rst_n      (rp3_rx_chip_rst_n),
     .rx_data         (rp3_rx_data),
     .rx_k            (rp3_rx_k),
     .msg_valid       (rp3_rx_msg_valid),
@@ -413,6 +422,7 @@ module iwf_core #(
   cpri_tx_framer u_cpri_tx_framer (
     .clk           (cpri_tx_clk),
     .rst_n         (cpri_tx_rst_n),
+    .chip_rst_n    (cpri_tx_chip_rst_n),
     .fifo_empty    (cpri_tx_fifo_empty),
     .fifo_data     (cpri_tx_fifo_data),
     .fifo_pop      (cpri_tx_fifo_pop),
@@ -454,6 +464,7 @@ module iwf_core #(
   cpri_rx_framer u_cpri_rx_framer (
     .clk             (cpri_rx_clk),
     .rst_n           (cpri_rx_rst_n),
+    .chip_rst_n      (cpri_rx_chip_rst_n),
     .rx_data         (cpri_rx_data),
     .rx_k            (cpri_rx_k),
     .bf_valid        (cpri_rx_bf_valid),
@@ -578,14 +589,15 @@ module iwf_core #(
 
   // uplink: message builder and RP3 transmit
   logic         msg_builder_wr_en;
-  logic [167:0] msg_builder_wr_data;
+  logic [168:0] msg_builder_wr_data;
   logic         rp3_tx_fifo_full;
   logic         rp3_tx_fifo_empty;
-  logic [167:0] rp3_tx_fifo_data;
+  logic [168:0] rp3_tx_fifo_data;
   logic         rp3_tx_fifo_pop;
   logic         rp3_tx_req_toggle;
   logic [10:0]  rp3_tx_req_group;
   logic [4:0]   rp3_tx_req_slot;
+  logic         rp3_tx_req_epoch;
 
   rp3_msg_builder u_rp3_msg_builder (
     .clk               (ul_path_clk),
@@ -593,6 +605,7 @@ module iwf_core #(
     .req_toggle        (rp3_tx_req_toggle),
     .req_group         (rp3_tx_req_group),
     .req_slot          (rp3_tx_req_slot),
+    .req_epoch         (rp3_tx_req_epoch),
     .sched_ul_group    (ul_group),
     .sched_ul_slot     (ul_slot),
     .sched_ul_locked   (ul_locked),
@@ -613,7 +626,7 @@ module iwf_core #(
     .tx_full           (rp3_tx_fifo_full)
   );
 
-  line_fifo #(.WIDTH(168), .DEPTH(LINE_FIFO_DEPTH)) u_rp3_tx_fifo (
+  line_fifo #(.WIDTH(169), .DEPTH(LINE_FIFO_DEPTH)) u_rp3_tx_fifo (
     .wr_clk  (core_clk),
     .wr_rst_n(fifo_core_rst_n[3]),
     .wr_en   (msg_builder_wr_en & cfg_ul_enable),
@@ -629,12 +642,14 @@ module iwf_core #(
   rp3_tx_framer u_rp3_tx_framer (
     .clk        (rp3_tx_clk),
     .rst_n      (rp3_tx_rst_n),
+    .chip_rst_n (rp3_tx_chip_rst_n),
     .fifo_empty (rp3_tx_fifo_empty),
     .fifo_data  (rp3_tx_fifo_data),
     .fifo_pop   (rp3_tx_fifo_pop),
     .req_toggle (rp3_tx_req_toggle),
     .req_group  (rp3_tx_req_group),
     .req_slot   (rp3_tx_req_slot),
+    .req_epoch  (rp3_tx_req_epoch),
     .mark_toggle(ul_mark_toggle),
     .mark_group (ul_mark_group),
     .tx_data    (rp3_tx_data),

@@ -3,7 +3,10 @@
 // Reset of every clock domain. The chip reset is asserted at once everywhere and released
 // through a synchronizer in each domain; a line domain is also held by its soft reset bit.
 // The core side of a line FIFO leaves reset only after its line side has been released and
-// that has been reported back into the core. In test mode every reset follows rst_n directly.
+// that has been reported back into the core. Each line domain also has a reset that only the
+// chip reset asserts, for its toggles to the core: a soft reset that returned a toggle to its
+// reset value would be taken by the core as one more event. In test mode every reset follows
+// rst_n directly.
 
 module reset_ctrl (
   input  logic       rst_n,
@@ -19,6 +22,10 @@ module reset_ctrl (
   output logic       cpri_tx_rst_n,
   output logic       cpri_rx_rst_n,
   output logic       rp3_tx_rst_n,
+  output logic       rp3_rx_chip_rst_n,
+  output logic       cpri_tx_chip_rst_n,
+  output logic       cpri_rx_chip_rst_n,
+  output logic       rp3_tx_chip_rst_n,
   output logic [3:0] fifo_core_rst_n
 );
 
@@ -27,6 +34,8 @@ module reset_ctrl (
   logic [3:0] line_raw_rst_n;
   logic [3:0] line_sync_rst_n;
   logic [3:0] line_rst_n;
+  logic [3:0] line_chip_sync_rst_n;
+  logic [3:0] line_chip_rst_n;
   logic [3:0] line_released_q;
   logic [3:0] line_released_core;
   logic [3:0] fifo_core_rst_n_q;
@@ -60,6 +69,17 @@ module reset_ctrl (
 
     assign line_rst_n[line] = test_mode ? rst_n : line_sync_rst_n[line];
 
+    sync_2ff #(
+      .WIDTH(1)
+    ) u_chip_sync (
+      .clk  (line_clk[line]),
+      .rst_n(rst_n),
+      .d    (1'b1),
+      .q    (line_chip_sync_rst_n[line])
+    );
+
+    assign line_chip_rst_n[line] = test_mode ? rst_n : line_chip_sync_rst_n[line];
+
     always_ff @(posedge line_clk[line] or negedge line_rst_n[line]) begin
       if (!line_rst_n[line]) begin
         line_released_q[line] <= 1'b0;
@@ -92,6 +112,11 @@ module reset_ctrl (
   assign cpri_tx_rst_n = line_rst_n[1];
   assign cpri_rx_rst_n = line_rst_n[2];
   assign rp3_tx_rst_n = line_rst_n[3];
+
+  assign rp3_rx_chip_rst_n = line_chip_rst_n[0];
+  assign cpri_tx_chip_rst_n = line_chip_rst_n[1];
+  assign cpri_rx_chip_rst_n = line_chip_rst_n[2];
+  assign rp3_tx_chip_rst_n = line_chip_rst_n[3];
 
 endmodule
 

@@ -6,13 +6,16 @@
 // the scheduler's slot in progress advanced by two, and only on a match read the carrier's four
 // samples at (20 g + 4 m + k) mod 256 or take the oldest control message for slot 20. Otherwise
 // the slot gets zero samples, or an empty message in slot 20, and the control queue is left alone.
-// Every request writes exactly one message, 12 cycles after its strobe.
+// Every request writes exactly one message, 12 cycles after its strobe. The message tag carries
+// the request's group, slot and timing epoch back to the transmitter, which drops a message whose
+// epoch is not its own.
 module rp3_msg_builder (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         req_toggle,
   input  logic [10:0]  req_group,
   input  logic [4:0]   req_slot,
+  input  logic         req_epoch,
   input  logic [10:0]  sched_ul_group,
   input  logic [4:0]   sched_ul_slot,
   input  logic         sched_ul_locked,
@@ -29,7 +32,7 @@ module rp3_msg_builder (
   input  logic [12:0]  cfg_ul_ctrl_addr,
   input  logic [3:0]   cfg_carrier_enable,
   output logic         tx_wr_en,
-  output logic [167:0] tx_wr_data,
+  output logic [168:0] tx_wr_data,
   input  logic         tx_full
 );
 
@@ -85,6 +88,7 @@ module rp3_msg_builder (
   // Cycle 0: request and scheduler snapshot
   logic [10:0] slot_group;
   logic [4:0]  slot_index;
+  logic        slot_epoch;
   logic [10:0] sched_group;
   logic [4:0]  sched_slot;
   logic        sched_locked;
@@ -93,6 +97,7 @@ module rp3_msg_builder (
     if (strobe) begin
       slot_group   <= req_group;
       slot_index   <= req_slot;
+      slot_epoch   <= req_epoch;
       sched_group  <= sched_ul_group;
       sched_slot   <= sched_ul_slot;
       sched_locked <= sched_ul_locked;
@@ -215,7 +220,7 @@ module rp3_msg_builder (
 
   always_ff @(posedge clk) begin
     if (step[10]) begin
-      tx_wr_data <= {slot_group, slot_index, header, payload};
+      tx_wr_data <= {slot_epoch, slot_group, slot_index, header, payload};
     end
   end
 

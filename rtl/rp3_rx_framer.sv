@@ -6,10 +6,13 @@
 // aligned, the counters describe the byte held in the pad register. The idle position must carry
 // a K character (K28.7 restarts the frame, K28.5 continues it), and four data bytes there in
 // consecutive groups lose alignment. Each 19-byte message is pushed with its group and slot when
-// its last byte is in, unless it contains a K character.
+// its last byte is in, unless it contains a K character. The group toggle is reset by the chip
+// reset alone and keeps its level through a soft reset, so that the core sees no group start that
+// the line did not bring.
 module rp3_rx_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,
   input  logic [7:0]   rx_data,
   input  logic         rx_k,
   output logic         msg_valid,
@@ -55,8 +58,14 @@ module rp3_rx_framer (
   logic       at_idle;
   logic       at_last_byte;
 
-  assign at_idle      = slot == IDLE_SLOT;
-  assign at_last_byte = slot_byte == 5'd18;
+  logic       alignment_lost;
+  logic       group_start;
+
+  assign at_idle        = slot == IDLE_SLOT;
+  assign at_last_byte   = slot_byte == 5'd18;
+  assign alignment_lost = !is_frame_end && !is_idle && idle_misses == 2'd3;
+  // A group starts at the first K28.7, and then at every idle position that keeps alignment.
+  assign group_start    = aligned ? at_idle && !alignment_lost : is_frame_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +74,6 @@ module rp3_rx_framer (
       slot_byte    <= '0;
       idle_misses  <= '0;
       group_number <= '0;
-      group_toggle <= 1'b0;
     end else if (!aligned) begin
       if (is_frame_end) begin
         aligned      <= 1'b1;
@@ -73,7 +81,6 @@ module rp3_rx_framer (
         slot_byte    <= '0;
         idle_misses  <= '0;
         group_number <= '0;
-        group_toggle <= ~group_toggle;
       end
     end else if (at_idle) begin
       slot      <= '0;
@@ -83,10 +90,9 @@ module rp3_rx_framer (
       end else begin
         idle_misses <= idle_misses + 2'd1;
       end
-      if (!is_frame_end && !is_idle && idle_misses == 2'd3) begin
+      if (alignment_lost) begin
         aligned <= 1'b0;
       end else begin
-        group_toggle <= ~group_toggle;
         if (is_frame_end) begin
           group_number <= '0;
         end else begin
@@ -98,6 +104,16 @@ module rp3_rx_framer (
       slot      <= slot + 5'd1;
     end else begin
       slot_byte <= slot_byte + 5'd1;
+    end
+  end
+
+  // Group toggle, on the chip reset only. A soft reset clears aligned and the pad register,
+  // which stops it.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      group_toggle <= 1'b0;
+    end else if (group_start) begin
+      group_toggle <= ~group_toggle;
     end
   end
 

@@ -7,15 +7,21 @@
 // them more than two bytes away. At byte 9 of each slot we ask the core for the slot two ahead,
 // and from byte 10 on we look for the next slot's message at the head of the crossing FIFO,
 // popping entries that are stale. A slot with no matching entry carries an empty message.
+// Each reload starts a new timing epoch. Requests carry the epoch and the core writes it back
+// into the message tag, so the answers to requests of the old timing, still on their way when
+// the frame moves, are dropped as stale instead of standing in for the new timing's answers.
+// The request toggle is reset by the chip reset alone and keeps its level through a soft reset.
 module rp3_tx_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,
   input  logic         fifo_empty,
-  input  logic [167:0] fifo_data,
+  input  logic [168:0] fifo_data,
   output logic         fifo_pop,
   output logic         req_toggle,
   output logic [10:0]  req_group,
   output logic [4:0]   req_slot,
+  output logic         req_epoch,
   input  logic         mark_toggle,
   input  logic [10:0]  mark_group,
   output logic [7:0]   tx_data,
@@ -80,17 +86,21 @@ module rp3_tx_framer (
   assign mark_near = group == mark_group && slot == 5'd0 && slot_byte <= RELOAD_BYTE + 5'd1;
   assign reload    = mark_event && !(aligned && mark_near);
 
+  logic epoch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group     <= '0;
       slot      <= '0;
       slot_byte <= '0;
       aligned   <= 1'b0;
+      epoch     <= 1'b0;
     end else if (reload) begin
       group     <= mark_group;
       slot      <= '0;
       slot_byte <= RELOAD_BYTE;
       aligned   <= 1'b1;
+      epoch     <= ~epoch;
     end else if (slot == IDLE_SLOT) begin
       group <= group_next;
       slot  <= '0;
@@ -102,25 +112,30 @@ module rp3_tx_framer (
     end
   end
 
-  // Slot requests, two slots ahead
+  // Slot requests, two slots ahead. A reload sets the byte back to 3, so the request of a
+  // slot always carries the epoch of the timing that toggles it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_toggle <= 1'b0;
       req_group  <= '0;
       req_slot   <= '0;
-    end else if (slot != IDLE_SLOT) begin
-      if (slot_byte == REQUEST_LOAD_BYTE) begin
-        if (slot >= 5'd19) begin
-          req_group <= group_next;
-          req_slot  <= slot - 5'd19;
-        end else begin
-          req_group <= group;
-          req_slot  <= slot + 5'd2;
-        end
+      req_epoch  <= 1'b0;
+    end else if (slot != IDLE_SLOT && slot_byte == REQUEST_LOAD_BYTE) begin
+      req_epoch <= epoch;
+      if (slot >= 5'd19) begin
+        req_group <= group_next;
+        req_slot  <= slot - 5'd19;
+      end else begin
+        req_group <= group;
+        req_slot  <= slot + 5'd2;
       end
-      if (slot_byte == REQUEST_BYTE && !reload) begin
-        req_toggle <= ~req_toggle;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if (slot != IDLE_SLOT && slot_byte == REQUEST_BYTE && !reload) begin
+      req_toggle <= ~req_toggle;
     end
   end
 
@@ -132,17 +147,21 @@ module rp3_tx_framer (
   logic         lookup_start;
   logic [10:0]  head_group;
   logic [4:0]   head_slot;
+  logic         head_current;
   logic         head_match;
   logic         head_ahead;
   logic [151:0] next_message;
 
   assign lookup_start = slot != IDLE_SLOT && slot_byte == LOOKUP_BYTE;
+  // An entry of another epoch answers a request of an earlier timing and is popped unread.
+  assign head_current = fifo_data[168] == epoch;
   assign head_group   = fifo_data[167:157];
   assign head_slot    = fifo_data[156:152];
-  assign head_match   = head_group == target_group && head_slot == target_slot;
-  assign head_ahead   = (head_group == target_group && head_slot > target_slot
-                         && head_slot <= target_slot + 5'd4)
-                        || (head_group == target_group_next && head_slot + 5'd17 <= target_slot);
+  assign head_match   = head_current && head_group == target_group && head_slot == target_slot;
+  assign head_ahead   = head_current
+                        && ((head_group == target_group && head_slot > target_slot
+                             && head_slot <= target_slot + 5'd4)
+                            || (head_group == target_group_next && head_slot + 5'd17 <= target_slot));
   assign fifo_pop     = lookup_active && !fifo_empty && !head_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -170,6 +170,7 @@ from = ["u_core.u_rp3_rx_framer.group_number", "u_core.u_cpri_rx_framer.hf_hfn",
         "u_core.u_cpri_rx_framer.rx_l1_version", "u_core.u_cpri_rx_framer.rx_l1_startup",
         "u_core.u_cpri_rx_framer.rx_l1_control", "u_core.u_cpri_rx_framer.rx_l1_pointer",
         "u_core.u_cpri_tx_framer.req_pos", "u_core.u_rp3_tx_framer.req_group", "u_core.u_rp3_tx_framer.req_slot",
+        "u_core.u_rp3_tx_framer.req_epoch",
         "u_core.u_scheduler.dl_mark_hfn", "u_core.u_scheduler.dl_mark_bfn", "u_core.u_scheduler.ul_mark_group"]
 reason = "values held from 4 cycles before their toggle to 16 after, sampled when the synchronized toggle changes"
 

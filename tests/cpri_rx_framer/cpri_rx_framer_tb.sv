@@ -28,7 +28,7 @@ module cpri_rx_framer_tb;
   logic [7:0]   error_count_gray;
 
   cpri_rx_framer dut (
-    .clk(clk), .rst_n(rst_n), .rx_data(rx_data), .rx_k(rx_k),
+    .clk(clk), .rst_n(rst_n), .chip_rst_n(rst_n), .rx_data(rx_data), .rx_k(rx_k),
     .bf_valid(bf_valid), .bf_word(bf_word), .fifo_full(1'b0),
     .hf_toggle(hf_toggle), .hf_hfn(hf_hfn), .sync(sync), .lof(lof),
     .cwbuf_write(cwbuf_write), .cwbuf_addr(cwbuf_addr), .cwbuf_wdata(cwbuf_wdata),

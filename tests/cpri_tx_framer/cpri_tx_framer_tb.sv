@@ -33,7 +33,7 @@ module cpri_tx_framer_tb;
   logic [15:0]  fill_data = 16'd0;
 
   cpri_tx_framer dut (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .chip_rst_n(rst_n),
     .fifo_empty(fifo_empty), .fifo_data(fifo_data), .fifo_pop(fifo_pop),
     .req_toggle(req_toggle), .req_pos(req_pos),
     .mark_toggle(mark_toggle), .mark_hfn(mark_hfn), .mark_bfn(mark_bfn),

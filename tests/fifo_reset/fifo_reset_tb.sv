@@ -64,6 +64,7 @@ module fifo_reset_tb;
     .rp3_rx_clk(rp3_rx_clk), .cpri_tx_clk(cpri_tx_clk), .cpri_rx_clk(cpri_rx_clk), .rp3_tx_clk(rp3_tx_clk),
     .soft_reset(cfg_soft_reset), .core_rst_n(core_rst_n),
     .rp3_rx_rst_n(rp3_rx_rst_n), .cpri_tx_rst_n(cpri_tx_rst_n), .cpri_rx_rst_n(cpri_rx_rst_n), .rp3_tx_rst_n(rp3_tx_rst_n),
+    .rp3_rx_chip_rst_n(), .cpri_tx_chip_rst_n(), .cpri_rx_chip_rst_n(), .rp3_tx_chip_rst_n(),
     .fifo_core_rst_n(fifo_core_rst_n)
   );
 

@@ -1,4 +1,4 @@
-// Unit test of reset_ctrl: release order, soft resets, a stopped line clock, test bypass
+// Unit test of reset_ctrl: release order, soft resets, chip-only line resets, a stopped line clock, test bypass
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -17,6 +17,10 @@ module reset_ctrl_tb;
   logic       cpri_tx_rst_n;
   logic       cpri_rx_rst_n;
   logic       rp3_tx_rst_n;
+  logic       rp3_rx_chip_rst_n;
+  logic       cpri_tx_chip_rst_n;
+  logic       cpri_rx_chip_rst_n;
+  logic       rp3_tx_chip_rst_n;
   logic [3:0] fifo_core_rst_n;
   logic [3:0] line_stopped = 4'h0;
   int         errors = 0;
@@ -33,6 +37,18 @@ module reset_ctrl_tb;
   logic [3:0] line_rst_n;
   assign line_clk = {rp3_tx_clk, cpri_rx_clk, cpri_tx_clk, rp3_rx_clk};
   assign line_rst_n = {rp3_tx_rst_n, cpri_rx_rst_n, cpri_tx_rst_n, rp3_rx_rst_n};
+
+  // chip-only resets: asserted with rst_n, never by a soft reset
+  logic [3:0] chip_rst_n;
+  assign chip_rst_n = {rp3_tx_chip_rst_n, cpri_rx_chip_rst_n, cpri_tx_chip_rst_n, rp3_rx_chip_rst_n};
+
+  always @(negedge chip_rst_n[0] or negedge chip_rst_n[1] or negedge chip_rst_n[2] or negedge chip_rst_n[3]) begin
+    #0.01;
+    if (rst_n) begin
+      $display("chip-only line reset %b asserted while rst_n is high", chip_rst_n);
+      errors++;
+    end
+  end
 
   // Release after exactly two edges of the domain's own clock
   int core_edges;
@@ -94,6 +110,10 @@ module reset_ctrl_tb;
     expect_levels(1'b0, 4'h0, 4'h0, "just after rst_n rises");
     #200;
     expect_levels(1'b1, 4'hF, 4'hF, "200 ns after rst_n rises");
+    if (chip_rst_n !== 4'hF) begin
+      $display("chip-only line resets %b 200 ns after rst_n rises", chip_rst_n);
+      errors++;
+    end
 
     // Soft reset of cpri_tx: its line and FIFO side only
     set_soft_reset(4'b0010);
@@ -125,6 +145,10 @@ module reset_ctrl_tb;
     rst_n = 1'b0;
     #0.2;
     expect_levels(1'b0, 4'h0, 4'h0, "at a chip reset");
+    if (chip_rst_n !== 4'h0) begin
+      $display("chip-only line resets %b at a chip reset", chip_rst_n);
+      errors++;
+    end
     #50;
     rst_n = 1'b1;
     #200;

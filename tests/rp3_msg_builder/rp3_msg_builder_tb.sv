@@ -1,4 +1,4 @@
-// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers
+// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -9,6 +9,7 @@ module rp3_msg_builder_tb;
   logic         req_toggle = 1'b0;
   logic [10:0]  req_group = '0;
   logic [4:0]   req_slot = '0;
+  logic         req_epoch = 1'b0;
   logic [10:0]  sched_ul_group = '0;
   logic [4:0]   sched_ul_slot = '0;
   logic         sched_ul_locked = 1'b0;
@@ -25,7 +26,7 @@ module rp3_msg_builder_tb;
   logic [12:0]  cfg_ul_ctrl_addr = 13'h0ACE;
   logic [3:0]   cfg_carrier_enable = 4'hF;
   logic         tx_wr_en;
-  logic [167:0] tx_wr_data;
+  logic [168:0] tx_wr_data;
   logic         tx_full = 1'b0;
 
   rp3_msg_builder dut (.*);
@@ -38,7 +39,7 @@ module rp3_msg_builder_tb;
   logic [3:0]   valid_pipe [3];
   logic [31:0]  data_pipe [3][4];
   logic [134:0] ctrl_queue [$];
-  logic [167:0] expect_queue [$];
+  logic [168:0] expect_queue [$];
   int           cycle;
   int           errors;
   int           messages_seen;
@@ -126,6 +127,7 @@ module rp3_msg_builder_tb;
     @(negedge clk);
     req_group       = 11'(group);
     req_slot        = 5'(slot);
+    req_epoch       = 1'($urandom);
     sched_ul_group  = 11'(sched_group);
     sched_ul_slot   = 5'(sched_slot);
     sched_ul_locked = locked;
@@ -166,7 +168,7 @@ module rp3_msg_builder_tb;
         reads_expected += 4;
       end
     end
-    expect_queue.push_back({11'(group), 5'(slot), header, payload});
+    expect_queue.push_back({req_epoch, 11'(group), 5'(slot), header, payload});
     repeat (30) @(negedge clk);
   endtask
 

@@ -18,6 +18,9 @@ module rp3_rx_framer_tb;
   logic         aligned;
   logic [7:0]   error_count_gray;
 
+  logic         chip_rst_n;
+  assign chip_rst_n = rst_n;
+
   rp3_rx_framer dut (.*);
 
   int errors = 0;

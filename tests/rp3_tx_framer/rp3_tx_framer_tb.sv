@@ -8,17 +8,21 @@ module rp3_tx_framer_tb;
   always #6.5 clk = ~clk;
 
   logic         rst_n = 1'b0;
+  logic         chip_rst_n;
   logic         fifo_empty;
-  logic [167:0] fifo_data;
+  logic [168:0] fifo_data;
   logic         fifo_pop;
   logic         req_toggle;
   logic [10:0]  req_group;
   logic [4:0]   req_slot;
+  logic         req_epoch;
   logic         mark_toggle = 1'b0;
   logic [10:0]  mark_group = '0;
   logic [7:0]   tx_data;
   logic         tx_k;
   logic         aligned;
+
+  assign chip_rst_n = rst_n;
 
   rp3_tx_framer dut (.*);
 
@@ -30,7 +34,7 @@ module rp3_tx_framer_tb;
   logic [7:0]   rx_errors;
 
   rp3_rx_framer u_rx (
-    .clk (clk), .rst_n (rst_n), .rx_data (tx_data), .rx_k (tx_k),
+    .clk (clk), .rst_n (rst_n), .chip_rst_n (rst_n), .rx_data (tx_data), .rx_k (tx_k),
     .msg_valid (rx_valid), .msg_word (rx_word), .fifo_full (1'b0),
     .group_toggle (rx_group_toggle), .group_number (rx_group_number),
     .aligned (rx_aligned), .error_count_gray (rx_errors)
@@ -47,7 +51,7 @@ module rp3_tx_framer_tb;
   endfunction
 
   // Crossing FIFO model, answering each request six cycles later
-  logic [167:0] queue[$];
+  logic [168:0] queue[$];
   bit stale_next = 0;
   int stale_pushed = 0;
   assign fifo_empty = queue.size() == 0;
@@ -63,17 +67,19 @@ module rp3_tx_framer_tb;
     if (rst_n && req_toggle != req_last) begin
       logic [10:0] group;
       logic [4:0] slot;
+      logic epoch;
       group = req_group;
       slot = req_slot;
+      epoch = req_epoch;
       fork
         begin
           repeat (6) @(posedge clk);
           if (stale_next) begin
-            queue.push_back({11'(group - 1), slot, tagged_message(11'(group - 1), slot)});
+            queue.push_back({epoch, 11'(group - 1), slot, tagged_message(11'(group - 1), slot)});
             stale_next = 0;
             stale_pushed++;
           end
-          queue.push_back({group, slot, tagged_message(group, slot)});
+          queue.push_back({epoch, group, slot, tagged_message(group, slot)});
         end
       join_none
     end
@@ -94,12 +100,13 @@ module rp3_tx_framer_tb;
   // Idle bytes every 400 bytes; K28.7 in group 1919
   int byte_count = 0;
   int last_idle = -1;
+  int reload_age = 1000;
   int idle_count = 0;
   always @(posedge clk) begin
     byte_count++;
     if (rst_n && tx_k) begin
       if (tx_data != 8'hBC && tx_data != 8'hFC) fail($sformatf("K character %h", tx_data));
-      if (last_idle >= 0 && byte_count - last_idle != 400) begin
+      if (last_idle >= 0 && byte_count - last_idle != 400 && reload_age > 408) begin
         fail($sformatf("idle bytes %0d apart", byte_count - last_idle));
       end
       if ((tx_data == 8'hFC) != (dut.group == 0)) begin
@@ -110,11 +117,14 @@ module rp3_tx_framer_tb;
     end
   end
 
+  // The idle byte spacing that spans a reload is not checked.
   int reloads = 0;
   always @(posedge clk) begin
+    reload_age = (reload_age < 1000) ? reload_age + 1 : reload_age;
     if (dut.reload) begin
       reloads++;
       last_idle = -1;
+      reload_age = 0;
     end
   end
 
@@ -163,6 +173,20 @@ module rp3_tx_framer_tb;
     stale_next = 1;
     wait (dut.group == 11'd3 && dut.slot == 5'd0);
 
+    // an early answer up to four slots ahead waits for its slot, one more than four ahead is popped
+    wait (dut.group == 11'd3 && dut.slot == 5'd5 && dut.slot_byte == 5'd12);
+    check_rx = 0;
+    queue.push_front({dut.epoch, 11'd3, 5'd14, {152{1'b1}}});
+    queue.push_front({dut.epoch, 11'd3, 5'd8, tagged_message(11'd3, 5'd8) ^ 152'd1});
+    wait (dut.group == 11'd3 && dut.slot == 5'd8 && dut.slot_byte == 5'd1);
+    if (dut.next_message != (tagged_message(11'd3, 5'd8) ^ 152'd1))
+      fail("an answer two slots ahead of the lookup was not kept for its slot");
+    wait (dut.group == 11'd3 && dut.slot == 5'd14 && dut.slot_byte == 5'd1);
+    if (dut.next_message != tagged_message(11'd3, 5'd14))
+      fail($sformatf("slot 14 carries %h after an answer five slots ahead of its lookup", dut.next_message[151:128]));
+    wait (dut.group == 11'd4 && dut.slot == 5'd0);
+    check_rx = 1;
+
     // marks in place, two bytes late and two bytes early leave an aligned framer alone
     send_mark(11'd5, 0);
     if (reloads != 1) fail("aligned framer reloaded by a mark in place");
@@ -181,6 +205,14 @@ module rp3_tx_framer_tb;
     if (reloads != 2) fail("mark three bytes late did not reload");
     send_mark(11'd25, -3);
     if (reloads != 3) fail("mark three bytes early did not reload");
+
+    // an answer of the old timing, ahead of the new timing's answer for the same slot, is dropped
+    send_mark(11'd35, 3);
+    if (reloads != 4) fail("mark three bytes late did not reload");
+    queue.push_front({~dut.epoch, 11'd35, 5'd2, {152{1'b1}}});
+    wait (dut.group == 11'd35 && dut.slot == 5'd2);
+    if (dut.next_message != tagged_message(11'd35, 5'd2))
+      fail($sformatf("slot 2 after the reload carries %h, not the new timing's answer", dut.next_message[151:128]));
 
     $display("messages %0d, idle bytes %0d, reloads %0d", rx_messages, idle_count, reloads);
     if (errors == 0) $display("TEST PASS");

@@ -43,7 +43,7 @@ module ul_cw_translator_tb;
   logic         rx_sync;
 
   cpri_rx_framer u_rx (
-    .clk(cpri_clk), .rst_n(rst_n && rx_rst_n), .rx_data(rx_data), .rx_k(rx_k),
+    .clk(cpri_clk), .rst_n(rst_n && rx_rst_n), .chip_rst_n(rst_n), .rx_data(rx_data), .rx_k(rx_k),
     .bf_valid(), .bf_word(), .fifo_full(1'b0),
     .hf_toggle(hf_toggle), .hf_hfn(hf_hfn), .sync(sync), .lof(),
     .cwbuf_write(cwbuf_write_rx), .cwbuf_addr(cwbuf_addr_rx), .cwbuf_wdata(cwbuf_wdata_rx),
