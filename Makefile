@@ -159,21 +159,16 @@ signoff-function:
 signoff-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
 
-ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early bench-realign-back
+ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function ci-physical
 
-# A bench run outside the sign-off list, whose twelve runs are all in use. +test=realign_back_ul
-# is a listed miss and fails (design review V8).
+# One bench run alone, for instance TEST=realign_back or TEST=realign_back_ul, whose moves the
+# sign-off run +test=offsets also makes
 .PHONY: bench-run
 bench-run:
 	bash scripts/bench_run.sh $(TEST)
-
-# the move of two frames back (design review V5)
-.PHONY: bench-realign-back
-bench-realign-back:
-	bash scripts/bench_run.sh realign_back
 
 # Scan shift through every chain of the stitched placement
 .PHONY: scan-sim

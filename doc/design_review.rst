@@ -10,8 +10,10 @@ path. Sign-off checks are those of the ``signoff`` command, named by the
 check. The states come from the bench and mutant run and the whole sign-off
 run recorded in ``runs/signoff_first.rst``. The states of V1 to V5 come
 from ``signoff run --only lock,design,bench,coverage``, the mutant check and
-``make test-units`` on the present bench, for V5 from the bench run
-``+test=realign_back`` and for V8 from the bench run ``+test=realign_back_ul``.
+``make test-units`` on the present bench. The states of V5, V7 to V10 come
+from the sign-off bench runs ``+test=offsets`` and ``+test=reset_cpri_rx``
+on the release 1.1 RTL, and from the same runs on the release 1.0 RTL
+(commit 2fc67cb) for the failures before the fix.
 
 Findings of the review
 ----------------------
@@ -305,8 +307,8 @@ resets and the mutant survivors. They are kept here in the same form.
        HFN 255, which names no position, so the transmitter discards it and
        sends the real answers behind it. Frames 1 and 2 after the move still
        carry zero I/Q, because no request of the new timing asked for them.
-     - ``+test=realign_back``, run with ``make bench-run`` on the sign-off bench build,
-       because the twelve sign-off runs are all in use;
+     - ``+test=offsets`` (``DL_OFFSET`` from 40 to 42, before the moves to
+       the ends of the range), also run alone as ``+test=realign_back``;
        ``tests/read_path/run.sh`` (the tag of every unserved word, among them
        requests for a real position two frames ahead)
      - passes with two zero frames among the eight after the move, against
@@ -335,10 +337,23 @@ resets and the mutant survivors. They are kept here in the same form.
        half of such resets. Timing is not affected, since sync falls in the
        same cycle.
      - minor
-     - None in the RTL. The outcome is stated in the interface
-       specification (Resets).
-     - no run reads those registers across a ``CPRI_RX`` reset
-     - open, documented
+     - Fixed at the cause. The hyperframe toggle has a reset of its own,
+       asserted only by ``rst_n`` through a second synchronizer in the
+       line domain (``reset_ctrl``), so a soft reset leaves it where it
+       is and the core sees no extra hyperframe. The interface
+       specification (Resets) states what the registers read after the
+       reset. The held L1 words still take the soft reset, so a reset
+       whose bit rises in the three core cycles between a real toggle
+       and the core's load still clears them; that window is stated
+       there too and no run hits it.
+     - ``+test=reset_cpri_rx`` (both registers read before each of its four
+       ``CPRI_RX`` resets, in the reset, before and after sync, and after the
+       first hyperframe in sync, with other L1 words sent after each reset;
+       the toggle is high at some resets and low at others, whether it is
+       counted from the chip reset or from the soft reset before)
+     - passes on the release 1.1 RTL; on the release 1.0 RTL it fails with
+       both registers at 0 at the three resets that follow an odd number
+       of hyperframe starts, eight checks in all
    * - V8
      - ``UL_OFFSET`` raised by *n* moves the RP3 transmit frame 20 *n*
        bytes back at the next mark, with the reload at byte 3 of slot 0.
@@ -351,27 +366,61 @@ resets and the mutant survivors. They are kept here in the same form.
        basic frames give four and five such messages after the move, where
        the interface specification allows three (Lock and realignment).
      - minor
-     - Open in the RTL. The fix of V5 alone does not carry over: an
-       uplink answer with a tag that names no position would also turn the
+     - Fixed at the cause. The fix of V5 does not carry over: an uplink
+       answer with a tag that names no position would also turn the
        zero-sample messages sent before the first mark into empty ones,
-       which the interface specification does not allow. With that fix,
-       only slot 1 should stay empty, because no request of the new timing
-       asks for it. A step of five shows that
-       case already, since the old answer is then too far ahead to be
-       waited for and is discarded.
-     - ``+test=realign_back_ul``, run with ``make bench-run`` on the sign-off bench build
-       (steps of one to five basic frames, the 39 sample messages after
-       slot 0 of the moved group judged from the pins, the later groups by
-       the monitor). The run also counts the messages with zero samples
-       between the write and the move (11 to 70 in this run, since the
-       span from the relock to the move can last up to five groups), which
-       the interface specification does not bound and the run does not
+       which the interface specification does not allow. Instead the RP3
+       transmitter starts a new timing epoch (one bit) at every reload and
+       sends it with each request; the builder writes it back into the
+       tag, and the transmitter pops an entry of the other epoch unread.
+       Only slot 1 stays empty after a move, because no request of the new
+       timing asks for it. ``tests/rp3_tx_framer`` puts an old-epoch
+       answer ahead of the new one and checks that the new one is sent.
+     - ``+test=offsets`` (steps of one to five basic frames from 40, the 39
+       sample messages after slot 0 of the moved group judged from the pins,
+       the later groups by the monitor), also run alone as
+       ``+test=realign_back_ul``. The run also counts the messages with zero
+       samples between the write and the move (27 to 90 in this run, since
+       the span from the relock to the move can last up to five groups),
+       which the interface specification does not bound and the run does not
        judge.
-     - fails with four and five zero messages after steps of three and
-       four, and passes with two, three and one after steps of one, two
-       and five; the check was seen to fail on every step with no zero
-       message allowed, and on the samples with every expected position
-       moved on by one
+     - passes on the release 1.1 RTL with one empty message (slot 1) after
+       every step; on the release 1.0 RTL it fails with four and five zero
+       messages after steps of three and four (two, three and one after
+       steps of one, two and five); the check was seen to fail on every
+       step with no zero message allowed, and on the samples with every
+       expected position moved on by one. To reach the range ends after
+       these moves the run pauses its downlink control messages for 0.6
+       hyperframe, because it sends them at the record capacity and the
+       backlog of a move would not drain; every record after the pause is
+       judged as before
+   * - V9
+     - The RP3 receiver's group toggle is reset by ``SOFT_RESET.RP3_RX``
+       in the same way as V7's toggle. When it was high, the core takes
+       its return to 0 as one more group start.
+     - minor
+     - Fixed as V7: the toggle is reset by ``rst_n`` only. Before the fix
+       the extra event changed nothing, because the scheduler takes a group
+       start only while the synchronized aligned status is high, and both
+       cross in one two-bit synchronizer, so the status falls in the same
+       core cycle as the toggle's edge or one cycle apart.
+     - ``+test=reset_rp3_rx``; ``tests/reset_ctrl`` (the chip-only resets
+       follow ``rst_n`` and never a soft reset)
+     - passes
+   * - V10
+     - The CPRI and RP3 transmitters' request toggles are reset by their
+       soft resets. When one was high, the core takes its return to 0 as a
+       request for the reset value of the held position ({HFN 0, W 0}, or
+       group 0 slot 0) and builds an answer for it.
+     - minor
+     - Fixed as V7: both toggles are reset by ``rst_n`` only. Before the
+       fix the extra answer changed nothing, because it reaches a transmit
+       FIFO whose core side is held in reset until the line side has come
+       out of reset and reported back, and is lost there. A soft reset
+       lasts at least one SPI write, far longer than the answer's 15 core
+       cycles.
+     - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``; ``tests/reset_ctrl``
+     - passes
 
 Resets of one domain alone
 --------------------------

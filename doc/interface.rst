@@ -768,15 +768,15 @@ was, with these exceptions:
    * - ``LINE_ERRORS``
      - the byte of that receiver returns to 0
    * - ``RX_L1_VERSION_STARTUP``, ``RX_L1_CONTROL`` (``CPRI_RX``)
-     - read 0 when the receiver had passed an odd number of hyperframe
-       starts to the core since its previous reset, and keep their values
-       otherwise; they show the received words again from the first
-       hyperframe after sync and HFN are regained
+     - keep the words of the last hyperframe received before the reset;
+       they load again at the end of the first whole hyperframe received
+       after sync and HFN are regained; a write whose bit rises within 3
+       core cycles after a received hyperframe start clears them instead
 
-The last case is a side effect: the receiver's hyperframe toggle returns to
-its reset value, and when it was high the core takes that as one more
-hyperframe and loads the receiver's cleared words. The uplink timing and the
-uplink reader ignore it, because the sync status falls in the same cycle.
+The hyperframe and group starts of the receivers and the requests of the
+transmitters reach the core as toggles, and only ``rst_n`` resets them. A
+soft reset therefore stops them where they are, and the core never sees it as
+one more hyperframe, group start or request.
 
 The core domain has no reset of its own: ``rst_n`` resets it together with
 every line domain. While a line domain is in reset, its

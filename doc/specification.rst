@@ -354,17 +354,32 @@ frame W, and the RP3 framer asks for slot *i* + 2 at byte 9 of slot *i*
 held tag ({HFN, W}, or {group, slot}). The core serves it only while it is
 locked and the tag equals its own position plus two. Otherwise it answers with
 zero I/Q, or with an empty control slot, so that the control queue is not
-popped. Every answer carries its tag into the transmit crossing FIFO, except
-a downlink answer that was not served, which carries HFN 255. That names no
-position, so the CPRI framer discards the word at once. With its own tag, the
-answer to a request made just before a move of two basic frames back matches
-a frame of the new timing and is sent in place of the real answer behind it,
-which is then dropped as a repeat. At each
+popped. Every answer carries its tag into the transmit crossing FIFO. At each
 basic-frame or slot start the framer discards entries whose tag is older than
 the current position, sends the matching one, or sends zero I/Q (CPRI) or an
 empty message (RP3) when none matches. A reload can leave requests in flight
 that belong to the old timing, and without the tags one such answer would stay
 in the FIFO and shift every later frame by one.
+
+Answers of the old timing. A position tag alone does not tell an answer of the
+old timing from one of the new. After a move back, the old timing's last
+requests name positions that the new timing sends again shortly after, so
+their answers, which the core did not serve, would be sent with zero samples in
+place of the real answers queued behind them. Each direction marks them in its
+own way.
+
+* A downlink answer that was not served carries HFN 255, which names no
+  position, so the CPRI framer discards the word at once.
+* The RP3 framer starts a new timing epoch (one bit) at every reload and sends
+  it with each request. The core writes it back into the tag, and the framer
+  pops an entry of the other epoch unread. The uplink cannot use an unserved
+  tag as the downlink does, because before the first mark every answer is
+  unserved and must still go out as a message with zero samples, not as an
+  empty one.
+
+After a move the first slot or basic frame that no request of the new timing
+asked for is sent empty or with zero I/Q. That is slot 1 on the RP3 link, and
+basic frames 1 and 2 on the CPRI link.
 
 A request is early enough. At byte 8 the CPRI framer has 24 bytes (1.5 BF, 54
 core cycles) before the frame starts. The request takes up to 3 core cycles to
@@ -592,7 +607,10 @@ the last byte of the basic frame before W.
 On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
-cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case.
+cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case. In the release
+1.0 run (commit 2fc67cb, hold report ``runs/hold_report_release.txt``) 326 SRAM
+input pins had one repair cell ahead of them, 48 had two, 16 none and 7 three
+or more.
 
 The inputs allow a slew of 0.595 ns at slow. A delay cell driving a long wire
 to a pin exceeds that, so every driven input has a buffer of its own beside
@@ -671,6 +689,21 @@ that flop crosses into the core through a ``sync_2ff``. Neither side of the FIFO
 can therefore see a pointer of the other side in mid-reset. A byte in the first
 line cycle after a receive domain's release is taken, and the bench checks it.
 
+The toggles that a line domain sends into the core (the receivers' group and
+hyperframe starts and the transmitters' requests) have a reset of their own,
+``*_chip_rst_n`` from ``reset_ctrl``. Only ``rst_n`` asserts it, through a
+second synchronizer in the line domain. A soft reset would otherwise return a
+high toggle to 0, and the core would take that edge as one more event. For the
+CPRI receiver that loaded its cleared L1 words into ``RX_L1_VERSION_STARTUP``
+and ``RX_L1_CONTROL``. The held values beside a toggle still take the soft
+reset. A soft reset asserted in the two or three core cycles between a real
+toggle and the core sampling its values can still hand the core cleared
+values. The scheduler also checks the synchronized aligned or sync status,
+which falls in the same cycles, and a transmit answer built in that window goes
+into a FIFO whose core side is already in reset, so it is lost. The L1
+registers have no such check and read 0 after a ``SOFT_RESET.CPRI_RX`` write
+that lands in that window, about 3 core cycles in each hyperframe of 9,216.
+
 In test mode every domain reset is ``rst_n`` directly, bypassing the
 synchronizers, and the soft resets are ignored.
 
@@ -709,9 +742,11 @@ drives more than eight clock pins, and every register below a gate sees the
 same number of cells. A gate copy therefore sees the clock a few cells ahead
 of its registers, while its enable comes from a register at the leaves. We
 give each enable a buffer tree of its own, one buffer beside each cluster of
-copies, before the clock tree is built. The clock-gating checks then read
-+0.085 ns of setup at slow at global route in the release build, where the
-first run had -0.089 ns on seven of them.
+copies, before the clock tree is built. In the release 1.0 run (commit
+2fc67cb, ``runs/release_2.rst``) the clock-gating checks read +0.044 ns of
+setup at slow at global route and +0.052 ns after the ECO, none below zero. The
+first sign-off run, built before the enable trees, had -0.089 ns on seven of
+them on its routed database (``runs/signoff_first.rst``).
 
 Modes
 -----
@@ -813,8 +848,8 @@ wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
 um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
 ``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
 x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
-the east side. In the release build the floorplan check read 52.7% at the
-floorplan on this outline (release build, ``runs/signoff_release.rst``).
+the east side. In the release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``)
+the floorplan check read 52.7% at the floorplan on this outline.
 
 The SRAMs stand in two columns in the middle of the core, each macro with its
 pin edge horizontal, in back-to-back pairs whose pin edges face away from each
@@ -852,13 +887,16 @@ finds every macro and pad by query, and a CI script holds the placed design to
 these rules.
 
 Left to itself, global placement pulls the receive capture flops towards the
-framers they feed, up to 1,147 um from their pads in the first release build.
-So each of the 18 capture flops is fixed in the core's first rows, level with
-its pad and 10 um inside the core edge, before the rest of the logic is placed
-(``flow/global_place.tcl``). That puts it about 160 um from the pad cell's
-centre (the pad cell, the 50 um gap and the inset). The transmit launch flops
-need no such step, because the five delay cells of each output pin are placed
-at the pad and pull their flop there.
+framers they feed, up to 1,147 um from their pads in the build of commit
+b9bc0da (``runs/capture_trial.rst``). So each of the 18 capture flops is fixed
+in the core's first rows, level with its pad and 10 um inside the core edge,
+before the rest of the logic is placed (``flow/global_place.tcl``). That puts
+it about 160 um from the pad cell's centre (the pad cell, the 50 um gap and the
+inset). In the release 1.0 run the farthest stood 161 um from its pad (hold
+report, ``runs/hold_report_release.txt``). The transmit launch
+flops need no such step, because the five delay cells of each output pin are
+placed at the pad and pull their flop there. The farthest of them stood 212 um
+(RP3) and 311 um (CPRI) from its pad in the same run.
 
 Power
 -----
@@ -879,16 +917,17 @@ and the budget is 100% of that limit on every one of them.
 
    * - Quantity
      - Budget
-     - Measured
+     - Release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``)
    * - static IR drop, VDD
      - 3%, 36 mV
-     - 0.27% (release build, ``runs/signoff_release.rst``)
+     - 0.289%
    * - static IR drop, VSS
      - 3%, 36 mV
-     - 0.25% (same run)
+     - 0.239%
    * - DC current density, worst segment or via
      - 100% of the LEF limit
-     - 28.1%, on Metal1 (same run, ``scripts/current_density.py``)
+     - pass (``scripts/current_density.py``), highest use not in the
+       release record
 
 Both rails use about a tenth of their IR budget.
 
@@ -932,7 +971,7 @@ With the pad delays of Port timing below, 1.0 + 0.049 − 0.055 − 0.05 − 0.1
 reaches only one side's pads and the crossing FIFO storage beside them.
 A project script measures insertion and skew of all five trees.
 
-.. list-table:: Clock trees in the release build (``scripts/clock_report.py``, ``runs/signoff_release.rst``)
+.. list-table:: Clock trees in the release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``, ``scripts/clock_report.py``)
    :header-rows: 1
 
    * - Tree
@@ -942,17 +981,19 @@ A project script measures insertion and skew of all five trees.
      - Fast
    * - ``core_clk``
      - 3.5 ns, 0.6 ns
-     - 2.985 ns, 0.533 ns
-     - 1.892 ns, 0.361 ns
-     - 1.270 ns, 0.253 ns
+     - 2.964 ns, 0.519 ns
+     - 1.876 ns, 0.345 ns
+     - 1.259 ns, 0.236 ns
    * - line clocks
      - 3.5 ns, 0.5 ns; about 0.85 ns insertion at fast
-     - 1.46 to 1.72 ns, 0.12 to 0.20 ns
-     -
-     - 0.59 to 0.82 ns insertion
+     - met
+     - met
+     - met, receive clocks 0.585 to 0.652 ns at the capture flops (hold
+       report, ``runs/hold_report_release.txt``)
 
-The core figures are over flip-flops, latches and SRAMs. The core gate pins
-arrive at 1.987 to 2.659 ns at slow in the same run.
+The core figures are over its 9,442 flip-flops, latches and SRAMs. The release
+record gives only the verdict for the line trees' insertion and skew, and
+no figure for the arrival at the core gate pins.
 
 The receive budgets of the specification's requirements already contain the
 SerDes total jitter, peak to peak at 1e-12, so no jitter is added to the
@@ -1012,10 +1053,10 @@ sg13g2_IOPadOut16mA into 10 pF. The 16 mA cell is enough, because at slow a
 rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
 4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
 longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
-= 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. The
-first sign-off run measured +1.449 ns and +2.958 ns of setup on these pins
-(``runs/signoff_first.rst``). At typical a rising bit loses 2.60 x 1.05 −
-2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
+= 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. In the
+release 1.0 run these pins passed sign-off's setup check at slow, but the
+release record does not give their slack apart. At typical a rising bit loses
+2.60 x 1.05 − 2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
 a little more than at fast. The inside difference is larger there, about
 2.5 ns between the 1.7 ns at fast and the 4.4 ns at slow (estimate), so
 typical is not the hold case.
@@ -1048,7 +1089,9 @@ plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
 and four or five placed delay cells per pin in the ``output_delay`` wrapper,
 about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
 both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
-checks it on every TX pin.
+checks it on every TX pin. The release 1.0 run (commit 2fc67cb, hold report
+``runs/hold_report_release.txt``) placed 90 chain cells, five per pin, which
+took 1.256 to 1.312 ns at fast and left +0.223 ns of output hold there.
 
 Hold budget
 -----------
@@ -1059,7 +1102,10 @@ modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
-(estimate). A report from the final database gives the real share.
+(estimate). In the release 1.0 run (commit 2fc67cb, hold report
+``runs/hold_report_release.txt``) the final database held 3,043 hold cells,
+4.15% of the standard-cell area, of which 2,321 (3.17%) repair the paths
+between domains that shift times.
 
 Parasitics in the flow
 ----------------------
@@ -1069,10 +1115,10 @@ reads it with the capacitance unit scaled: 1.12 at the slow corner and 0.88 at
 the fast one. The flow times on the same scale. Its wire estimates before
 routing (``CAP_SCALE`` in ``flow/flow.mk``, applied in ``flow/load.tcl``) and
 the ECO stage's extraction are scaled per corner, so that every repair sees the
-capacitance that sign-off will time. Unscaled, the first release build read its
-clock-gating checks +0.062 ns at global route while sign-off found -0.272 ns on
-the routed database (``runs/release_1.rst``); the scaled estimates read the
-same global-route database at -0.28 ns.
+capacitance that sign-off will time. Unscaled, the first release run read
+setup +0.062 ns at slow at global route, while sign-off found -0.272 ns on the
+routed database (``runs/release_1.rst``). The scaled estimates read the same
+global-route database at -0.28 ns (``runs/release_2.rst``).
 
 Functional mode leaves the paths between clock domains without a hold check,
 since they are synchronised crossings, while shift mode runs all five clocks in
@@ -1080,9 +1126,11 @@ phase and checks hold on them. The ECO stage therefore judges hold in both
 modes, switching one session between them by the test inputs' case analysis and
 the nine hold exceptions of ``constraints/crossings.tcl``, which are all that
 the two modes' constraints differ in for hold (every clock rises at zero in
-both). It repairs each mode where it fails and stops, writing no database, when
-any setup, hold or electrical figure of either mode ends worse than on the
-routed database.
+both). A shift miss lies on a path between domains, and its repair runs in the
+functional case analysis with only the crossings' hold checks added, so that
+each delay cell is weighed against functional setup. The stage writes no
+database when any slack of either mode ends more than 5 ps below both zero and
+its value on the routed database, or when an electrical violator is added.
 
 Sizing
 ------
@@ -1099,7 +1147,9 @@ followed the first bench runs the count at depth 6 is 32,686 (recorded in
 rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
 the die 2,412 um square at 53% in the first placement
 (``runs/place_first.rst``). The netlist frozen later fixed the outline at
-2,409 um (Pads and floorplan).
+2,409 um (Pads and floorplan). In the release 1.0 run (commit 2fc67cb,
+``runs/release_2.rst``) the size check counted 31,304 cells, buffers and ties
+aside.
 
 Verification
 ------------

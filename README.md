@@ -38,10 +38,6 @@ What is open:
   open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
   stands in: no routed wire or via of a signal net lies above Metal5 in the
   final DEF, and the script fails when Metal5 is taken away.
-- `+test=realign_back_ul` fails (design review V8): `UL_OFFSET` steps of three
-  and four basic frames give four and five RP3 messages with zero samples where
-  the interface specification allows three. It is a listed miss in
-  `signoff/pending`, run with `make bench-run TEST=realign_back_ul`.
 - The kit's extra DRC rules are left out of `make signoff`
   (`decks.extra_rules = false` in `signoff/bonobo_iwf.toml`), as a release run
   leaves them out above 10,000 cells: their first deck ran flat on one thread
@@ -104,16 +100,20 @@ Known weaknesses, found in this work and not yet closed:
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); no run checks it.
 - The core domain has no reset of its own apart from the chip reset (design
-  review V6), and a `CPRI_RX` soft reset can clear control words in `RX_L1`
-  (design review V7).
+  review V6).
+- A `SOFT_RESET.CPRI_RX` write whose bit rises within three core cycles after
+  a received hyperframe start still clears `RX_L1_VERSION_STARTUP` and
+  `RX_L1_CONTROL` (design review V7, *Bonobo-IWF interface*, Resets); no run
+  hits that window.
 - The ECO stage counts a slack as worse only when it falls below zero and
   below its value before; a met slack may move by a few picoseconds.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
 
-Mutants that survive the bench (27 of 30 and 16 of 20 caught, one of the 20
-proved equivalent), with the reason:
+Mutants that survive the bench on the release 1.1 RTL (26 of 30 and 16 of 20
+caught, one of the 20 proved equivalent; release 1.0 caught 27 of 30), with the
+reason:
 
 | Mutant | Reason |
 | --- | --- |
@@ -123,6 +123,7 @@ proved equivalent), with the reason:
 | `rp3_msg_builder` read index never reset | used only after it is loaded; no behaviour changes |
 | `dl_cw_translator` vendor byte count step inverted | the count is loaded before it is used either way; no behaviour changes |
 | `sample_fifo` clear gate in the read enable | the extra read during a clear is marked zero anyway |
+| `rp3_tx_framer` four-slot limit of the early-answer wait inverted | new with the timing epoch: an answer of the current epoch now always reaches the head after the lookup for the slot before has ended, so the wait never starts in a run; `tests/rp3_tx_framer` kills it with answers put in early, and `signoff/pending` lists the lower count |
 | `cpri_tx_framer` following position at byte 0 | caught by `tests/cpri_tx_framer`; at the pins it shows only after a frame move with `DL_ENABLE` low, where the design sends zero |
 
 
