@@ -30,3 +30,7 @@ release2_route_judge,e9f1d5f,detailed route,0.036,,,,-0.019,0,,,,,sign-off slack
 release2_eco_try1,a6317c7,eco,-0.757,,,-11.435,0.069,,,,,,no database written: shift hold repaired (+0.063) but a fanout buffer (sg13g2_buf_1 driving a split diode net) broke a core path
 release2_eco,2fc67cb,eco,0.052,,,0.000,0.064,,,,,,before +0.036 / hold +0.072 / shift hold -0.019; after shift hold +0.039; 5 delay cells; fanout counted without antenna diodes
 release2_signoff,2fc67cb,sign-off,0.052,,,,0.039,0,0,1196058,31304,,release 1.0 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); DRC main and density rules clean; hold share 4.15%
+release3_grt,78b8df5,global route,-0.012,4.858,4.700,,0.097,0,,,,,release run 1.1 from an empty folder; 3 of 1950 clock-gating checks at -0.012 ns; hold buffers 4.13%; release 1.0 rebuilt to global route on this machine gave its recorded +0.032 / +0.100 again
+release3_eco,78b8df5,eco,0.300,,,0.000,0.030,,,,,,nothing failed on sign-off's extraction (setup +0.300 / hold +0.038 / shift hold +0.030); routed database stands unchanged; antenna rounds 54 / 2 / 0 nets
+release3_signoff,78b8df5,sign-off,0.300,,,,0.0295,0,0,1198429,31214,52.8,release 1.1 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); own check clock_report missed by 5 to 18 ps on the receive trees; hold share 4.25%
+trial_line_region,78b8df5,placement,-6.475,,,,-0.176,,,,,,uncommitted trial: receive framer and FIFO write-side flops mapped into regions beside their clock pads after global placement and legalized; 10% of cells moved over 121 um; dropped

@@ -12,24 +12,41 @@ mode.
 
 The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2fc67cb. Its release run is `make signoff` on an empty
-build folder ([record](runs/release_2.rst)): started on e9f1d5f, it was
-restarted in the same folder after each of three ECO fixes, so synthesis to
-detailed routing stand as built from the empty folder (their inputs did not
-change) and the ECO, GDS, sign-off and own checks ran on 2fc67cb. The whole
-run has not yet been repeated from an empty folder at 2fc67cb alone. Its verdict
-is **SIGNOFF OPEN**: 28 checks passed, and the one open item is the
-routing check's `top_layer`, a tool row in `signoff/pending` (below). By the
-sign-off command's rule only SIGNOFF PASS is signed off, so this release is not
-signed off on that one item.
+Release 1.1 is commit 78b8df5. Its release run is one `make signoff
+BUILD=build/flow SIGNOFF_THREADS=8` on a clean clone of that commit with an
+empty build folder, not restarted, followed by `make handoff` on the same
+database ([record](runs/release_3.rst)). The sign-off command's verdict is
+**SIGNOFF OPEN**: 28 checks passed, and the one open item is the routing
+check's `top_layer`, a tool row in `signoff/pending` (below). By the command's
+rule only SIGNOFF PASS is signed off, so this release is not signed off. Of the
+project's own checks, the clock report missed three line-tree limits by 5 to
+18 ps (below), so `make signoff` ended with exit status 2; every other own
+check passed, and `make handoff` built every view.
 
-What is closed, in that run: setup and hold in both modes at all three
-corners (setup +0.052 ns at slow, hold +0.039 ns at fast in shift), the
-electrical limits at every SRAM pin, antenna, DRC (main and density rules), LVS, IR, power, the
-netlist against the RTL, equivalence, gate-level simulation, the bench,
-coverage and mutants, the clock trees, and fill density.
+What changed from 1.0 is functional, with its bench. No constraint,
+floorplan, pad ring or flow setting changed.
+
+- `UL_OFFSET` steps of three and four basic frames no longer leave four and
+  five RP3 messages with zero samples after the move (design review V8). The
+  RP3 transmitter starts a new timing epoch at each reload and sends it with
+  its requests, and answers of the old timing are dropped instead of standing
+  in for the new ones. Each step now leaves one empty message (slot 1).
+- A soft reset no longer looks like one more event to the core (design
+  review V7, V9, V10). The four toggles from the line domains take a chip-only
+  reset, so `RX_L1_VERSION_STARTUP` and `RX_L1_CONTROL` keep their words
+  through a `SOFT_RESET.CPRI_RX` (*Bonobo-IWF interface*, Resets).
+- The sign-off bench covers both: `+test=offsets` makes the realignment moves,
+  and `+test=reset_cpri_rx` reads the L1 registers across four resets. Both
+  fail on the 1.0 RTL.
+
+Figures that moved (1.0 to 1.1): worst setup +0.052 to +0.300 ns at slow,
+worst hold +0.039 to +0.0295 ns at fast in shift, hold cells 4.15% to 4.25%,
+cells 31,304 to 31,214, power 83.79 to 83.55 mW, core tree at slow 2.964 /
+0.519 to 2.891 / 0.502 ns, mutants 27 of 30 to 26 of 30 (the draw changed with
+the RTL), the ECO stage from 5 delay cells to none. The line trees, which all
+met in 1.0, missed in 1.1.
 
 What is open:
 
@@ -38,6 +55,17 @@ What is open:
   open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
   stands in: no routed wire or via of a signal net lies above Metal5 in the
   final DEF, and the script fails when Metal5 is taken away.
+- `scripts/clock_report.py` misses on the receive trees: `cpri_rx_clk` skew
+  0.513 ns at slow (limit 0.5), insertion 0.868 ns (`rp3_rx_clk`) and
+  0.855 ns (`cpri_rx_clk`) at fast (limit 0.85). The late sinks are receive
+  FIFO storage flops that the placer puts 750 to 1,180 um from the clock pad,
+  towards their readers; the capture flops get the clock at 0.655 to 0.748 ns
+  and every receive pin meets hold. One fix, a placement region beside each
+  clock pad, took core setup at placement to -6.5 ns and was dropped
+  ([record](runs/release_3.rst)); the item is in `signoff/pending`.
+- Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26). The new
+  survivor is in logic that the timing epoch leaves unreachable at the pins;
+  `tests/rp3_tx_framer` kills it. Listed in `signoff/pending`.
 - The kit's extra DRC rules are left out of `make signoff`
   (`decks.extra_rules = false` in `signoff/bonobo_iwf.toml`), as a release run
   leaves them out above 10,000 cells: their first deck ran flat on one thread
@@ -47,51 +75,66 @@ What is open:
 
 `signoff run --release` was not run, since items stay open.
 
-An earlier release run on commit 0e1354f ended in SIGNOFF FAIL, on setup at
-slow (-0.272 ns on 46 clock-gating checks) and a DRC time-out
-([record](runs/release_1.rst)). Its cause, the flow judging capacitance 12%
-below sign-off's slow reading, is fixed in the flow (*Bonobo-IWF
-specification*, Parasitics in the flow).
+## Earlier releases
+
+- Release 1.0 is commit 2fc67cb ([record](runs/release_2.rst)): SIGNOFF OPEN
+  with only the `top_layer` tool row, every own check passed, setup +0.052 ns
+  and hold +0.039 ns. Its run was started on an empty folder at e9f1d5f and
+  restarted in the same folder after three ECO fixes; a later repeat from an
+  empty folder at 8124eee (the same flow inputs) gave the same figures. It
+  builds again from its commit (`git checkout 2fc67cb && make signoff`); its
+  stages to global routing were rebuilt on this machine with the recorded
+  figures. Its known functional misses are V7 and V8 above.
+- An earlier release run on commit 0e1354f ended in SIGNOFF FAIL, on setup at
+  slow (-0.272 ns on 46 clock-gating checks) and a DRC time-out
+  ([record](runs/release_1.rst)). Its cause, the flow judging capacitance 12%
+  below sign-off's slow reading, is fixed in the flow (*Bonobo-IWF
+  specification*, Parasitics in the flow).
 
 ## Targets and results
 
-Figures come from the release run (commit 2fc67cb, [record](runs/release_2.rst))
+Figures come from the release 1.1 run (commit 78b8df5, [record](runs/release_3.rst))
 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
 | Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, 24 of 24 gate-level items | `bench`, `gatesim` |
-| Coverage | 90% lines and branches | pass (3 of 3 items) | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | pass (3 of 3 items) | `mutants` |
-| Cells | about 32,000 | 31,304 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
+| Coverage | 90% lines and branches | pass: 99.3% of lines, 98.0% of branches | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | pass: 26 of 30 (27 in release 1.0) and 16 of 20 | `mutants` |
+| Cells | about 32,000 | 31,214 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
 | Die | at most 5,803,300 um2 | 2,409 um square (5,803,281 um2), core 1,668.48 x 1,666.98 um, fixed in `flow/flow.mk` | `goals`, floorplan report |
-| Utilization | 53% at the floorplan | 52.7% at the floorplan, against 53% +- 2 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | met | met; worst +0.052 ns at slow in the functional mode (a clock-gating check), +2.88 ns at typical, +3.42 ns at fast; shift +1.971 ns at slow | `slack` |
-| Hold, every mode and corner | met | met; worst +0.039 ns at fast in shift, +0.064 ns at fast in the functional mode, +0.131 at typical, +0.095 at slow | `slack` |
+| Utilization | 53% at the floorplan | 52.8% at the floorplan, against 53% +- 2 | `scripts/check_floorplan.py` |
+| Setup, every mode and corner | met | met; worst +0.300 ns at slow in the functional mode (a clock-gating check), +2.973 ns at typical, +3.476 ns at fast; shift +1.776 ns at slow | `slack` |
+| Hold, every mode and corner | met | met; worst +0.0295 ns at fast in shift, +0.038 ns at fast in the functional mode, +0.073 at typical, +0.131 at slow | `slack` |
 | Slew, load, fanout | met | met, every SRAM pin included | `electrical` |
 | Antenna | clean | clean | `antenna` |
 | Clock edges at typical | 150 ps | met | `clocks` |
-| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | all limits met at every corner (core_clk 2.964 / 0.519 ns at slow, 1.259 / 0.236 ns at fast); gate pins on their own line | `scripts/clock_report.py` |
-| Hold cells | under 8% of cell area | 4.15% (3,043 cells): in-domain 0.07%, SRAM inputs 0.60%, scan D pins 0.19%, paths between domains in shift 3.17%, transmit delay chains 0.12%, ECO 0.01% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
-| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.45 ns at slow | `scripts/cw_read_slack.tcl` |
+| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | **missed** on the receive trees: `cpri_rx_clk` skew 0.513 ns at slow, insertion 0.868 ns (`rp3_rx_clk`) and 0.855 ns (`cpri_rx_clk`) at fast, all at FIFO storage flops (capture flops 0.655 to 0.748 ns); core_clk 2.891 / 0.502 ns at slow, 1.214 / 0.230 ns at fast, and the transmit trees met; gate pins on their own line | `scripts/clock_report.py` |
+| Hold cells | under 8% of cell area | 4.25% (3,117 cells): in-domain 0.21%, SRAM inputs 0.78%, scan D pins 0.30%, paths between domains in shift 2.84%, transmit delay chains 0.12%, ECO 0.00% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
+| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.611 ns at slow | `scripts/cw_read_slack.tcl` |
 | Crossings, structure, equivalence, netlist against RTL | pass | pass | `crossings`, `structure`, `equiv`, `rtl` |
-| Static IR drop | 3% per rail | 0.29% (VDD), 0.24% (VSS); 83.8 mW on the workload at typical | `ir`, `power` |
-| Grid current density | under the LEF's DC limits | met, every segment within its limit | `scripts/current_density.py` |
-| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,623 of 56,676 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
+| Static IR drop | 3% per rail | 0.28% (VDD), 0.25% (VSS); 83.6 mW on the workload at typical | `ir`, `power` |
+| Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 26.2%, Metal1) | `scripts/current_density.py` |
+| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,657 of 56,709 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
 | DRC | clean | clean: 591 rules of the kit's main deck and its density rules, 0 markers counted; the extra rules left out, as a release run does above 10,000 cells | `drc` |
-| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.6% globally, lowest Metal2 window 33.68% | `scripts/density_map.py`, `drc` |
+| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.6% globally, lowest Metal2 window 33.47% | `scripts/density_map.py`, `drc` |
 | LVS | clean | clean | `lvs` |
-| Scan shift through every chain | pass | 8 of 8 chains, 10,975 flops, 16 lockups | `scripts/scan_shift_sim.py` |
+| Scan shift through every chain | pass | 8 of 8 chains, 10,993 flops, 16 lockups, 2,836 shift cycles | `scripts/scan_shift_sim.py` |
 | Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `scripts/list_lockups.py` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 
 Known weaknesses, found in this work and not yet closed:
 
-- Hold is met by +0.039 ns at fast in shift, on the paths between domains that
-  the ECO stage repaired in the release run, and setup by +0.052 ns at slow on
-  a clock-gating check; both margins are thin.
+- Hold is met by +0.0295 ns at fast in shift, on a path between domains
+  (receive FIFO storage to the message parser), and by +0.038 ns at fast in
+  the functional mode at a downlink SRAM input; the ECO stage judged both
+  above its 0.03 ns margin and added nothing, so the margins are thin.
+- `+test=offsets` pauses its downlink control messages for 0.6 hyperframe
+  after the realignment moves, because it sends them at the record capacity
+  and a move's backlog would not drain; every record after the pause is
+  judged as before.
 - The ECO stage repairs shift hold in the functional case analysis with the
   crossings' hold checks added, so a shift-only miss elsewhere (a scan D pin)
   would be judged there but not repaired.
@@ -101,6 +144,9 @@ Known weaknesses, found in this work and not yet closed:
   pause and a lost message (design review V4); no run checks it.
 - The core domain has no reset of its own apart from the chip reset (design
   review V6).
+- `+test=reset_cpri_rx` makes sure that the hyperframe toggle is high at some
+  of its resets and low at others, and stops with a bench error otherwise;
+  that guard has not been seen to fail on a bad input.
 - A `SOFT_RESET.CPRI_RX` write whose bit rises within three core cycles after
   a received hyperframe start still clears `RX_L1_VERSION_STARTUP` and
   `RX_L1_CONTROL` (design review V7, *Bonobo-IWF interface*, Resets); no run
@@ -147,9 +193,9 @@ control-word buffer read slack, the hold-cell share by class, the grid current
 density against the technology LEF, the signal-layer check, the lockup list,
 the scan shift simulation through every chain, the utilization and pin-side
 check, and the bad cases of the hold-share and hold-report scripts. On this
-machine the release build spent about 2 hours from synthesis to the GDS, an
-hour each in detailed routing and the ECO stage, and 73 minutes in
-sign-off, 49 of them in the DRC decks ([record](runs/release_2.rst)). `make record` writes
+machine the release 1.1 run took 79 minutes in all: 30 from synthesis to the
+GDS (19 of them in detailed routing), 45 in sign-off and the rest in the own
+checks ([record](runs/release_3.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 `make handoff` builds the hand-off views from the final database and
@@ -160,7 +206,8 @@ report. It fails when a view is missing or empty. It was run on the release
 database and built every view; its hold report is kept as
 `runs/hold_report_release.txt`.
 
-`make bench-run TEST=name` runs one bench test outside the sign-off list.
+`make bench-run TEST=name` runs one bench test on its own, for instance
+`realign_back` or `realign_back_ul`, whose moves `+test=offsets` also makes.
 
 The stages can be run one at a time: `make synth floorplan pdn global_place
 place cts grt route eco gds`, each saving its database in `build/flow/` and
