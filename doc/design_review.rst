@@ -7,10 +7,12 @@ with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and unit tests and project scripts are named by their
 path. Sign-off checks are those of the ``signoff`` command, named by the
-check. The states come from the bench and mutant run and the whole sign-off
-run recorded in ``runs/signoff_first.rst``. The states of V1 to V5 come
-from ``signoff run --only lock,design,bench,coverage``, the mutant check and
-``make test-units`` on the present bench. The states of V5, V7 to V10 come
+check. The states come from the release 1.1 run (commit 78b8df5,
+``runs/release_3.rst``), that is its bench and mutant runs, the whole sign-off
+run and the project's scripts that ``make signoff`` runs on the final
+database. The states of V1 to V5 come from ``signoff run --only
+lock,design,bench,coverage``, the mutant check and ``make test-units`` on the
+present bench. The states of V5, V7 to V10 come
 from the sign-off bench runs ``+test=offsets`` and ``+test=reset_cpri_rx``
 on the release 1.1 RTL, and from the same runs on the release 1.0 RTL
 (commit 2fc67cb) for the failures before the fix.
@@ -37,7 +39,7 @@ Findings of the review
        slow), same pad cell for clock and data, about 80 delay cells.
      - ``make signoff``, sign-off check ``slack``: output hold in func at
        fast and setup in func at slow on every TX pin
-     - met in the whole sign-off run of commit 5eb8634: output hold at fast +0.221 ns (RP3) and +0.251 ns (CPRI), setup at slow +1.449 ns and +2.958 ns
+     - met in the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``): output hold at fast +0.216 ns (RP3) and +0.258 ns (CPRI), setup at slow +1.419 ns and +2.708 ns (per link from ``scripts/clock_report.py``)
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -110,7 +112,7 @@ Findings of the review
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
      - ``make signoff``, sign-off checks ``sdc`` and ``slack``
-     - sdc passes (24 of 24) in the whole sign-off run of commit 5eb8634, both modes; the 10 pF loads stand in every port timing item
+     - sdc passes (24 of 24) in the release 1.1 run, both modes; the 10 pF loads stand in every port timing item
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
        delay cells.
@@ -119,7 +121,7 @@ Findings of the review
        sink; one or two delay cells per SRAM input.
      - ``scripts/clock_report.py`` (``make clock-report-final``); ``make
        signoff``, sign-off check ``slack``, hold at slow and fast
-     - met: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.46 to 2.72 ns at slow against the core flops' median of 2.68 ns; hold, SRAM inputs included, met in both modes at every corner in the whole sign-off run of commit 5eb8634; the core skew limit is open (signoff/pending)
+     - met in the release 1.1 run: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.413 to 2.740 ns at slow against the core flops' median of 2.672 ns; each SRAM port's clock less the median of its launching flops is -0.235 to 0.124 ns at slow and -0.078 to 0.070 ns at fast (hold report); hold, SRAM inputs included, met in both modes at every corner (worst +0.038 ns at fast, an SRAM data input); core skew 0.502 ns at slow against 0.6 ns. The clock report's three misses lie on the receive line trees (*Bonobo-IWF specification*, Clock trees)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -129,7 +131,7 @@ Findings of the review
      - ``make signoff``, sign-off check ``slack``, setup in func at slow on
        that path, no exception; ``scripts/cw_read_slack.tcl`` (``make
        cw-read-slack``)
-     - met: no setup miss on that path in the whole sign-off run of commit 5eb8634, with no exception
+     - met: +8.611 ns of setup at slow on that path in the release 1.1 run, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
        from the reader until the next reset.
@@ -147,14 +149,14 @@ Findings of the review
      - ``scripts/check_floorplan.py`` (``make check-floorplan``, ``make
        check-floorplan-final``); ``make signoff``, sign-off check ``slack``,
        setup in func at slow on the SRAM read paths
-     - floorplan script passes; the SRAM read paths meet setup in the whole sign-off run of commit 5eb8634
+     - floorplan script passes (52.8% at the floorplan); the SRAM read paths meet setup in the release 1.1 run, whose worst setup in func at slow is +0.300 ns
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
      - ``scripts/list_lockups.py`` (``make lockups-final``);
        ``scripts/hold_share.py`` (``make hold-share``)
-     - done: chains reordered by leaf after the tree (2,367 of 10,967 hops change leaf, from 8,412), lockup list matches the final netlist; hold buffers 4.28% of cell area
+     - done in the release 1.1 run: chains reordered by leaf after the tree (2,504 of 10,985 hops change leaf, from 8,391), lockup list matches the final netlist (16 latches); hold buffers 4.25% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.
@@ -327,8 +329,8 @@ resets and the mutant survivors. They are kept here in the same form.
      - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
        ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
      - passes for the line domains and the chip reset (sign-off check
-       ``bench``, release build, ``runs/signoff_release.rst``); open for the
-       core domain alone
+       ``bench``, release 1.1 run, commit 78b8df5, ``runs/release_3.rst``);
+       open for the core domain alone
    * - V7
      - A ``SOFT_RESET.CPRI_RX`` returns the receiver's hyperframe toggle to
        its reset value. When the toggle was high, the core takes that as

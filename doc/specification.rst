@@ -608,9 +608,9 @@ On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
 cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case. In the release
-1.0 run (commit 2fc67cb, hold report ``runs/hold_report_release.txt``) 326 SRAM
-input pins had one repair cell ahead of them, 48 had two, 16 none and 7 three
-or more.
+1.1 run (commit 78b8df5, ``runs/release_3.rst``, hold report
+``runs/hold_report_release.txt``) 199 of the 397 SRAM input pins had one repair
+cell ahead of them, 188 had two and 10 none.
 
 The inputs allow a slew of 0.595 ns at slow. A delay cell driving a long wire
 to a pin exceeds that, so every driven input has a buffer of its own beside
@@ -742,11 +742,14 @@ drives more than eight clock pins, and every register below a gate sees the
 same number of cells. A gate copy therefore sees the clock a few cells ahead
 of its registers, while its enable comes from a register at the leaves. We
 give each enable a buffer tree of its own, one buffer beside each cluster of
-copies, before the clock tree is built. In the release 1.0 run (commit
-2fc67cb, ``runs/release_2.rst``) the clock-gating checks read +0.044 ns of
-setup at slow at global route and +0.052 ns after the ECO, none below zero. The
-first sign-off run, built before the enable trees, had -0.089 ns on seven of
-them on its routed database (``runs/signoff_first.rst``).
+copies, before the clock tree is built. In the release 1.1 run (commit
+78b8df5, ``runs/release_3.rst``) the clock-gating checks read -0.012 ns of
+setup at slow at global route, with 3 of 1,950 below zero on the scaled
+estimates. On the routed database, with sign-off's extraction, none was below
+zero and the worst read +0.300 ns, which is also the worst setup slack of the
+design in sign-off. The first sign-off run, built before the enable trees,
+had -0.089 ns on seven of them on its routed database
+(``runs/signoff_first.rst``).
 
 Modes
 -----
@@ -848,8 +851,8 @@ wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
 um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
 ``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
 x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
-the east side. In the release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``)
-the floorplan check read 52.7% at the floorplan on this outline.
+the east side. In the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``)
+the floorplan check read 52.8% at the floorplan on this outline.
 
 The SRAMs stand in two columns in the middle of the core, each macro with its
 pin edge horizontal, in back-to-back pairs whose pin edges face away from each
@@ -892,11 +895,11 @@ b9bc0da (``runs/capture_trial.rst``). So each of the 18 capture flops is fixed
 in the core's first rows, level with its pad and 10 um inside the core edge,
 before the rest of the logic is placed (``flow/global_place.tcl``). That puts
 it about 160 um from the pad cell's centre (the pad cell, the 50 um gap and the
-inset). In the release 1.0 run the farthest stood 161 um from its pad (hold
+inset). In the release 1.1 run the farthest stood 162 um from its pad (hold
 report, ``runs/hold_report_release.txt``). The transmit launch
 flops need no such step, because the five delay cells of each output pin are
-placed at the pad and pull their flop there. The farthest of them stood 212 um
-(RP3) and 311 um (CPRI) from its pad in the same run.
+placed at the pad and pull their flop there. The farthest of them stood 223 um
+(RP3) and 319 um (CPRI) from its pad in the same run.
 
 Power
 -----
@@ -917,17 +920,16 @@ and the budget is 100% of that limit on every one of them.
 
    * - Quantity
      - Budget
-     - Release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``)
+     - Release 1.1 run (commit 78b8df5, ``runs/release_3.rst``)
    * - static IR drop, VDD
      - 3%, 36 mV
-     - 0.289%
+     - 0.281%
    * - static IR drop, VSS
      - 3%, 36 mV
-     - 0.239%
+     - 0.249%
    * - DC current density, worst segment or via
      - 100% of the LEF limit
-     - pass (``scripts/current_density.py``), highest use not in the
-       release record
+     - 26.2%, a Metal1 rail of VDD (``scripts/current_density.py``)
 
 Both rails use about a tenth of their IR budget.
 
@@ -971,29 +973,60 @@ With the pad delays of Port timing below, 1.0 + 0.049 − 0.055 − 0.05 − 0.1
 reaches only one side's pads and the crossing FIFO storage beside them.
 A project script measures insertion and skew of all five trees.
 
-.. list-table:: Clock trees in the release 1.0 run (commit 2fc67cb, ``runs/release_2.rst``, ``scripts/clock_report.py``)
+.. list-table:: Insertion and skew of the clock trees in the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``, ``scripts/clock_report.py``)
    :header-rows: 1
 
    * - Tree
-     - Limit, insertion and skew
+     - Sinks
+     - Limit
      - Slow
      - Typical
      - Fast
    * - ``core_clk``
+     - 8,100
      - 3.5 ns, 0.6 ns
-     - 2.964 ns, 0.519 ns
-     - 1.876 ns, 0.345 ns
-     - 1.259 ns, 0.236 ns
-   * - line clocks
-     - 3.5 ns, 0.5 ns; about 0.85 ns insertion at fast
-     - met
-     - met
-     - met, receive clocks 0.585 to 0.652 ns at the capture flops (hold
-       report, ``runs/hold_report_release.txt``)
+     - 2.891 ns, 0.502 ns
+     - 1.821 ns, 0.333 ns
+     - 1.214 ns, 0.230 ns
+   * - ``rp3_rx_clk``
+     - 1,187
+     - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
+     - 2.066 ns, 0.420 ns
+     - 1.300 ns, 0.284 ns
+     - **0.868 ns**, 0.209 ns
+   * - ``cpri_rx_clk``
+     - 1,080
+     - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
+     - 2.123 ns, **0.513 ns**
+     - 1.316 ns, 0.317 ns
+     - **0.855 ns**, 0.200 ns
+   * - ``rp3_tx_clk``
+     - 402
+     - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
+     - 1.520 ns, 0.153 ns
+     - 0.953 ns, 0.097 ns
+     - 0.628 ns, 0.062 ns
+   * - ``cpri_tx_clk``
+     - 252
+     - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
+     - 1.755 ns, 0.229 ns
+     - 1.094 ns, 0.148 ns
+     - 0.724 ns, 0.107 ns
 
-The core figures are over its 9,442 flip-flops, latches and SRAMs. The release
-record gives only the verdict for the line trees' insertion and skew, and
-no figure for the arrival at the core gate pins.
+The sinks are the clock pins of flip-flops, latches and SRAMs (8,082, 8 and 10
+on the core tree). The core tree's 1,368 clock-gate pins see the clock at 1.930
+to 2.541 ns at slow, 1.200 to 1.600 ns at typical and 0.790 to 1.070 ns at
+fast.
+
+The three figures in bold miss their limits, and these misses are open. Each
+falls on a storage flop of a receive crossing FIFO, which the placer has moved
+from the pads towards the FIFO's readers in the core, so the receive trees
+reach farther than the plan above assumes. At fast the clock reaches
+``u_rp3_rx_fifo`` storage at 0.868 ns and ``u_cpri_rx_fifo`` storage at
+0.855 ns, and at slow the latter's 2.123 ns stands 0.513 ns after the earliest
+capture flop of ``cpri_rx_clk``. The capture flops themselves get their clock
+at 0.655 to 0.748 ns at fast (hold report, ``runs/hold_report_release.txt``),
+inside the 0.84 ns derived above, and every receive pin meets hold.
 
 The receive budgets of the specification's requirements already contain the
 SerDes total jitter, peak to peak at 1e-12, so no jitter is added to the
@@ -1054,8 +1087,9 @@ rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
 4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
 longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
 = 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. In the
-release 1.0 run these pins passed sign-off's setup check at slow, but the
-release record does not give their slack apart. At typical a rising bit loses
+release 1.1 run (commit 78b8df5, ``runs/release_3.rst``) these pins kept a
+setup slack of +1.419 ns (RP3) and +2.708 ns (CPRI) at slow
+(``scripts/clock_report.py`` on sign-off's parasitics). At typical a rising bit loses
 2.60 x 1.05 − 2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
 a little more than at fast. The inside difference is larger there, about
 2.5 ns between the 1.7 ns at fast and the 4.4 ns at slow (estimate), so
@@ -1089,9 +1123,10 @@ plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
 and four or five placed delay cells per pin in the ``output_delay`` wrapper,
 about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
 both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
-checks it on every TX pin. The release 1.0 run (commit 2fc67cb, hold report
-``runs/hold_report_release.txt``) placed 90 chain cells, five per pin, which
-took 1.256 to 1.312 ns at fast and left +0.223 ns of output hold there.
+checks it on every TX pin. The release 1.1 run (commit 78b8df5,
+``runs/release_3.rst``, hold report ``runs/hold_report_release.txt``) placed 90
+chain cells, five per pin, which took 1.256 to 1.331 ns at fast. The output
+hold slack there was +0.216 ns (RP3) and +0.258 ns (CPRI).
 
 Hold budget
 -----------
@@ -1102,10 +1137,10 @@ modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
-(estimate). In the release 1.0 run (commit 2fc67cb, hold report
-``runs/hold_report_release.txt``) the final database held 3,043 hold cells,
-4.15% of the standard-cell area, of which 2,321 (3.17%) repair the paths
-between domains that shift times.
+(estimate). In the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``,
+hold report ``runs/hold_report_release.txt``) the final database held 3,117
+hold cells, 4.25% of the standard-cell area, of which 2,082 (2.84%) repair the
+paths between domains that shift times.
 
 Parasitics in the flow
 ----------------------
@@ -1147,8 +1182,8 @@ followed the first bench runs the count at depth 6 is 32,686 (recorded in
 rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
 the die 2,412 um square at 53% in the first placement
 (``runs/place_first.rst``). The netlist frozen later fixed the outline at
-2,409 um (Pads and floorplan). In the release 1.0 run (commit 2fc67cb,
-``runs/release_2.rst``) the size check counted 31,304 cells, buffers and ties
+2,409 um (Pads and floorplan). In the release 1.1 run (commit 78b8df5,
+``runs/release_3.rst``) the size check counted 31,214 cells, buffers and ties
 aside.
 
 Verification
