@@ -186,7 +186,8 @@ it, and ``signoff/pending`` lists the count of 26 against release 1.0's 27.
 Own checks on the final database
 --------------------------------
 
-- ``scripts/clock_report.py``: **three misses**::
+- ``scripts/clock_report.py`` (whole report in ``runs/clock_report_release.txt``):
+  **three misses**::
 
       cpri_rx_clk    1238   1075    158      1       4     2.123    1.610  0.513  3.5 / 0.5  MISS skew over 0.5
           latest u_core.u_cpri_rx_fifo.storage[0][19]$_DFF_P_/CLK 2.123, earliest u_core.u_cpri_rx_framer.pad_data[4]$_DFF_PN0_/CLK 1.610
