@@ -68,11 +68,6 @@ PDN_SRAM_STRAP_PITCH = 10
 PLACE_DENSITY = 0.70
 CAPTURE_PORTS = rp3_rx_data[*] rp3_rx_k cpri_rx_data[*] cpri_rx_k
 CAPTURE_INSET = 10
-# Receive framers and the write sides of their crossing FIFOs, held beside their clock pads at placement
-LINE_REGIONS = rp3_rx_clk u_core.u_rp3_rx_framer.*,u_core.u_rp3_rx_fifo.storage*,u_core.u_rp3_rx_fifo.wr_* \
-               cpri_rx_clk u_core.u_cpri_rx_framer.*,u_core.u_cpri_rx_fifo.storage*,u_core.u_cpri_rx_fifo.wr_*
-LINE_REGION_DEPTH = 400
-LINE_REGION_DENSITY = 0.25
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 1
 CELL_PAD_GLOBAL = 1
