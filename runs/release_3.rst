@@ -231,5 +231,8 @@ after global placement and legalized there, since the placer takes no
 region. The release 1.0 floorplan keeps downlink FIFO logic along those
 edges, so the legalizer moved 10% of all cells by more than 121 um, and core
 setup at placement fell from +0.175 ns to -6.475 ns (a held incremental pass
-around the moved flops gave the same). It was dropped, and the misses stay
-in ``signoff/pending`` with their figures.
+around the moved flops gave the same). It was dropped. A second fix, the
+same flops held on a grid in such boxes during global placement, was run as a
+whole release run on bb38f05 and stopped in the ECO stage
+(``runs/release_4.rst``). The misses stay in ``signoff/pending`` with their
+figures.

@@ -34,3 +34,5 @@ release3_grt,78b8df5,global route,-0.012,4.858,4.700,,0.097,0,,,,,release run 1.
 release3_eco,78b8df5,eco,0.300,,,0.000,0.030,,,,,,nothing failed on sign-off's extraction (setup +0.300 / hold +0.038 / shift hold +0.030); routed database stands unchanged; antenna rounds 54 / 2 / 0 nets
 release3_signoff,78b8df5,sign-off,0.300,,,,0.0295,0,0,1198429,31214,52.8,release 1.1 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); own check clock_report missed by 5 to 18 ps on the receive trees; hold share 4.25%
 trial_line_region,78b8df5,placement,-6.475,,,,-0.176,,,,,,uncommitted trial: receive framer and FIFO write-side flops mapped into regions beside their clock pads after global placement and legalized; 10% of cells moved over 121 um; dropped
+release4_grt,bb38f05,global route,-0.098,,,,0.052,0,,,,,second release 1.1 run: receive framer and FIFO write-side flops held beside their clock pads during placement; 13 of 1939 gating checks at -0.073 ns; receive trees 0.62 ns at fast on the estimates of a trial of the same commit
+release4_route,bb38f05,detailed route,-0.769,,,-11.513,-0.158,,,,,,ECO stage's reading on sign-off's extraction: hold -0.032 / shift hold -0.158; 4 slew violators; antenna rounds 145 / 14 / 1; ECO stopped on GRT-0232 after 145 cells; run dropped, flow reverted in 88eab61

@@ -60,9 +60,17 @@ What is open:
   0.855 ns (`cpri_rx_clk`) at fast (limit 0.85). The late sinks are receive
   FIFO storage flops that the placer puts 750 to 1,180 um from the clock pad,
   towards their readers; the capture flops get the clock at 0.655 to 0.748 ns
-  and every receive pin meets hold. One fix, a placement region beside each
-  clock pad, took core setup at placement to -6.5 ns and was dropped
-  ([record](runs/release_3.rst)); the item is in `signoff/pending`.
+  and every receive pin meets hold. Two fixes were tried and dropped. Mapping
+  the receive flops into a box beside each clock pad after placement took
+  core setup at placement to -6.5 ns ([record](runs/release_3.rst)). Holding
+  them there during placement (commit bb38f05) brought the receive trees to
+  0.62 ns at fast on the global-route estimates, but the FIFO read paths then
+  crossed the core: its release run read setup -0.769 ns on the routed
+  database, and the ECO stage stopped on routing congestion
+  ([record](runs/release_4.rst)); commit 88eab61 takes it out again. A fix
+  along these lines would also need the read multiplexer registered beside
+  the storage, an RTL change outside this release. The item is in
+  `signoff/pending`.
 - Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26). The new
   survivor is in logic that the timing epoch leaves unreachable at the pins;
   `tests/rp3_tx_framer` kills it. Listed in `signoff/pending`.
