@@ -190,9 +190,12 @@ Line crossing FIFOs
 
 Each crossing between a line domain and the core is a ``line_fifo`` whose entry
 is one whole message or one whole basic frame. The storage is flip-flops
-clocked by the write side and placed near the pads of the FIFO's line side, also
-when the core writes it. The read side takes the entry through a multiplexer
-(first-word fall-through).
+clocked by the write side, also when the core writes it, and the read side
+takes the entry through a multiplexer (first-word fall-through). The plan puts
+the storage near the pads of the FIFO's line side. The flow leaves its
+placement to the placer, which in the release 1.1 run put the receive FIFOs'
+storage 750 to 1,180 um from their clock pads, towards the readers (Clock
+trees).
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +973,8 @@ minimum must cover the tree, the 50 ps hold uncertainty and the flop's hold
 time of up to about 0.1 ns at fast. The capture flops therefore sit at the pads.
 With the pad delays of Port timing below, 1.0 + 0.049 − 0.055 − 0.05 − 0.1 =
 0.84 ns is left for the tree at fast. The 0.5 ns of skew covers a tree that
-reaches only one side's pads and the crossing FIFO storage beside them.
+reaches only one side's pads and the crossing FIFO storage, planned beside
+them.
 A project script measures insertion and skew of all five trees.
 
 .. list-table:: Insertion and skew of the clock trees in the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``, ``scripts/clock_report.py``)
