@@ -23,7 +23,9 @@ check's `top_layer`, a tool row in `signoff/pending` (below). By the command's
 rule only SIGNOFF PASS is signed off, so this release is not signed off. Of the
 project's own checks, the clock report missed three line-tree limits by 5 to
 18 ps (below), so `make signoff` ended with exit status 2; every other own
-check passed, and `make handoff` built every view.
+check passed, and `make handoff` built every view. The later commits on main
+add the records and documents and leave the RTL, bench, constraints and flow
+as they are at 78b8df5.
 
 What changed from 1.0 is functional, with its bench. No constraint,
 floorplan, pad ring or flow setting changed.
