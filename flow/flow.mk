@@ -79,7 +79,12 @@ CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUF = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_BUF_DISTANCE = 200
+# Buffer spacing on the tree builder's trunks. A stage costs about 0.05 ns at fast, nearly all of it the
+# buffer's own delay: sign-off extracts about 0.8 ohm/um and 0.14 fF/um on these nets, so a 200-um wire
+# adds under 0.01 ns. At 200 um the receive trees reached their FIFO storage, 750 to 1,180 um from the
+# pads, in 0.868 and 0.855 ns at fast against 0.85 (runs/release_3.rst). From the same placement, 400 um
+# still left cpri_rx_clk 0.555 ns of skew at slow, and 500 um met every tree's limits (runs/release_5.rst).
+CTS_BUF_DISTANCE = 500
 CTS_GATE_SPAN = 200
 CTS_STAND_IN = sg13g2_buf_2
 CTS_LEAF_BUFFER = sg13g2_buf_8
