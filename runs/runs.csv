@@ -36,3 +36,9 @@ release3_signoff,78b8df5,sign-off,0.300,,,,0.0295,0,0,1198429,31214,52.8,release
 trial_line_region,78b8df5,placement,-6.475,,,,-0.176,,,,,,uncommitted trial: receive framer and FIFO write-side flops mapped into regions beside their clock pads after global placement and legalized; 10% of cells moved over 121 um; dropped
 release4_grt,bb38f05,global route,-0.098,,,,0.052,0,,,,,second release 1.1 run: receive framer and FIFO write-side flops held beside their clock pads during placement; 13 of 1939 gating checks at -0.073 ns; receive trees 0.62 ns at fast on the estimates of a trial of the same commit
 release4_route,bb38f05,detailed route,-0.769,,,-11.513,-0.158,,,,,,ECO stage's reading on sign-off's extraction: hold -0.032 / shift hold -0.158; 4 slew violators; antenna rounds 145 / 14 / 1; ECO stopped on GRT-0232 after 145 cells; run dropped, flow reverted in 88eab61
+release5_trial_move,6267168,clock report,,,,,0.048,,,,,,trial from the 78b8df5 placement: 16 receive-tree buffers with a load over 400 um away moved halfway to their loads; routed on sign-off's parasitics rp3_rx_clk 0.923 ns at fast and 0.619 ns skew at slow; setup +0.312; dropped
+release5_trial_bd400,6267168,clock report,0.313,,,,0.049,,,,,,trial from the 78b8df5 placement: CTS_BUF_DISTANCE 400; every tree limit met but cpri_rx_clk skew 0.555 ns at slow
+release5_trial_bd500,6267168,clock report,0.014,,,,0.031,,,,,,trial from the 78b8df5 placement: CTS_BUF_DISTANCE 500; every tree limit met; repeated to the last digit by the release run on d2e65a2
+release5_grt,d2e65a2,global route,-0.014,,,,0.097,0,,,,,release run 1.1 from an empty folder; 4 of 1950 clock-gating checks at -0.014 ns; hold buffers 3.90%
+release5_eco,d2e65a2,eco,0.014,,,0.000,0.031,,,,,,nothing failed on sign-off's extraction (setup +0.014 / hold +0.031 / shift hold +0.031); routed database stands unchanged; antenna rounds 52 / 2 / 0 nets
+release5_signoff,d2e65a2,sign-off,0.014,,,,0.031,0,0,1194300,31214,52.8,release 1.1 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); every own check passed, clock report included; hold share 4.02%
