@@ -7,8 +7,8 @@ with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and unit tests and project scripts are named by their
 path. Sign-off checks are those of the ``signoff`` command, named by the
-check. The states come from the release 1.1 run (commit 78b8df5,
-``runs/release_3.rst``), that is its bench and mutant runs, the whole sign-off
+check. The states come from the release 1.1 run (commit d2e65a2,
+``runs/release_5.rst``), that is its bench and mutant runs, the whole sign-off
 run and the project's scripts that ``make signoff`` runs on the final
 database. The states of V1 to V5 come from ``signoff run --only
 lock,design,bench,coverage``, the mutant check and ``make test-units`` on the
@@ -39,7 +39,7 @@ Findings of the review
        slow), same pad cell for clock and data, about 80 delay cells.
      - ``make signoff``, sign-off check ``slack``: output hold in func at
        fast and setup in func at slow on every TX pin
-     - met in the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``): output hold at fast +0.216 ns (RP3) and +0.258 ns (CPRI), setup at slow +1.419 ns and +2.708 ns (per link from ``scripts/clock_report.py``)
+     - met in the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``): output hold at fast +0.152 ns (RP3) and +0.164 ns (CPRI), setup at slow +1.623 ns and +3.002 ns (per link from ``scripts/clock_report.py``)
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -121,7 +121,7 @@ Findings of the review
        sink; one or two delay cells per SRAM input.
      - ``scripts/clock_report.py`` (``make clock-report-final``); ``make
        signoff``, sign-off check ``slack``, hold at slow and fast
-     - met in the release 1.1 run: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.413 to 2.740 ns at slow against the core flops' median of 2.672 ns; each SRAM port's clock less the median of its launching flops is -0.235 to 0.124 ns at slow and -0.078 to 0.070 ns at fast (hold report); hold, SRAM inputs included, met in both modes at every corner (worst +0.038 ns at fast, an SRAM data input); core skew 0.502 ns at slow against 0.6 ns. The clock report's three misses lie on the receive line trees (*Bonobo-IWF specification*, Clock trees)
+     - met in the release 1.1 run: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 1.972 to 2.335 ns at slow against the core flops' median of 2.261 ns; each SRAM port's clock less the median of its launching flops is -0.240 to 0.130 ns at slow and -0.089 to 0.061 ns at fast (hold report); hold, SRAM inputs included, met in both modes at every corner (worst +0.031 ns at fast, an SRAM data input); core skew 0.566 ns at slow against 0.6 ns. The clock report meets every limit of all five trees (*Bonobo-IWF specification*, Clock trees)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -131,7 +131,7 @@ Findings of the review
      - ``make signoff``, sign-off check ``slack``, setup in func at slow on
        that path, no exception; ``scripts/cw_read_slack.tcl`` (``make
        cw-read-slack``)
-     - met: +8.611 ns of setup at slow on that path in the release 1.1 run, with no exception
+     - met: +8.661 ns of setup at slow on that path in the release 1.1 run, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
        from the reader until the next reset.
@@ -149,14 +149,14 @@ Findings of the review
      - ``scripts/check_floorplan.py`` (``make check-floorplan``, ``make
        check-floorplan-final``); ``make signoff``, sign-off check ``slack``,
        setup in func at slow on the SRAM read paths
-     - floorplan script passes (52.8% at the floorplan); the SRAM read paths meet setup in the release 1.1 run, whose worst setup in func at slow is +0.300 ns
+     - floorplan script passes (52.8% at the floorplan); the SRAM read paths meet setup in the release 1.1 run, whose worst setup in func at slow is +0.014 ns
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
      - ``scripts/list_lockups.py`` (``make lockups-final``);
        ``scripts/hold_share.py`` (``make hold-share``)
-     - done in the release 1.1 run: chains reordered by leaf after the tree (2,504 of 10,985 hops change leaf, from 8,391), lockup list matches the final netlist (16 latches); hold buffers 4.25% of cell area
+     - done in the release 1.1 run: chains reordered by leaf after the tree (2,504 of 10,985 hops change leaf, from 8,391), lockup list matches the final netlist (16 latches); hold buffers 4.02% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.
@@ -329,7 +329,7 @@ resets and the mutant survivors. They are kept here in the same form.
      - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
        ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
      - passes for the line domains and the chip reset (sign-off check
-       ``bench``, release 1.1 run, commit 78b8df5, ``runs/release_3.rst``);
+       ``bench``, release 1.1 run, commit d2e65a2, ``runs/release_5.rst``);
        open for the core domain alone
    * - V7
      - A ``SOFT_RESET.CPRI_RX`` returns the receiver's hyperframe toggle to

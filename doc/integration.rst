@@ -21,9 +21,9 @@ West, south and north each carry one core pair (VDD, VSS) and one IO pair
 (IOVDD, IOVSS). The east side carries only a core pair, and its pad cells take
 the IO rails from the ring. The die's static IR drop limit of 3% per rail
 (36 mV at 1.2 V) counts from the pads' feed points, so the drop in package and
-board comes on top of it. In the release 1.1 run (commit 78b8df5,
-``runs/release_3.rst``) the drop was 0.281% on VDD and 0.249% on VSS, and
-sign-off recorded 83.55 mW on the workload at typical, not split by supply.
+board comes on top of it. In the release 1.1 run (commit d2e65a2,
+``runs/release_5.rst``) the drop was 0.277% on VDD and 0.269% on VSS, and
+sign-off recorded 82.72 mW on the workload at typical, not split by supply.
 
 Pad map
 ~~~~~~~
@@ -189,16 +189,16 @@ clock and its data must fit inside them.
 Receive. Each receive clock enters in the middle of its data pads on the same
 pad cell as its data, so the pad delays cancel, and the capture flops are
 planned at the pads. The line tree must stay under about 0.85 ns at fast for
-the 1.0 ns minimum to hold. In the release 1.1 run (commit 78b8df5,
-``runs/release_3.rst``, hold report ``runs/hold_report_release.txt``) no
+the 1.0 ns minimum to hold. In the release 1.1 run (commit d2e65a2,
+``runs/release_5.rst``, hold report ``runs/hold_report_release.txt``) no
 capture flop stood more than 162 um from its pad, and the receive clocks
-reached their capture flops in 0.655 to 0.748 ns at fast. The project's clock
-report holds every sink of a line tree to the 0.85 ns, and there both receive
-trees miss it. Their latest sinks are storage flops of the receive crossing
-FIFOs, away from the pads, which the clock reaches at 0.868 ns
-(``rp3_rx_clk``) and 0.855 ns (``cpri_rx_clk``) at fast. These misses are open
-(*Bonobo-IWF specification*, Clock trees). The pins' hold depends on the
-capture flops, and every receive pin met it (table below).
+reached their capture flops in 0.554 to 0.630 ns at fast. The project's clock
+report holds every sink of a line tree to the 0.85 ns, and both receive trees
+met it, at 0.786 ns (``rp3_rx_clk``) and 0.723 ns (``cpri_rx_clk``). The
+first release 1.1 run (commit 78b8df5, ``runs/release_3.rst``) missed it at
+receive FIFO storage flops away from the pads, and a wider buffer spacing in
+the tree met it (*Bonobo-IWF specification*, Clock trees). Every receive pin
+met hold (table below).
 
 The receive budgets already contain the SerDes total jitter, read as total
 jitter peak to peak at a bit error rate of 1e-12, and the die adds no jitter
@@ -216,9 +216,9 @@ short path, on the same 16 mA pad cell as its data. Every data and K output
 passes a chain of delay cells that makes its path about 1.7 ns longer than the
 clock path at fast, which meets the -1.0 ns output hold with 10 pF on clock
 and data alike. In the release 1.1 run the five cells of a chain took 1.256 to
-1.331 ns at fast.
+1.336 ns at fast.
 
-.. list-table:: Line pins in the release 1.1 run, worst slack (ns)
+.. list-table:: Line pins in the release 1.1 run (commit d2e65a2), worst slack (ns)
    :header-rows: 1
 
    * - Pins, check
@@ -226,29 +226,29 @@ and data alike. In the release 1.1 run the five cells of a chain took 1.256 to
      - Typical
      - Fast
    * - receive, hold against the 1.0 ns minimum
-     - +0.210
-     - +0.495
-     - +0.667
+     - +0.378
+     - +0.602
+     - +0.736
    * - RP3 transmit, output hold against -1.0 ns
-     - +2.490
-     - +0.990
-     - +0.216
+     - +2.305
+     - +0.886
+     - +0.152
    * - CPRI transmit, output hold against -1.0 ns
-     - +2.600
-     - +1.059
-     - +0.258
+     - +2.331
+     - +0.901
+     - +0.164
    * - RP3 transmit, setup
-     - +1.419
-     - +3.396
-     - +4.473
+     - +1.623
+     - +3.508
+     - +4.539
    * - CPRI transmit, setup
-     - +2.708
-     - +4.874
-     - +6.050
+     - +3.002
+     - +5.038
+     - +6.150
 
 The receive row comes from the hold report and the transmit rows from
 ``scripts/clock_report.py``, both on sign-off's parasitics. Sign-off's own
-slack check gives the same worst values (+1.419 ns setup at slow, +0.216 ns
+slack check gives the same worst values (+1.623 ns setup at slow, +0.152 ns
 hold at fast, both on RP3 pins).
 
 Every output is timed with a 10 pF board load, the forwarded clocks,
@@ -301,7 +301,7 @@ mode.
      - 2 each
 
 The chain lengths are those of the final database in the release 1.1 run
-(commit 78b8df5, ``runs/release_3.rst``). There ``scripts/scan_shift_sim.py``
+(commit d2e65a2, ``runs/release_5.rst``). There ``scripts/scan_shift_sim.py``
 shifted through all eight chains, 10,993 flops and 16 lockup latches in all,
 in 2,836 shift cycles at 50 ns (twice the longest chain and 64 more), and
 ``scripts/list_lockups.py`` found the 16 latches with no mismatch. A lockup
@@ -368,6 +368,6 @@ To rebuild the views from a clean checkout::
 ``make handoff`` stops when a corner's SPEF is missing or older than the final
 database. It also regenerates ``doc/pad_map.rst``, checks that every view is
 there, not empty and holding its key text, and writes ``SHA256SUMS`` over
-every file. In the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``) it
+every file. In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``) it
 built every view from the release database and passed its own view check. Its
 hold report is kept as ``runs/hold_report_release.txt``.

@@ -193,9 +193,8 @@ is one whole message or one whole basic frame. The storage is flip-flops
 clocked by the write side, also when the core writes it, and the read side
 takes the entry through a multiplexer (first-word fall-through). The plan puts
 the storage near the pads of the FIFO's line side. The flow leaves its
-placement to the placer, which in the release 1.1 run put the receive FIFOs'
-storage 750 to 1,180 um from their clock pads, towards the readers (Clock
-trees).
+placement to the placer, which puts the receive FIFOs' storage 750 to 1,180 um
+from their clock pads, towards the readers (Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -611,9 +610,9 @@ On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
 cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case. In the release
-1.1 run (commit 78b8df5, ``runs/release_3.rst``, hold report
-``runs/hold_report_release.txt``) 199 of the 397 SRAM input pins had one repair
-cell ahead of them, 188 had two and 10 none.
+1.1 run (commit d2e65a2, ``runs/release_5.rst``, hold report
+``runs/hold_report_release.txt``) 240 of the 397 SRAM input pins had one repair
+cell ahead of them, 147 had two and 10 none.
 
 The inputs allow a slew of 0.595 ns at slow. A delay cell driving a long wire
 to a pin exceeds that, so every driven input has a buffer of its own beside
@@ -746,10 +745,10 @@ same number of cells. A gate copy therefore sees the clock a few cells ahead
 of its registers, while its enable comes from a register at the leaves. We
 give each enable a buffer tree of its own, one buffer beside each cluster of
 copies, before the clock tree is built. In the release 1.1 run (commit
-78b8df5, ``runs/release_3.rst``) the clock-gating checks read -0.012 ns of
-setup at slow at global route, with 3 of 1,950 below zero on the scaled
+d2e65a2, ``runs/release_5.rst``) the clock-gating checks read -0.014 ns of
+setup at slow at global route, with 4 of 1,950 below zero on the scaled
 estimates. On the routed database, with sign-off's extraction, none was below
-zero and the worst read +0.300 ns, which is also the worst setup slack of the
+zero and the worst read +0.014 ns, which is also the worst setup slack of the
 design in sign-off. The first sign-off run, built before the enable trees,
 had -0.089 ns on seven of them on its routed database
 (``runs/signoff_first.rst``).
@@ -854,7 +853,7 @@ wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
 um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
 ``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
 x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
-the east side. In the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``)
+the east side. In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``)
 the floorplan check read 52.8% at the floorplan on this outline.
 
 The SRAMs stand in two columns in the middle of the core, each macro with its
@@ -923,16 +922,16 @@ and the budget is 100% of that limit on every one of them.
 
    * - Quantity
      - Budget
-     - Release 1.1 run (commit 78b8df5, ``runs/release_3.rst``)
+     - Release 1.1 run (commit d2e65a2, ``runs/release_5.rst``)
    * - static IR drop, VDD
      - 3%, 36 mV
-     - 0.281%
+     - 0.277%
    * - static IR drop, VSS
      - 3%, 36 mV
-     - 0.249%
+     - 0.269%
    * - DC current density, worst segment or via
      - 100% of the LEF limit
-     - 26.2%, a Metal1 rail of VDD (``scripts/current_density.py``)
+     - 25.6%, a Metal1 rail of VDD (``scripts/current_density.py``)
 
 Both rails use about a tenth of their IR budget.
 
@@ -944,15 +943,17 @@ about 1.5 mm (estimate) to the core centre and fans out from there to the two SR
 and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns.
 
 Both limits come from the specification's requirements, and we size the tree
-against them as follows. The trunk has buffers every 200 um
-(``CTS_BUF_DISTANCE``), so about eight stages from the pad to the centre, and
-below it the gate copies and the leaf buffers add three or four more. At about
-0.2 ns a stage at slow that is near 2.5 ns (estimate), plus the pad's 0.13 ns, inside the
+against them as follows. The tree builder puts a buffer every 500 um along its
+trunks (``CTS_BUF_DISTANCE``). In the final database of the release 1.1 run the
+clock passes one buffer between the pad and the tree's root at the core centre,
+three trunk buffers below the root, and then four or five cells of gate copies
+and leaf buffers, 9 or 10 cells from the pad to a register. At about 0.25 ns a
+cell at slow that is near 2.5 ns (estimate), plus the pad's 0.13 ns, inside the
 3.5 ns. Insertion costs nothing in ``func`` between clocks, because every
 crossing is timed without clock latency. It does cost in ``shift``, where the
 core tree arrives later than the short line trees by the difference of the
-insertions on every path between domains, and at the SRAMs, whose input hold
-is checked against their own clock pins. The 0.6 ns of skew is set by the SRAM
+insertions on every path between domains, and at the SRAMs, whose input hold is
+checked against their own clock pins. The 0.6 ns of skew is set by the SRAM
 read paths. They have about 1.1 ns left after the derated SRAM access (see
 Memories), and a capture flop whose clock came the whole 0.6 ns before its
 SRAM's would still keep about 0.5 ns for the pin buffer (0.15 ns) and the wire.
@@ -977,7 +978,7 @@ reaches only one side's pads and the crossing FIFO storage, planned beside
 them.
 A project script measures insertion and skew of all five trees.
 
-.. list-table:: Insertion and skew of the clock trees in the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``, ``scripts/clock_report.py``)
+.. list-table:: Insertion and skew of the clock trees in the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``, ``scripts/clock_report.py``)
    :header-rows: 1
 
    * - Tree
@@ -989,48 +990,52 @@ A project script measures insertion and skew of all five trees.
    * - ``core_clk``
      - 8,100
      - 3.5 ns, 0.6 ns
-     - 2.891 ns, 0.502 ns
-     - 1.821 ns, 0.333 ns
-     - 1.214 ns, 0.230 ns
+     - 2.485 ns, 0.566 ns
+     - 1.592 ns, 0.373 ns
+     - 1.077 ns, 0.256 ns
    * - ``rp3_rx_clk``
      - 1,187
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 2.066 ns, 0.420 ns
-     - 1.300 ns, 0.284 ns
-     - **0.868 ns**, 0.209 ns
+     - 1.861 ns, 0.468 ns
+     - 1.175 ns, 0.308 ns
+     - 0.786 ns, 0.218 ns
    * - ``cpri_rx_clk``
      - 1,080
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 2.123 ns, **0.513 ns**
-     - 1.316 ns, 0.317 ns
-     - **0.855 ns**, 0.200 ns
+     - 1.716 ns, 0.374 ns
+     - 1.076 ns, 0.235 ns
+     - 0.723 ns, 0.173 ns
    * - ``rp3_tx_clk``
      - 402
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.520 ns, 0.153 ns
-     - 0.953 ns, 0.097 ns
-     - 0.628 ns, 0.062 ns
+     - 1.330 ns, 0.150 ns
+     - 0.845 ns, 0.096 ns
+     - 0.561 ns, 0.062 ns
    * - ``cpri_tx_clk``
      - 252
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.755 ns, 0.229 ns
-     - 1.094 ns, 0.148 ns
-     - 0.724 ns, 0.107 ns
+     - 1.526 ns, 0.182 ns
+     - 0.976 ns, 0.138 ns
+     - 0.652 ns, 0.105 ns
 
 The sinks are the clock pins of flip-flops, latches and SRAMs (8,082, 8 and 10
-on the core tree). The core tree's 1,368 clock-gate pins see the clock at 1.930
-to 2.541 ns at slow, 1.200 to 1.600 ns at typical and 0.790 to 1.070 ns at
+on the core tree). The core tree's 1,368 clock-gate pins see the clock at 1.468
+to 2.135 ns at slow, 0.932 to 1.373 ns at typical and 0.624 to 0.933 ns at
 fast.
 
-The three figures in bold miss their limits, and these misses are open. Each
-falls on a storage flop of a receive crossing FIFO, which the placer has moved
-from the pads towards the FIFO's readers in the core, so the receive trees
-reach farther than the plan above assumes. At fast the clock reaches
-``u_rp3_rx_fifo`` storage at 0.868 ns and ``u_cpri_rx_fifo`` storage at
-0.855 ns, and at slow the latter's 2.123 ns stands 0.513 ns after the earliest
-capture flop of ``cpri_rx_clk``. The capture flops themselves get their clock
-at 0.655 to 0.748 ns at fast (hold report, ``runs/hold_report_release.txt``),
-inside the 0.84 ns derived above, and every receive pin meets hold.
+Every tree meets its limits. The first release 1.1 run (commit 78b8df5,
+``runs/release_3.rst``) missed the 0.85 ns at fast on both receive trees and
+the 0.5 ns of skew on ``cpri_rx_clk`` at slow. Its latest sinks were storage
+flops of the receive crossing FIFOs, 750 to 1,180 um from the pads. The
+placement fixes tried first are recorded in ``runs/release_3.rst`` and
+``runs/release_4.rst``. The cause that could be fixed was the buffer spacing
+of the tree. With a buffer every 200 um a stage cost about 0.05 ns at fast,
+nearly all of it the buffer's own delay, because 200 um of clock wire adds
+under 0.01 ns. The flow therefore spaces the buffers 500 um apart
+(``CTS_BUF_DISTANCE``), which met every tree limit. The capture flops get
+their clock at 0.554 to 0.630 ns at fast (hold report,
+``runs/hold_report_release.txt``), inside the 0.84 ns derived above, and every
+receive pin meets hold.
 
 The receive budgets of the specification's requirements already contain the
 SerDes total jitter, peak to peak at 1e-12, so no jitter is added to the
@@ -1091,8 +1096,8 @@ rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
 4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
 longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
 = 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. In the
-release 1.1 run (commit 78b8df5, ``runs/release_3.rst``) these pins kept a
-setup slack of +1.419 ns (RP3) and +2.708 ns (CPRI) at slow
+release 1.1 run (commit d2e65a2, ``runs/release_5.rst``) these pins kept a
+setup slack of +1.623 ns (RP3) and +3.002 ns (CPRI) at slow
 (``scripts/clock_report.py`` on sign-off's parasitics). At typical a rising bit loses
 2.60 x 1.05 − 2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
 a little more than at fast. The inside difference is larger there, about
@@ -1127,10 +1132,10 @@ plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
 and four or five placed delay cells per pin in the ``output_delay`` wrapper,
 about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
 both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
-checks it on every TX pin. The release 1.1 run (commit 78b8df5,
-``runs/release_3.rst``, hold report ``runs/hold_report_release.txt``) placed 90
-chain cells, five per pin, which took 1.256 to 1.331 ns at fast. The output
-hold slack there was +0.216 ns (RP3) and +0.258 ns (CPRI).
+checks it on every TX pin. The release 1.1 run (commit d2e65a2,
+``runs/release_5.rst``, hold report ``runs/hold_report_release.txt``) placed 90
+chain cells, five per pin, which took 1.256 to 1.336 ns at fast. The output
+hold slack there was +0.152 ns (RP3) and +0.164 ns (CPRI).
 
 Hold budget
 -----------
@@ -1141,9 +1146,9 @@ modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
-(estimate). In the release 1.1 run (commit 78b8df5, ``runs/release_3.rst``,
-hold report ``runs/hold_report_release.txt``) the final database held 3,117
-hold cells, 4.25% of the standard-cell area, of which 2,082 (2.84%) repair the
+(estimate). In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``,
+hold report ``runs/hold_report_release.txt``) the final database held 2,941
+hold cells, 4.02% of the standard-cell area, of which 1,887 (2.58%) repair the
 paths between domains that shift times.
 
 Parasitics in the flow
@@ -1186,8 +1191,8 @@ followed the first bench runs the count at depth 6 is 32,686 (recorded in
 rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
 the die 2,412 um square at 53% in the first placement
 (``runs/place_first.rst``). The netlist frozen later fixed the outline at
-2,409 um (Pads and floorplan). In the release 1.1 run (commit 78b8df5,
-``runs/release_3.rst``) the size check counted 31,214 cells, buffers and ties
+2,409 um (Pads and floorplan). In the release 1.1 run (commit d2e65a2,
+``runs/release_5.rst``) the size check counted 31,214 cells, buffers and ties
 aside.
 
 Verification

@@ -14,21 +14,19 @@ The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing
 
 ## Release 1.1
 
-Release 1.1 is commit 78b8df5. Its release run is one `make signoff
+Release 1.1 is commit d2e65a2. Its release run is one `make signoff
 BUILD=build/flow SIGNOFF_THREADS=8` on a clean clone of that commit with an
 empty build folder, not restarted, followed by `make handoff` on the same
-database ([record](runs/release_3.rst)). The sign-off command's verdict is
+database ([record](runs/release_5.rst)). The sign-off command's verdict is
 **SIGNOFF OPEN**: 28 checks passed, and the one open item is the routing
 check's `top_layer`, a tool row in `signoff/pending` (below). By the command's
-rule only SIGNOFF PASS is signed off, so this release is not signed off. Of the
-project's own checks, the clock report missed three line-tree limits by 5 to
-18 ps (below), so `make signoff` ended with exit status 2; every other own
-check passed, and `make handoff` built every view. The later commits on main
-add the records and documents and leave the RTL, bench, constraints and flow
-as they are at 78b8df5.
+rule only SIGNOFF PASS is signed off, so this release is not signed off. Every
+one of the project's own checks passed, the clock report included, `make
+signoff` ended with exit status 0, and `make handoff` built every view. The
+later commits on main add the records and documents and leave the RTL, bench,
+constraints and flow as they are at d2e65a2.
 
-What changed from 1.0 is functional, with its bench. No constraint,
-floorplan, pad ring or flow setting changed.
+What changed from 1.0 is functional, with its bench, and one flow setting.
 
 - `UL_OFFSET` steps of three and four basic frames no longer leave four and
   five RP3 messages with zero samples after the move (design review V8). The
@@ -42,37 +40,33 @@ floorplan, pad ring or flow setting changed.
 - The sign-off bench covers both: `+test=offsets` makes the realignment moves,
   and `+test=reset_cpri_rx` reads the L1 registers across four resets. Both
   fail on the 1.0 RTL.
+- The tree builder now puts a buffer every 500 um along its trunks instead of
+  every 200 um (`CTS_BUF_DISTANCE`). The first release 1.1 run, at commit
+  78b8df5 with the 1.0 flow ([record](runs/release_3.rst)), missed three
+  limits of the clock report on the receive trees: 0.868 ns (`rp3_rx_clk`)
+  and 0.855 ns (`cpri_rx_clk`) at fast against 0.85, and 0.513 ns of skew at
+  slow against 0.5, at receive FIFO storage flops 750 to 1,180 um from their
+  clock pads. Two placement fixes did not serve ([record](runs/release_3.rst),
+  [record](runs/release_4.rst)). Each tree stage costs about 0.05 ns at fast,
+  nearly all of it the buffer's own delay, so fewer stages was the fix: at
+  500 um the receive trees read 0.786 and 0.723 ns at fast and 0.468 and
+  0.374 ns of skew at slow. The trials that led there are in the record.
 
-Figures that moved (1.0 to 1.1): worst setup +0.052 to +0.300 ns at slow,
-worst hold +0.039 to +0.0295 ns at fast in shift, hold cells 4.15% to 4.25%,
-cells 31,304 to 31,214, power 83.79 to 83.55 mW, core tree at slow 2.964 /
-0.519 to 2.891 / 0.502 ns, mutants 27 of 30 to 26 of 30 (the draw changed with
-the RTL), the ECO stage from 5 delay cells to none. The line trees, which all
-met in 1.0, missed in 1.1.
+Figures that moved (1.0 to 1.1): worst setup +0.052 to +0.014 ns at slow
+(a clock-gating check), worst hold +0.039 to +0.031 ns at fast, hold cells
+4.15% to 4.02%, cells 31,304 to 31,214, power 83.79 to 82.72 mW, core tree at
+slow 2.964 / 0.519 to 2.485 / 0.566 ns, transmit output hold at fast +0.223
+to +0.152 ns, mutants 27 of 30 to 26 of 30 (the draw changed with the RTL),
+the ECO stage from 5 delay cells to none.
 
 What is open:
 
 - Sign-off's routing item `top_layer` counts the pins of the bond pads, which
   carry every signal port on TopMetal2 as the pad ring requires. It stays
-  open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
-  stands in: no routed wire or via of a signal net lies above Metal5 in the
-  final DEF, and the script fails when Metal5 is taken away.
-- `scripts/clock_report.py` misses on the receive trees: `cpri_rx_clk` skew
-  0.513 ns at slow (limit 0.5), insertion 0.868 ns (`rp3_rx_clk`) and
-  0.855 ns (`cpri_rx_clk`) at fast (limit 0.85). The late sinks are receive
-  FIFO storage flops that the placer puts 750 to 1,180 um from the clock pad,
-  towards their readers; the capture flops get the clock at 0.655 to 0.748 ns
-  and every receive pin meets hold. Two fixes were tried and dropped. Mapping
-  the receive flops into a box beside each clock pad after placement took
-  core setup at placement to -6.5 ns ([record](runs/release_3.rst)). Holding
-  them there during placement (commit bb38f05) brought the receive trees to
-  0.62 ns at fast on the global-route estimates, but the FIFO read paths then
-  crossed the core: its release run read setup -0.769 ns on the routed
-  database, and the ECO stage stopped on routing congestion
-  ([record](runs/release_4.rst)); commit 88eab61 takes it out again. A fix
-  along these lines would also need the read multiplexer registered beside
-  the storage, an RTL change outside this release. The item is in
-  `signoff/pending`.
+  open as a tool row in `signoff/pending` (tried again with signoff 1.6d on
+  the release database, same result), and `scripts/signal_layers.py` stands
+  in: no routed wire or via of a signal net lies above Metal5 in the final
+  DEF, and the script fails when Metal5 is taken away.
 - Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26). The new
   survivor is in logic that the timing epoch leaves unreachable at the pins;
   `tests/rp3_tx_framer` kills it. Listed in `signoff/pending`.
@@ -87,6 +81,11 @@ What is open:
 
 ## Earlier releases
 
+- The first release 1.1 run, on commit 78b8df5 ([record](runs/release_3.rst)),
+  gave SIGNOFF OPEN with only the `top_layer` tool row, setup +0.300 ns and
+  hold +0.0295 ns, but missed the three receive-tree limits above. A second
+  run on bb38f05, with the receive flops held beside their pads, stopped in
+  the ECO stage ([record](runs/release_4.rst)).
 - Release 1.0 is commit 2fc67cb ([record](runs/release_2.rst)): SIGNOFF OPEN
   with only the `top_layer` tool row, every own check passed, setup +0.052 ns
   and hold +0.039 ns. Its run was started on an empty folder at e9f1d5f and
@@ -103,7 +102,7 @@ What is open:
 
 ## Targets and results
 
-Figures come from the release 1.1 run (commit 78b8df5, [record](runs/release_3.rst))
+Figures come from the release 1.1 run (commit d2e65a2, [record](runs/release_5.rst))
 unless the row names another run.
 
 | Target | Limit | Measured | Run |
@@ -115,18 +114,18 @@ unless the row names another run.
 | Cells | about 32,000 | 31,214 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
 | Die | at most 5,803,300 um2 | 2,409 um square (5,803,281 um2), core 1,668.48 x 1,666.98 um, fixed in `flow/flow.mk` | `goals`, floorplan report |
 | Utilization | 53% at the floorplan | 52.8% at the floorplan, against 53% +- 2 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | met | met; worst +0.300 ns at slow in the functional mode (a clock-gating check), +2.973 ns at typical, +3.476 ns at fast; shift +1.776 ns at slow | `slack` |
-| Hold, every mode and corner | met | met; worst +0.0295 ns at fast in shift, +0.038 ns at fast in the functional mode, +0.073 at typical, +0.131 at slow | `slack` |
+| Setup, every mode and corner | met | met; worst +0.014 ns at slow in the functional mode (a clock-gating check), +2.902 ns at typical, +3.458 ns at fast; shift +20.18 ns at slow | `slack` |
+| Hold, every mode and corner | met | met; worst +0.031 ns at fast in both modes (a downlink SRAM data input), +0.059 at typical, +0.109 at slow | `slack` |
 | Slew, load, fanout | met | met, every SRAM pin included | `electrical` |
 | Antenna | clean | clean | `antenna` |
 | Clock edges at typical | 150 ps | met | `clocks` |
-| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | **missed** on the receive trees: `cpri_rx_clk` skew 0.513 ns at slow, insertion 0.868 ns (`rp3_rx_clk`) and 0.855 ns (`cpri_rx_clk`) at fast, all at FIFO storage flops (capture flops 0.655 to 0.748 ns); core_clk 2.891 / 0.502 ns at slow, 1.214 / 0.230 ns at fast, and the transmit trees met; gate pins on their own line | `scripts/clock_report.py` |
-| Hold cells | under 8% of cell area | 4.25% (3,117 cells): in-domain 0.21%, SRAM inputs 0.78%, scan D pins 0.30%, paths between domains in shift 2.84%, transmit delay chains 0.12%, ECO 0.00% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
-| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.611 ns at slow | `scripts/cw_read_slack.tcl` |
+| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | met on all five trees ([report](runs/clock_report_release.txt)): core_clk 2.485 / 0.566 ns at slow, 1.077 / 0.256 ns at fast; receive trees 0.786 ns (`rp3_rx_clk`) and 0.723 ns (`cpri_rx_clk`) at fast, skew 0.468 and 0.374 ns at slow; gate pins on their own line | `scripts/clock_report.py` |
+| Hold cells | under 8% of cell area | 4.02% (2,941 cells): in-domain 0.24%, SRAM inputs 0.73%, scan D pins 0.35%, paths between domains in shift 2.58%, transmit delay chains 0.12%, ECO 0.00% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
+| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.661 ns at slow | `scripts/cw_read_slack.tcl` |
 | Crossings, structure, equivalence, netlist against RTL | pass | pass | `crossings`, `structure`, `equiv`, `rtl` |
-| Static IR drop | 3% per rail | 0.28% (VDD), 0.25% (VSS); 83.6 mW on the workload at typical | `ir`, `power` |
-| Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 26.2%, Metal1) | `scripts/current_density.py` |
-| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,657 of 56,709 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
+| Static IR drop | 3% per rail | 0.28% (VDD), 0.27% (VSS); 82.7 mW on the workload at typical | `ir`, `power` |
+| Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 25.6%, Metal1) | `scripts/current_density.py` |
+| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,377 of 56,429 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
 | DRC | clean | clean: 591 rules of the kit's main deck and its density rules, 0 markers counted; the extra rules left out, as a release run does above 10,000 cells | `drc` |
 | Fill density | kit rules | every layer and 800 um window passes; Metal2 37.6% globally, lowest Metal2 window 33.47% | `scripts/density_map.py`, `drc` |
 | LVS | clean | clean | `lvs` |
@@ -137,10 +136,11 @@ unless the row names another run.
 
 Known weaknesses, found in this work and not yet closed:
 
-- Hold is met by +0.0295 ns at fast in shift, on a path between domains
-  (receive FIFO storage to the message parser), and by +0.038 ns at fast in
-  the functional mode at a downlink SRAM input; the ECO stage judged both
-  above its 0.03 ns margin and added nothing, so the margins are thin.
+- Setup is met by +0.014 ns at slow on a clock-gating check, and hold by
+  +0.031 ns at fast at a downlink SRAM data input; the ECO stage judged both
+  above its margins and added nothing, so the margins are thin. Transmit
+  output hold at fast is +0.152 ns, just above the 0.15 ns that the
+  specification plans for the delay chains.
 - `+test=offsets` pauses its downlink control messages for 0.6 hyperframe
   after the realignment moves, because it sends them at the record capacity
   and a move's backlog would not drain; every record after the pause is
@@ -205,7 +205,7 @@ the scan shift simulation through every chain, the utilization and pin-side
 check, and the bad cases of the hold-share and hold-report scripts. On this
 machine the release 1.1 run took 79 minutes in all: 30 from synthesis to the
 GDS (19 of them in detailed routing), 45 in sign-off and the rest in the own
-checks ([record](runs/release_3.rst)). `make record` writes
+checks ([record](runs/release_5.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 `make handoff` builds the hand-off views from the final database and
