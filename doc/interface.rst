@@ -544,7 +544,8 @@ listed field bits only.
      - RW
      - ``0x0000``
      - bit 0 ``RP3_RX``, bit 1 ``CPRI_TX``, bit 2 ``CPRI_RX``, bit 3
-       ``RP3_TX``; a set bit holds that line domain in reset
+       ``RP3_TX``, bit 4 ``CORE``; a set bit holds that line domain, or the
+       core datapath, in reset
    * - ``0x04``
      - ``DL_OFFSET``
      - RW
@@ -742,14 +743,30 @@ Resets
        core
      - frame starts at release; the next mark, within five groups, puts it
        back in place
-   * - core domain alone
-     - not possible: the core has no soft reset, and only ``rst_n`` resets it,
-       together with every line domain
-     - as for ``rst_n``
+   * - ``SOFT_RESET.CORE``
+     - core datapath in reset (scheduler, parser, sample FIFOs, frame and
+       message builders, control-word translators); all four crossing FIFOs
+       empty on both sides; DL and UL unlocked; both receivers stay aligned
+       but every message and basic frame they finish is lost; both
+       transmitters keep their frames and send zero I/Q (CPRI) and empty
+       messages (RP3), with control words and idle bytes as before; the
+       configuration port and every register keep working
+     - sample FIFOs clear (256 core cycles); the scheduler locks each
+       direction at its first reference event, and samples and control
+       messages resume at their positions; BFN runs on
 
-A soft reset acts on its line domain only, and each line domain can be reset
-alone in this way. Several bits may be set by one write, and each domain then
-behaves as if it were reset alone. A soft reset leaves every register as it
+Each clock domain can be reset alone in this way. A line bit resets its
+line domain and the core side of its crossing FIFO. ``SOFT_RESET.CORE``
+resets the core clock domain except its configuration port, its register
+file and the synchronizers that feed them, and it also resets the line sides
+of all four crossing FIFOs. The transaction that sets or clears ``CORE``
+completes, and the bit is cleared by writing it to 0 like the others.
+
+Several bits may be set by one write, and each domain then
+behaves as if it were reset alone. Where a line bit and ``CORE`` are set
+together, ``CORE`` decides the crossing FIFOs, the data lost and the lock
+bits, and the line bit decides its line status and ``IRQ_STATUS`` bits. A
+crossing FIFO leaves reset only when both bits are clear. A soft reset leaves every register as it
 was, with these exceptions:
 
 .. list-table::
@@ -772,17 +789,35 @@ was, with these exceptions:
        they load again at the end of the first whole hyperframe received
        after sync and HFN are regained; a write whose bit rises within 3
        core cycles after a received hyperframe start clears them instead
+   * - ``STATUS`` (``CORE``)
+     - ``DL_LOCKED`` and ``UL_LOCKED`` fall at core edge 2 and rise again at
+       each direction's first reference event after the sample FIFOs have
+       cleared; the four line status bits stay as they are
+   * - ``DL_ALIGN_ERROR``, ``UL_ALIGN_ERROR`` (``CORE``)
+     - read 0 until the direction locks again
+
+A core reset sets no ``IRQ_STATUS`` bit, since the lock that follows it is a
+first lock and not a relock. Every other register, the counters included,
+keeps its value across a core reset, and ``irq`` and ``spi_miso`` work
+throughout.
 
 The hyperframe and group starts of the receivers and the requests of the
 transmitters reach the core as toggles, and only ``rst_n`` resets them. A
 soft reset therefore stops them where they are, and the core never sees it as
-one more hyperframe, group start or request.
+one more hyperframe, group start or request. In the other direction the
+core's hyperframe and group marks, with their held HFN, BFN and group, are
+also reset only by ``rst_n``, so a core reset never gives a transmitter one
+more mark. A transmitter sees the first mark of the new timing after the
+core has locked again. BFN runs on across a core reset, and it misses a step
+only when the reset or the lock after it spans the end of a radio frame. The
+first mark then finds the CPRI transmitter one BFN ahead and moves it, as
+described in Lock and realignment.
 
-The core domain has no reset of its own: ``rst_n`` resets it together with
-every line domain. While a line domain is in reset, its
-port accepts nothing, the crossing FIFO between it and the core is held
-empty on both sides, and the core side of that FIFO stays in reset until the
-line side has been released and has reported back. An SPI transaction may
+While a line domain or the core datapath is in reset, the crossing FIFO
+between them is held empty on both sides, so the receive port accepts
+nothing into the core and the transmitter reads nothing from it. The core
+side of a crossing FIFO stays in reset until the line side has been released
+and has reported back. An SPI transaction may
 start at any time after ``rst_n`` rises, as long as ``spi_sclk`` has no
 rising edge in the first 50 ns.
 
@@ -792,8 +827,11 @@ Reset timing
 A ``SOFT_RESET`` write is timed from core edge 0 as in the configuration
 port section, and its bit changes at core edge 2. Edge *R* below is the
 release edge of the line domain, its second rising clock edge after the bit
-clears, or after ``rst_n`` rises. The core domain leaves reset at its own
-second edge after ``rst_n`` rises.
+clears, or after ``rst_n`` rises. For ``SOFT_RESET.CORE``, edge *R* is the
+line side's release edge of each crossing FIFO, counted the same way in that
+line clock. The core domain leaves reset at its own second edge after
+``rst_n`` rises, and the core datapath at core edge *C*, its second edge after
+the ``CORE`` bit clears (core edge 4 of the clearing write).
 
 .. list-table::
    :header-rows: 1
@@ -831,6 +869,56 @@ On the transmit side the core only writes its crossing FIFO, so the core
 side's reset does not change what is sent. A transmitter sends low bytes
 from core edge 2 until its first frame starts as in the table.
 
+``SOFT_RESET.CORE`` follows this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - core datapath and the core sides of all four crossing FIFOs enter
+       reset
+     - core edge 2, at once
+   * - line side of each crossing FIFO enters reset
+     - at once after core edge 2, in its own clock domain
+   * - core datapath leaves reset (bit cleared)
+     - *C*, core edge 4 of the clearing write
+   * - line side of each crossing FIFO leaves reset
+     - *R* of its line clock
+   * - first message or basic frame that a receive FIFO takes
+     - the one that enters at *R* + 1 or later; every one that the core
+       had not taken by core edge 2 is lost
+   * - core side of each crossing FIFO leaves reset
+     - third core edge after *R* + 1, or *C* + 3 if that is later
+   * - sample FIFOs cleared, scheduler started
+     - 256 core cycles after *C*
+   * - first lock of each direction
+     - its first reference event after the start; the transmitters' next
+       marks follow within one hyperframe (CPRI) or five groups (RP3)
+
+The configuration port is not reset, so an SPI transaction may run across
+core edges 2 and *C*, or start at *C*. A message or basic frame that the core
+takes at core edge 2 or earlier is used, and the rest are lost. A
+transmitter's request that the core answers while the core side of its
+transmit FIFO is still in reset is lost like any other word written then,
+and its position is sent as zero I/Q or an empty message.
+
+Traffic reaches the core again a few cycles after *C*, while the sample FIFOs
+are still clearing. Samples that arrive before a FIFO's clear has ended are
+dropped, so their positions are sent as zero I/Q the first time round. A
+carrier that is off during the reset is cleared when it is turned on again,
+as usual. The downlink locks at the first RP3 group start after the clears
+and the uplink at the first CPRI hyperframe start with HFN known, so within
+one group (5.2 us) and one hyperframe (66.7 us) when both links are
+aligned. The uplink control-word reader restarts at that hyperframe start,
+as after a sync acquisition, and a record that the reset cut is dropped
+without a count. The downlink timing comes back within one core cycle of
+where it was, which the transmitters' two-byte-clock tolerance absorbs, so
+their frames do not move. A ``DL_OFFSET`` or ``UL_OFFSET`` written during the
+reset takes effect at this lock, and the frame moves at the next mark as for
+any relock. A direction with no reference runs on from position 0 as after
+``rst_n``, and its marks then align the transmitter there.
+
 Shared resources
 ----------------
 
@@ -851,6 +939,14 @@ Shared resources
      - the clear of all 256 entries through port A, ``cpri_tx`` reads
      - cannot meet: the transmitter reads the buffer only once a mark has
        aligned it, and the first mark comes after the clear has ended
+   * - both control-word buffers, ``SOFT_RESET.CORE``
+     - a clear by the core, the line domain's reads or writes
+     - cannot meet: the buffers are cleared only after ``rst_n``. A core
+       reset leaves them as they are, because the CPRI transmitter and
+       receiver keep using them. The core writes the downlink buffer only
+       while the downlink is locked, so until then each hyperframe repeats
+       the words last written, a record that the reset cut included. Once
+       locked, every vendor entry is written again within one hyperframe.
    * - uplink control-word buffer (two-port)
      - ``cpri_rx`` write of entry *j*, core read of entry *j*
      - cannot meet: the core reads 128 entries behind the receiver, and the

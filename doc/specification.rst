@@ -654,7 +654,11 @@ Resets
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer in each domain. Each line domain also has a
 soft reset bit in ``SOFT_RESET``, and its raw reset is ``rst_n`` and not that
-bit.
+bit. The core has two resets. ``core_rst_n`` follows ``rst_n`` alone and
+holds the SPI slave, the register file, the synchronizers that feed the
+register file, the clears of the two control-word buffers and the sources of
+the core's marks to the transmitters. ``core_path_rst_n`` also takes
+``SOFT_RESET.CORE`` and holds the rest of the core datapath.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +684,13 @@ bit.
    * - ``RP3_TX``
      - framer and transmit FIFO held; after release the next mark, within
        five groups, aligns the framer
+   * - ``CORE``
+     - scheduler, parser, sample FIFOs, builders and translators held, and
+       all four crossing FIFOs held empty on both sides; the framers run on,
+       so the transmitters send zero I/Q and empty messages in their frames;
+       after release the sample FIFOs clear, the scheduler locks again at
+       the first reference events, and the next marks find the transmitters
+       in place
 
 No port accepts a transfer while the logic behind it is in reset. A line domain
 in reset ignores its pads, and its crossing FIFO is held empty on both sides.
@@ -706,8 +717,60 @@ into a FIFO whose core side is already in reset, so it is lost. The L1
 registers have no such check and read 0 after a ``SOFT_RESET.CPRI_RX`` write
 that lands in that window, about 3 core cycles in each hyperframe of 9,216.
 
+A core reset has the same hazards in the other direction, and each is
+answered in the design as follows.
+
+* The crossing FIFOs. Each FIFO's line side has a reset of its own,
+  ``fifo_line_rst_n`` from ``reset_ctrl``. It is asserted at once by
+  ``rst_n``, the line domain's bit or ``CORE``, and released through its own
+  synchronizer in the line clock. The framer keeps its ``*_rst_n``, so a
+  receiver stays aligned and a transmitter keeps its frame while the FIFO
+  between it and the core is empty. Both pointers of a FIFO are in reset
+  from core edge 2, so neither side can see the other's pointer in
+  mid-reset, and the words left in its storage are never read. The flop that reports the
+  line side's release now follows the FIFO's line-side reset, and the core
+  side waits for it exactly as after a line reset.
+* The core's marks to the transmitters. ``dl_mark_toggle``,
+  ``ul_mark_toggle`` and their held HFN, BFN and group take ``core_rst_n``,
+  and their arming flops take ``core_path_rst_n``. A core reset therefore
+  leaves each toggle where it was, and the next toggle comes from the new
+  timing. The BFN counter also takes ``core_rst_n``, so BFN runs on.
+* The line domains' toggles into the core. The scheduler's and the message
+  builder's edge detectors already take the synchronized level for three
+  cycles after their reset. The frame builder's request detector did not,
+  since its source was reset with it; it now settles the same way, or a
+  high request toggle would be served as one more request after a core
+  reset.
+* Synchronizers into the core. The status and error-count synchronizers
+  that feed the register file, and the scheduler's synchronizers of the
+  receivers' aligned and sync status and toggles, take ``core_rst_n``. A
+  core reset therefore raises no ``RP3_RX_ALIGN_LOSS`` or
+  ``CPRI_RX_SYNC_LOSS``, and ``STATUS`` keeps the line status bits.
+* The control-word buffers. Their clears after reset run only after
+  ``rst_n``, because after a core reset the CPRI transmitter reads the
+  downlink buffer and the CPRI receiver writes the uplink buffer, and a
+  clear would meet them on the same entry. The sample FIFOs are used by the
+  core alone and are cleared after either reset.
+* The register file and the SPI slave take ``core_rst_n``, so the
+  transaction that writes ``CORE`` completes, the bit stays set until it is
+  written to 0, and ``irq`` and ``spi_miso`` work throughout.
+* Clock gates. The enables come from the register file and keep their
+  values, and every flop behind a gate has an asynchronous reset, so a core
+  reset needs no running gated clock. A carrier that is off during the
+  reset keeps its old samples in its memory, and the clear on turning it on
+  removes them.
+* Reset-domain crossings. Flops on ``core_path_rst_n`` feed flops on
+  ``core_rst_n`` (the marks, the BFN counter, the register file's event
+  inputs). The reset is asserted from ``soft_reset_q``, a core flop, so these
+  paths are timed as ordinary core paths with no exception, and every
+  memory write enable behind the datapath reset is a flop that the reset
+  clears.
+
 In test mode every domain reset is ``rst_n`` directly, bypassing the
-synchronizers, and the soft resets are ignored.
+synchronizers, and the soft resets are ignored. ``core_path_rst_n`` and
+``fifo_line_rst_n`` follow ``rst_n`` there like the others, so the scan
+chains and the lockup list are unchanged in kind. Scan therefore does not
+test the soft reset gating, and the bench covers it.
 
 Clock gating
 ------------

@@ -33,9 +33,12 @@ module dl_frame_builder (
   endfunction
 
   // request strobe
-  logic request_sync;
-  logic request_seen;
-  logic strobe;
+  // The detector takes the synchronized level as it is for three cycles after reset, because a
+  // core reset leaves the transmitter's toggle where it was.
+  logic       request_sync;
+  logic       request_seen;
+  logic [1:0] settle_count;
+  logic       strobe;
 
   sync_2ff u_request_sync (
     .clk  (clk),
@@ -46,13 +49,17 @@ module dl_frame_builder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_count <= '0;
       request_seen <= 1'b0;
     end else begin
+      if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 2'd1;
+      end
       request_seen <= request_sync;
     end
   end
 
-  assign strobe = request_sync != request_seen;
+  assign strobe = settle_count == 2'd3 && request_sync != request_seen;
 
   // expected request
   // The scheduler position plus two is registered, so the compare in the strobe cycle is a

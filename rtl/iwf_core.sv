@@ -33,16 +33,18 @@ module iwf_core #(
 
   // resets
   logic       core_rst_n;
+  logic       core_path_rst_n;
   logic       rp3_rx_rst_n;
   logic       cpri_tx_rst_n;
   logic       cpri_rx_rst_n;
   logic       rp3_tx_rst_n;
+  logic [3:0] fifo_line_rst_n;
   logic [3:0] fifo_core_rst_n;
   logic       rp3_rx_chip_rst_n;
   logic       cpri_tx_chip_rst_n;
   logic       cpri_rx_chip_rst_n;
   logic       rp3_tx_chip_rst_n;
-  logic [3:0] cfg_soft_reset;
+  logic [4:0] cfg_soft_reset;
 
   reset_ctrl u_reset_ctrl (
     .rst_n          (rst_n),
@@ -54,6 +56,7 @@ module iwf_core #(
     .rp3_tx_clk     (rp3_tx_clk),
     .soft_reset     (cfg_soft_reset),
     .core_rst_n     (core_rst_n),
+    .core_path_rst_n(core_path_rst_n),
     .rp3_rx_rst_n   (rp3_rx_rst_n),
     .cpri_tx_rst_n  (cpri_tx_rst_n),
     .cpri_rx_rst_n  (cpri_rx_rst_n),
@@ -62,6 +65,7 @@ module iwf_core #(
     .cpri_tx_chip_rst_n(cpri_tx_chip_rst_n),
     .cpri_rx_chip_rst_n(cpri_rx_chip_rst_n),
     .rp3_tx_chip_rst_n (rp3_tx_chip_rst_n),
+    .fifo_line_rst_n(fifo_line_rst_n),
     .fifo_core_rst_n(fifo_core_rst_n)
   );
 
@@ -139,8 +143,8 @@ module iwf_core #(
   logic [7:0] carrier_enable_q;
   logic [7:0] carrier_clear;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_path_rst_n) begin
+    if (!core_path_rst_n) begin
       carrier_enable_q <= 8'hFF;
     end else begin
       carrier_enable_q <= cfg_carrier_enable;
@@ -210,7 +214,8 @@ module iwf_core #(
 
   scheduler u_scheduler (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_path_rst_n),
+    .chip_rst_n      (core_rst_n),
     .start           (clears_done),
     .rp3_group_toggle(rp3_group_toggle),
     .rp3_group_number(rp3_group_number),
@@ -264,7 +269,7 @@ module iwf_core #(
 
   line_fifo #(.WIDTH(168), .DEPTH(LINE_FIFO_DEPTH)) u_rp3_rx_fifo (
     .wr_clk  (rp3_rx_clk),
-    .wr_rst_n(rp3_rx_rst_n),
+    .wr_rst_n(fifo_line_rst_n[0]),
     .wr_en   (rp3_rx_msg_valid),
     .wr_data (rp3_rx_msg_word),
     .wr_full (rp3_rx_fifo_full),
@@ -289,7 +294,7 @@ module iwf_core #(
 
   rp3_msg_parser u_rp3_msg_parser (
     .clk               (dl_path_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_path_rst_n),
     .fifo_empty        (rp3_rx_fifo_empty),
     .fifo_data         (rp3_rx_fifo_data),
     .fifo_pop          (parser_pop),
@@ -317,7 +322,7 @@ module iwf_core #(
   for (genvar c = 0; c < 4; c++) begin : g_dl_fifo
     sample_fifo u_dl_fifo (
       .clk       (dl_carrier_clk[c]),
-      .rst_n     (core_rst_n),
+      .rst_n     (core_path_rst_n),
       .clear     (carrier_clear[c]),
       .clear_done(dl_clear_done[c]),
       .rd_en     (dl_rd_en & cfg_dl_enable & cfg_carrier_enable[c]),
@@ -342,7 +347,7 @@ module iwf_core #(
 
   dl_frame_builder u_dl_frame_builder (
     .clk               (dl_path_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_path_rst_n),
     .req_toggle        (cpri_tx_req_toggle),
     .req_pos           (cpri_tx_req_pos),
     .sched_dl_pos      (dl_pos),
@@ -364,7 +369,7 @@ module iwf_core #(
     .wr_data (builder_wr_data),
     .wr_full (cpri_tx_fifo_full),
     .rd_clk  (cpri_tx_clk),
-    .rd_rst_n(cpri_tx_rst_n),
+    .rd_rst_n(fifo_line_rst_n[1]),
     .rd_en   (cpri_tx_fifo_pop),
     .rd_data (cpri_tx_fifo_data),
     .rd_empty(cpri_tx_fifo_empty)
@@ -384,7 +389,8 @@ module iwf_core #(
 
   dl_cw_translator u_dl_cw_translator (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_path_rst_n),
+    .chip_rst_n      (core_rst_n),
     .cw_msg_valid    (cw_msg_valid & cfg_dl_enable),
     .cw_msg_timing   (cw_msg_timing),
     .cw_msg_timestamp(cw_msg_timestamp),
@@ -486,7 +492,7 @@ module iwf_core #(
 
   line_fifo #(.WIDTH(136), .DEPTH(LINE_FIFO_DEPTH)) u_cpri_rx_fifo (
     .wr_clk  (cpri_rx_clk),
-    .wr_rst_n(cpri_rx_rst_n),
+    .wr_rst_n(fifo_line_rst_n[2]),
     .wr_en   (cpri_rx_bf_valid),
     .wr_data (cpri_rx_bf_word),
     .wr_full (cpri_rx_fifo_full),
@@ -508,7 +514,7 @@ module iwf_core #(
 
   ul_sample_unpack u_ul_sample_unpack (
     .clk               (ul_path_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_path_rst_n),
     .fifo_empty        (cpri_rx_fifo_empty),
     .fifo_data         (cpri_rx_fifo_data),
     .fifo_pop          (unpack_pop),
@@ -521,7 +527,7 @@ module iwf_core #(
   for (genvar c = 0; c < 4; c++) begin : g_ul_fifo
     sample_fifo u_ul_fifo (
       .clk       (ul_carrier_clk[c]),
-      .rst_n     (core_rst_n),
+      .rst_n     (core_path_rst_n),
       .clear     (carrier_clear[4+c]),
       .clear_done(ul_clear_done[c]),
       .rd_en     (ul_rd_en[c] & cfg_ul_enable & cfg_carrier_enable[4+c]),
@@ -568,7 +574,8 @@ module iwf_core #(
 
   ul_cw_translator u_ul_cw_translator (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_path_rst_n),
+    .chip_rst_n    (core_rst_n),
     .rx_hf_strobe  (rx_hf_strobe),
     .rx_sync       (rx_sync),
     .cfg_cw_pointer(cfg_cw_pointer),
@@ -601,7 +608,7 @@ module iwf_core #(
 
   rp3_msg_builder u_rp3_msg_builder (
     .clk               (ul_path_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_path_rst_n),
     .req_toggle        (rp3_tx_req_toggle),
     .req_group         (rp3_tx_req_group),
     .req_slot          (rp3_tx_req_slot),
@@ -633,7 +640,7 @@ module iwf_core #(
     .wr_data (msg_builder_wr_data),
     .wr_full (rp3_tx_fifo_full),
     .rd_clk  (rp3_tx_clk),
-    .rd_rst_n(rp3_tx_rst_n),
+    .rd_rst_n(fifo_line_rst_n[3]),
     .rd_en   (rp3_tx_fifo_pop),
     .rd_data (rp3_tx_fifo_data),
     .rd_empty(rp3_tx_fifo_empty)

@@ -17,7 +17,7 @@ module reg_file (
   output logic         cfg_dl_enable,
   output logic         cfg_ul_enable,
   output logic [7:0]   cfg_carrier_enable,
-  output logic [3:0]   cfg_soft_reset,
+  output logic [4:0]   cfg_soft_reset,
   output logic [7:0]   cfg_dl_offset,
   output logic [7:0]   cfg_ul_offset,
   output logic [5:0]   cfg_cw_pointer,
@@ -114,7 +114,7 @@ module reg_file (
 
   logic [1:0]  control_q;
   logic [7:0]  carrier_enable_q;
-  logic [3:0]  soft_reset_q;
+  logic [4:0]  soft_reset_q;
   logic [7:0]  dl_offset_q;
   logic [7:0]  ul_offset_q;
   logic [5:0]  cw_pointer_q;
@@ -167,7 +167,7 @@ module reg_file (
     if (!rst_n) begin
       control_q <= 2'b11;
       carrier_enable_q <= 8'hFF;
-      soft_reset_q <= 4'h0;
+      soft_reset_q <= 5'h00;
       dl_offset_q <= 8'd40;
       ul_offset_q <= 8'd40;
       cw_pointer_q <= 6'd0;
@@ -186,7 +186,7 @@ module reg_file (
       case (reg_addr)
         ADDR_CONTROL: control_q <= reg_wdata[1:0];
         ADDR_CARRIER_ENABLE: carrier_enable_q <= reg_wdata[7:0];
-        ADDR_SOFT_RESET: soft_reset_q <= reg_wdata[3:0];
+        ADDR_SOFT_RESET: soft_reset_q <= reg_wdata[4:0];
         ADDR_DL_OFFSET: if (dl_offset_legal) dl_offset_q <= reg_wdata[7:0];
         ADDR_UL_OFFSET: if (ul_offset_legal) ul_offset_q <= reg_wdata[7:0];
         ADDR_CW_POINTER: if (cw_pointer_legal) cw_pointer_q <= reg_wdata[5:0];
@@ -307,7 +307,7 @@ module reg_file (
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {14'd0, control_q};
       ADDR_CARRIER_ENABLE: read_value = {8'd0, carrier_enable_q};
-      ADDR_SOFT_RESET: read_value = {12'd0, soft_reset_q};
+      ADDR_SOFT_RESET: read_value = {11'd0, soft_reset_q};
       ADDR_DL_OFFSET: read_value = {8'd0, dl_offset_q};
       ADDR_UL_OFFSET: read_value = {8'd0, ul_offset_q};
       ADDR_CW_POINTER: read_value = {10'd0, cw_pointer_q};

@@ -1,12 +1,13 @@
 `default_nettype none
 
 // Reset of every clock domain. The chip reset is asserted at once everywhere and released
-// through a synchronizer in each domain; a line domain is also held by its soft reset bit.
-// The core side of a line FIFO leaves reset only after its line side has been released and
-// that has been reported back into the core. Each line domain also has a reset that only the
-// chip reset asserts, for its toggles to the core: a soft reset that returned a toggle to its
-// reset value would be taken by the core as one more event. In test mode every reset follows
-// rst_n directly.
+// through a synchronizer in each domain; a line domain is also held by its soft reset bit, and
+// the core datapath by the CORE bit. Each crossing FIFO's line side has its own reset, which
+// both its line domain's bit and the CORE bit assert, so the FIFO empties on both sides when
+// either end is reset. The core side of a FIFO leaves reset only after its line side has been
+// released and that has been reported back into the core. Each line domain also has a reset
+// that only the chip reset asserts, for its toggles to the core. In test mode every reset
+// follows rst_n directly.
 
 module reset_ctrl (
   input  logic       rst_n,
@@ -16,8 +17,9 @@ module reset_ctrl (
   input  logic       cpri_tx_clk,
   input  logic       cpri_rx_clk,
   input  logic       rp3_tx_clk,
-  input  logic [3:0] soft_reset,
+  input  logic [4:0] soft_reset,
   output logic       core_rst_n,
+  output logic       core_path_rst_n,
   output logic       rp3_rx_rst_n,
   output logic       cpri_tx_rst_n,
   output logic       cpri_rx_rst_n,
@@ -26,16 +28,22 @@ module reset_ctrl (
   output logic       cpri_tx_chip_rst_n,
   output logic       cpri_rx_chip_rst_n,
   output logic       rp3_tx_chip_rst_n,
+  output logic [3:0] fifo_line_rst_n,
   output logic [3:0] fifo_core_rst_n
 );
 
   logic       core_sync_rst_n;
+  logic       core_path_raw_rst_n;
+  logic       core_path_sync_rst_n;
+  logic       core_soft_reset;
   logic [3:0] line_clk;
   logic [3:0] line_raw_rst_n;
   logic [3:0] line_sync_rst_n;
   logic [3:0] line_rst_n;
   logic [3:0] line_chip_sync_rst_n;
   logic [3:0] line_chip_rst_n;
+  logic [3:0] fifo_line_raw_rst_n;
+  logic [3:0] fifo_line_sync_rst_n;
   logic [3:0] line_released_q;
   logic [3:0] line_released_core;
   logic [3:0] fifo_core_rst_n_q;
@@ -51,6 +59,21 @@ module reset_ctrl (
   );
 
   assign core_rst_n = test_mode ? rst_n : core_sync_rst_n;
+
+  // Core datapath
+  assign core_soft_reset = soft_reset[4];
+  assign core_path_raw_rst_n = rst_n && (test_mode || !core_soft_reset);
+
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_core_path_sync (
+    .clk  (core_clk),
+    .rst_n(core_path_raw_rst_n),
+    .d    (1'b1),
+    .q    (core_path_sync_rst_n)
+  );
+
+  assign core_path_rst_n = test_mode ? rst_n : core_path_sync_rst_n;
 
   // Line domains, in the bit order of soft_reset
   assign line_clk = {rp3_tx_clk, cpri_rx_clk, cpri_tx_clk, rp3_rx_clk};
@@ -80,8 +103,23 @@ module reset_ctrl (
 
     assign line_chip_rst_n[line] = test_mode ? rst_n : line_chip_sync_rst_n[line];
 
-    always_ff @(posedge line_clk[line] or negedge line_rst_n[line]) begin
-      if (!line_rst_n[line]) begin
+    // Line side of the crossing FIFO
+    assign fifo_line_raw_rst_n[line] = rst_n && (test_mode || !(soft_reset[line] || core_soft_reset));
+
+    sync_2ff #(
+      .WIDTH(1)
+    ) u_fifo_sync (
+      .clk  (line_clk[line]),
+      .rst_n(fifo_line_raw_rst_n[line]),
+      .d    (1'b1),
+      .q    (fifo_line_sync_rst_n[line])
+    );
+
+    assign fifo_line_rst_n[line] = test_mode ? rst_n : fifo_line_sync_rst_n[line];
+
+    // Release report
+    always_ff @(posedge line_clk[line] or negedge fifo_line_rst_n[line]) begin
+      if (!fifo_line_rst_n[line]) begin
         line_released_q[line] <= 1'b0;
       end else begin
         line_released_q[line] <= 1'b1;
@@ -92,13 +130,13 @@ module reset_ctrl (
       .WIDTH(1)
     ) u_released_sync (
       .clk  (core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_path_rst_n),
       .d    (line_released_q[line]),
       .q    (line_released_core[line])
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_path_rst_n) begin
+      if (!core_path_rst_n) begin
         fifo_core_rst_n_q[line] <= 1'b0;
       end else begin
         fifo_core_rst_n_q[line] <= line_released_core[line] && !soft_reset[line];

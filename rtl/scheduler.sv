@@ -11,6 +11,7 @@
 module scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        chip_rst_n,
   input  logic        start,
   input  logic        rp3_group_toggle,
   input  logic [10:0] rp3_group_number,
@@ -65,6 +66,8 @@ module scheduler (
   end
 
   // Reference synchronizers
+  // These and the marks below take the chip reset only. A core reset must not show the register
+  // file a receiver that lost its alignment, nor give a transmitter one more mark.
   logic rp3_toggle_sync;
   logic rp3_aligned_sync;
   logic cpri_toggle_sync;
@@ -72,14 +75,14 @@ module scheduler (
 
   sync_2ff #(.WIDTH(2)) u_rp3_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (chip_rst_n),
     .d     ({rp3_rx_aligned, rp3_group_toggle}),
     .q     ({rp3_aligned_sync, rp3_toggle_sync})
   );
 
   sync_2ff #(.WIDTH(2)) u_cpri_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (chip_rst_n),
     .d     ({cpri_rx_sync, cpri_hf_toggle}),
     .q     ({cpri_sync_sync, cpri_toggle_sync})
   );
@@ -135,7 +138,6 @@ module scheduler (
       dl_cycle <= '0;
       dl_w     <= '0;
       dl_hfn   <= '0;
-      dl_bfn   <= '0;
     end else if (dl_reload) begin
       dl_cycle <= 6'(DL_LOAD_CYCLE);
       dl_w     <= dl_expect_pos[7:0];
@@ -147,7 +149,6 @@ module scheduler (
         if (dl_w == 8'd255) begin
           if (dl_hfn == 8'd149) begin
             dl_hfn <= '0;
-            dl_bfn <= dl_bfn + 12'd1;
           end else begin
             dl_hfn <= dl_hfn + 8'd1;
           end
@@ -158,22 +159,42 @@ module scheduler (
     end
   end
 
+  // BFN runs on across a core reset, so that the transmitter's next mark finds the same BFN.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      dl_bfn <= '0;
+    end else if (!dl_reload && started && dl_cycle == 6'd35 && dl_w == 8'd255 && dl_hfn == 8'd149) begin
+      dl_bfn <= dl_bfn + 12'd1;
+    end
+  end
+
   // Downlink mark
   // HFN and BFN are loaded 25 cycles ahead of the toggle. A reload in between disarms the mark,
   // because the held values may no longer belong to the next hyperframe.
   logic dl_mark_armed;
+  logic dl_mark_load;
+  logic dl_mark_fire;
+
+  assign dl_mark_load = !dl_reload && started && dl_w == 8'd255 && dl_cycle == 6'd10;
+  assign dl_mark_fire = !dl_reload && started && dl_w == 8'd255 && dl_cycle == 6'd35 && dl_mark_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dl_mark_armed  <= 1'b0;
+      dl_mark_armed <= 1'b0;
+    end else if (dl_reload || dl_mark_fire) begin
+      dl_mark_armed <= 1'b0;
+    end else if (dl_mark_load) begin
+      dl_mark_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       dl_mark_toggle <= 1'b0;
       dl_mark_hfn    <= '0;
       dl_mark_bfn    <= '0;
-    end else if (dl_reload) begin
-      dl_mark_armed <= 1'b0;
-    end else if (started && dl_w == 8'd255) begin
-      if (dl_cycle == 6'd10) begin
-        dl_mark_armed <= 1'b1;
+    end else begin
+      if (dl_mark_load) begin
         if (dl_hfn == 8'd149) begin
           dl_mark_hfn <= '0;
           dl_mark_bfn <= dl_bfn + 12'd1;
@@ -182,8 +203,7 @@ module scheduler (
           dl_mark_bfn <= dl_bfn;
         end
       end
-      if (dl_cycle == 6'd35 && dl_mark_armed) begin
-        dl_mark_armed  <= 1'b0;
+      if (dl_mark_fire) begin
         dl_mark_toggle <= ~dl_mark_toggle;
       end
     end
@@ -354,27 +374,43 @@ module scheduler (
   logic [5:0]  mark_nibble_sum;
   logic [1:0]  mark_step;
   logic        ul_mark_armed;
+  logic        ul_mark_load;
+  logic        ul_mark_fire;
+
+  assign ul_mark_load = !ul_reload && mark_step[1]
+                     && (mark_nibble_sum == 6'd0 || mark_nibble_sum == 6'd5
+                         || mark_nibble_sum == 6'd10 || mark_nibble_sum == 6'd15
+                         || mark_nibble_sum == 6'd20 || mark_nibble_sum == 6'd25
+                         || mark_nibble_sum == 6'd30 || mark_nibble_sum == 6'd35);
+  assign ul_mark_fire = !ul_reload && started && ul_cycle == 10'd719 && ul_mark_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark_step      <= '0;
-      ul_mark_armed  <= 1'b0;
-      ul_mark_toggle <= 1'b0;
-      ul_mark_group  <= '0;
+      mark_step     <= '0;
+      ul_mark_armed <= 1'b0;
     end else if (ul_reload) begin
       mark_step     <= '0;
       ul_mark_armed <= 1'b0;
     end else begin
       mark_step <= {mark_step[0], started && ul_cycle == 10'd700};
-      if (mark_step[1] && (mark_nibble_sum == 6'd0 || mark_nibble_sum == 6'd5
-                           || mark_nibble_sum == 6'd10 || mark_nibble_sum == 6'd15
-                           || mark_nibble_sum == 6'd20 || mark_nibble_sum == 6'd25
-                           || mark_nibble_sum == 6'd30 || mark_nibble_sum == 6'd35)) begin
+      if (ul_mark_load) begin
         ul_mark_armed <= 1'b1;
+      end
+      if (ul_mark_fire) begin
+        ul_mark_armed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      ul_mark_toggle <= 1'b0;
+      ul_mark_group  <= '0;
+    end else begin
+      if (ul_mark_load) begin
         ul_mark_group <= mark_next_group;
       end
-      if (started && ul_cycle == 10'd719 && ul_mark_armed) begin
-        ul_mark_armed  <= 1'b0;
+      if (ul_mark_fire) begin
         ul_mark_toggle <= ~ul_mark_toggle;
       end
     end

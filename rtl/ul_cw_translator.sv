@@ -9,6 +9,7 @@
 module ul_cw_translator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,
   input  logic         rx_hf_strobe,
   input  logic         rx_sync,
   input  logic [5:0]   cfg_cw_pointer,
@@ -32,10 +33,12 @@ module ul_cw_translator (
   localparam int QUEUE_DEPTH = 4;
 
   // clear after reset
+  // Only the chip reset clears the buffer. After a core reset the line domain is still using it,
+  // and a clear would meet its accesses on the same entry.
   logic [8:0] clear_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       clear_count <= 9'd0;
       clear_done <= 1'b0;
     end else begin

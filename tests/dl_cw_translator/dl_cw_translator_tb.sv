@@ -27,7 +27,7 @@ module dl_cw_translator_tb;
   logic         ev_dl_cw_drop;
 
   dl_cw_translator dut (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .chip_rst_n(rst_n),
     .cw_msg_valid(cw_msg_valid), .cw_msg_timing(cw_msg_timing),
     .cw_msg_timestamp(cw_msg_timestamp), .cw_msg_payload(cw_msg_payload),
     .sched_dl_pos(sched_pos), .sched_dl_cycle(sched_cycle), .sched_dl_locked(locked),

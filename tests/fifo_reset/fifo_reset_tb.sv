@@ -1,4 +1,4 @@
-// Unit test of the line FIFO resets behind SOFT_RESET, counted in clock edges from the SPI write
+// Unit test of the line FIFO resets behind SOFT_RESET, the CORE bit included, counted in clock edges from the SPI write
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -23,12 +23,14 @@ module fifo_reset_tb;
   logic [6:0]   reg_addr;
   logic [15:0]  reg_wdata;
   logic [15:0]  reg_rdata;
-  logic [3:0]   cfg_soft_reset;
+  logic [4:0]   cfg_soft_reset;
   logic         core_rst_n;
+  logic         core_path_rst_n;
   logic         rp3_rx_rst_n;
   logic         cpri_tx_rst_n;
   logic         cpri_rx_rst_n;
   logic         rp3_tx_rst_n;
+  logic [3:0]   fifo_line_rst_n;
   logic [3:0]   fifo_core_rst_n;
   int           errors = 0;
 
@@ -62,10 +64,10 @@ module fifo_reset_tb;
   reset_ctrl u_reset_ctrl (
     .rst_n(rst_n), .test_mode(1'b0), .core_clk(core_clk),
     .rp3_rx_clk(rp3_rx_clk), .cpri_tx_clk(cpri_tx_clk), .cpri_rx_clk(cpri_rx_clk), .rp3_tx_clk(rp3_tx_clk),
-    .soft_reset(cfg_soft_reset), .core_rst_n(core_rst_n),
+    .soft_reset(cfg_soft_reset), .core_rst_n(core_rst_n), .core_path_rst_n(core_path_rst_n),
     .rp3_rx_rst_n(rp3_rx_rst_n), .cpri_tx_rst_n(cpri_tx_rst_n), .cpri_rx_rst_n(cpri_rx_rst_n), .rp3_tx_rst_n(rp3_tx_rst_n),
     .rp3_rx_chip_rst_n(), .cpri_tx_chip_rst_n(), .cpri_rx_chip_rst_n(), .rp3_tx_chip_rst_n(),
-    .fifo_core_rst_n(fifo_core_rst_n)
+    .fifo_line_rst_n(fifo_line_rst_n), .fifo_core_rst_n(fifo_core_rst_n)
   );
 
   // a receive FIFO, read by the core, and a transmit FIFO, written by the core
@@ -79,13 +81,13 @@ module fifo_reset_tb;
   logic [7:0]  tx_data;
 
   line_fifo #(.WIDTH(8), .DEPTH(6)) u_rx_fifo (
-    .wr_clk(rp3_rx_clk), .wr_rst_n(rp3_rx_rst_n), .wr_en(rx_wr_en), .wr_data(8'hA5), .wr_full(rx_full),
+    .wr_clk(rp3_rx_clk), .wr_rst_n(fifo_line_rst_n[0]), .wr_en(rx_wr_en), .wr_data(8'hA5), .wr_full(rx_full),
     .rd_clk(core_clk), .rd_rst_n(fifo_core_rst_n[0]), .rd_en(1'b0), .rd_data(rx_data), .rd_empty(rx_empty)
   );
 
   line_fifo #(.WIDTH(8), .DEPTH(6)) u_tx_fifo (
     .wr_clk(core_clk), .wr_rst_n(fifo_core_rst_n[1]), .wr_en(tx_wr_en), .wr_data(8'h5A), .wr_full(tx_full),
-    .rd_clk(cpri_tx_clk), .rd_rst_n(cpri_tx_rst_n), .rd_en(1'b0), .rd_data(tx_data), .rd_empty(tx_empty)
+    .rd_clk(cpri_tx_clk), .rd_rst_n(fifo_line_rst_n[1]), .rd_en(1'b0), .rd_data(tx_data), .rd_empty(tx_empty)
   );
 
   // edge counters
@@ -220,6 +222,82 @@ module fifo_reset_tb;
     repeat (40) @(posedge core_clk);
   endtask
 
+  // CORE: the core datapath and every FIFO's core side enter reset at core edge 2, each line side at
+  // once after it, and the line domains stay out of reset. The datapath leaves reset at edge C, the
+  // fourth core edge of the clearing write, and each core side at the third core edge after its
+  // line side's first edge out of reset, or at C + 3 if that is later.
+  int edge_of_path_release;
+  int line_edge_first [4];
+  int core_edge_of_fifo [4];
+  bit line_released_seen [4];
+
+  for (genvar line = 0; line < 4; line++) begin : g_release
+    always @(posedge fifo_line_rst_n[line]) line_released_seen[line] = 1'b1;
+    always @(posedge line_clk[line]) begin
+      if (line_released_seen[line]) begin
+        line_edge_first[line] = core_edges;
+        line_released_seen[line] = 1'b0;
+      end
+    end
+    always @(posedge fifo_core_rst_n[line]) core_edge_of_fifo[line] = core_edges;
+  end
+
+  task automatic core_set_and_clear(input real fraction);
+    real rise24;
+
+    @(negedge rp3_rx_clk);
+    rx_wr_en = 1'b1;
+    repeat (2) @(negedge rp3_rx_clk);
+    rx_wr_en = 1'b0;
+    @(negedge core_clk);
+    tx_wr_en = 1'b1;
+    repeat (2) @(negedge core_clk);
+    tx_wr_en = 1'b0;
+    repeat (20) @(posedge core_clk);
+    check(!rx_empty && !tx_empty, "words not seen across the FIFOs before the core reset");
+
+    rise24 = 0.9 + ($floor(($realtime + 2500.0 - 0.9) / CORE_PERIOD) + 1.0) * CORE_PERIOD - fraction * CORE_PERIOD;
+    fork
+      spi_write(3, 16'h0010, rise24);
+      begin
+        wait ($realtime >= rise24);
+        edges_at_write = core_edges;
+        @(cfg_soft_reset);
+        edge_of_bit = core_edges - edges_at_write - 1;
+        #0.1;
+        check(core_path_rst_n == 1'b0, "core datapath not in reset when CORE rises");
+        check(fifo_core_rst_n == 4'h0, $sformatf("core sides %b not all in reset when CORE rises", fifo_core_rst_n));
+        check(fifo_line_rst_n == 4'h0, $sformatf("line sides %b not all in reset when CORE rises", fifo_line_rst_n));
+        check(line_rst_n == 4'hF && core_rst_n, "a line domain or the register file reset by CORE");
+        check(rx_empty && tx_empty, "FIFOs not empty at once after CORE rises");
+      end
+    join
+    check(edge_of_bit == 2, $sformatf("CORE changes at core edge %0d, not 2", edge_of_bit));
+    repeat (40) @(posedge core_clk);
+
+    rise24 = 0.9 + ($floor(($realtime + 2500.0 - 0.9) / CORE_PERIOD) + 1.0) * CORE_PERIOD - fraction * CORE_PERIOD;
+    fork
+      spi_write(3, 16'h0000, rise24);
+      begin
+        wait ($realtime >= rise24);
+        edges_at_write = core_edges;
+        @(posedge core_path_rst_n);
+        edge_of_path_release = core_edges - edges_at_write - 1;
+      end
+    join
+    check(edge_of_path_release == 4, $sformatf("core datapath leaves reset at core edge %0d, not C = 4", edge_of_path_release));
+    for (int line = 0; line < 4; line++) begin
+      int expected;
+      expected = line_edge_first[line] + 3;
+      if (expected < edges_at_write + 1 + 4 + 3) expected = edges_at_write + 1 + 4 + 3;
+      check(core_edge_of_fifo[line] == expected,
+            $sformatf("core side %0d leaves reset at core edge %0d of the write, not %0d", line,
+                      core_edge_of_fifo[line] - edges_at_write - 1, expected - edges_at_write - 1));
+    end
+    check(rx_empty && tx_empty, "FIFOs not empty after the core reset");
+    repeat (40) @(posedge core_clk);
+  endtask
+
   initial begin
     #50.3;
     rst_n = 1'b1;
@@ -228,6 +306,8 @@ module fifo_reset_tb;
     for (int line = 0; line < 4; line++)
       for (int k = 0; k < 3; k++)
         set_and_clear(line, 0.2 + 0.3 * k);
+    for (int k = 0; k < 3; k++)
+      core_set_and_clear(0.2 + 0.3 * k);
     if (errors == 0) $display("fifo_reset_tb PASS");
     else $display("fifo_reset_tb FAIL, %0d errors", errors);
     $finish;

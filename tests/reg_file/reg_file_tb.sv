@@ -18,7 +18,7 @@ module reg_file_tb;
   logic         cfg_dl_enable;
   logic         cfg_ul_enable;
   logic [7:0]   cfg_carrier_enable;
-  logic [3:0]   cfg_soft_reset;
+  logic [4:0]   cfg_soft_reset;
   logic [7:0]   cfg_dl_offset;
   logic [7:0]   cfg_ul_offset;
   logic [5:0]   cfg_cw_pointer;

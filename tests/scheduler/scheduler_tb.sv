@@ -41,7 +41,7 @@ module scheduler_tb;
   logic        ev_dl_relock;
   logic        ev_ul_relock;
 
-  scheduler dut (.clk(core_clk), .*);
+  scheduler dut (.clk(core_clk), .chip_rst_n(rst_n), .*);
 
   int errors = 0;
   task automatic fail(input string text);

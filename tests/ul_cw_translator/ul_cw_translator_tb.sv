@@ -58,7 +58,7 @@ module ul_cw_translator_tb;
   );
 
   ul_cw_translator dut (
-    .clk(core_clk), .rst_n(rst_n), .rx_hf_strobe(rx_hf_strobe), .rx_sync(rx_sync),
+    .clk(core_clk), .rst_n(rst_n), .chip_rst_n(rst_n), .rx_hf_strobe(rx_hf_strobe), .rx_sync(rx_sync),
     .cfg_cw_pointer(6'd0),
     .cwbuf_enable(cwbuf_enable), .cwbuf_write(cwbuf_write), .cwbuf_read(cwbuf_read),
     .cwbuf_addr(cwbuf_addr), .cwbuf_wdata(cwbuf_wdata), .cwbuf_rdata(cwbuf_rdata),
