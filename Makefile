@@ -26,7 +26,7 @@ GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTE
 ECO_SETTINGS = ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ANTENNA_BUFFER ANTENNA_BUFFER_ROUNDS
 ROUTE_SETTINGS = ROUTE_THREADS FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS ANTENNA_MARGIN
 PLACE_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR CAP_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CAPTURE_PORTS CAPTURE_INSET \
-                 GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS
+                 GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL CELL_PAD_DETAIL REPORT_PATHS SPARE_GRID SPARE_DISTANCE SPARE_CELLS
 
 export DESIGN PLATFORM_DIR KIT_DIR SRAMS LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES LINE_FIFO_DEPTH SYNTH_NETLIST
 export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
@@ -65,7 +65,7 @@ global_place: pdn
 
 place: global_place
 	$(STAGE) place --outputs $(BUILD)/5_place.odb $(REPORTS)/5_place.png \
-	  --inputs $(BUILD)/4_global_place.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/place.tcl flow/boxes.tcl flow/gating_report.tcl flow/picture.py \
+	  --inputs $(BUILD)/4_global_place.odb $(SDC_FILE) flow/supplies.tcl flow/load.tcl flow/place.tcl flow/spares.tcl flow/boxes.tcl flow/gating_report.tcl flow/picture.py \
 	  --settings $(PLACE_SETTINGS) -- sh -c '\
 	  INPUT=$(BUILD)/4_global_place.odb OUTPUT=$(BUILD)/5_place.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
 	    $(OPENROAD) flow/place.tcl && \
@@ -120,7 +120,7 @@ clock-report: grt
 ci-flow: global_place
 	status=0; \
 	INPUT=$(BUILD)/4_global_place.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/ci_checks.tcl || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb flow/flow.mk || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb flow/flow.mk --before-spares || status=1; \
 	exit $$status
 
 check-floorplan:
@@ -272,7 +272,9 @@ signoff: gds
 	done; \
 	exit $$status
 
+# The spare groups' reach must also fail against a distance that the grid cannot meet.
 check-floorplan-final: gds
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk --spare-distance 200,farther than 200 um)
 
 include flow/handoff.mk

@@ -966,6 +966,33 @@ flops need no such step, because the five delay cells of each output pin are
 placed at the pad and pull their flop there. The farthest of them stood 223 um
 (RP3) and 319 um (CPRI) from its pad in the same run.
 
+Spare cells
+~~~~~~~~~~~
+
+The part ships as a bare die, so a logic fix after tape-out must be made in
+the metal layers alone. For that the core carries 49 spare groups on a 7 by 7
+grid, placed after global placement by ``flow/spares.tcl``. They serve no
+function until a fix connects them. Each group holds what a small fix needs:
+two NAND2, two NOR2, two inverters, a buffer, an AOI21, an XOR2, a 2:1 mux and
+two flops with asynchronous reset (``sg13g2_dfrbp_1``), with three low and one
+high tie cell that tie every input. The flops have their clocks tied low, so
+they are in no clock tree and no scan chain, and a fix joins one to any clock
+domain by a connection to the nearest leaf of that tree. A group is 16 cells
+and 225 um2, and the 784 cells take about 1.1% of the standard-cell area.
+
+The grid follows from the wire that a fix can afford. A fix runs from the
+logic to a group and back, so a group within 250 um of every row bounds the
+detour at about 500 um. At slow that is about 0.4 kohm and 78 fF behind an x1
+gate, about 0.5 ns or 7% of the core period, which leaves most near-critical
+core paths fixable and every line-clock path. Seven groups a side is the
+coarsest grid within 250 um. The script finds free rows near each grid point
+by query and keeps the groups off the SRAMs, their halos and the capture
+flops. Every spare cell and tie net is ``dont_touch``, so repair, the tree
+builder and the ECO leave them alone, and the hold share leaves them out.
+``scripts/check_floorplan.py`` holds the count, the contents, the ties and the
+250 um reach on the final database, and a metal-only fix must clear the
+``dont_touch`` mark of the cells that it uses first.
+
 Power
 -----
 

@@ -73,6 +73,14 @@ GPL_ROUTABILITY_DRIVEN = 1
 CELL_PAD_GLOBAL = 1
 CELL_PAD_DETAIL = 0
 REPORT_PATHS = 20
+# Spare groups for metal-only fixes, SPARE_GRID by SPARE_GRID over the core. A fix routes to a group
+# and back, so SPARE_DISTANCE (um, Manhattan, from any row to a group) bounds half its detour: at slow,
+# 500 um of wire (0.4 kohm, 78 fF) behind an x1 spare and on the tapped net costs about 0.5 ns, 7% of
+# the core period. Seven is the coarsest grid within that distance, and costs 1.1% of the cell area.
+SPARE_GRID = 7
+SPARE_DISTANCE = 250
+SPARE_CELLS = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 \
+              sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_dfrbp_1 sg13g2_dfrbp_1
 
 # clock tree and repair after it
 CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8

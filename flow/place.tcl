@@ -13,6 +13,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# spare groups
+# They come after the tie repair, which would give every spare input a tie cell of its own.
+source flow/spares.tcl
+
 # legal placement
 set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
 detailed_placement

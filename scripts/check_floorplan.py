@@ -1,9 +1,12 @@
 """Hold the floorplan, the placed design and the flow settings to the floorplan and scan targets.
 
-openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb flow/flow.mk
+openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb flow/flow.mk [--spare-distance UM | --before-spares]
 """
+import argparse
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import odb
@@ -31,6 +34,11 @@ SUPPLIES = {"west": {"VDD", "VSS", "IOVDD", "IOVSS"}, "south": {"VDD", "VSS", "I
 SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
                   "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
 LINE_CLOCKS = {"rp3_rx_clk": "rp3_rx_", "rp3_tx_clk": "rp3_tx_", "cpri_rx_clk": "cpri_rx_", "cpri_tx_clk": "cpri_tx_"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\d+|tielo\d+|tiehi\d+)$")
+SPARE_HIGH_PINS = ("RESET_B", "SET_B")
+SAMPLE_PITCH = 10.0
+# the kit's default fanout limit
+TIE_FANOUT = 8
 
 failures = []
 
@@ -82,20 +90,131 @@ def clean(name):
     return name.replace("\\", "")
 
 
+def spare_inputs(master):
+    return [mterm for mterm in master.getMTerms()
+            if mterm.getSigType() in ("SIGNAL", "CLOCK") and mterm.getIoType() == "INPUT"]
+
+
+def check_spares(block, settings, distance):
+    """Spare groups: one on each tile of the planned grid, as planned, tied, open and within reach of every row."""
+    cells = settings["SPARE_CELLS"].split()
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    columns = rows = int(settings["SPARE_GRID"])
+    masters = [block.getDb().findMaster(name) for name in cells]
+    if not check(None not in masters, f"SPARE_CELLS names a cell that the kit lacks: {cells}"):
+        return
+    high = sum(1 for master in masters for mterm in spare_inputs(master) if mterm.getName() in SPARE_HIGH_PINS)
+    low = sum(len(spare_inputs(master)) for master in masters) - high
+    ties = Counter({"sg13g2_tielo": math.ceil(low / TIE_FANOUT), "sg13g2_tiehi": math.ceil(high / TIE_FANOUT)})
+
+    # groups by name
+    groups = {}
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(inst.getName())
+        if check(match is not None, f"{inst.getName()} is named like a spare but fits no group"):
+            groups.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = inst
+    check(set(groups) == {(column, row) for column in range(columns) for row in range(rows)},
+          f"{len(groups)} spare groups, planned {columns} by {rows}")
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    centres = []
+    for (column, row), members in sorted(groups.items()):
+        group = f"spare_{column}_{row}"
+        logic = [members[label] for label in sorted((label for label in members if label.isdigit()), key=int)]
+        held = [inst.getMaster().getName() for inst in logic]
+        check(held == cells, f"{group} holds {held}, not SPARE_CELLS")
+        found = Counter(inst.getMaster().getName() for label, inst in members.items() if not label.isdigit())
+        check(found == ties, f"{group} has tie cells {dict(found)}, planned {dict(ties)}")
+        for inst in members.values():
+            check(inst.isPlaced(), f"{inst.getName()} is not placed")
+            check(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            box = inst.getBBox()
+            for macro in macros:
+                halo = macro.getHalo()
+                around = macro.getBBox()
+                check(box.xMax() <= around.xMin() - halo.xMin() or box.xMin() >= around.xMax() + halo.xMax()
+                      or box.yMax() <= around.yMin() - halo.yMin() or box.yMin() >= around.yMax() + halo.yMax(),
+                      f"{inst.getName()} is in the halo of {clean(macro.getName())}")
+        # inputs on the group's own tie cells, outputs open
+        for inst in logic:
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = iterm.getNet()
+                if mterm.getIoType() == "OUTPUT":
+                    check(net is None or len(net.getITerms()) == 1 and not net.getBTerms(),
+                          f"{inst.getName()}/{mterm.getName()} drives a load")
+                    continue
+                level = "sg13g2_tiehi" if mterm.getName() in SPARE_HIGH_PINS else "sg13g2_tielo"
+                driver = net.getFirstOutput() if net is not None else None
+                check(driver is not None and driver.getInst().getMaster().getName() == level
+                      and driver.getInst().getName().startswith(group + "_tie"),
+                      f"{inst.getName()}/{mterm.getName()} is not tied by a {level} of {group}")
+        for label, inst in members.items():
+            if label.isdigit():
+                continue
+            net = inst.findITerm("L_LO" if label.startswith("tielo") else "L_HI").getNet()
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net is not None else []
+            check(0 < len(loads) <= TIE_FANOUT and not net.getBTerms() and net.isDoNotTouch()
+                  and all(iterm.getInst().getName().startswith(group + "_") for iterm in loads),
+                  f"{inst.getName()} does not drive 1 to {TIE_FANOUT} pins of its own group alone, on a dont_touch net")
+        boxes = [inst.getBBox() for inst in members.values()]
+        centres.append(((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2 / dbu,
+                        (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2 / dbu))
+    if not centres:
+        return
+
+    # reach: every point on the rows, sampled on a grid, within the distance of a group (Manhattan)
+    levels = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        levels.setdefault((box.yMin(), box.yMax()), []).append((box.xMin() / dbu, box.xMax() / dbu))
+    bands = sorted((low / dbu, high / dbu, spans) for (low, high), spans in levels.items())
+    xs = [core.xMin() / dbu + SAMPLE_PITCH * step for step in range(int(core.dx() / dbu // SAMPLE_PITCH) + 1)] + [core.xMax() / dbu]
+    ys = [core.yMin() / dbu + SAMPLE_PITCH * step for step in range(int(core.dy() / dbu // SAMPLE_PITCH) + 1)] + [core.yMax() / dbu]
+    worst = (0.0, None)
+    samples = 0
+    for y in ys:
+        spans = [span for low, high, found in bands if low <= y <= high for span in found]
+        for x in xs:
+            if not any(start <= x <= end for start, end in spans):
+                continue
+            samples += 1
+            nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if nearest > worst[0]:
+                worst = (nearest, (x, y))
+    check(samples > 0, "no sample point lies on a row")
+    count = sum(len(members) for members in groups.values())
+    print(f"spares: {len(groups)} groups on a {columns} by {rows} grid, {count} cells; {samples} points on the rows, "
+          f"the farthest {worst[0]:.0f} um from a group (Manhattan) at {worst[1]}, limit {distance:g} um")
+    check(worst[0] <= distance,
+          f"the rows at {worst[1]} are {worst[0]:.0f} um from the nearest spare group, farther than {distance:g} um")
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__.strip())
-    for path in sys.argv[1:]:
+    parser = argparse.ArgumentParser(usage=__doc__.strip())
+    parser.add_argument("floorplan")
+    parser.add_argument("placed")
+    parser.add_argument("settings")
+    reach = parser.add_mutually_exclusive_group()
+    reach.add_argument("--spare-distance", type=float, help="reach of the spare groups in um (default: SPARE_DISTANCE)")
+    reach.add_argument("--before-spares", action="store_true", help="the database predates the spare groups and must hold none")
+    args = parser.parse_args()
+    for path in (args.floorplan, args.placed, args.settings):
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: {path} is missing")
-    floorplan = load(sys.argv[1])
-    block = load(sys.argv[2])
-    settings = settings_of(sys.argv[3])
+    floorplan = load(args.floorplan)
+    block = load(args.placed)
+    settings = settings_of(args.settings)
 
     # settings
-    for name in ("DIE_SIDE", "MACRO_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
-        if not check(name in settings, f"flow.mk lacks {name}"):
-            return
+    for name in ("DIE_SIDE", "MACRO_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+                 "SPARE_GRID", "SPARE_DISTANCE", "SPARE_CELLS"):
+        if name not in settings:
+            sys.exit(f"check_floorplan: FAIL flow.mk lacks {name}")
     check(float(settings["DIE_SIDE"]) == DIE_SIDE, f"DIE_SIDE is {settings['DIE_SIDE']}, not {DIE_SIDE}")
     check(float(settings["MACRO_HALO"]) >= HALO, f"MACRO_HALO {settings['MACRO_HALO']} is under {HALO}")
     check(float(settings["CHANNEL_SHARED"]) >= SHARED_CHANNEL, f"CHANNEL_SHARED {settings['CHANNEL_SHARED']} is under {SHARED_CHANNEL}")
@@ -366,6 +485,15 @@ def main():
     check(stitched == len(flops), f"{len(flops) - stitched} scan flops on no chain")
     check(lockups >= CHAINS, f"{lockups} lockup latches, but each chain crosses clock domains")
     print(f"{len(flops)} scan flops, {lockups} lockup latches")
+
+    # spare groups
+    if args.before_spares:
+        spares = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_"))
+        check(spares == 0, f"{spares} spare cells in a database said to predate them")
+        print("spares: none expected, the database predates them")
+    else:
+        distance = args.spare_distance if args.spare_distance is not None else float(settings["SPARE_DISTANCE"])
+        check_spares(block, settings, distance)
 
     for message in dict.fromkeys(failures):
         repeats = failures.count(message)

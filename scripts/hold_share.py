@@ -13,6 +13,8 @@ from pathlib import Path
 # Standard cells by master type. Fill and decap (CORE_SPACER), taps, endcaps, pads, macros,
 # covers and rings are left out.
 STANDARD_CELL_TYPES = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL", "CORE_FEEDTHRU")
+# The spare groups for metal-only fixes are left out too, so that they do not dilute the share.
+SPARE_PREFIX = "spare_"
 
 CLOCKS = ("core_clk", "rp3_rx_clk", "cpri_rx_clk", "rp3_tx_clk", "cpri_tx_clk")
 RECEIVE_PORTS = {"rp3_rx_": "rp3_rx_clk", "cpri_rx_": "cpri_rx_clk"}
@@ -376,6 +378,11 @@ def main():
             if is_hold:
                 misplaced.append(name)
             continue
+        if name.startswith(SPARE_PREFIX):
+            excluded["spare cells"] += 1
+            if is_hold:
+                misplaced.append(name)
+            continue
         cell_area += area
         cell_count += 1
         if chain:
@@ -388,7 +395,7 @@ def main():
     if cell_count == 0:
         fail(f"{args.database} has no standard cells")
     if misplaced:
-        fail(f"{len(misplaced)} instances named as hold cells are not standard cells, such as {misplaced[0]}")
+        fail(f"{len(misplaced)} instances named as hold cells are not standard cells or are spares, such as {misplaced[0]}")
     # Hold repair always leaves some cells in this design, so none at all means that the
     # prefixes do not match the names of the flow that built the database.
     if not any(not is_chain for _, _, is_chain in hold_cells):
