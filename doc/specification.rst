@@ -978,7 +978,7 @@ two flops with asynchronous reset (``sg13g2_dfrbp_1``), with three low and one
 high tie cell that tie every input. The flops have their clocks tied low, so
 they are in no clock tree and no scan chain, and a fix joins one to any clock
 domain by a connection to the nearest leaf of that tree. A group is 16 cells
-and 225 um2, and the 784 cells take about 1.1% of the standard-cell area.
+and 225 um2, and the 784 cells take about 1% of the standard-cell area.
 
 The grid follows from the wire that a fix can afford. A fix runs from the
 logic to a group and back, so a group within 250 um of every row bounds the

@@ -260,6 +260,7 @@ def main():
     lines += ["", "Hold cells by class", ""]
     lines.append(f"ECO stage's input: {share['routed'] or 'none, the database predates the ECO stage'}")
     lines.append(f"standard cells: {share['cell_count']} cells, {share['cell_area']:.0f} um2")
+    lines.append(f"spare cells, left out of the share: {share['spare_count']} cells, {share['spare_area']:.0f} um2")
     lines.append(f"{'class':44} {'cells':>6} {'area_um2':>9} {'share':>7}")
     for kind, figures in share["classes"].items():
         lines.append(f"{figures['title']:44} {figures['cells']:6d} {figures['area']:9.0f} {figures['share']:6.2f}%")

@@ -363,6 +363,7 @@ def main():
     cell_area = 0.0
     cell_count = 0
     excluded = Counter()
+    spare_area = 0.0
     misplaced = []
     unexplained = []
     hold_cells = []
@@ -380,6 +381,7 @@ def main():
             continue
         if name.startswith(SPARE_PREFIX):
             excluded["spare cells"] += 1
+            spare_area += area
             if is_hold:
                 misplaced.append(name)
             continue
@@ -442,6 +444,8 @@ def main():
     print(f"ECO stage: {'cells not in ' + routed if routed else 'none, the database predates it'}")
     print(f"standard cells: {cell_count} cells, {cell_area:.0f} um2")
     print("left out: " + ", ".join(f"{kind} {number}" for kind, number in sorted(excluded.items())))
+    print(f"spare cells: {excluded['spare cells']} cells, {spare_area:.0f} um2, "
+          f"{100 * spare_area / (cell_area + spare_area):.2f}% of the standard cells with them")
     print(f"\n{'class':42} {'cells':>6} {'area_um2':>9} {'share':>7}")
     failures = []
     for kind, title in CLASSES.items():
@@ -469,6 +473,8 @@ def main():
             "routed": routed,
             "cell_count": cell_count,
             "cell_area": cell_area,
+            "spare_count": excluded["spare cells"],
+            "spare_area": spare_area,
             "limit": args.limit,
             "classes": {kind: {"title": title, "cells": count[kind], "area": area_by_class[kind],
                                "share": 100 * area_by_class[kind] / cell_area} for kind, title in CLASSES.items()},
