@@ -896,10 +896,12 @@ from core edge 2 until its first frame starts as in the table.
      - its first reference event after the start; the transmitters' next
        marks follow within one hyperframe (CPRI) or five groups (RP3)
 
-The configuration port is not reset, so an SPI transaction may run across
-core edges 2 and *C*, or start at *C*. A message or basic frame that the core
-takes at core edge 2 or earlier is used, and the rest are lost. A
-transmitter's request that the core answers while the core side of its
+The configuration port is not reset, so the write that sets or clears
+``CORE`` completes, and the next transaction is served as soon as the port's
+own timing allows one (``spi_cs_n`` can fall again about 27 core cycles after
+*C*). Nothing received before core edge 2 survives the reset: every message
+or basic frame that the core has not finished by then is lost, and the
+samples already stored are cleared after the release. A transmitter's request that the core answers while the core side of its
 transmit FIFO is still in reset is lost like any other word written then,
 and its position is sent as zero I/Q or an empty message.
 
