@@ -1,5 +1,6 @@
 # Last repair on the routed database, on extracted parasitics
-# The stage repairs only what fails on the extracted routes, routes and extracts what it changed, and
+# The stage repairs only what falls below its margins on the extracted routes (setup SETUP_SLACK_MARGIN,
+# hold ECO_HOLD_MARGIN), routes and extracts what it changed, and
 # stops with an error rather than write a database with any figure worse than the one it started from.
 source flow/load.tcl
 source flow/sram_hold.tcl
@@ -166,9 +167,9 @@ set before [figures]
 utl::teeFileBegin $::env(REPORTS)/10_eco.txt
 print_figures "before the repair" $before
 source flow/gating_report.tcl
-set repair_setup [expr {[dict get $before setup] < 0}]
-set repair_hold [expr {[dict get $before hold] < 0}]
-set repair_shift_hold [expr {[dict get $before shift_hold] < 0}]
+set repair_setup [expr {[dict get $before setup] < $::env(SETUP_SLACK_MARGIN)}]
+set repair_hold [expr {[dict get $before hold] < $::env(ECO_HOLD_MARGIN)}]
+set repair_shift_hold [expr {[dict get $before shift_hold] < $::env(ECO_HOLD_MARGIN)}]
 set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 utl::teeFileEnd
 

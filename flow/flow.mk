@@ -121,7 +121,10 @@ DETAILED_ROUTE_END_ITERATION = 64
 ANTENNA_ROUNDS = 3
 
 # last repair on the routed database
-ECO_HOLD_MARGIN = 0.03
+# The routed database of the first release 1.2 run read -0.036 ns of hold at fast on downlink SRAM data
+# inputs, and a repair to 0.03 ns left hold exactly at the 0.03 ns that the release keeps as its floor.
+# The repair aims at 0.05 ns, so that the routes that it adds leave hold above that floor.
+ECO_HOLD_MARGIN = 0.05
 ECO_SLEW_MARGIN = 25
 ECO_CAP_MARGIN = 25
 ANTENNA_BUFFER = sg13g2_buf_8
