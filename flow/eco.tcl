@@ -333,12 +333,16 @@ proc antenna_buffer_rounds {stage} {
     global_route -start_incremental
     foreach name $pins {
       set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        error "eco: antenna pin $name is not one pin of the design"
+      }
       set net [get_nets -of_objects $pin]
-      set wire [[$block findNet [get_full_name $net]] getWire]
+      # The database names carry no escapes, so the objects are mapped, not looked up by name.
+      set wire [[sta::sta_to_db_net $net] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net $net -load_pins $pin \
