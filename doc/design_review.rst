@@ -7,14 +7,15 @@ with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and unit tests and project scripts are named by their
 path. Sign-off checks are those of the ``signoff`` command, named by the
-check. The states come from the release 1.1 run (commit d2e65a2,
-``runs/release_5.rst``), that is its bench and mutant runs, the whole sign-off
+check. The states come from the release 1.2 run (commit d777588,
+``runs/release_6.rst``), that is its bench and mutant runs, the whole sign-off
 run and the project's scripts that ``make signoff`` runs on the final
-database. The states of V1 to V5 come from ``signoff run --only
+database. That run's verdict is SIGNOFF FAIL on the ``rtl`` check alone
+(README, Release 1.2), which no row below relies on. The states of V1 to V5 come from ``signoff run --only
 lock,design,bench,coverage``, the mutant check and ``make test-units`` on the
 present bench. The states of V5, V7 to V10 come
 from the sign-off bench runs ``+test=offsets`` and ``+test=reset_cpri_rx``
-on the release 1.1 RTL, and from the same runs on the release 1.0 RTL
+on the release 1.2 RTL, and from the same runs on the release 1.0 RTL
 (commit 2fc67cb) for the failures before the fix.
 
 Findings of the review
@@ -39,7 +40,7 @@ Findings of the review
        slow), same pad cell for clock and data, about 80 delay cells.
      - ``make signoff``, sign-off check ``slack``: output hold in func at
        fast and setup in func at slow on every TX pin
-     - met in the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``): output hold at fast +0.152 ns (RP3) and +0.164 ns (CPRI), setup at slow +1.623 ns and +3.002 ns (per link from ``scripts/clock_report.py``)
+     - met in the release 1.2 run (commit d777588, ``runs/release_6.rst``): output hold at fast +0.161 ns (RP3) and +0.255 ns (CPRI), setup at slow +1.658 ns and +3.090 ns (per link from ``scripts/clock_report.py``)
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -112,7 +113,7 @@ Findings of the review
        output 10 pF in shift. The cell ceiling stays at twice the estimate,
        because the depth parameter sets the real count.
      - ``make signoff``, sign-off checks ``sdc`` and ``slack``
-     - sdc passes (24 of 24) in the release 1.1 run, both modes; the 10 pF loads stand in every port timing item
+     - sdc passes (24 of 24) in the release 1.2 run, both modes; the 10 pF loads stand in every port timing item
    * - R10
      - SRAM clocks planned early spend most of the 0.6 ns skew and save no
        delay cells.
@@ -121,7 +122,7 @@ Findings of the review
        sink; one or two delay cells per SRAM input.
      - ``scripts/clock_report.py`` (``make clock-report-final``); ``make
        signoff``, sign-off check ``slack``, hold at slow and fast
-     - met in the release 1.1 run: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 1.972 to 2.335 ns at slow against the core flops' median of 2.261 ns; each SRAM port's clock less the median of its launching flops is -0.240 to 0.130 ns at slow and -0.089 to 0.061 ns at fast (hold report); hold, SRAM inputs included, met in both modes at every corner (worst +0.031 ns at fast, an SRAM data input); core skew 0.566 ns at slow against 0.6 ns. The clock report meets every limit of all five trees (*Bonobo-IWF specification*, Clock trees)
+     - met in the release 1.2 run: SRAM clock pins sit on the gate copies and stand-in levels of their flops, and arrive at 2.018 to 2.359 ns at slow against the core flops' median of 2.293 ns; each SRAM port's clock less the median of its launching flops is -0.239 to 0.082 ns at slow and -0.132 to 0.021 ns at fast (hold report); hold, SRAM inputs included, met in both modes at every corner (worst +0.033 ns at fast, an SRAM data input); core skew 0.559 ns at slow against 0.6 ns. The clock report meets every limit of all five trees (*Bonobo-IWF specification*, Clock trees)
    * - R11
      - A flop at the control-word buffer's outputs makes its read two
        ``cpri_tx`` cycles.
@@ -131,7 +132,7 @@ Findings of the review
      - ``make signoff``, sign-off check ``slack``, setup in func at slow on
        that path, no exception; ``scripts/cw_read_slack.tcl`` (``make
        cw-read-slack``)
-     - met: +8.661 ns of setup at slow on that path in the release 1.1 run, with no exception
+     - met: +8.794 ns of setup at slow on that path in the release 1.2 run, with no exception
    * - R12
      - After a resync the uplink buffer's writer can sit under 16 entries
        from the reader until the next reset.
@@ -149,14 +150,14 @@ Findings of the review
      - ``scripts/check_floorplan.py`` (``make check-floorplan``, ``make
        check-floorplan-final``); ``make signoff``, sign-off check ``slack``,
        setup in func at slow on the SRAM read paths
-     - floorplan script passes (52.8% at the floorplan); the SRAM read paths meet setup in the release 1.1 run, whose worst setup in func at slow is +0.014 ns
+     - floorplan script passes (52.8% at the floorplan); the SRAM read paths meet setup in the release 1.2 run, whose worst setup in func at slow is +0.386 ns
    * - R14
      - Chains were to be ordered by clock-tree leaf before the tree existed.
      - minor
      - Reorder the chains once the tree is built.
      - ``scripts/list_lockups.py`` (``make lockups-final``);
        ``scripts/hold_share.py`` (``make hold-share``)
-     - done in the release 1.1 run: chains reordered by leaf after the tree (2,504 of 10,985 hops change leaf, from 8,391), lockup list matches the final netlist (16 latches); hold buffers 4.02% of cell area
+     - done in the release 1.2 run: chains reordered by leaf after the tree (2,535 of 10,999 hops change leaf, from 8,471), lockup list matches the final netlist (16 latches); hold buffers 3.70% of cell area
    * - R15
      - Wrong figures for SRAM input hold, derated SRAM read and the place of
        the core-written crossing FIFO storage.
@@ -319,18 +320,18 @@ resets and the mutant survivors. They are kept here in the same form.
    * - V6
      - The requirements ask for each clock domain to be reset alone in
        mid-traffic, with an access in the first cycle after the reset ends.
-       The core domain has no reset of its own, so it cannot be reset alone
-       and no run does so.
+       The core domain had no reset of its own, so it could not be reset
+       alone and no run did so.
      - minor
-     - The four line domains are covered as below. For the core, ``rst_n``
-       is the only reset, and ``+test=reset_chip`` resets it together with
-       every line domain and starts an SPI read at the release. Open: no
-       run resets the core domain alone, and the design gives no way to.
+     - ``SOFT_RESET.CORE`` resets the core datapath alone (review C1 to C12
+       below; interface specification, Resets). ``+test=reset_chip`` resets
+       it in mid-traffic after the chip reset, with the first transfers
+       after the release at *R* + 1.
      - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
        ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
-     - passes for the line domains and the chip reset (sign-off check
-       ``bench``, release 1.1 run, commit d2e65a2, ``runs/release_5.rst``);
-       open for the core domain alone
+     - passes for every domain (release 1.2 run, commit d777588,
+       ``runs/release_6.rst``); ``+test=reset_chip`` fails on the release
+       1.1 RTL (commit d2e65a2), which has no ``CORE`` bit
    * - V7
      - A ``SOFT_RESET.CPRI_RX`` returns the receiver's hyperframe toggle to
        its reset value. When the toggle was high, the core takes that as
@@ -353,7 +354,7 @@ resets and the mutant survivors. They are kept here in the same form.
        first hyperframe in sync, with other L1 words sent after each reset;
        the toggle is high at some resets and low at others, whether it is
        counted from the chip reset or from the soft reset before)
-     - passes on the release 1.1 RTL; on the release 1.0 RTL it fails with
+     - passes on the release 1.2 RTL; on the release 1.0 RTL it fails with
        both registers at 0 at the three resets that follow an odd number
        of hyperframe starts, eight checks in all
    * - V8
@@ -386,7 +387,7 @@ resets and the mutant survivors. They are kept here in the same form.
        the span from the relock to the move can last up to five groups),
        which the interface specification does not bound and the run does not
        judge.
-     - passes on the release 1.1 RTL with one empty message (slot 1) after
+     - passes on the release 1.2 RTL with one empty message (slot 1) after
        every step; on the release 1.0 RTL it fails with four and five zero
        messages after steps of three and four (two, three and one after
        steps of one, two and five); the check was seen to fail on every
@@ -423,6 +424,147 @@ resets and the mutant survivors. They are kept here in the same form.
        cycles.
      - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``; ``tests/reset_ctrl``
      - passes
+
+Review of the core reset
+------------------------
+
+The reset of the core domain alone (``SOFT_RESET.CORE``) changes the reset
+architecture, so its plan went through a review of its own before the RTL.
+The plan was held against the requirements alone, and each case was worked
+through it edge by edge. Every finding below was fixed in the plan (interface
+specification, Resets and Reset timing; specification, Resets) or kept with its
+reason. The states come from the sign-off bench runs and ``make test-units``
+of the release 1.2 run (commit d777588, ``runs/release_6.rst``), and from
+``+test=reset_chip`` on the release 1.1 RTL for the failure before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - C1
+     - The plan named the line-side FIFO reset's raw reset wrongly, as
+       ``rst_n`` without the bits. Read that way, ``CORE`` reaches the line
+       side only through a synchronizer, two or three line cycles after core
+       edge 2. The line side of the CPRI transmit FIFO then reads words of a
+       write pointer caught in mid-reset, and a receive message written in
+       those cycles enters a FIFO whose core side is already in reset.
+     - major
+     - ``fifo_line_rst_n`` is asserted at once by ``rst_n``, the line bit or
+       ``CORE`` and released through its own synchronizer. Both pointers of
+       every FIFO are in reset from core edge 2, and a FIFO leaves reset
+       only when both bits are clear.
+     - ``tests/fifo_reset`` (both sides in reset at the bit's edge, release
+       edges), ``tests/reset_ctrl`` (a core reset released while
+       ``CPRI_RX`` is held), ``+test=reset_chip``
+     - passes
+   * - C2
+     - Receive traffic reaches the core a few cycles after *C*, while the
+       sample FIFOs are still clearing for 256 cycles. After ``rst_n`` this
+       cannot happen, since alignment takes longer, and the plan gave no
+       outcome.
+     - major
+     - Stated: a sample FIFO drops writes while it clears, so those samples
+       are sent as zero the first time round. Nothing else meets the clear.
+     - ``+test=reset_chip`` (samples after the release at their positions
+       or zero)
+     - passes
+   * - C3
+     - A relock at a new place after a core reset (``DL_OFFSET`` written
+       during it) lets the downlink writer work relative to a timing that
+       the transmitter takes only at the next mark, so its window to the
+       transmitter's reads is not kept by position alone.
+     - minor
+     - Kept. The writer writes only while the downlink is locked, so
+       nothing is written between the release and the lock. With the offset
+       unchanged the timing comes back within one core cycle, and the window
+       holds. An offset written during the reset behaves as one written
+       outside it (Lock and realignment), which the bench run
+       ``+test=offsets`` covers with the window assertion.
+     - ``+test=reset_chip`` (window assertion in every run)
+     - passes
+   * - C4
+     - The uplink reader restarts only at a sync acquisition. ``CPRI_RX``
+       stays in sync across a core reset, so the plan left no restart.
+     - major
+     - The reader's state takes the datapath reset while the scheduler's
+       sync synchronizer keeps its level, so the reader starts again at the
+       first hyperframe start after the release as after an acquisition.
+       Stated in the plan.
+     - ``+test=reset_chip`` (uplink control messages after the release)
+     - passes
+   * - C5
+     - A carrier that is off during the core reset keeps its old samples in
+       its memory, since its clock is stopped.
+     - minor
+     - Stated: turning a carrier on clears its FIFO first, as before, and
+       the scheduler's start does not wait for a carrier that is off.
+     - ``+test=workload`` (carrier turned on again)
+     - passes
+   * - C6
+     - BFN restarted from 0 in the first plan, so the first mark after the
+       reset would move the CPRI transmitter to another BFN.
+     - minor
+     - The BFN counter takes ``core_rst_n`` and runs on. It misses a step
+       only when the reset or the lock spans the end of a radio frame, and
+       the first mark then moves the transmitter as for a relock.
+     - ``+test=reset_chip`` (no move of the CPRI frame after the release)
+     - passes
+   * - C7
+     - A transmitter's soft reset released during a core reset could take
+       the core's high mark toggle as one more mark.
+     - note
+     - None needed: the transmitters' mark detectors already take the
+       synchronized level for three cycles after their own reset.
+     - ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``
+     - passes
+   * - C8
+     - Without a reference after the release, the scheduler's free-running
+       timing sends marks that move the transmitters.
+     - minor
+     - Kept and stated, as after ``rst_n``: a direction with no reference
+       runs on from position 0, and its marks align the transmitter there.
+     - stated only; no run resets the core with a receive link down
+     - kept
+   * - C9
+     - ``CORE`` and a line bit in one write: the two rules disagree on the
+       data lost, the FIFO's reset edge and the lock bits.
+     - minor
+     - Stated: ``CORE`` decides the FIFOs, the data lost and the lock bits,
+       and the line bit its status and interrupt bits.
+     - ``tests/reset_ctrl``
+     - passes
+   * - C10
+     - Edges missing from the plan: whether core edge 2 itself still takes a
+       message, the core side's release when *R* + 1 comes before *C*, when
+       the scheduler starts, the relock times.
+     - minor
+     - Given in the Reset timing table and the text below it.
+     - ``tests/fifo_reset`` (*C* and each core side's release edge),
+       ``+test=reset_chip``
+     - passes
+   * - C11
+     - The downlink control-word buffer is not cleared after a core reset,
+       so its words repeat until the core writes them again.
+     - minor
+     - Stated: the writer rewrites every vendor entry within one hyperframe
+       of the lock.
+     - ``+test=reset_chip``
+     - passes
+   * - C12
+     - Flops on the datapath reset feed flops that keep running (marks,
+       BFN, register file events) and memory write enables.
+     - note
+     - The reset is asserted from a core flop, so these are ordinary core
+       paths, timed with no exception, and the write enables are flops that
+       the reset clears.
+     - sign-off checks ``slack`` and ``crossings``
+     - passes in the release 1.2 run
 
 Resets of one domain alone
 --------------------------
@@ -469,6 +611,15 @@ release edge given in the interface specification (Reset timing).
        ``DL_OFFSET`` and ``IRQ_STATUS`` at their reset values; both
        transmitters' first bytes checked as above
    * - core alone
-     - none
-     - not possible, the core has no soft reset
-     - open
+     - ``+test=reset_chip`` (second part)
+     - ``SOFT_RESET.CORE`` set with both links full, its core edge 2 half a
+       core cycle to one and a half after an RP3 control message entered its
+       crossing FIFO; that message must be lost, and for the 20 us of the
+       reset the transmitters must send zero I/Q and empty messages in
+       frames that do not move
+     - the release edge *C* exactly in ``tests/fifo_reset`` and
+       ``tests/reset_ctrl``; in the run, an RP3 control message and a CPRI
+       basic frame entering their FIFOs at *R* + 1 must be taken (the
+       message's record is sent, the frame's samples are dropped by the
+       clear); the next SPI read (``STATUS``), then the kept registers, the
+       relock of both directions and the first samples at their positions

@@ -21,9 +21,9 @@ West, south and north each carry one core pair (VDD, VSS) and one IO pair
 (IOVDD, IOVSS). The east side carries only a core pair, and its pad cells take
 the IO rails from the ring. The die's static IR drop limit of 3% per rail
 (36 mV at 1.2 V) counts from the pads' feed points, so the drop in package and
-board comes on top of it. In the release 1.1 run (commit d2e65a2,
-``runs/release_5.rst``) the drop was 0.277% on VDD and 0.269% on VSS, and
-sign-off recorded 82.72 mW on the workload at typical, not split by supply.
+board comes on top of it. In the release 1.2 run (commit d777588,
+``runs/release_6.rst``) the drop was 0.363% on VDD and 0.248% on VSS, and
+sign-off recorded 83.07 mW on the workload at typical, not split by supply.
 
 Pad map
 ~~~~~~~
@@ -189,12 +189,12 @@ clock and its data must fit inside them.
 Receive. Each receive clock enters in the middle of its data pads on the same
 pad cell as its data, so the pad delays cancel, and the capture flops are
 planned at the pads. The line tree must stay under about 0.85 ns at fast for
-the 1.0 ns minimum to hold. In the release 1.1 run (commit d2e65a2,
-``runs/release_5.rst``, hold report ``runs/hold_report_release.txt``) no
+the 1.0 ns minimum to hold. In the release 1.2 run (commit d777588,
+``runs/release_6.rst``, hold report ``runs/hold_report_release.txt``) no
 capture flop stood more than 162 um from its pad, and the receive clocks
-reached their capture flops in 0.554 to 0.630 ns at fast. The project's clock
+reached their capture flops in 0.581 to 0.618 ns at fast. The project's clock
 report holds every sink of a line tree to the 0.85 ns, and both receive trees
-met it, at 0.786 ns (``rp3_rx_clk``) and 0.723 ns (``cpri_rx_clk``). The
+met it, at 0.796 ns (``rp3_rx_clk``) and 0.732 ns (``cpri_rx_clk``). The
 first release 1.1 run (commit 78b8df5, ``runs/release_3.rst``) missed it at
 receive FIFO storage flops away from the pads, and a wider buffer spacing in
 the tree met it (*Bonobo-IWF specification*, Clock trees). Every receive pin
@@ -215,10 +215,10 @@ Transmit. Each reference clock leaves again as its forwarded clock through a
 short path, on the same 16 mA pad cell as its data. Every data and K output
 passes a chain of delay cells that makes its path about 1.7 ns longer than the
 clock path at fast, which meets the -1.0 ns output hold with 10 pF on clock
-and data alike. In the release 1.1 run the five cells of a chain took 1.256 to
-1.336 ns at fast.
+and data alike. In the release 1.2 run the five cells of a chain took 1.257 to
+1.284 ns at fast.
 
-.. list-table:: Line pins in the release 1.1 run (commit d2e65a2), worst slack (ns)
+.. list-table:: Line pins in the release 1.2 run (commit d777588), worst slack (ns)
    :header-rows: 1
 
    * - Pins, check
@@ -226,29 +226,29 @@ and data alike. In the release 1.1 run the five cells of a chain took 1.256 to
      - Typical
      - Fast
    * - receive, hold against the 1.0 ns minimum
-     - +0.378
-     - +0.602
-     - +0.736
+     - +0.356
+     - +0.582
+     - +0.728
    * - RP3 transmit, output hold against -1.0 ns
-     - +2.305
-     - +0.886
-     - +0.152
+     - +2.334
+     - +0.902
+     - +0.161
    * - CPRI transmit, output hold against -1.0 ns
-     - +2.331
-     - +0.901
-     - +0.164
+     - +2.465
+     - +1.009
+     - +0.255
    * - RP3 transmit, setup
-     - +1.623
-     - +3.508
-     - +4.539
+     - +1.658
+     - +3.529
+     - +4.547
    * - CPRI transmit, setup
-     - +3.002
-     - +5.038
-     - +6.150
+     - +3.090
+     - +5.077
+     - +6.158
 
 The receive row comes from the hold report and the transmit rows from
 ``scripts/clock_report.py``, both on sign-off's parasitics. Sign-off's own
-slack check gives the same worst values (+1.623 ns setup at slow, +0.152 ns
+slack check gives the same worst values (+1.658 ns setup at slow, +0.161 ns
 hold at fast, both on RP3 pins).
 
 Every output is timed with a 10 pF board load, the forwarded clocks,
@@ -292,22 +292,22 @@ mode.
    * - 0 to 3
      - ``rp3_rx_data[3:0]``
      - ``rp3_tx_data[3:0]``
-     - 1,386, 1,373, 1,371, 1,366
+     - 1,378, 1,376, 1,376, 1,373
      - 2 each
    * - 4 to 7
      - ``cpri_rx_data[3:0]``
      - ``cpri_tx_data[3:0]``
-     - 1,367, 1,376, 1,375, 1,379
+     - 1,376, 1,379, 1,379, 1,370
      - 2 each
 
-The chain lengths are those of the final database in the release 1.1 run
-(commit d2e65a2, ``runs/release_5.rst``). There ``scripts/scan_shift_sim.py``
-shifted through all eight chains, 10,993 flops and 16 lockup latches in all,
-in 2,836 shift cycles at 50 ns (twice the longest chain and 64 more), and
+The chain lengths are those of the final database in the release 1.2 run
+(commit d777588, ``runs/release_6.rst``). There ``scripts/scan_shift_sim.py``
+shifted through all eight chains, 11,007 flops and 16 lockup latches in all,
+in 2,822 shift cycles at 50 ns (twice the longest chain and 64 more), and
 ``scripts/list_lockups.py`` found the 16 latches with no mismatch. A lockup
 latch (``sg13g2_dllrq_1``) stands where a chain changes clock domain, clocked
 by the launching domain. It passes its data on the low phase of that clock and
-adds no shift cycle, so the longest chain loads in 1,386 cycles.
+adds no shift cycle, so the longest chain loads in 1,379 cycles.
 
 Shift runs at 20 MHz with all five clock pads driven in phase. The scan pins
 keep the budgets of their line interfaces against the same clocks, so scan-in
@@ -368,6 +368,6 @@ To rebuild the views from a clean checkout::
 ``make handoff`` stops when a corner's SPEF is missing or older than the final
 database. It also regenerates ``doc/pad_map.rst``, checks that every view is
 there, not empty and holding its key text, and writes ``SHA256SUMS`` over
-every file. In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``) it
+every file. In the release 1.2 run (commit d777588, ``runs/release_6.rst``) it
 built every view from the release database and passed its own view check. Its
 hold report is kept as ``runs/hold_report_release.txt``.

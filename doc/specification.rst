@@ -610,9 +610,9 @@ On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
 cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case. In the release
-1.1 run (commit d2e65a2, ``runs/release_5.rst``, hold report
-``runs/hold_report_release.txt``) 240 of the 397 SRAM input pins had one repair
-cell ahead of them, 147 had two and 10 none.
+1.2 run (commit d777588, ``runs/release_6.rst``, hold report
+``runs/hold_report_release.txt``) 227 of the 397 SRAM input pins had one repair
+cell ahead of them, 161 had two and 9 none.
 
 The inputs allow a slew of 0.595 ns at slow. A delay cell driving a long wire
 to a pin exceeds that, so every driven input has a buffer of its own beside
@@ -807,13 +807,14 @@ drives more than eight clock pins, and every register below a gate sees the
 same number of cells. A gate copy therefore sees the clock a few cells ahead
 of its registers, while its enable comes from a register at the leaves. We
 give each enable a buffer tree of its own, one buffer beside each cluster of
-copies, before the clock tree is built. In the release 1.1 run (commit
-d2e65a2, ``runs/release_5.rst``) the clock-gating checks read -0.014 ns of
-setup at slow at global route, with 4 of 1,950 below zero on the scaled
-estimates. On the routed database, with sign-off's extraction, none was below
-zero and the worst read +0.014 ns, which is also the worst setup slack of the
-design in sign-off. The first sign-off run, built before the enable trees,
-had -0.089 ns on seven of them on its routed database
+copies, before the clock tree is built. In the release 1.2 run (commit
+d777588, ``runs/release_6.rst``) the clock-gating checks read +0.087 ns of
+setup at slow at global route, with none of 1,931 below zero on the scaled
+estimates. On the final database, with sign-off's extraction, the worst
+read +0.426 ns, above the worst setup slack of the design in sign-off
+(+0.386 ns, a core data path). In the release 1.1 run (commit d2e65a2) a gating check was
+that worst path, at +0.014 ns. The first sign-off run, built before the enable
+trees, had -0.089 ns on seven of them on its routed database
 (``runs/signoff_first.rst``).
 
 Modes
@@ -916,7 +917,7 @@ wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
 um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
 ``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
 x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
-the east side. In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``)
+the east side. In the release 1.2 run (commit d777588, ``runs/release_6.rst``)
 the floorplan check read 52.8% at the floorplan on this outline.
 
 The SRAMs stand in two columns in the middle of the core, each macro with its
@@ -960,11 +961,11 @@ b9bc0da (``runs/capture_trial.rst``). So each of the 18 capture flops is fixed
 in the core's first rows, level with its pad and 10 um inside the core edge,
 before the rest of the logic is placed (``flow/global_place.tcl``). That puts
 it about 160 um from the pad cell's centre (the pad cell, the 50 um gap and the
-inset). In the release 1.1 run the farthest stood 162 um from its pad (hold
+inset). In the release 1.2 run the farthest stood 162 um from its pad (hold
 report, ``runs/hold_report_release.txt``). The transmit launch
 flops need no such step, because the five delay cells of each output pin are
-placed at the pad and pull their flop there. The farthest of them stood 223 um
-(RP3) and 319 um (CPRI) from its pad in the same run.
+placed at the pad and pull their flop there. The farthest of them stood 232 um
+(RP3) and 316 um (CPRI) from its pad in the same run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1012,16 +1013,16 @@ and the budget is 100% of that limit on every one of them.
 
    * - Quantity
      - Budget
-     - Release 1.1 run (commit d2e65a2, ``runs/release_5.rst``)
+     - Release 1.2 run (commit d777588, ``runs/release_6.rst``)
    * - static IR drop, VDD
      - 3%, 36 mV
-     - 0.277%
+     - 0.363%
    * - static IR drop, VSS
      - 3%, 36 mV
-     - 0.269%
+     - 0.248%
    * - DC current density, worst segment or via
      - 100% of the LEF limit
-     - 25.6%, a Metal1 rail of VDD (``scripts/current_density.py``)
+     - 30.8%, a Metal1 rail of VSS (``scripts/current_density.py``)
 
 Both rails use about a tenth of their IR budget.
 
@@ -1034,10 +1035,11 @@ and the logic. Its insertion stays within 3.5 ns and its skew within 0.6 ns.
 
 Both limits come from the specification's requirements, and we size the tree
 against them as follows. The tree builder puts a buffer every 500 um along its
-trunks (``CTS_BUF_DISTANCE``). In the final database of the release 1.1 run the
-clock passes one buffer between the pad and the tree's root at the core centre,
-three trunk buffers below the root, and then four or five cells of gate copies
-and leaf buffers, 9 or 10 cells from the pad to a register. At about 0.25 ns a
+trunks (``CTS_BUF_DISTANCE``). In the final database of the release 1.1 run
+(commit d2e65a2) the clock passes one buffer between the pad and the tree's
+root at the core centre, three trunk buffers below the root, and then four or
+five cells of gate copies and leaf buffers, 9 or 10 cells from the pad to a
+register. At about 0.25 ns a
 cell at slow that is near 2.5 ns (estimate), plus the pad's 0.13 ns, inside the
 3.5 ns. Insertion costs nothing in ``func`` between clocks, because every
 crossing is timed without clock latency. It does cost in ``shift``, where the
@@ -1068,7 +1070,7 @@ reaches only one side's pads and the crossing FIFO storage, planned beside
 them.
 A project script measures insertion and skew of all five trees.
 
-.. list-table:: Insertion and skew of the clock trees in the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``, ``scripts/clock_report.py``)
+.. list-table:: Insertion and skew of the clock trees in the release 1.2 run (commit d777588, ``runs/release_6.rst``, ``scripts/clock_report.py``)
    :header-rows: 1
 
    * - Tree
@@ -1078,39 +1080,39 @@ A project script measures insertion and skew of all five trees.
      - Typical
      - Fast
    * - ``core_clk``
-     - 8,100
+     - 8,106
      - 3.5 ns, 0.6 ns
-     - 2.485 ns, 0.566 ns
-     - 1.592 ns, 0.373 ns
-     - 1.077 ns, 0.256 ns
+     - 2.546 ns, 0.559 ns
+     - 1.598 ns, 0.341 ns
+     - 1.077 ns, 0.247 ns
    * - ``rp3_rx_clk``
-     - 1,187
+     - 1,189
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.861 ns, 0.468 ns
-     - 1.175 ns, 0.308 ns
-     - 0.786 ns, 0.218 ns
+     - 1.820 ns, 0.395 ns
+     - 1.170 ns, 0.279 ns
+     - 0.796 ns, 0.215 ns
    * - ``cpri_rx_clk``
-     - 1,080
+     - 1,082
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.716 ns, 0.374 ns
-     - 1.076 ns, 0.235 ns
-     - 0.723 ns, 0.173 ns
+     - 1.647 ns, 0.282 ns
+     - 1.067 ns, 0.207 ns
+     - 0.732 ns, 0.161 ns
    * - ``rp3_tx_clk``
-     - 402
+     - 404
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.330 ns, 0.150 ns
-     - 0.845 ns, 0.096 ns
-     - 0.561 ns, 0.062 ns
+     - 1.349 ns, 0.171 ns
+     - 0.855 ns, 0.110 ns
+     - 0.567 ns, 0.071 ns
    * - ``cpri_tx_clk``
-     - 252
+     - 254
      - 3.5 ns, 0.5 ns; 0.85 ns insertion at fast
-     - 1.526 ns, 0.182 ns
-     - 0.976 ns, 0.138 ns
-     - 0.652 ns, 0.105 ns
+     - 1.644 ns, 0.291 ns
+     - 1.043 ns, 0.198 ns
+     - 0.696 ns, 0.137 ns
 
-The sinks are the clock pins of flip-flops, latches and SRAMs (8,082, 8 and 10
-on the core tree). The core tree's 1,368 clock-gate pins see the clock at 1.468
-to 2.135 ns at slow, 0.932 to 1.373 ns at typical and 0.624 to 0.933 ns at
+The sinks are the clock pins of flip-flops, latches and SRAMs (8,088, 8 and 10
+on the core tree). The core tree's 1,371 clock-gate pins see the clock at 1.529
+to 2.199 ns at slow, 0.962 to 1.398 ns at typical and 0.633 to 0.944 ns at
 fast.
 
 Every tree meets its limits. The first release 1.1 run (commit 78b8df5,
@@ -1122,8 +1124,8 @@ placement fixes tried first are recorded in ``runs/release_3.rst`` and
 of the tree. With a buffer every 200 um a stage cost about 0.05 ns at fast,
 nearly all of it the buffer's own delay, because 200 um of clock wire adds
 under 0.01 ns. The flow therefore spaces the buffers 500 um apart
-(``CTS_BUF_DISTANCE``), which met every tree limit. The capture flops get
-their clock at 0.554 to 0.630 ns at fast (hold report,
+(``CTS_BUF_DISTANCE``), which met every tree limit. In the release 1.2 run the
+capture flops get their clock at 0.581 to 0.618 ns at fast (hold report,
 ``runs/hold_report_release.txt``), inside the 0.84 ns derived above, and every
 receive pin meets hold.
 
@@ -1186,8 +1188,8 @@ rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
 4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
 longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
 = 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. In the
-release 1.1 run (commit d2e65a2, ``runs/release_5.rst``) these pins kept a
-setup slack of +1.623 ns (RP3) and +3.002 ns (CPRI) at slow
+release 1.2 run (commit d777588, ``runs/release_6.rst``) these pins kept a
+setup slack of +1.658 ns (RP3) and +3.090 ns (CPRI) at slow
 (``scripts/clock_report.py`` on sign-off's parasitics). At typical a rising bit loses
 2.60 x 1.05 − 2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
 a little more than at fast. The inside difference is larger there, about
@@ -1222,10 +1224,10 @@ plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
 and four or five placed delay cells per pin in the ``output_delay`` wrapper,
 about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
 both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
-checks it on every TX pin. The release 1.1 run (commit d2e65a2,
-``runs/release_5.rst``, hold report ``runs/hold_report_release.txt``) placed 90
-chain cells, five per pin, which took 1.256 to 1.336 ns at fast. The output
-hold slack there was +0.152 ns (RP3) and +0.164 ns (CPRI).
+checks it on every TX pin. The release 1.2 run (commit d777588,
+``runs/release_6.rst``, hold report ``runs/hold_report_release.txt``) placed 90
+chain cells, five per pin, which took 1.257 to 1.284 ns at fast. The output
+hold slack there was +0.161 ns (RP3) and +0.255 ns (CPRI).
 
 Hold budget
 -----------
@@ -1236,9 +1238,9 @@ modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
-(estimate). In the release 1.1 run (commit d2e65a2, ``runs/release_5.rst``,
-hold report ``runs/hold_report_release.txt``) the final database held 2,941
-hold cells, 4.02% of the standard-cell area, of which 1,887 (2.58%) repair the
+(estimate). In the release 1.2 run (commit d777588, ``runs/release_6.rst``,
+hold report ``runs/hold_report_release.txt``) the final database held 2,697
+hold cells, 3.70% of the standard-cell area, of which 1,633 (2.24%) repair the
 paths between domains that shift times.
 
 Parasitics in the flow
@@ -1281,8 +1283,8 @@ followed the first bench runs the count at depth 6 is 32,686 (recorded in
 rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
 the die 2,412 um square at 53% in the first placement
 (``runs/place_first.rst``). The netlist frozen later fixed the outline at
-2,409 um (Pads and floorplan). In the release 1.1 run (commit d2e65a2,
-``runs/release_5.rst``) the size check counted 31,214 cells, buffers and ties
+2,409 um (Pads and floorplan). In the release 1.2 run (commit d777588,
+``runs/release_6.rst``) the size check counted 31,355 cells, buffers and ties
 aside.
 
 Verification

@@ -42,3 +42,8 @@ release5_trial_bd500,6267168,clock report,0.014,,,,0.031,,,,,,trial from the 78b
 release5_grt,d2e65a2,global route,-0.014,,,,0.097,0,,,,,release run 1.1 from an empty folder; 4 of 1950 clock-gating checks at -0.014 ns; hold buffers 3.90%
 release5_eco,d2e65a2,eco,0.014,,,0.000,0.031,,,,,,nothing failed on sign-off's extraction (setup +0.014 / hold +0.031 / shift hold +0.031); routed database stands unchanged; antenna rounds 52 / 2 / 0 nets
 release5_signoff,d2e65a2,sign-off,0.014,,,,0.031,0,0,1194300,31214,52.8,release 1.1 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); every own check passed, clock report included; hold share 4.02%
+release6_first,c4e7603,eco,0.301,,,0.000,-0.036,,,,,,first release 1.2 run from an empty folder; ECO repaired hold to +0.030 and then stopped in the antenna buffer round (invalid command name NULL); not a release
+release6_grt,d777588,global route,0.067,,,,0.022,0,,,,,release 1.2 run; gating checks +0.087 ns none of 1931 below zero
+release6_eco,d777588,eco,0.386,,,0.000,0.033,,,,,,12 cells; before setup +0.301 hold -0.036; antenna rounds 27 / 2 / 0 nets
+release6_signoff,d777588,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 run with --record: SIGNOFF FAIL, 27 passed, failed rtl, open routing:top_layer (tool row); every own check passed; hold share 3.70%
+release6_bench,dc49981,sign-off,0.386,,,,0.033,,,,,,bench with a test-mode phase; physical figures as release6_signoff; gatesim 12 of 24 (check of low outputs in reset counts scan-out bits); stopped and reverted

@@ -12,75 +12,109 @@ mode.
 
 The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing.png).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit d2e65a2. Its release run is one `make signoff
+Release 1.2 is commit d777588. Its release run is one `make signoff
 BUILD=build/flow SIGNOFF_THREADS=8` on a clean clone of that commit with an
 empty build folder, not restarted, followed by `make handoff` on the same
-database ([record](runs/release_5.rst)). The sign-off command's verdict is
-**SIGNOFF OPEN**: 28 checks passed, and the one open item is the routing
-check's `top_layer`, a tool row in `signoff/pending` (below). By the command's
-rule only SIGNOFF PASS is signed off, so this release is not signed off. Every
-one of the project's own checks passed, the clock report included, `make
-signoff` ended with exit status 0, and `make handoff` built every view. The
-later commits on main add the records and documents and leave the RTL, bench,
-constraints and flow as they are at d2e65a2.
+database ([record](runs/release_6.rst)). The sign-off command's verdict is
+**SIGNOFF FAIL**: 27 checks passed, the routing check's `top_layer` tool row
+stays open as before, and the `rtl` check failed. By the command's rule this
+release is not signed off. Every one of the project's own checks passed, and
+`make handoff` built every view, each naming commit d777588. `make signoff`
+ended with exit status 1, since the command's run failed.
 
-What changed from 1.0 is functional, with its bench, and one flow setting.
+The `rtl` check compares the next state of every register of the final
+netlist with the RTL over random cycles. It found 66 of 9,423 registers and 5
+macro inputs different, nearly all of them behind registers that it could not
+pair by name: 42 registers of the RTL and 12 of the netlist had no partner.
+Among them is the downlink control-word translator's write data, which the
+check's reading of the RTL names after the net in `iwf_core`
+(`u_core.dl_cwbuf_wdata`) and the netlist after the translator. A likely second
+case is the receive status synchronizers of the register file and the
+scheduler, which the reset split made equal; that one is not confirmed.
+`equiv` (6 of 6), `gatesim` (24 of 24) and the bench pass on the same netlists, so we read this as a
+pairing problem of the new reset structure and not a logic fault, but it is
+not proved. It stays open in `signoff/pending`; the fix (RTL that keeps the
+names apart, or `[[retimed]]` entries with their reasons) needs another
+whole run from an empty build folder, which is not yet made.
 
-- `UL_OFFSET` steps of three and four basic frames no longer leave four and
-  five RP3 messages with zero samples after the move (design review V8). The
-  RP3 transmitter starts a new timing epoch at each reload and sends it with
-  its requests, and answers of the old timing are dropped instead of standing
-  in for the new ones. Each step now leaves one empty message (slot 1).
-- A soft reset no longer looks like one more event to the core (design
-  review V7, V9, V10). The four toggles from the line domains take a chip-only
-  reset, so `RX_L1_VERSION_STARTUP` and `RX_L1_CONTROL` keep their words
-  through a `SOFT_RESET.CPRI_RX` (*Bonobo-IWF interface*, Resets).
-- The sign-off bench covers both: `+test=offsets` makes the realignment moves,
-  and `+test=reset_cpri_rx` reads the L1 registers across four resets. Both
-  fail on the 1.0 RTL.
-- The tree builder now puts a buffer every 500 um along its trunks instead of
-  every 200 um (`CTS_BUF_DISTANCE`). The first release 1.1 run, at commit
-  78b8df5 with the 1.0 flow ([record](runs/release_3.rst)), missed three
-  limits of the clock report on the receive trees: 0.868 ns (`rp3_rx_clk`)
-  and 0.855 ns (`cpri_rx_clk`) at fast against 0.85, and 0.513 ns of skew at
-  slow against 0.5, at receive FIFO storage flops 750 to 1,180 um from their
-  clock pads. Two placement fixes did not serve ([record](runs/release_3.rst),
-  [record](runs/release_4.rst)). Each tree stage costs about 0.05 ns at fast,
-  nearly all of it the buffer's own delay, so fewer stages was the fix: at
-  500 um the receive trees read 0.786 and 0.723 ns at fast and 0.468 and
-  0.374 ns of skew at slow. The trials that led there are in the record.
+What changed from 1.1 is one base-layer revision: a reset of the core domain
+alone, and spare cells for metal-only fixes.
 
-Figures that moved (1.0 to 1.1): worst setup +0.052 to +0.014 ns at slow
-(a clock-gating check), worst hold +0.039 to +0.031 ns at fast, hold cells
-4.15% to 4.02%, cells 31,304 to 31,214, power 83.79 to 82.72 mW, core tree at
-slow 2.964 / 0.519 to 2.485 / 0.566 ns, transmit output hold at fast +0.223
-to +0.152 ns, mutants 27 of 30 to 26 of 30 (the draw changed with the RTL),
-the ECO stage from 5 delay cells to none.
+- `SOFT_RESET.CORE` (bit 4) resets the core datapath alone: the scheduler,
+  parser, sample FIFOs, builders and translators, and all four crossing FIFOs
+  on both sides. The SPI port, the register file, the synchronizers that feed
+  it and the core's marks to the transmitters keep running, so the write
+  that sets or clears the bit completes, every register keeps its value, no
+  `IRQ_STATUS` bit is set, and the transmitters keep their frames and send
+  zero I/Q and empty messages until the core has locked again (*Bonobo-IWF
+  interface*, Resets and Reset timing). The plan went through a review of
+  its own before the RTL, and its twelve findings are rows C1 to C12 of
+  [doc/design_review.rst](doc/design_review.rst); design review V6 is closed.
+- `+test=reset_chip` now also resets the core alone in mid-traffic after the
+  chip reset, with a message and a basic frame entering their FIFOs at the
+  first edge the specification allows after the release, and fails on the
+  1.1 RTL. `tests/reset_ctrl` and `tests/fifo_reset` check the release edge
+  *C* exactly and fail on a one-flop synchronizer.
+- 49 spare groups of 16 cells (gates, a mux, two reset flops, tie cells) on a
+  7 by 7 grid, placed by `flow/spares.tcl` after global placement with
+  inputs tied, outputs open and `dont_touch`, so that a logic fix after
+  tape-out needs only metal masks. Every row lies within 250 um of a group
+  (*Bonobo-IWF specification*, Spare cells); `scripts/check_floorplan.py`
+  holds the grid and fails on a 200 um reach.
+- The hand-off views name the commit that they were built from, in a
+  manifest beside them and in the pad map; `runs/` and the pad map, which
+  the release steps rewrite, no longer mark the build dirty.
+
+
+Figures that moved (1.1 to 1.2): worst setup +0.014 to +0.386 ns at slow,
+worst hold +0.031 to +0.033 ns at fast (both from the ECO stage, which now
+repairs towards its margins), hold cells 4.02% to 3.70%, cells 31,214 to
+31,355 (spares aside), power 82.72 to 83.07 mW, IR drop 0.277 / 0.269% to
+0.36 / 0.25%, core tree at slow 2.485 / 0.566 to 2.546 / 0.559 ns, receive
+trees at fast 0.786 / 0.723 to 0.796 / 0.732 ns, transmit output hold at fast
++0.152 to +0.161 ns (RP3), branch coverage 98.0% to 97.7%; mutants stay at 26
+of 30 and 16 of 20.
 
 What is open:
 
+- The `rtl` check (above), listed in `signoff/pending`.
+- Branch coverage fell from 98.0% to 97.7%, against the aim of keeping 1.1's
+  figure: the new resets' test-mode bypass branches (`core_path_rst_n`,
+  `fifo_line_rst_n`) are never reached by a functional run. A bench phase in
+  test mode reached them (98.9%) but made the bench's check that every output
+  is low while `rst_n` is low fail on the final netlist, whose scan chains
+  drive `rp3_tx_data[2]` in test mode, in 8 of 12 gate-level runs of a run on
+  commit dc49981. It was reverted; the check needs the scan-out bits left out
+  in test mode before the phase can return.
 - Sign-off's routing item `top_layer` counts the pins of the bond pads, which
   carry every signal port on TopMetal2 as the pad ring requires. It stays
-  open as a tool row in `signoff/pending` (tried again with signoff 1.6d on
-  the release database, same result), and `scripts/signal_layers.py` stands
-  in: no routed wire or via of a signal net lies above Metal5 in the final
-  DEF, and the script fails when Metal5 is taken away.
-- Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26). The new
-  survivor is in logic that the timing epoch leaves unreachable at the pins;
-  `tests/rp3_tx_framer` kills it. Listed in `signoff/pending`.
+  open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
+  stands in: no routed wire or via of a signal net lies above Metal5 in the
+  final DEF, and the script fails when Metal5 is taken away.
+- Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26), as in 1.1.
+  Two survivors of the control draw are new with the core reset: the
+  `cpri_rx` FIFO line-side synchronizer's reset stuck inactive, and a
+  test-mode reset bypass stuck low. Both are killed by `tests/reset_ctrl`;
+  the sign-off bench does not reach them at the pins.
 - The kit's extra DRC rules are left out of `make signoff`
   (`decks.extra_rules = false` in `signoff/bonobo_iwf.toml`), as a release run
   leaves them out above 10,000 cells: their first deck ran flat on one thread
   and had not finished after sign-off's 180-minute time-out in the first
-  release run ([record](runs/release_1.rst)), while the other five extra decks
-  finished with no marker. The main and density rules run in every whole run.
+  release run ([record](runs/release_1.rst)). The main and density rules run
+  in every whole run.
 
 `signoff run --release` was not run, since items stay open.
 
 ## Earlier releases
 
+- Release 1.1 is commit d2e65a2 ([record](runs/release_5.rst)): SIGNOFF OPEN
+  with only the `top_layer` tool row, every own check passed, setup +0.014 ns
+  and hold +0.031 ns, hold cells 4.02%. It builds again from its commit
+  (`git checkout d2e65a2 && make signoff`); a repeat from an empty folder gave
+  the same figures to the last digit. It has no reset of the core domain alone
+  and no spare cells.
 - The first release 1.1 run, on commit 78b8df5 ([record](runs/release_3.rst)),
   gave SIGNOFF OPEN with only the `top_layer` tool row, setup +0.300 ns and
   hold +0.0295 ns, but missed the three receive-tree limits above. A second
@@ -102,45 +136,54 @@ What is open:
 
 ## Targets and results
 
-Figures come from the release 1.1 run (commit d2e65a2, [record](runs/release_5.rst))
+Figures come from the release 1.2 run (commit d777588, [record](runs/release_6.rst))
 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
-| Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, 24 of 24 gate-level items | `bench`, `gatesim` |
-| Coverage | 90% lines and branches | pass: 99.3% of lines, 98.0% of branches | `coverage` |
+| Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, 24 of 24 gate-level items; the core reset alone runs in `+test=reset_chip` | `bench`, `gatesim` |
+| Coverage | 90% lines and branches | pass: 99.3% of lines, 97.7% of branches, under release 1.1's 98.0% (open, below) | `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | pass: 26 of 30 (27 in release 1.0) and 16 of 20 | `mutants` |
-| Cells | about 32,000 | 31,214 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
+| Cells | about 32,000 | 31,355 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
+| Spare cells | about 1% of the cell area, every row within 250 um of a group | 49 groups, 784 cells, 11,024 um2 (0.92% of the standard cells with them); farthest row 245 um from a group | `scripts/check_floorplan.py`, `scripts/hold_share.py` |
 | Die | at most 5,803,300 um2 | 2,409 um square (5,803,281 um2), core 1,668.48 x 1,666.98 um, fixed in `flow/flow.mk` | `goals`, floorplan report |
 | Utilization | 53% at the floorplan | 52.8% at the floorplan, against 53% +- 2 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | met | met; worst +0.014 ns at slow in the functional mode (a clock-gating check), +2.902 ns at typical, +3.458 ns at fast; shift +20.18 ns at slow | `slack` |
-| Hold, every mode and corner | met | met; worst +0.031 ns at fast in both modes (a downlink SRAM data input), +0.059 at typical, +0.109 at slow | `slack` |
+| Setup, every mode and corner | met | met; worst +0.386 ns at slow in the functional mode (RP3 receive FIFO read index to the message parser), +2.901 ns at typical, +3.352 ns at fast; shift +2.274 ns at slow | `slack` |
+| Hold, every mode and corner | met | met; worst +0.033 ns at fast in both modes (a downlink SRAM data input), +0.067 at typical, +0.134 at slow | `slack` |
 | Slew, load, fanout | met | met, every SRAM pin included | `electrical` |
 | Antenna | clean | clean | `antenna` |
 | Clock edges at typical | 150 ps | met | `clocks` |
-| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | met on all five trees ([report](runs/clock_report_release.txt)): core_clk 2.485 / 0.566 ns at slow, 1.077 / 0.256 ns at fast; receive trees 0.786 ns (`rp3_rx_clk`) and 0.723 ns (`cpri_rx_clk`) at fast, skew 0.468 and 0.374 ns at slow; gate pins on their own line | `scripts/clock_report.py` |
-| Hold cells | under 8% of cell area | 4.02% (2,941 cells): in-domain 0.24%, SRAM inputs 0.73%, scan D pins 0.35%, paths between domains in shift 2.58%, transmit delay chains 0.12%, ECO 0.00% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
-| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.661 ns at slow | `scripts/cw_read_slack.tcl` |
-| Crossings, structure, equivalence, netlist against RTL | pass | pass | `crossings`, `structure`, `equiv`, `rtl` |
-| Static IR drop | 3% per rail | 0.28% (VDD), 0.27% (VSS); 82.7 mW on the workload at typical | `ir`, `power` |
-| Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 25.6%, Metal1) | `scripts/current_density.py` |
-| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,377 of 56,429 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
+| Clock insertion and skew over flops, latches and SRAMs | core 3.5 / 0.6 ns, line 3.5 / 0.5 ns, line 0.85 ns at fast | met on all five trees ([report](runs/clock_report_release.txt)): core_clk 2.546 / 0.559 ns at slow, 1.077 / 0.247 ns at fast; receive trees 0.796 ns (`rp3_rx_clk`) and 0.732 ns (`cpri_rx_clk`) at fast, skew 0.395 and 0.282 ns at slow; gate pins on their own line | `scripts/clock_report.py` |
+| Hold cells | under 8% of cell area | 3.70% (2,697 cells, spares left out): in-domain 0.22%, SRAM inputs 0.73%, scan D pins 0.36%, paths between domains in shift 2.24%, transmit delay chains 0.12%, ECO 0.02% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
+| Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.794 ns at slow | `scripts/cw_read_slack.tcl` |
+| Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
+| Netlist against RTL | pass | **fail**: 66 of 9,423 registers and 5 macro inputs differ, behind registers that the check cannot pair by name (Release 1.2 above) | `rtl` |
+| Static IR drop | 3% per rail | 0.36% (VDD), 0.25% (VSS); 83.1 mW on the workload at typical | `ir`, `power` |
+| Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 30.8%, Metal1) | `scripts/current_density.py` |
+| Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,326 of 56,379 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
 | DRC | clean | clean: 591 rules of the kit's main deck and its density rules, 0 markers counted; the extra rules left out, as a release run does above 10,000 cells | `drc` |
-| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.6% globally, lowest Metal2 window 33.47% | `scripts/density_map.py`, `drc` |
+| Fill density | kit rules | every layer and 800 um window passes; Metal2 37.82% globally, lowest Metal2 window 33.61% | `scripts/density_map.py`, `drc` |
 | LVS | clean | clean | `lvs` |
-| Scan shift through every chain | pass | 8 of 8 chains, 10,993 flops, 16 lockups, 2,836 shift cycles | `scripts/scan_shift_sim.py` |
+| Scan shift through every chain | pass | 8 of 8 chains, 11,007 flops, 16 lockups, 2,822 shift cycles | `scripts/scan_shift_sim.py` |
 | Lockup list against the final netlist | matches | 16 latches, 0 mismatches | `scripts/list_lockups.py` |
 | No unknown output after reset (four-state) | pass | pass on the RTL | `make four-state` |
 | Core read path | at most 8 cycles, fixed | 5 cycles on every request | `tests/read_path/run.sh` |
 
 Known weaknesses, found in this work and not yet closed:
 
-- Setup is met by +0.014 ns at slow on a clock-gating check, and hold by
-  +0.031 ns at fast at a downlink SRAM data input; the ECO stage judged both
-  above its margins and added nothing, so the margins are thin. Transmit
-  output hold at fast is +0.152 ns, just above the 0.15 ns that the
+- Hold is met by +0.033 ns at fast at a downlink SRAM data input, just above
+  the 0.03 ns that this release keeps as its floor: the ECO stage repaired
+  towards 0.05 ns, and the routes it added took back most of the gain.
+  Transmit output hold at fast is +0.161 ns (RP3), above the 0.15 ns that the
   specification plans for the delay chains.
+- The core reset's bench run checks the release edge of the line sides at the
+  pins, but the core datapath's own release edge only in the unit tests
+  (`tests/reset_ctrl`, `tests/fifo_reset`); a pin-level probe was dropped
+  because sign-off builds the bench on flat RTL and netlists. Its check that
+  a message the core had not taken by core edge 2 is lost was seen to fail
+  only on a planted bench input. No run resets the core with a receive link
+  down (design review C8).
 - `+test=offsets` pauses its downlink control messages for 0.6 hyperframe
   after the realignment moves, because it sends them at the record capacity
   and a move's backlog would not drain; every record after the pause is
@@ -152,8 +195,6 @@ Known weaknesses, found in this work and not yet closed:
   the folded bits listed under `[[retimed]]`; they rest on the bench alone.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); no run checks it.
-- The core domain has no reset of its own apart from the chip reset (design
-  review V6).
 - `+test=reset_cpri_rx` makes sure that the hyperframe toggle is high at some
   of its resets and low at others, and stops with a bench error otherwise;
   that guard has not been seen to fail on a bad input.
@@ -167,7 +208,7 @@ Known weaknesses, found in this work and not yet closed:
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
 
-Mutants that survive the bench on the release 1.1 RTL (26 of 30 and 16 of 20
+Mutants that survive the bench on the release 1.2 RTL (26 of 30 and 16 of 20
 caught, one of the 20 proved equivalent; release 1.0 caught 27 of 30), with the
 reason:
 
@@ -178,7 +219,8 @@ reason:
 | downlink control-word buffer read clock inverted | a zero-delay simulation gives the same data; only timing shows the lost half cycle |
 | `rp3_msg_builder` read index never reset | used only after it is loaded; no behaviour changes |
 | `dl_cw_translator` vendor byte count step inverted | the count is loaded before it is used either way; no behaviour changes |
-| `sample_fifo` clear gate in the read enable | the extra read during a clear is marked zero anyway |
+| `reset_ctrl` line-side FIFO synchronizer of `cpri_rx` never reset | new with the core reset: a stale entry of that FIFO reaches the core only while the sample FIFOs clear or with an old hyperframe's parity tag, so it is sent as zero; `tests/reset_ctrl` kills it |
+| `reset_ctrl` test-mode reset bypass of a line domain stuck low | shows only in test mode with `rst_n` high, which no functional run reaches; `tests/reset_ctrl` kills it |
 | `rp3_tx_framer` four-slot limit of the early-answer wait inverted | new with the timing epoch: an answer of the current epoch now always reaches the head after the lookup for the slot before has ended, so the wait never starts in a run; `tests/rp3_tx_framer` kills it with answers put in early, and `signoff/pending` lists the lower count |
 | `cpri_tx_framer` following position at byte 0 | caught by `tests/cpri_tx_framer`; at the pins it shows only after a frame move with `DL_ENABLE` low, where the design sends zero |
 
@@ -203,9 +245,10 @@ control-word buffer read slack, the hold-cell share by class, the grid current
 density against the technology LEF, the signal-layer check, the lockup list,
 the scan shift simulation through every chain, the utilization and pin-side
 check, and the bad cases of the hold-share and hold-report scripts. On this
-machine the release 1.1 run took 79 minutes in all: 30 from synthesis to the
-GDS (19 of them in detailed routing), 45 in sign-off and the rest in the own
-checks ([record](runs/release_5.rst)). `make record` writes
+machine the release 1.2 run took 122 minutes with another run beside it: 43
+from synthesis to the GDS (20 of them in detailed routing, 31 in the ECO
+stage), 51 in sign-off and the rest in the own checks
+([record](runs/release_6.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 `make handoff` builds the hand-off views from the final database and
