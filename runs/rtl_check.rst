@@ -72,3 +72,54 @@ its random cycles, because the uplink phase arithmetic runs only at a CPRI sync
 event. They rest on the bench alone. Forty compare points in the transmit
 FIFOs' read pointers and the transmit framers rest on 20,000 random cycles
 rather than a proof.
+
+Release 1.2: the same database passes alone
+-------------------------------------------
+
+The release 1.2 run on d777588 (``runs/release_6.rst``) failed the check after
+3,015 s: 66 of 9,423 registers and 5 of 1,592 macro inputs differed, behind 42
+registers of the RTL and 12 of the netlist that it did not pair (for example
+``u_core.dl_cwbuf_wdata`` in the RTL against the instance
+``u_core.u_dl_cw_translator.cwbuf_wdata`` in the netlist, whose output net has
+the RTL's name). That run shared the machine with a second whole run.
+
+Five runs of ``signoff run --only rtl`` (signoff 1.6d), each with its own
+``--out`` and its own build folder whose ``final/bonobo_iwf.odb`` was the
+stage's database, three or four of them at a time on the 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - RTL
+     - Result
+     - Time
+   * - floorplan, after the scan swap
+     - d2e65a2 (release 1.1)
+     - pass, 7 of 7 items
+     - 1,089 s
+   * - floorplan, after the scan swap
+     - d777588 (release 1.2)
+     - pass, 7 of 7 items
+     - 1,063 s
+   * - clock tree (``6_cts.odb``)
+     - d777588
+     - pass, 7 of 7 items
+     - 1,076 s
+   * - detailed route (``9_route.odb``)
+     - d777588
+     - pass, 7 of 7 items
+     - 1,077 s
+   * - ECO, the release database itself (``10_eco.odb``)
+     - d777588
+     - pass, 7 of 7 items
+     - 1,080 s
+
+The ECO added 12 hold delay cells on the downlink sample FIFOs' SRAM inputs and
+51 antenna diodes; nothing else in the netlist changed after routing. The
+release database that failed inside the release run passes alone, with the
+same notes as release 1.1 (the 21 registers behind ``[[retimed]]`` never
+change in the random cycles; 39 of 29,862 compare points rest on random
+cycles). The check's verdict on this design therefore followed the machine's
+load, with no time-out reported. The configuration now doubles every tool's
+time-out (``patience = 2``), and the release run has the machine to itself.

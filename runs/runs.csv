@@ -47,3 +47,8 @@ release6_grt,d777588,global route,0.067,,,,0.022,0,,,,,release 1.2 run; gating c
 release6_eco,d777588,eco,0.386,,,0.000,0.033,,,,,,12 cells; before setup +0.301 hold -0.036; antenna rounds 27 / 2 / 0 nets
 release6_signoff,d777588,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 run with --record: SIGNOFF FAIL, 27 passed, failed rtl, open routing:top_layer (tool row); every own check passed; hold share 3.70%
 release6_bench,dc49981,sign-off,0.386,,,,0.033,,,,,,bench with a test-mode phase; physical figures as release6_signoff; gatesim 12 of 24 (check of low outputs in reset counts scan-out bits); stopped and reverted
+rtl_alone_floorplan_v11,d2e65a2,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.1 RTL and its floorplan database: pass 7 of 7 in 1089 s
+rtl_alone_floorplan,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 floorplan database: pass 7 of 7 in 1063 s
+rtl_alone_cts,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 6_cts.odb: pass 7 of 7 in 1076 s
+rtl_alone_route,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 9_route.odb: pass 7 of 7 in 1077 s
+rtl_alone_final,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 final database that failed in the release run (3015 s beside a second whole run): pass 7 of 7 in 1080 s

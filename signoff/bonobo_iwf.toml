@@ -7,6 +7,11 @@ design = "design.json"
 # The main rules and the density rules still run on every whole run.
 decks.extra_rules = false
 
+# Every tool's time-out doubled. The release 1.2 run on d777588 failed the rtl check after 3,015 s,
+# with 66 registers behind 42 RTL registers that it did not pair, while a second whole run shared the
+# machine; the same check on the same final database passed alone in 1,080 s (runs/rtl_check.rst).
+patience = 2
+
 # the flow's build folder, which a trial run in another folder can override with -D build=...
 [vars]
 build = "build/flow"
