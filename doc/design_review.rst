@@ -7,11 +7,11 @@ with a concrete failing case and has been fixed in the plan, or kept with its
 reason. Bench runs are runs of ``tb/bonobo_iwf_tb.sv`` named by their
 ``+test=`` argument, and unit tests and project scripts are named by their
 path. Sign-off checks are those of the ``signoff`` command, named by the
-check. The states come from the release 1.2 run (commit d777588,
-``runs/release_6.rst``), that is its bench and mutant runs, the whole sign-off
+check. The states come from the release 1.2 run (commit ed25e3f,
+``runs/release_7.rst``), that is its bench and mutant runs, the whole sign-off
 run and the project's scripts that ``make signoff`` runs on the final
-database. That run's verdict is SIGNOFF FAIL on the ``rtl`` check alone
-(README, Release 1.2), which no row below relies on. The states of V1 to V5 come from ``signoff run --only
+database. That run's verdict is SIGNOFF OPEN, with only the routing
+check's ``top_layer`` tool row open (README, Release 1.2). The states of V1 to V5 come from ``signoff run --only
 lock,design,bench,coverage``, the mutant check and ``make test-units`` on the
 present bench. The states of V5, V7 to V10 come
 from the sign-off bench runs ``+test=offsets`` and ``+test=reset_cpri_rx``
@@ -40,7 +40,7 @@ Findings of the review
        slow), same pad cell for clock and data, about 80 delay cells.
      - ``make signoff``, sign-off check ``slack``: output hold in func at
        fast and setup in func at slow on every TX pin
-     - met in the release 1.2 run (commit d777588, ``runs/release_6.rst``): output hold at fast +0.161 ns (RP3) and +0.255 ns (CPRI), setup at slow +1.658 ns and +3.090 ns (per link from ``scripts/clock_report.py``)
+     - met in the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``): output hold at fast +0.161 ns (RP3) and +0.255 ns (CPRI), setup at slow +1.658 ns and +3.090 ns (per link from ``scripts/clock_report.py``)
    * - R2
      - Transmit framers counted from their own reset, so the radio frame
        landed 0 to 260 ns late (RP3 groups up to 5.2 us), differently after
@@ -329,8 +329,8 @@ resets and the mutant survivors. They are kept here in the same form.
        after the release at *R* + 1.
      - ``+test=reset_rp3_rx``, ``+test=reset_cpri_rx``,
        ``+test=reset_cpri_tx``, ``+test=reset_rp3_tx``, ``+test=reset_chip``
-     - passes for every domain (release 1.2 run, commit d777588,
-       ``runs/release_6.rst``); ``+test=reset_chip`` fails on the release
+     - passes for every domain (release 1.2 run, commit ed25e3f,
+       ``runs/release_7.rst``); ``+test=reset_chip`` fails on the release
        1.1 RTL (commit d2e65a2), which has no ``CORE`` bit
    * - V7
      - A ``SOFT_RESET.CPRI_RX`` returns the receiver's hyperframe toggle to
@@ -434,7 +434,7 @@ The plan was held against the requirements alone, and each case was worked
 through it edge by edge. Every finding below was fixed in the plan (interface
 specification, Resets and Reset timing; specification, Resets) or kept with its
 reason. The states come from the sign-off bench runs and ``make test-units``
-of the release 1.2 run (commit d777588, ``runs/release_6.rst``), and from
+of the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``), and from
 ``+test=reset_chip`` on the release 1.1 RTL for the failure before the fix.
 
 .. list-table::

@@ -21,8 +21,8 @@ West, south and north each carry one core pair (VDD, VSS) and one IO pair
 (IOVDD, IOVSS). The east side carries only a core pair, and its pad cells take
 the IO rails from the ring. The die's static IR drop limit of 3% per rail
 (36 mV at 1.2 V) counts from the pads' feed points, so the drop in package and
-board comes on top of it. In the release 1.2 run (commit d777588,
-``runs/release_6.rst``) the drop was 0.363% on VDD and 0.248% on VSS, and
+board comes on top of it. In the release 1.2 run (commit ed25e3f,
+``runs/release_7.rst``) the drop was 0.363% on VDD and 0.248% on VSS, and
 sign-off recorded 83.07 mW on the workload at typical, not split by supply.
 
 Pad map
@@ -189,8 +189,8 @@ clock and its data must fit inside them.
 Receive. Each receive clock enters in the middle of its data pads on the same
 pad cell as its data, so the pad delays cancel, and the capture flops are
 planned at the pads. The line tree must stay under about 0.85 ns at fast for
-the 1.0 ns minimum to hold. In the release 1.2 run (commit d777588,
-``runs/release_6.rst``, hold report ``runs/hold_report_release.txt``) no
+the 1.0 ns minimum to hold. In the release 1.2 run (commit ed25e3f,
+``runs/release_7.rst``, hold report ``runs/hold_report_release.txt``) no
 capture flop stood more than 162 um from its pad, and the receive clocks
 reached their capture flops in 0.581 to 0.618 ns at fast. The project's clock
 report holds every sink of a line tree to the 0.85 ns, and both receive trees
@@ -218,7 +218,7 @@ clock path at fast, which meets the -1.0 ns output hold with 10 pF on clock
 and data alike. In the release 1.2 run the five cells of a chain took 1.257 to
 1.284 ns at fast.
 
-.. list-table:: Line pins in the release 1.2 run (commit d777588), worst slack (ns)
+.. list-table:: Line pins in the release 1.2 run (commit ed25e3f), worst slack (ns)
    :header-rows: 1
 
    * - Pins, check
@@ -301,7 +301,7 @@ mode.
      - 2 each
 
 The chain lengths are those of the final database in the release 1.2 run
-(commit d777588, ``runs/release_6.rst``). There ``scripts/scan_shift_sim.py``
+(commit ed25e3f, ``runs/release_7.rst``). There ``scripts/scan_shift_sim.py``
 shifted through all eight chains, 11,007 flops and 16 lockup latches in all,
 in 2,822 shift cycles at 50 ns (twice the longest chain and 64 more), and
 ``scripts/list_lockups.py`` found the 16 latches with no mismatch. A lockup
@@ -368,6 +368,6 @@ To rebuild the views from a clean checkout::
 ``make handoff`` stops when a corner's SPEF is missing or older than the final
 database. It also regenerates ``doc/pad_map.rst``, checks that every view is
 there, not empty and holding its key text, and writes ``SHA256SUMS`` over
-every file. In the release 1.2 run (commit d777588, ``runs/release_6.rst``) it
+every file. In the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``) it
 built every view from the release database and passed its own view check. Its
 hold report is kept as ``runs/hold_report_release.txt``.

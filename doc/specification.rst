@@ -610,7 +610,7 @@ On the input side the SRAM hold is 0.91 ns at slow and about 0.36 ns at fast,
 against a launching flop's clock-to-output of about 0.5 ns and 0.2 ns. The SRAM
 clock pins are balanced with their flops, and each SRAM input gets one delay
 cell (0.47 ns at slow, 0.20 ns at fast), two in the worst case. In the release
-1.2 run (commit d777588, ``runs/release_6.rst``, hold report
+1.2 run (commit ed25e3f, ``runs/release_7.rst``, hold report
 ``runs/hold_report_release.txt``) 227 of the 397 SRAM input pins had one repair
 cell ahead of them, 161 had two and 9 none.
 
@@ -808,7 +808,7 @@ same number of cells. A gate copy therefore sees the clock a few cells ahead
 of its registers, while its enable comes from a register at the leaves. We
 give each enable a buffer tree of its own, one buffer beside each cluster of
 copies, before the clock tree is built. In the release 1.2 run (commit
-d777588, ``runs/release_6.rst``) the clock-gating checks read +0.087 ns of
+ed25e3f, ``runs/release_7.rst``) the clock-gating checks read +0.087 ns of
 setup at slow at global route, with none of 1,931 below zero on the scaled
 estimates. On the final database, with sign-off's extraction, the worst
 read +0.426 ns, above the worst setup slack of the design in sign-off
@@ -917,7 +917,7 @@ wider core side gives 1,668.48 + 2 x 370 = 2,408.48 um, rounded up to the 2,409
 um of ``DIE_SIDE`` in ``flow/flow.mk``, with ``CORE_WIDTH`` and
 ``CORE_HEIGHT`` beside it. Between the corner cells a side then has 2,409 − 2
 x 140 − 2 x 180 = 1,769 um, room for 22 pad cells of 80 um against the 18 of
-the east side. In the release 1.2 run (commit d777588, ``runs/release_6.rst``)
+the east side. In the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``)
 the floorplan check read 52.8% at the floorplan on this outline.
 
 The SRAMs stand in two columns in the middle of the core, each macro with its
@@ -1013,7 +1013,7 @@ and the budget is 100% of that limit on every one of them.
 
    * - Quantity
      - Budget
-     - Release 1.2 run (commit d777588, ``runs/release_6.rst``)
+     - Release 1.2 run (commit ed25e3f, ``runs/release_7.rst``)
    * - static IR drop, VDD
      - 3%, 36 mV
      - 0.363%
@@ -1070,7 +1070,7 @@ reaches only one side's pads and the crossing FIFO storage, planned beside
 them.
 A project script measures insertion and skew of all five trees.
 
-.. list-table:: Insertion and skew of the clock trees in the release 1.2 run (commit d777588, ``runs/release_6.rst``, ``scripts/clock_report.py``)
+.. list-table:: Insertion and skew of the clock trees in the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``, ``scripts/clock_report.py``)
    :header-rows: 1
 
    * - Tree
@@ -1188,7 +1188,7 @@ rising data bit is late at 4.27 x 1.05 = 4.48 ns against an early clock at
 4.27 x 0.95 = 4.05 ns, so it loses 0.43 ns, and the data path inside may be
 longer than the clock path by up to 6.73 − 0.43 = 6.30 ns (RP3) or 8.49 − 0.43
 = 8.06 ns (CPRI). The 4.4 ns planned below leaves 1.9 ns and 3.7 ns. In the
-release 1.2 run (commit d777588, ``runs/release_6.rst``) these pins kept a
+release 1.2 run (commit ed25e3f, ``runs/release_7.rst``) these pins kept a
 setup slack of +1.658 ns (RP3) and +3.090 ns (CPRI) at slow
 (``scripts/clock_report.py`` on sign-off's parasitics). At typical a rising bit loses
 2.60 x 1.05 − 2.60 x 0.95 = 0.26 ns, and a falling bit gains 2.73 − 2.26 x 0.95 = 0.58 ns,
@@ -1224,8 +1224,8 @@ plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
 and four or five placed delay cells per pin in the ``output_delay`` wrapper,
 about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
 both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
-checks it on every TX pin. The release 1.2 run (commit d777588,
-``runs/release_6.rst``, hold report ``runs/hold_report_release.txt``) placed 90
+checks it on every TX pin. The release 1.2 run (commit ed25e3f,
+``runs/release_7.rst``, hold report ``runs/hold_report_release.txt``) placed 90
 chain cells, five per pin, which took 1.257 to 1.284 ns at fast. The output
 hold slack there was +0.161 ns (RP3) and +0.255 ns (CPRI).
 
@@ -1238,7 +1238,7 @@ modes together: about 56,000 um\ :sup:`2`, or 3,400 cells of sg13g2_dlygate4sd3_
 on each buffer) at one or two cells each, about 80 cells on the TX outputs, and
 one cell on about 15% of the 7,500 scan hops once the chains follow the
 clock-tree leaves. That is 1,600 to 2,100 cells, 4 to 5% of the area
-(estimate). In the release 1.2 run (commit d777588, ``runs/release_6.rst``,
+(estimate). In the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``,
 hold report ``runs/hold_report_release.txt``) the final database held 2,697
 hold cells, 3.70% of the standard-cell area, of which 1,633 (2.24%) repair the
 paths between domains that shift times.
@@ -1283,8 +1283,8 @@ followed the first bench runs the count at depth 6 is 32,686 (recorded in
 rather than the 700,000 um2 of the first estimate, so the core was 1,672 um and
 the die 2,412 um square at 53% in the first placement
 (``runs/place_first.rst``). The netlist frozen later fixed the outline at
-2,409 um (Pads and floorplan). In the release 1.2 run (commit d777588,
-``runs/release_6.rst``) the size check counted 31,355 cells, buffers and ties
+2,409 um (Pads and floorplan). In the release 1.2 run (commit ed25e3f,
+``runs/release_7.rst``) the size check counted 31,355 cells, buffers and ties
 aside.
 
 Verification

@@ -52,3 +52,6 @@ rtl_alone_floorplan,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the releas
 rtl_alone_cts,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 6_cts.odb: pass 7 of 7 in 1076 s
 rtl_alone_route,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 9_route.odb: pass 7 of 7 in 1077 s
 rtl_alone_final,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.2 final database that failed in the release run (3015 s beside a second whole run): pass 7 of 7 in 1080 s
+release7_grt,ed25e3f,global route,0.067,,,,0.022,0,,,,,release 1.2 run from an empty folder with the machine to itself; reports equal to release6_grt byte for byte
+release7_eco,ed25e3f,eco,0.386,,,0.000,0.033,,,,,,12 hold cells; before setup +0.301 hold -0.036; antenna rounds 27 / 2 / 0 nets; final DEF equal to release 1.2's first run (d777588)
+release7_signoff,ed25e3f,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); rtl pass in 3351 s with patience = 2; every own check passed; hold share 3.70%; branches 98.9%

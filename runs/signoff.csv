@@ -8,7 +8,7 @@ bonobo_iwf,exceptions,25
 bonobo_iwf,hold_slack_ns,0.032851
 bonobo_iwf,max_delays_ns,88.5098
 bonobo_iwf,period_ns,7.2338
-bonobo_iwf,power_mw,83.0734
+bonobo_iwf,power_mw,83.0731
 bonobo_iwf,setup_slack_ns,0.38579
 bonobo_iwf,synth_cells,41860
 bonobo_iwf,timed_endpoints,52657

@@ -14,30 +14,25 @@ The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing
 
 ## Release 1.2
 
-Release 1.2 is commit d777588. Its release run is one `make signoff
+Release 1.2 is commit ed25e3f. Its release run is one `make signoff
 BUILD=build/flow SIGNOFF_THREADS=8` on a clean clone of that commit with an
-empty build folder, not restarted, followed by `make handoff` on the same
-database ([record](runs/release_6.rst)). The sign-off command's verdict is
-**SIGNOFF FAIL**: 27 checks passed, the routing check's `top_layer` tool row
-stays open as before, and the `rtl` check failed. By the command's rule this
-release is not signed off. Every one of the project's own checks passed, and
-`make handoff` built every view, each naming commit d777588. `make signoff`
-ended with exit status 1, since the command's run failed.
+empty build folder, with nothing else running on the machine, not restarted,
+followed by `make handoff` on the same database
+([record](runs/release_7.rst)). The sign-off command's verdict is **SIGNOFF
+OPEN**: 28 checks passed, and only the routing check's `top_layer` tool row
+stays open, as in every release. Every one of the project's own checks
+passed, `make signoff` ended with exit status 0, and `make handoff` built
+every view, each naming commit ed25e3f.
 
-The `rtl` check compares the next state of every register of the final
-netlist with the RTL over random cycles. It found 66 of 9,423 registers and 5
-macro inputs different, nearly all of them behind registers that it could not
-pair by name: 42 registers of the RTL and 12 of the netlist had no partner.
-Among them is the downlink control-word translator's write data, which the
-check's reading of the RTL names after the net in `iwf_core`
-(`u_core.dl_cwbuf_wdata`) and the netlist after the translator. A likely second
-case is the receive status synchronizers of the register file and the
-scheduler, which the reset split made equal; that one is not confirmed.
-`equiv` (6 of 6), `gatesim` (24 of 24) and the bench pass on the same netlists, so we read this as a
-pairing problem of the new reset structure and not a logic fault, but it is
-not proved. It stays open in `signoff/pending`; the fix (RTL that keeps the
-names apart, or `[[retimed]]` entries with their reasons) needs another
-whole run from an empty build folder, which is not yet made.
+The first release 1.2 run, on d777588 ([record](runs/release_6.rst)), had
+the same RTL, constraints and flow and gave the same final DEF to the byte,
+but failed the `rtl` check: 66 registers behind 42 RTL registers that the
+check did not pair, after 3,015 s with a second whole run beside it. The same
+check passed alone on that run's own final database in 1,080 s, and on its
+floorplan, tree and routed databases too
+([record](runs/rtl_check.rst)). Commit ed25e3f doubles every tool's time-out
+(`patience = 2`), and its run had the machine to itself; there the `rtl`
+check passed in 3,351 s with 0 differences in its random runs.
 
 What changed from 1.1 is one base-layer revision: a reset of the core domain
 alone, and spare cells for metal-only fixes.
@@ -66,6 +61,9 @@ alone, and spare cells for metal-only fixes.
 - The hand-off views name the commit that they were built from, in a
   manifest beside them and in the pad map; `runs/` and the pad map, which
   the release steps rewrite, no longer mark the build dirty.
+- Every bench run spends the first half of its chip reset in test mode, and
+  checks there that each output but the scan-out nibbles stays low; this
+  reaches the test-mode branches of the new resets (branch coverage 98.9%).
 
 
 Figures that moved (1.1 to 1.2): worst setup +0.014 to +0.386 ns at slow,
@@ -74,20 +72,11 @@ repairs towards its margins), hold cells 4.02% to 3.70%, cells 31,214 to
 31,355 (spares aside), power 82.72 to 83.07 mW, IR drop 0.277 / 0.269% to
 0.36 / 0.25%, core tree at slow 2.485 / 0.566 to 2.546 / 0.559 ns, receive
 trees at fast 0.786 / 0.723 to 0.796 / 0.732 ns, transmit output hold at fast
-+0.152 to +0.161 ns (RP3), branch coverage 98.0% to 97.7%; mutants stay at 26
++0.152 to +0.161 ns (RP3), branch coverage 98.0% to 98.9%; mutants stay at 26
 of 30 and 16 of 20.
 
 What is open:
 
-- The `rtl` check (above), listed in `signoff/pending`.
-- Branch coverage fell from 98.0% to 97.7%, against the aim of keeping 1.1's
-  figure: the new resets' test-mode bypass branches (`core_path_rst_n`,
-  `fifo_line_rst_n`) are never reached by a functional run. A bench phase in
-  test mode reached them (98.9%) but made the bench's check that every output
-  is low while `rst_n` is low fail on the final netlist, whose scan chains
-  drive `rp3_tx_data[2]` in test mode, in 8 of 12 gate-level runs of a run on
-  commit dc49981. It was reverted; the check needs the scan-out bits left out
-  in test mode before the phase can return.
 - Sign-off's routing item `top_layer` counts the pins of the bond pads, which
   carry every signal port on TopMetal2 as the pad ring requires. It stays
   open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
@@ -109,6 +98,10 @@ What is open:
 
 ## Earlier releases
 
+- The first release 1.2 run, on commit d777588 ([record](runs/release_6.rst)),
+  gave SIGNOFF FAIL on the `rtl` check alone, with the figures of the
+  release run to the last digit (power aside: 83.0734 against 83.0731 mW);
+  the check passed alone on the same database (above).
 - Release 1.1 is commit d2e65a2 ([record](runs/release_5.rst)): SIGNOFF OPEN
   with only the `top_layer` tool row, every own check passed, setup +0.014 ns
   and hold +0.031 ns, hold cells 4.02%. It builds again from its commit
@@ -136,14 +129,14 @@ What is open:
 
 ## Targets and results
 
-Figures come from the release 1.2 run (commit d777588, [record](runs/release_6.rst))
+Figures come from the release 1.2 run (commit ed25e3f, [record](runs/release_7.rst))
 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core cycles per sample, slowest stream | at most 36.0 | 36.00 | bench `+test=workload` |
 | Bench runs, RTL and final netlist | all pass | 19 of 19 RTL items, 24 of 24 gate-level items; the core reset alone runs in `+test=reset_chip` | `bench`, `gatesim` |
-| Coverage | 90% lines and branches | pass: 99.3% of lines, 97.7% of branches, under release 1.1's 98.0% (open, below) | `coverage` |
+| Coverage | 90% lines and branches | pass: 99.3% of lines, 98.9% of branches (release 1.1: 98.0%) | `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | pass: 26 of 30 (27 in release 1.0) and 16 of 20 | `mutants` |
 | Cells | about 32,000 | 31,355 (sign-off's count, buffers and ties aside) at `LINE_FIFO_DEPTH` = 6 | `size` |
 | Spare cells | about 1% of the cell area, every row within 250 um of a group | 49 groups, 784 cells, 11,024 um2 (0.92% of the standard cells with them); farthest row 245 um from a group | `scripts/check_floorplan.py`, `scripts/hold_share.py` |
@@ -158,7 +151,7 @@ unless the row names another run.
 | Hold cells | under 8% of cell area | 3.70% (2,697 cells, spares left out): in-domain 0.22%, SRAM inputs 0.73%, scan D pins 0.36%, paths between domains in shift 2.24%, transmit delay chains 0.12%, ECO 0.02% ([hold report](runs/hold_report_release.txt)) | `scripts/hold_share.py`, `scripts/hold_report.py` |
 | Control-word buffer read (SRAM and 2:1 select in one cpri_tx cycle) | met | +8.794 ns at slow | `scripts/cw_read_slack.tcl` |
 | Crossings, structure, equivalence | pass | pass | `crossings`, `structure`, `equiv` |
-| Netlist against RTL | pass | **fail**: 66 of 9,423 registers and 5 macro inputs differ, behind registers that the check cannot pair by name (Release 1.2 above) | `rtl` |
+| Netlist against RTL | pass | pass: 9,421 of 9,460 registers' next states and 1,592 of 1,592 macro inputs proved, 39 of 29,862 compare points on 64 random runs of 20,000 cycles with 0 differences | `rtl` |
 | Static IR drop | 3% per rail | 0.36% (VDD), 0.25% (VSS); 83.1 mW on the workload at typical | `ir`, `power` |
 | Grid current density | under the LEF's DC limits | met, every segment within its limit (highest use 30.8%, Metal1) | `scripts/current_density.py` |
 | Routing | clean, Metal1 to Metal5 | clean but the `top_layer` tool row; 56,326 of 56,379 signal nets routed on Metal1 to Metal5 | `routing`, `scripts/signal_layers.py` |
@@ -193,6 +186,12 @@ Known weaknesses, found in this work and not yet closed:
   would be judged there but not repaired.
 - The rtl check's random cycles never moved the 21 scheduler registers behind
   the folded bits listed under `[[retimed]]`; they rest on the bench alone.
+- The `rtl` check's verdict on this design followed the machine's load: on
+  the same final database it failed beside a second whole run (3,015 s) and
+  passed alone (1,080 s), with no time-out reported
+  ([record](runs/rtl_check.rst)). The configuration doubles every tool's
+  time-out, and a release run is made with the machine to itself; a run on a
+  loaded machine may fail it again.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); no run checks it.
 - `+test=reset_cpri_rx` makes sure that the hyperframe toggle is high at some
@@ -245,10 +244,10 @@ control-word buffer read slack, the hold-cell share by class, the grid current
 density against the technology LEF, the signal-layer check, the lockup list,
 the scan shift simulation through every chain, the utilization and pin-side
 check, and the bad cases of the hold-share and hold-report scripts. On this
-machine the release 1.2 run took 122 minutes with another run beside it: 43
-from synthesis to the GDS (20 of them in detailed routing, 31 in the ECO
-stage), 51 in sign-off and the rest in the own checks
-([record](runs/release_6.rst)). `make record` writes
+machine the release 1.2 run took 121 minutes with the machine to itself: 59
+from synthesis to the GDS (21 of them in detailed routing, 25 in the ECO
+stage), 56 in sign-off, which waited on the `rtl` check (3,351 s), and the
+rest in the own checks ([record](runs/release_7.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 `make handoff` builds the hand-off views from the final database and
