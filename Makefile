@@ -161,8 +161,9 @@ signoff-early: ci-flow
 
 ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
+# The ECO's configuration runs its function checks on the patched copy beside them (eco/eco.mk).
 ci:
-	$(MAKE) -j2 --output-sync=target signoff-function ci-physical
+	$(MAKE) -j3 --output-sync=target signoff-function eco1-function ci-physical
 
 # One bench run alone, for instance TEST=realign_back or TEST=realign_back_ul, whose moves the
 # sign-off run +test=offsets also makes
@@ -189,6 +190,13 @@ include flow/gds.mk
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_THREADS = 4
 FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
+
+# The own checks judge the release 1.2 database unless eco/eco.mk points them at the ECO's.
+CHECK_STAGE = gds
+CHECK_FINAL = $(FINAL)
+CHECK_ODB = $(FINAL_ODB)
+CHECK_SIGNOFF = $(SIGNOFF_OUT)
+CHECK_REPORTS = $(REPORTS)
 CURRENT_CASES = tests/cases/current_density
 CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CASES)/tech.lef --def $(CURRENT_CASES)/grid.def
 comma = ,
@@ -205,34 +213,35 @@ record: gds
 signoff-run: gds
 	$(SIGNOFF) -D build=$(BUILD) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
-clock-report-final: gds
-	$(PYTHON) scripts/clock_report.py $(FINAL_ODB) --report $(REPORTS)/10_final_clocks.txt \
-	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  --spef typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	  --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+clock-report-final: $(CHECK_STAGE)
+	$(PYTHON) scripts/clock_report.py $(CHECK_ODB) --report $(CHECK_REPORTS)/10_final_clocks.txt \
+	  --spef slow=$(CHECK_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  --spef typ=$(CHECK_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  --spef fast=$(CHECK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 # The control-word buffer read, an SRAM access and a 2:1 select in one cpri_tx cycle, has a target of its own.
-cw-read-slack: gds
-	INPUT=$(FINAL_ODB) SDC_FILE=$(SDC_FILE) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  $(OPENROAD) scripts/cw_read_slack.tcl > $(REPORTS)/10_cw_read.txt; status=$$?; cat $(REPORTS)/10_cw_read.txt; exit $$status
+cw-read-slack: $(CHECK_STAGE)
+	INPUT=$(CHECK_ODB) SDC_FILE=$(SDC_FILE) SPEF=$(CHECK_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  $(OPENROAD) scripts/cw_read_slack.tcl > $(CHECK_REPORTS)/10_cw_read.txt; status=$$?; cat $(CHECK_REPORTS)/10_cw_read.txt; exit $$status
 
-hold-share: gds
-	$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB)
+hold-share: $(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb
 
-current-density: gds
-	$(OPENROAD_PYTHON) scripts/current_density.py $(SIGNOFF_OUT)/ir --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --odb $(FINAL_ODB)
+current-density: $(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/current_density.py $(CHECK_SIGNOFF)/ir --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --odb $(CHECK_ODB)
 
 # Sign-off's top-layer item counts the bond pads' pins on TopMetal2, so this check of the routing itself
 # stands in for it. It must fail when Metal5 is taken away.
-signal-layers: gds
-	$(PYTHON) scripts/signal_layers.py $(BUILD)/final/$(DESIGN).def
-	$(call expect_fail,$(PYTHON) scripts/signal_layers.py $(BUILD)/final/$(DESIGN).def --layers Metal1$(comma)Metal2$(comma)Metal3$(comma)Metal4 --vias Via1$(comma)Via2$(comma)Via3,wires or vias outside the signal layers)
+signal-layers: $(CHECK_STAGE)
+	$(PYTHON) scripts/signal_layers.py $(CHECK_FINAL)/$(DESIGN).def
+	$(call expect_fail,$(PYTHON) scripts/signal_layers.py $(CHECK_FINAL)/$(DESIGN).def --layers Metal1$(comma)Metal2$(comma)Metal3$(comma)Metal4 --vias Via1$(comma)Via2$(comma)Via3,wires or vias outside the signal layers)
 
-lockups-final: gds
-	$(OPENROAD_PYTHON) scripts/list_lockups.py $(FINAL_ODB) $(BUILD)/scan_cts/chains.json
+lockups-final: $(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/list_lockups.py $(CHECK_ODB) $(BUILD)/scan_cts/chains.json
 
-scan-sim-final: gds
-	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(BUILD)/scan_cts/chains.json --build build/scan_sim_final
+SCAN_SIM_FINAL = build/scan_sim_final
+scan-sim-final: $(CHECK_STAGE)
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB) --chains $(BUILD)/scan_cts/chains.json --build $(SCAN_SIM_FINAL)
 
 # The density map must pass the good case and fail each bad one with its own reason.
 DENSITY_CASE = $(KLAYOUT_PYTHON) scripts/density_map.py tests/cases/density_map
@@ -255,14 +264,15 @@ test-current-density:
 	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/no_limit,Metal3 has no DCCURRENTDENSITY limit)
 	$(call expect_fail,$(CURRENT_CASE) $(CURRENT_CASES)/no_current,no *.current.csv in)
 
-test-hold-share: gds
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --limit 0.1,is not under 0.1%)
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --prefix eco_hold,no instance name starts with eco_hold)
+test-hold-share: $(CHECK_STAGE)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --limit 0.1,is not under 0.1%)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --prefix eco_hold,no instance name starts with eco_hold)
 	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(BUILD)/no_such.odb,no database at)
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --class-limit chain=0.1,class chain: 0.1)
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(FINAL_ODB) --routed $(BUILD)/no_such.odb,no routed database at)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --class-limit chain=0.1,class chain: 0.1)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/no_such.odb,no routed database at)
 
-# The command's verdict comes first; the own checks follow on its parasitics and grid files.
+# The command's verdict comes first; the own checks follow on its parasitics and grid files. The
+# release 1.2 database is signed off first, then the ECO on it (eco/eco.mk).
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -270,11 +280,13 @@ signoff: gds
 	    check-floorplan-final test-hold-share test-hold-report; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # The spare groups' reach must also fail against a distance that the grid cannot meet.
-check-floorplan-final: gds
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(FINAL_ODB) flow/flow.mk --spare-distance 200,farther than 200 um)
+check-floorplan-final: $(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) flow/flow.mk
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) flow/flow.mk --spare-distance 200,farther than 200 um)
 
+include eco/eco.mk
 include flow/handoff.mk

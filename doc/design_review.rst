@@ -227,6 +227,129 @@ Further cases from reading the plan
      - ``+test=reset_cpri_tx`` with a sweep of the release phase
      - passes
 
+Review of the release 1.3 entry sweep
+-------------------------------------
+
+The fix of V4 (specification, Sample FIFOs and Metal fix of release 1.3) went
+through the same review before it was made. The review had the requirements,
+the interface specification and the plan of the fix, and worked pauses of 1 to
+16 basic frames with and without a lost message at offsets 24, 40 and 236, a
+CPRI transmitter reset, ``SOFT_RESET.CORE``, ``CARRIER_ENABLE`` during a pause,
+``DL_OFFSET`` moves, test mode and the staging queue through it. Its findings
+and what became of them follow. The covering runs are those of the ECO's
+sign-off configuration, ``signoff/bonobo_iwf_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - E1
+     - At ``DL_OFFSET`` = 24 a message that completes just before an 8 BF
+       ``DL_ENABLE`` pause is parsed after the pause, after the sweep of its
+       first positions, so those samples stay and leave one hyperframe late
+       if the next message is lost.
+     - serious
+     - None in the metal layers: dropping such a write needs a compare of
+       the write address with the scheduler (an 8-bit subtractor and a range
+       test, about 25 gates at the parser, against the 16-cell groups). The
+       interface specification (Enables) states the rule (pauses longer than
+       about ``DL_OFFSET`` − 23 BF) and the software remedy of turning the
+       carrier off and on, which clears its FIFO.
+     - no run: the bench pauses at offset 40 only
+     - open, documented
+   * - E2
+     - The interface specification said that ``DL_ENABLE`` low stops the
+       direction's datapath clock, and listed the scheduler and the sample
+       FIFOs in the core datapath, so a reader could not tell that the sweep
+       runs in a pause.
+     - serious
+     - The specification (Enables) names what keeps its clock: the
+       scheduler, the sample FIFOs (gated by ``CARRIER_ENABLE`` alone) and
+       the builder's position registers.
+     - the V4 check in ``+test=registers`` (a pause, then a lost message)
+     - passes on the patched RTL and on the ECO's netlists
+   * - E3
+     - If the read enable were registered before the SRAM address, a read
+       served in the last cycle of its window would address W + 3.
+     - minor
+     - None needed: the FIFO registers the address and the read in the same
+       cycle as the compare; the specification says so.
+     - sign-off ``equiv`` on the ECO (the patched RTL's registers), bench
+     - passes
+   * - E4
+     - A sweep one or two cycles after a read could change the data that
+       the read returns.
+     - minor
+     - None needed: the read's data is taken at the SRAM pins at the edge
+       after its access, before the sweep's access changes the output.
+     - bench runs with the sweep on every basic frame, gate-level runs
+     - passes
+   * - E5
+     - The RTL assertion and the interface specification said that a staged
+       sample for an entry being read occurs only with an illegal offset; a
+       message that waited out a pause makes it legal.
+     - minor
+     - The interface specification (Shared resources) names both cases; the
+       assertion keeps to reads, and no bench run makes the case.
+     - bench (the assertion in every run)
+     - passes, documented
+   * - E6
+     - The sample FIFO's port order was stated in two ways (zero write
+       ahead of staged samples, or in order).
+     - minor
+     - The interface specification (Shared resources) states one staging
+       queue in order, with the outcome of a sweep over a staged sample.
+     - bench
+     - documented
+   * - E7
+     - A relock that jumps the scheduler forward past a frame boundary never
+       opens the window of the positions jumped over.
+     - minor
+     - None in the metal layers; stated with the forward moves (E10).
+     - no run
+     - open, documented
+   * - E8
+     - The plan's margin of 2 BF between a sweep and the next hyperframe's
+       sample was not derived; from the offset limit it is at least 1 BF.
+     - minor
+     - The specification (Sample FIFOs) gives the bound from the upper offset
+       limit.
+     - ``+test=offsets`` (moves to both ends of the range)
+     - passes
+   * - E9
+     - A sample written between its read and its sweep is cleared, not
+       sent, which the plan did not say.
+     - minor
+     - The interface specification (Enables) states the three cases.
+     - bench
+     - documented
+   * - E10
+     - A ``DL_OFFSET`` decrease by *d* leaves the *d* jumped-over entries
+       unswept, up to 212 at once.
+     - minor
+     - None in the metal layers (a clear of a range of entries); the
+       interface specification states the set and the remedy through
+       ``CARRIER_ENABLE``.
+     - no run
+     - open, documented
+   * - E11
+     - A spare flop for the sweep would sit on no scan chain, and moving
+       ``expected_pos`` to the free clock could change its skew and hold.
+     - minor
+     - The sweep is combinational from the scheduler, so no flop is added.
+       ``expected_pos`` and ``locked`` keep their own clock gate copies, whose
+       enable is tied high, so their insertion delay is unchanged; one bit
+       moves to a sibling leaf of the same kind.
+     - sign-off ``slack`` in both modes, ``frozen``, ``make signoff`` scan
+       shift simulation
+     - see the release 1.3 run
+
 Cases found in verification
 ---------------------------
 
@@ -290,13 +413,17 @@ resets and the mutant survivors. They are kept here in the same form.
        not cleared. If the next hyperframe's sample for it is lost, the old
        sample leaves one hyperframe late.
      - minor
-     - None. The baseband keeps sending, so the next hyperframe's sample
-       overwrites the entry before it is read, and a late sample needs a lost
-       message as well. The behaviour is stated in the interface
-       specification (Enables).
-     - no run; ``+test=registers`` accepts either value at those entries,
-       and no run loses the message that would expose a late sample
-     - open, documented
+     - Release 1.2: none; the behaviour is stated in the interface
+       specification (Enables). Release 1.3: the entry sweep zeroes every
+       entry at the end of its read window (specification, Sample FIFOs),
+       made in metal from the spare groups (Metal fix of release 1.3), with
+       the cases that it cannot reach kept as E1, E7 and E10 below.
+     - the V4 check in ``+test=registers`` (a ``DL_ENABLE`` pause) and
+       ``+test=reset_cpri_tx`` (a CPRI transmitter reset), each followed by
+       a lost message and the position judged at the pins one hyperframe
+       later, in the ECO's sign-off configuration; both fail on the release
+       1.2 RTL (``runs/eco_1.rst``)
+     - passes on the patched RTL; the ECO's own run is open
    * - V5
      - ``DL_OFFSET`` raised by two moves the CPRI transmit frame two basic
        frames back, with the reload at byte 4 of the old frame. The answers

@@ -680,6 +680,9 @@ Enables
 
 ``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
 datapath, so the direction takes nothing out of its receive crossing FIFO.
+The scheduler and the sample FIFOs keep their clocks (``CARRIER_ENABLE``
+alone stops a sample FIFO's), and so, from release 1.3, do the downlink frame
+builder's position registers, which the entry sweep below needs.
 With ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
 With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
 slot. Control messages waiting for a record when ``DL_ENABLE`` falls are
@@ -696,11 +699,62 @@ any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
 cycles of the write and every one of their samples is still sent in its own
 basic frame, at least 20 basic frames after its message arrived.
 
-The downlink FIFO entry of a position whose basic frame passed while
-``DL_ENABLE`` was low, or while the CPRI transmitter was in reset, is not
-read and so not cleared. Its sample leaves one hyperframe later unless a
-newer sample for that entry arrives first. Uplink entries carry the parity
-of their hyperframe, so a sample left over that way goes out as zero.
+Uplink entries carry the parity of their hyperframe, so a sample that was
+never sent goes out as zero one hyperframe later.
+
+Downlink entries carry no such mark. From release 1.3, every downlink FIFO
+entry is cleared at the end of its read window, whether it was read or not
+(the entry sweep). The window of position *P* is the time in which the core
+serves a request for *P*, and it ends about 1 BF + *L*\ :sub:`DL` before BF
+*P* starts at ``cpri_tx_data`` (in core cycle 0 of the scheduler's basic frame
+*P* − 1). The read for BF *P* comes earlier in the same window, at the
+transmitter's request, about 1.5 BF before BF *P* starts at the pins. The
+sweep runs whenever the downlink is locked, so it also clears the entries of
+basic frames that pass while ``DL_ENABLE`` is low, while the CPRI transmitter
+is in soft reset, and while the transmitter's requests do not match the core
+(after a move, before the next mark). It does not run for a carrier that
+``CARRIER_ENABLE`` turns off, whose FIFO is cleared when it is turned on.
+
+What a position *P* that was not sent carries one hyperframe later depends on
+when its sample was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample of *P* written
+     - Next hyperframe's sample arrives
+     - Next hyperframe's message lost
+   * - before the sweep of *P* (release 1.3)
+     - the new sample
+     - zero I/Q
+   * - after the sweep of *P* (a message that waited out a ``DL_ENABLE``
+       pause, see below)
+     - the new sample
+     - the old sample
+   * - before a forward move of the downlink timing skipped *P*
+     - the new sample
+     - the old sample
+   * - any time, release 1.2
+     - the new sample
+     - the old sample
+
+A sample that is written after its read but before its sweep is not sent
+and is cleared. A waiting message is written within about 60 core cycles of
+the write that sets ``DL_ENABLE`` again. Its positions whose windows ended
+during the pause are written after their sweeps and stay. That can happen
+once a pause lasts longer than about ``DL_OFFSET`` − 23 BF, the margin of the
+lower offset limit less those 60 cycles, so at the reset value of 40 pauses of
+up to 16 BF leave nothing behind, while at the lowest offset of 24 a pause of
+more than about one basic frame can. A move that makes the downlink timing jump forward by *d*
+positions (a lower ``DL_OFFSET``, or a relock) never opens the windows of the
+*d* positions it jumps over, so their entries keep what they held. Where
+either case matters, software turns each downlink carrier off and on in
+``CARRIER_ENABLE`` once the pause or the move is over, which clears its FIFO
+(256 core cycles).
+
+Release 1.2 clears an entry only when it is read, so every position whose
+basic frame passes unsent keeps its sample, which leaves one hyperframe
+later if the next message for it is lost.
 
 A carrier's bit in ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A
 carrier that is turned on again has its FIFO cleared first, which takes 256
@@ -729,8 +783,9 @@ Resets
      - alignment at the next K28.7; samples resume at their positions
    * - ``SOFT_RESET.CPRI_TX``
      - ``cpri_tx_data`` and ``cpri_tx_k`` low; no basic frame is read from
-       the core, so no downlink FIFO entry is cleared; downlink samples keep
-       arriving
+       the core, but each downlink FIFO entry is still cleared at the end of
+       its read window (release 1.2: no entry is cleared); downlink samples
+       keep arriving
      - frame starts at release; the next hyperframe mark puts it back in
        place, and samples leave at their positions from then on
    * - ``SOFT_RESET.CPRI_RX``
@@ -963,20 +1018,33 @@ Shared resources
      - the core reads on up to the entry before the receiver's last one;
        a record that the stop cuts is dropped without a count
    * - sample FIFO (single port)
-     - a read for the transmitter, the zero write after it, a sample write
-     - the read goes first, the zero write of the read entry next, sample
-       writes wait in a staging buffer; with a legal offset they never hold
-       the entry being read
+     - a read for the transmitter or a sweep, the zero write after it, a
+       sample write
+     - the read or sweep takes the port first; its zero write and the sample
+       writes wait in one staging buffer of six and drain in order whenever
+       the port is free; with a legal offset and no ``DL_ENABLE`` pause a
+       staged sample never holds the entry being read
+   * - sample FIFO, one entry
+     - a read and a sweep of entry *j* in the same cycle
+     - one access: the read returns the entry and one zero write follows
    * - sample FIFO, one entry
      - a read of entry *j* and a new sample for entry *j* in the same cycle
      - the read returns the old contents, the zero write goes in first and
        the sample after it, so the new sample stays for the next hyperframe
    * - sample FIFO, one entry
      - a read of entry *j* while a sample for *j* waits in the staging buffer
-       (only with an illegal offset, which the register rejects)
+       (with an illegal offset, which the register rejects, or for a message
+       that waited out a ``DL_ENABLE`` pause)
      - the read returns the old contents and the waiting sample is then
        overwritten by the zero write, so it is never sent; an RTL assertion
-       flags the case in every bench run
+       flags the case in every bench run, none of which makes it
+   * - sample FIFO, one entry
+     - a sweep of entry *j* while a sample for *j* waits in the staging
+       buffer (a sample written after its read)
+     - the waiting sample drains first and the sweep's zero write clears it
+   * - sample FIFO, during a clear
+     - a read or a sweep in the 256 cycles of a clear
+     - the read returns zero and neither writes zero
    * - address map
      - SPI write of an entry, lookup of a message
      - the lookup compares address and ``VALID`` in one core cycle and takes

@@ -306,6 +306,51 @@ After reset each FIFO clears its 256 entries (256 core cycles), and a carrier
 that is turned on again is cleared first in the same way. Reads during a clear
 return zero, and writes are dropped.
 
+Entry sweep (release 1.3). A downlink entry that is never read was never
+zeroed in release 1.2: with ``DL_ENABLE`` low, with the CPRI transmitter in
+soft reset, or with its requests out of step with the core, the windows pass
+without a read, and a sample left over that way went out one hyperframe late
+whenever the next hyperframe's message for it was lost (design review V4).
+The downlink has no spare bit for the uplink's parity mark, because its 16-bit
+samples fill the word and are rounded only when read. Release 1.3 therefore
+zeroes every entry at the end of its read window instead.
+``dl_frame_builder`` registers ``expected_pos``, the scheduler's position plus
+two, and serves a request only when its tag equals it. The register lags the
+scheduler by one cycle, so the window of W + 2 runs from cycle 1 of basic
+frame W to cycle 0 of W + 1. In cycle 0 of every basic frame, while the
+scheduler is locked, the builder raises ``fifo_sweep``, and each downlink FIFO
+whose carrier is on makes an access of entry ``expected_pos[7:0]`` exactly as
+a read does (SRAM read, then a zero write through the staging queue) and
+nobody uses the data. The FIFO address is ``expected_pos[7:0]`` for reads and
+sweeps alike, which names the same entry as the tag whenever a read is served,
+and the SRAM address is registered in the same cycle as the compare. The W
+part of the word's tag (``word_pos[7:0]``) is taken from ``expected_pos`` too:
+a served tag equals it, and an unserved one is replaced by HFN 255 in cycle 1,
+before the word is written. That keeps the request tag's wires, which reach
+the FIFOs and the tag register far from the compare, to one signal in the
+metal fix. A read
+and a sweep in one cycle are one access. ``expected_pos`` and the builder's
+``locked`` register run on the free core clock, so that the sweep follows the
+scheduler while ``DL_ENABLE`` is low, and the sample FIFOs' clocks stop only
+with ``CARRIER_ENABLE``. The port takes one more access per basic frame and
+carrier, two against one sample write on average, so the staging queue still
+holds a few entries at most.
+
+The next hyperframe's sample for an entry must not arrive before its sweep.
+The upper offset limit already keeps it behind the start of the old sample's
+basic frame at the pins, and the sweep comes about 1 BF + *L*\ :sub:`DL`
+before that start, so even at the largest legal offset (236) the new sample
+reaches the FIFO at least 1 BF after the sweep.
+
+The interface specification (Enables) gives
+what each position carries afterwards and the cases that the sweep cannot
+reach: a sample of a message that waited out a long ``DL_ENABLE`` pause and is
+written after its sweep, and the positions that a forward move of the
+downlink timing jumps over. Both need a compare of the write address with the
+scheduler or a move-wide clear, neither of which fits the spare cells
+(Metal fix of release 1.3), so they stay as release 1.2 has them and software
+clears a carrier's FIFO through ``CARRIER_ENABLE`` where they matter.
+
 Frame timing and the scheduler
 ------------------------------
 
@@ -993,6 +1038,72 @@ builder and the ECO leave them alone, and the hold share leaves them out.
 ``scripts/check_floorplan.py`` holds the count, the contents, the ties and the
 250 um reach on the final database, and a metal-only fix must clear the
 ``dont_touch`` mark of the cells that it uses first.
+
+Metal fix of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the release 1.2 die with the entry sweep (Sample FIFOs) made in
+the metal layers alone. The RTL change is ``eco/v4_rtl.patch`` and the bench
+change ``eco/v4_bench.patch``; ``make`` applies both to a copy under
+``build/eco1``, synthesizes it as the reference of the equivalence check, and
+runs ``eco/sweep_eco.py`` and ``eco/route_eco.tcl`` on the release 1.2 final
+database.
+
+Synthesis did not keep the FIFO read enable or address as nets of their own.
+The tag compare, the strobe, the lock and ``DL_ENABLE`` were folded into the
+FIFOs' logic, 237 cells take nets that depend on those inputs alone, and the
+W bits of the tag reach the FIFOs and the tag register through one tree of
+buffers each. So the script finds the patch by query rather than by name. It
+collects every net that depends only on the builder's request inputs (the tag
+and ``expected_pos`` registers, ``locked``, and the registers behind the
+strobe and ``DL_ENABLE``) and evaluates each one that feeds the FIFOs:
+
+* a net that carries one W bit of the tag takes the same bit of
+  ``expected_pos`` on its FIFO and tag side (12 nets in the release 1.2
+  netlist), since a read is only issued when the two are equal;
+* a net that carries the read enable takes the value that it has when the
+  sweep forces a served request, whenever the sweep is high (3 nets: two
+  forced high, one forced low), through a NAND2 or NOR2 with the sweep;
+* the sweep itself is decoded from the scheduler's cycle count and lock
+  (cycle 0, locked) by three NOR2, two NAND2 and one more NOR2, with an
+  inverter for its complement.
+
+Where the buffer of a W bit's long wire had a compare gate beside it, that
+gate moves to the buffer's input, which carries the same bit, and the buffer
+takes ``expected_pos``, so the long wire keeps its route (2 nets). A delay
+cell input (0.11 um2 of gate) that would end a new wire of over 100 um gets a
+receiver beside it, a NAND2 with both inputs on the wire and an inverter,
+because the wire alone broke the antenna ratio of 200 in a trial route.
+``expected_pos`` and ``locked`` reach the free clock without a change to the
+tree: the five copies of the downlink path's clock gate that clock nothing
+else get their enable tied high from a spare group's tie cell, and
+``expected_pos[14]``, the one bit on a copy that it shares with other
+registers, moves to the nearest freed leaf. The equivalence check proves the
+result against the patched RTL register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Spare cells
+   * - sweep decode and its complement
+     - 4 NOR2, 2 NAND2, 1 INV
+   * - inverted W bits of ``expected_pos``
+     - 4 (INV, or a NAND2 or NOR2 with both inputs joined)
+   * - receivers at five delay-cell inputs
+     - 10 (NAND2 or NOR2, and an inverter)
+   * - read enable patches
+     - 6 (an inverter and a NAND2 or NOR2 each)
+   * - total
+     - 27 cells from 7 of the 49 groups
+
+The figures are those of ``runs/eco_1.rst``, which also gives the wires. No
+flop is added, so every scan chain is as in release 1.2, and the spares used
+count as logic in the floorplan check and the hold share. The longest new
+wire is the sweep's complement, about 1,000 um (half perimeter) from the
+scheduler to the FIFOs' enables, twice the 500 um detour that the spare grid
+plans for. It carries a signal that the scheduler's flops launch at the start
+of the cycle, and its slack is given in the run record.
 
 Power
 -----

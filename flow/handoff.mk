@@ -1,6 +1,6 @@
 # Hand-off views of the final database and sign-off's parasitics
 HANDOFF = $(BUILD)/handoff
-PARASITICS = $(SIGNOFF_OUT)/parasitics
+PARASITICS = $(CHECK_SIGNOFF)/parasitics
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
@@ -19,7 +19,7 @@ PAD_CASE = $(PYTHON) scripts/pad_map.py --lef $(LEF_FILES) --
 # The pad map goes to the hand-off and, as a table, to doc/. Each bad case must fail with its own reason.
 define pad_map
 mkdir -p $(HANDOFF)
-$(PYTHON) scripts/pad_map.py $(FINAL)/$(DESIGN).def --lef $(LEF_FILES) \
+$(PYTHON) scripts/pad_map.py $(CHECK_FINAL)/$(DESIGN).def --lef $(LEF_FILES) \
   --csv $(HANDOFF)/$(DESIGN)_pads.csv --rst doc/pad_map.rst --run "commit $(HANDOFF_COMMIT)"
 $(PAD_CASE) $(PAD_CASES)/good.def
 $(call expect_fail,$(PAD_CASE) $(PAD_CASES)/no_bond_pad.def,u_pad_b has no bond pad beside it)
@@ -31,33 +31,40 @@ endef
 # A view that is missing, empty or without its key text fails the hand-off.
 check_view = { test -s $(HANDOFF)/$(1) && grep -qaF '$(2)' $(HANDOFF)/$(1); } || { echo "handoff: $(1) is missing, empty or holds no '$(2)'"; status=1; };
 
-.PHONY: handoff handoff-check pad-map test-hold-report
+.PHONY: handoff handoff-1.2 handoff-views handoff-check pad-map test-hold-report
+
+# The hand-off is that of release 1.3, the ECO's database; handoff-1.2 builds release 1.2's.
+handoff: eco1-gds
+	$(MAKE) handoff-views $(ECO_CHECK_VARIABLES)
+
+handoff-1.2: gds
+	$(MAKE) handoff-views
 
 # Sign-off extracts its parasitics from the final database, so they must be younger than it.
-handoff: gds
+handoff-views:
 	@for corner in $(HANDOFF_CORNERS); do \
 	  test -s $(PARASITICS)/$$corner.spef || { echo "handoff: no $(PARASITICS)/$$corner.spef, run make signoff first"; exit 1; }; \
-	  test $(PARASITICS)/$$corner.spef -nt $(FINAL_ODB) || { echo "handoff: $(PARASITICS)/$$corner.spef is older than $(FINAL_ODB)"; exit 1; }; \
+	  test $(PARASITICS)/$$corner.spef -nt $(CHECK_ODB) || { echo "handoff: $(PARASITICS)/$$corner.spef is older than $(CHECK_ODB)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 
-	cp $(FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
+	cp $(CHECK_FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(PARASITICS)/$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef &&) true
 
-	INPUT=$(FINAL_ODB) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff.tcl
+	INPUT=$(CHECK_ODB) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff.tcl
 	# one session for each model, with one corner loaded, so that no corner's delays reach another's view
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  env CORNER_LIB_FILES="$(LIBS_$(corner))" INPUT=$(FINAL_ODB) SPEF=$(PARASITICS)/$(corner).spef \
+	  env CORNER_LIB_FILES="$(LIBS_$(corner))" INPUT=$(CHECK_ODB) SPEF=$(PARASITICS)/$(corner).spef \
 	    SDC_FILE=$(SDC_$(mode)) MODE=$(mode) CORNER=$(corner) OUTPUT=$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib SDC_OUTPUT= \
 	    $(OPENROAD) flow/handoff_model.tcl &&)) true
 	$(foreach mode,$(HANDOFF_MODES),\
-	  env CORNER_LIB_FILES="$(LIBS_slow_1p08V_125C)" INPUT=$(FINAL_ODB) SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	  env CORNER_LIB_FILES="$(LIBS_slow_1p08V_125C)" INPUT=$(CHECK_ODB) SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
 	    SDC_FILE=$(SDC_$(mode)) MODE=$(mode) CORNER=slow_1p08V_125C OUTPUT= SDC_OUTPUT=$(HANDOFF)/$(DESIGN)_$(mode).sdc \
 	    $(OPENROAD) flow/handoff_model.tcl &&) true
 
 	$(pad_map)
-	$(PYTHON) scripts/hold_report.py $(FINAL_ODB) --routed $(BUILD)/9_route.odb \
+	$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb \
 	  --spef slow=$(PARASITICS)/slow_1p08V_125C.spef \
 	  --spef typ=$(PARASITICS)/typ_1p20V_25C.spef \
 	  --spef fast=$(PARASITICS)/fast_1p32V_m40C.spef \
@@ -67,13 +74,13 @@ handoff: gds
 	  cd $(HANDOFF) && ls | grep -v -e SHA256SUMS -e '$(DESIGN)_handoff.txt'; } > $(HANDOFF)/$(DESIGN)_handoff.txt
 	$(MAKE) handoff-check
 
-pad-map: gds
+pad-map: $(CHECK_STAGE)
 	$(pad_map)
 
 handoff-check:
 	@status=0; \
 	$(call check_view,$(DESIGN).gds,$(DESIGN)) \
-	cmp -s $(FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds || { echo "handoff: the GDS differs from $(FINAL)/$(DESIGN).gds"; status=1; }; \
+	cmp -s $(CHECK_FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds || { echo "handoff: the GDS differs from $(CHECK_FINAL)/$(DESIGN).gds"; status=1; }; \
 	$(call check_view,$(DESIGN).lef,MACRO $(DESIGN)) \
 	$(call check_view,$(DESIGN).v,module $(DESIGN)) \
 	$(call check_view,$(DESIGN).pg.v,module $(DESIGN)) \
@@ -90,8 +97,8 @@ handoff-check:
 	exit $$status
 
 # The hold report must fail when a section has no paths or a parasitics file is missing.
-test-hold-report: gds
-	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(FINAL_ODB) --sdc func=tests/cases/hold_report/func_without_rp3_rx.sdc \
+test-hold-report: $(CHECK_STAGE)
+	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --sdc func=tests/cases/hold_report/func_without_rp3_rx.sdc \
 	  --spef $(PARASITICS)/slow_1p08V_125C.spef --report $(BUILD)/reports/hold_report_case.txt,no hold path at rp3_rx_data[0])
-	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(FINAL_ODB) --spef slow=$(PARASITICS)/slow_1p08V_125C.spef \
+	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --spef slow=$(PARASITICS)/slow_1p08V_125C.spef \
 	  --spef typ=$(PARASITICS)/typ_1p20V_25C.spef --spef fast=$(BUILD)/no_such.spef --report $(BUILD)/reports/hold_report_case.txt,no_such.spef is missing)

@@ -95,6 +95,18 @@ def spare_inputs(master):
             if mterm.getSigType() in ("SIGNAL", "CLOCK") and mterm.getIoType() == "INPUT"]
 
 
+def spare_used(inst, group):
+    """A spare drives a load, or a tie cell drives a pin outside its own group."""
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        loads = [load for load in iterm.getNet().getITerms() if load.isInputSignal()]
+        if inst.getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+            return any(not load.getInst().getName().startswith(group + "_") for load in loads)
+        return bool(loads) or bool(iterm.getNet().getBTerms())
+    return False
+
+
 def check_spares(block, settings, distance):
     """Spare groups: one on each tile of the planned grid, as planned, tied, open and within reach of every row."""
     cells = settings["SPARE_CELLS"].split()
@@ -120,6 +132,7 @@ def check_spares(block, settings, distance):
           f"{len(groups)} spare groups, planned {columns} by {rows}")
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     centres = []
+    used_cells = []
     for (column, row), members in sorted(groups.items()):
         group = f"spare_{column}_{row}"
         logic = [members[label] for label in sorted((label for label in members if label.isdigit()), key=int)]
@@ -127,9 +140,15 @@ def check_spares(block, settings, distance):
         check(held == cells, f"{group} holds {held}, not SPARE_CELLS")
         found = Counter(inst.getMaster().getName() for label, inst in members.items() if not label.isdigit())
         check(found == ties, f"{group} has tie cells {dict(found)}, planned {dict(ties)}")
-        for inst in members.values():
+        # A spare that a metal fix has put to use is logic from then on, and only its place is held.
+        used = {inst.getName() for inst in members.values() if spare_used(inst, group)}
+        used_cells += sorted(used)
+        for label, inst in members.items():
             check(inst.isPlaced(), f"{inst.getName()} is not placed")
-            check(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            if inst.getName() in used:
+                continue
+            # a fix that frees a tie's inputs clears its mark
+            check(inst.isDoNotTouch() or (used and not label.isdigit()), f"{inst.getName()} is not dont_touch")
             box = inst.getBBox()
             for macro in macros:
                 halo = macro.getHalo()
@@ -139,6 +158,8 @@ def check_spares(block, settings, distance):
                       f"{inst.getName()} is in the halo of {clean(macro.getName())}")
         # inputs on the group's own tie cells, outputs open
         for inst in logic:
+            if inst.getName() in used:
+                continue
             for iterm in inst.getITerms():
                 mterm = iterm.getMTerm()
                 if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
@@ -154,11 +175,14 @@ def check_spares(block, settings, distance):
                       and driver.getInst().getName().startswith(group + "_tie"),
                       f"{inst.getName()}/{mterm.getName()} is not tied by a {level} of {group}")
         for label, inst in members.items():
-            if label.isdigit():
+            if label.isdigit() or inst.getName() in used:
                 continue
             net = inst.findITerm("L_LO" if label.startswith("tielo") else "L_HI").getNet()
             loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net is not None else []
-            check(0 < len(loads) <= TIE_FANOUT and not net.getBTerms() and net.isDoNotTouch()
+            # a tie whose every input a fix freed is left open
+            if not loads and used:
+                continue
+            check(0 < len(loads) <= TIE_FANOUT and not net.getBTerms() and (net.isDoNotTouch() or used)
                   and all(iterm.getInst().getName().startswith(group + "_") for iterm in loads),
                   f"{inst.getName()} does not drive 1 to {TIE_FANOUT} pins of its own group alone, on a dont_touch net")
         boxes = [inst.getBBox() for inst in members.values()]
@@ -188,6 +212,8 @@ def check_spares(block, settings, distance):
                 worst = (nearest, (x, y))
     check(samples > 0, "no sample point lies on a row")
     count = sum(len(members) for members in groups.values())
+    if used_cells:
+        print(f"spares: {len(used_cells)} cells used by a fix, counted as logic: {', '.join(used_cells)}")
     print(f"spares: {len(groups)} groups on a {columns} by {rows} grid, {count} cells; {samples} points on the rows, "
           f"the farthest {worst[0]:.0f} um from a group (Manhattan) at {worst[1]}, limit {distance:g} um")
     check(worst[0] <= distance,

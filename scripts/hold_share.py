@@ -16,6 +16,19 @@ STANDARD_CELL_TYPES = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL"
 # The spare groups for metal-only fixes are left out too, so that they do not dilute the share.
 SPARE_PREFIX = "spare_"
 
+
+def spare_used(inst):
+    """A spare drives a load, or a tie cell a pin outside its own group: a metal fix uses it as logic."""
+    group = inst.getName().rsplit("_", 1)[0]
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        loads = [load for load in iterm.getNet().getITerms() if load.isInputSignal()]
+        if inst.getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+            return any(not load.getInst().getName().startswith(group + "_") for load in loads)
+        return bool(loads)
+    return False
+
 CLOCKS = ("core_clk", "rp3_rx_clk", "cpri_rx_clk", "rp3_tx_clk", "cpri_tx_clk")
 RECEIVE_PORTS = {"rp3_rx_": "rp3_rx_clk", "cpri_rx_": "cpri_rx_clk"}
 
@@ -379,7 +392,7 @@ def main():
             if is_hold:
                 misplaced.append(name)
             continue
-        if name.startswith(SPARE_PREFIX):
+        if name.startswith(SPARE_PREFIX) and not spare_used(inst):
             excluded["spare cells"] += 1
             spare_area += area
             if is_hold:

@@ -1,0 +1,116 @@
+Release 1.3 ECO, first trials: the entry sweep in metal
+=======================================================
+
+These are the trials of the metal-only ECO for design review V4 on the
+release 1.2 final database (commit ed25e3f, ``runs/release_7.rst``), made in
+one session before the release 1.3 run. That run has not been made. The
+netlist step and the equivalence proof are done; the routing step ends with
+no DRC marker but one net over the antenna limit, so the ECO does not yet
+reach a database that ``make signoff`` accepts.
+
+Function
+--------
+
+The RTL patch (``eco/v4_rtl.patch``) and the bench patch
+(``eco/v4_bench.patch``) were run through the ECO configuration's function
+checks (``signoff run signoff/bonobo_iwf_eco1.toml --only
+lock,design,bench,mutants,coverage``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Patched RTL and bench
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+   * - mutants, all
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control
+     - 16 of 20
+     - 16 of 20
+   * - lines
+     - 99.3%
+     - 99.341%
+   * - branches
+     - 98.9%
+     - 98.949%
+
+The first mutant run on the patched RTL with the V4 check alone caught 15 of
+20 control mutants: the patch moved the draw onto two new points in the
+sample FIFO's clear. One of them (the staging queue's head pointer not reset
+by a carrier's clear) is now caught by three more carrier-off cycles in
+``+test=registers``. The other raises the SRAM's read enable during the clear;
+the kit's model still writes in that cycle and the read register only feeds
+data that the FIFO zeroes, so a side-by-side simulation of the mutated and
+the true FIFO over all twelve runs found no difference in any output. It is
+listed as a survivor.
+
+The V4 check on the release 1.2 RTL with the patched bench fails as it
+should, in both runs that make it::
+
+    CHECK FAILED at 1438675.6 ns [registers]: CPRI transmit HFN 19 W 89 carrier 0: I/Q 00007004, the sample left in its entry, one hyperframe after its basic frame passed with DL_ENABLE low and its next sample message was lost, expected zero I/Q because an entry is cleared at the end of its basic frame, read or not (Enables)
+    CHECK FAILED at 816622.4 ns [reset_cpri_tx]: CPRI transmit HFN 9 W 228 carrier 0: I/Q 0c6dec8c, the sample left in its entry, one hyperframe after its basic frame passed with the CPRI transmitter in soft reset and its next sample message was lost, expected zero I/Q because an entry is cleared at the end of its basic frame, read or not (Resets)
+
+The strict pause model of the same bench adds four more failures in
+``registers`` on release 1.2 (positions W 88 to 91 of HFN 19, sent with
+their old samples). On the patched RTL every run passes.
+
+Netlist step
+------------
+
+``eco/sweep_eco.py`` found 248 nets that depend on the builder's request
+inputs alone and 237 cells that take them into the FIFOs, and patched 15 nets
+(12 address nets, 3 read enable nets). The first trial failed the
+equivalence check on 1,011 FIFO registers: the strobe reaches the FIFOs also
+through a copy that synthesis built from its registers, not only through the
+net named ``strobe``. Taking the registers behind the strobe and
+``DL_ENABLE`` as the inputs fixed it::
+
+    u_core.u_dl_frame_builder.strobe is set by u_core.u_dl_frame_builder.request_seen=0, u_core.u_dl_frame_builder.request_sync=1, u_core.u_dl_frame_builder.settle_count[0]=1, u_core.u_dl_frame_builder.settle_count[1]=1
+    15 nets to patch: 12 address nets, 3 enable nets
+    5 clock gate copies of the downlink path enabled for good
+    u_core.u_dl_frame_builder.expected_pos[14] moved to the clock leaf u_core.dl_path_clk_leaf44
+    27 spare cells from 7 groups: 1 sg13g2_a21oi_1, 9 sg13g2_inv_1, 8 sg13g2_nand2_1, 9 sg13g2_nor2_1
+
+The equivalence check then passed against the patched RTL's synthesis
+(``PASS equiv 6 of 6 items passed``).
+
+Routing step
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - incremental global route of the 71 touched nets
+     - the new long nets crossed the downlink SRAMs on Metal4; 60 to 150
+       shorts with the SRAMs' supply pins, not converging in 64 iterations
+   * - 2
+     - Metal2 to Metal4 adjusted to zero capacity over the SRAMs
+     - no change: the incremental route does not take them
+   * - 3
+     - Metal4 obstructions over the SRAMs during the ECO
+     - the detailed router stayed in its guides and ran through them
+   * - 4
+     - a whole global route, keeping every existing wire
+     - 0 DRC markers after 5 iterations; 4 nets over the antenna limit
+   * - 5
+     - W-bit buffers take ``expected_pos`` and keep their long wires;
+       receivers at far delay cells
+     - 0 DRC markers; 2, then (with the receivers beside their pins) 1 net
+       over the antenna limit
+   * - 6
+     - layer jumpers on the nets over the limit (``repair_antennas
+       -jumper_only``)
+     - the global route sees no violation and adds none; ``net10765``, a
+       net that the fix does not touch but the detailed router routed
+       again, stays at 274 against 200
+
+The antenna failure on ``net10765`` is open. It is a FIFO address net of
+release 1.2 that the router took up as a neighbour of the changed nets.

@@ -12,6 +12,32 @@ mode.
 
 The routed GDS with its wiring is in [runs/final_routing.png](runs/final_routing.png).
 
+## Release 1.3, in progress
+
+Release 1.3 fixes design review V4 on the release 1.2 die, in the metal layers
+alone: a downlink FIFO entry whose basic frame passed unread (with `DL_ENABLE`
+low or the CPRI transmitter in reset) kept its sample, which left one
+hyperframe late if the next message was lost. Every entry is now cleared at the
+end of its read window (specification, Sample FIFOs; interface specification,
+Enables). The release 1.2 RTL, bench, constraints and flow stay as they are;
+the RTL and bench changes are the patches in `eco/`, which `make` applies to a
+copy under `build/eco1`, and `eco/sweep_eco.py` and `eco/route_eco.tcl` make the
+change on the release 1.2 database from 27 spare cells in 7 groups
+(specification, Metal fix of release 1.3). Its sign-off configuration is
+`signoff/bonobo_iwf_eco1.toml`, and `make signoff` runs it after release 1.2's.
+
+Done and measured ([record](runs/eco_1.rst)): the V4 check fails on the
+release 1.2 RTL and passes on the patched RTL; the patched RTL keeps release
+1.2's mutant and coverage figures (26 of 30, 16 of 20, 99.3% lines, 98.9%
+branches); the patched netlist is proved equal to the patched RTL's synthesis;
+the ECO's routing ends with no DRC marker. Open: one net that the router took
+up again is over the antenna limit, so the ECO stage stops, and the release
+1.3 run, its sign-off verdicts and `make handoff` on the ECO database have not
+been made. The design review of the fix (rows E1 to E11) leaves three cases
+that no metal change can reach, stated with a software remedy in the
+interface specification. Until release 1.3 is made, `make handoff-1.2` builds
+the release 1.2 views and release 1.2 below is the shipping release.
+
 ## Release 1.2
 
 Release 1.2 is commit ed25e3f. Its release run is one `make signoff
@@ -193,7 +219,8 @@ Known weaknesses, found in this work and not yet closed:
   time-out, and a release run is made with the machine to itself; a run on a
   loaded machine may fail it again.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
-  pause and a lost message (design review V4); no run checks it.
+  pause and a lost message (design review V4); release 1.2 keeps it, and the
+  release 1.3 ECO above fixes it.
 - `+test=reset_cpri_rx` makes sure that the hyperframe toggle is high at some
   of its resets and low at others, and stops with a bench error otherwise;
   that guard has not been seen to fail on a bad input.
@@ -233,7 +260,9 @@ lockup, current-density and density-map scripts on their own cases, the four-sta
 simulation, the flow through global placement with its checks, the floorplan
 check, the lockup list against the stitched chains, `signoff run --early` on
 the placed database, and, beside these, `signoff run signoff/bonobo_iwf.toml
---only lock,design,bench,mutants,coverage`. `.ci/run` installs pytest and
+--only lock,design,bench,mutants,coverage` and the same checks of the
+release 1.3 configuration, `signoff/bonobo_iwf_eco1.toml`, on the patched copy
+of the RTL and bench (`make eco1-function`). `.ci/run` installs pytest and
 calls it.
 
 `make signoff` rebuilds the whole flow from the RTL to the final database and
@@ -250,8 +279,15 @@ stage), 56 in sign-off, which waited on the `rtl` check (3,351 s), and the
 rest in the own checks ([record](runs/release_7.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
-`make handoff` builds the hand-off views from the final database and
-sign-off's parasitics into `build/flow/handoff/`: the GDS, a LEF abstract,
+After release 1.2's checks, `make signoff` runs the release 1.3 ECO on the
+final database (`make eco1-signoff`: the patched copy and its synthesis, the
+netlist and routing steps, the final database and GDS in `build/eco1/final/`),
+then `signoff run` with `signoff/bonobo_iwf_eco1.toml` and the same own checks
+on the ECO's database.
+
+`make handoff` builds the hand-off views from the ECO's final database (`make
+handoff-1.2` from release 1.2's) and sign-off's parasitics into the handoff
+folder beside it: the GDS, a LEF abstract,
 Liberty models for both modes at the three corners, the netlists, SPEF, the
 SDC of both modes, the pad map (also kept as `doc/pad_map.rst`) and the hold
 report. It fails when a view is missing or empty. It was run on the release
