@@ -1102,8 +1102,10 @@ flop is added, so every scan chain is as in release 1.2, and the spares used
 count as logic in the floorplan check and the hold share. The longest new
 wire is the sweep's complement, about 1,000 um (half perimeter) from the
 scheduler to the FIFOs' enables, twice the 500 um detour that the spare grid
-plans for. It carries a signal that the scheduler's flops launch at the start
-of the cycle, and its slack is given in the run record.
+plans for. In the trial sign-off the decode's four x1 stages on long wires
+took 4.9 ns and the path to the FIFOs' clock gates missed setup by 1.862 ns at
+slow (``runs/eco_1.rst``), so the sweep will be registered beside the FIFO
+enables from a spare flop, set in cycle 35, before release 1.3 is made.
 
 Power
 -----

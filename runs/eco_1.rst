@@ -113,4 +113,46 @@ Routing step
        again, stays at 274 against 200
 
 The antenna failure on ``net10765`` is open. It is a FIFO address net of
-release 1.2 that the router took up as a neighbour of the changed nets.
+release 1.2 that the router took up as a neighbour of the changed nets (its
+wire grew from 447 to 491 units of length and 211 to 229 segments), and the
+global route's own antenna estimate sees nothing to mend on it.
+
+Trial sign-off
+--------------
+
+The routing step keeps the database that fails only the antenna rule as
+``build/eco1/2_route_antenna.odb``. It went through the final-database and GDS
+scripts and a whole ``signoff run signoff/bonobo_iwf_eco1.toml`` (with
+``-D build=`` the release 1.2 build), to see what else the ECO still misses::
+
+    FAIL  antenna      0 of 1 items passed, 110 s
+            fail nets: 1 nets break an antenna rule: net10765 on Metal3 at _39947_/A2 (ratio 273.74, at most 200.00)
+    FAIL  slack        38 of 39 items passed, 146 s
+            fail setup/func/slow_1p08V_125C: -1.862 ns (at least 0), u_core.u_scheduler.dl_cycle[4]$_DFF_PN0_/Q to enable_gate_82_leaf4/GATE; 1137 of 24153 endpoints miss, by 1348 ns in all
+    PASS  equiv        6 of 6 items passed, 1249 s
+    PASS  drc          3 of 3 items passed, 1264 s
+    PASS  lvs          25 of 25 items passed, 1284 s
+    PASS  gatesim      24 of 24 items passed, 1443 s
+
+Bench, coverage, mutants, structure, crossings, placement, macros, grid,
+power, IR drop, parasitics, electrical, clocks and the constraint checks
+passed as well. The worst setup path shows the cause: the sweep's decode runs
+through four x1 spare gates with long wires, 4.9 ns from ``dl_cycle[4]`` to
+the enable patch (1.35 ns in the inverter that drives the 1,000 um
+complement alone), ahead of release 1.2's own 2.8 ns of FIFO enable logic and
+its clock gate. A sweep register beside the FIFO enables (a spare flop on the
+nearest core clock leaf, set in cycle 35 as the first plan had it) would
+start that path at a flop, and is the next change.
+
+``frozen`` first failed on every metal layer, because the check holds the
+layers that ``layers`` names; the configuration now names the top metals,
+which the fix leaves alone, and ``frozen`` passes (``--only frozen,goals``:
+base layers, placement, ports, pins, outline and the clock tree unchanged,
+with ``expected_pos[14]`` and the two buffers of its old branch excepted;
+``nets_rerouted`` 94). The goal ``cells_removed`` reads 3: the two tie cells
+whose inputs the fix all took, and the old branch's last buffer, lose their
+output nets, and the check counts a cell without connections as removed. The
+cells stay in place.
+
+Open, in order: the sweep register, the antenna net, the disconnected cells,
+then the release 1.3 run.

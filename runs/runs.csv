@@ -55,3 +55,5 @@ rtl_alone_final,d777588,rtl check,,,,,,,,,,,signoff --only rtl on the release 1.
 release7_grt,ed25e3f,global route,0.067,,,,0.022,0,,,,,release 1.2 run from an empty folder with the machine to itself; reports equal to release6_grt byte for byte
 release7_eco,ed25e3f,eco,0.386,,,0.000,0.033,,,,,,12 hold cells; before setup +0.301 hold -0.036; antenna rounds 27 / 2 / 0 nets; final DEF equal to release 1.2's first run (d777588)
 release7_signoff,ed25e3f,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); rtl pass in 3351 s with patience = 2; every own check passed; hold share 3.70%; branches 98.9%
+eco1_trial_route,f508956,ECO route,,,,,,,0,,,,release 1.3 trial on the release 1.2 database: 27 spare cells from 7 groups; 0 DRC markers; 1 net over the antenna limit (net10765 at 274 against 200)
+eco1_trial_signoff,f508956,sign-off,-1.862,,,-1348,,,0,,,,"release 1.3 trial sign-off on that database: equiv, drc, lvs, gatesim (24/24), bench, power, ir pass; slack fails on the sweep decode (dl_cycle[4] to a FIFO clock gate, 1,137 endpoints); antenna fails on net10765; frozen passes with the top metals held, cells_removed 3"

@@ -30,10 +30,14 @@ Done and measured ([record](runs/eco_1.rst)): the V4 check fails on the
 release 1.2 RTL and passes on the patched RTL; the patched RTL keeps release
 1.2's mutant and coverage figures (26 of 30, 16 of 20, 99.3% lines, 98.9%
 branches); the patched netlist is proved equal to the patched RTL's synthesis;
-the ECO's routing ends with no DRC marker. Open: one net that the router took
-up again is over the antenna limit, so the ECO stage stops, and the release
-1.3 run, its sign-off verdicts and `make handoff` on the ECO database have not
-been made. The design review of the fix (rows E1 to E11) leaves three cases
+the ECO's routing ends with no DRC marker, and a trial sign-off of that
+database passed equivalence, DRC, LVS, gate-level simulation and the frozen
+check with the top metals held. Open: the sweep's decode through four x1 spare
+gates misses setup by 1.862 ns at slow (a sweep register beside the FIFOs is
+the planned fix), one net that the router took up again is over the antenna
+limit, so the ECO stage stops, and three spare cells lose their output nets,
+which the frozen check counts as removed; the release 1.3 run, its verdicts
+and `make handoff` on the ECO database have not been made. The design review of the fix (rows E1 to E11) leaves three cases
 that no metal change can reach, stated with a software remedy in the
 interface specification. Until release 1.3 is made, `make handoff-1.2` builds
 the release 1.2 views and release 1.2 below is the shipping release.
