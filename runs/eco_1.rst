@@ -134,9 +134,47 @@ scripts and a whole ``signoff run signoff/bonobo_iwf_eco1.toml`` (with
     PASS  lvs          25 of 25 items passed, 1284 s
     PASS  gatesim      24 of 24 items passed, 1443 s
 
-Bench, coverage, mutants, structure, crossings, placement, macros, grid,
-power, IR drop, parasitics, electrical, clocks and the constraint checks
-passed as well. The worst setup path shows the cause: the sweep's decode runs
+The run ended ``SIGNOFF FAIL bonobo_iwf_eco1 (not signed off): 25 passed;
+failed: frozen, antenna, slack, goals, record; open: routing``. Bench,
+coverage, mutants, structure, crossings, placement, macros, grid, power, IR
+drop, parasitics, electrical, clocks and the constraint checks passed as
+well, and ``rtl`` passed in 3,196 s. ``record`` failed only because
+``runs/signoff.csv`` has no row for the ECO configuration yet; the release run
+writes it with ``--record``. Against release 1.2 (``runs/release_7.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - ECO trial
+   * - setup, slow (func)
+     - +0.386 ns
+     - -1.862 ns (the sweep decode)
+   * - setup, typical and fast (func)
+     - met
+     - +1.823 ns, +3.352 ns
+   * - hold, fast
+     - +0.033 ns
+     - +0.035 ns (func and shift)
+   * - setup, shift, slow
+     - met
+     - +2.274 ns
+   * - power
+     - 83.07 mW
+     - 83.55 mW
+   * - IR drop
+     - 0.363%
+     - 0.366%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - antenna
+     - clean
+     - 1 net (274 against 200)
+   * - cells added, moved
+     - 
+     - 0, 0 The worst setup path shows the cause: the sweep's decode runs
 through four x1 spare gates with long wires, 4.9 ns from ``dl_cycle[4]`` to
 the enable patch (1.35 ns in the inverter that drives the 1,000 um
 complement alone), ahead of release 1.2's own 2.8 ns of FIFO enable logic and
