@@ -342,10 +342,17 @@ sign-off configuration, ``signoff/bonobo_iwf_eco1.toml``.
      - A spare flop for the sweep would sit on no scan chain, and moving
        ``expected_pos`` to the free clock could change its skew and hold.
      - minor
-     - The sweep is combinational from the scheduler, so no flop is added.
-       ``expected_pos`` and ``locked`` keep their own clock gate copies, whose
-       enable is tied high, so their insertion delay is unchanged; one bit
-       moves to a sibling leaf of the same kind.
+     - The sweep was planned combinational from the scheduler, with no flop;
+       a trial missed setup by 1.862 ns on its decode, so it is a register
+       after all (specification, Metal fix of release 1.3). The spare flop
+       has no scan input and sits on no chain: every chain, the lockup list
+       and the scan shift simulation are as in release 1.2, and the register
+       and its decode are not reached by scan tests, which the specification
+       states. It is clocked from a free core clock leaf and reset by the
+       builder's own reset. ``expected_pos`` and ``locked`` keep their own
+       clock gate copies, whose enable is tied high, so their insertion delay
+       is unchanged; one bit's two-buffer branch moves to a sibling leaf of
+       the same kind.
      - sign-off ``slack`` in both modes, ``frozen``, ``make signoff`` scan
        shift simulation
      - see the release 1.3 run

@@ -321,7 +321,11 @@ frame W to cycle 0 of W + 1. In cycle 0 of every basic frame, while the
 scheduler is locked, the builder raises ``fifo_sweep``, and each downlink FIFO
 whose carrier is on makes an access of entry ``expected_pos[7:0]`` exactly as
 a read does (SRAM read, then a zero write through the staging queue) and
-nobody uses the data. The FIFO address is ``expected_pos[7:0]`` for reads and
+nobody uses the data. ``fifo_sweep`` is a register, set from the scheduler's
+cycle 35 and lock, so that its long wires to the FIFOs start at a flop. The
+count runs 34, 35, 0 after a load, so the register is high in cycle 0 of every
+basic frame; only a load in cycle 35 itself, which a relock can make, gives
+one sweep in cycle 34 of the entry that ``expected_pos`` then names. The FIFO address is ``expected_pos[7:0]`` for reads and
 sweeps alike, which names the same entry as the tag whenever a read is served,
 and the SRAM address is registered in the same cycle as the compare. The W
 part of the word's tag (``word_pos[7:0]``) is taken from ``expected_pos`` too:
@@ -1063,49 +1067,77 @@ strobe and ``DL_ENABLE``) and evaluates each one that feeds the FIFOs:
   netlist), since a read is only issued when the two are equal;
 * a net that carries the read enable takes the value that it has when the
   sweep forces a served request, whenever the sweep is high (3 nets: two
-  forced high, one forced low), through a NAND2 or NOR2 with the sweep;
-* the sweep itself is decoded from the scheduler's cycle count and lock
-  (cycle 0, locked) by three NOR2, two NAND2 and one more NOR2, with an
-  inverter for its complement.
+  forced high, one forced low), through a MUX2 whose other input is tied to
+  that level and whose select is the sweep;
+* the sweep register is a spare flop beside those MUX2s, and the decode of
+  its next state (cycle 35, locked) is three NAND2 and three NOR2 beside the
+  scheduler's cycle count. The flop is clocked from the nearest leaf of the
+  free core clock with room under the fanout limit of 8, and reset from the
+  nearest branch of the builder's own reset tree.
 
 Where the buffer of a W bit's long wire had a compare gate beside it, that
 gate moves to the buffer's input, which carries the same bit, and the buffer
 takes ``expected_pos``, so the long wire keeps its route (2 nets). A delay
 cell input (0.11 um2 of gate) that would end a new wire of over 100 um gets a
 receiver beside it, a NAND2 with both inputs on the wire and an inverter,
-because the wire alone broke the antenna ratio of 200 in a trial route.
-``expected_pos`` and ``locked`` reach the free clock without a change to the
-tree: the five copies of the downlink path's clock gate that clock nothing
-else get their enable tied high from a spare group's tie cell, and
-``expected_pos[14]``, the one bit on a copy that it shares with other
-registers, moves to the nearest freed leaf. The equivalence check proves the
+because the wire alone broke the antenna ratio of 200 in a trial route. For
+the same reason an inverted W bit at the end of a new wire of over 100 um is
+made by a NAND2 or NOR2 with both inputs joined rather than an INV (an INV
+there read 204 on Metal3 in a trial route). ``expected_pos`` and ``locked``
+reach the free clock without a change to the tree: the five copies of the
+downlink path's clock gate that clock nothing else get their enable tied high
+from a spare group's tie cell, and ``expected_pos[14]``, the one bit on a copy
+that it shares with other registers, keeps its two-buffer branch, whose first
+buffer moves to the nearest freed leaf, so the branch keeps its depth and no
+buffer is left without a sink. A spare group's tie cell whose inputs were all
+taken keeps one input of a free spare of its group, so that no cell is left
+unconnected. A spare whose output pin lies more than half under a Metal2 wire
+of another net is not used (102 of the 588 free cells), since the router would
+have to move that net to reach the pin. The equivalence check proves the
 result against the patched RTL register by register.
+
+``eco/route_eco.tcl`` routes only the nets that the netlist step touched and
+keeps every other wire; the detailed router may still move a neighbour to
+make room. It keeps a copy of every other net's wire, and a release 1.2 net
+that breaks the antenna rule after routing gets its own wire back and is held
+while the router routes its neighbours again, since a diode would be a new
+cell.
 
 .. list-table::
    :header-rows: 1
 
    * - Use
      - Spare cells
-   * - sweep decode and its complement
-     - 4 NOR2, 2 NAND2, 1 INV
-   * - inverted W bits of ``expected_pos``
-     - 4 (INV, or a NAND2 or NOR2 with both inputs joined)
+   * - sweep decode, beside the scheduler
+     - 3 NAND2, 3 NOR2
+   * - sweep register
+     - 1 DFRBP
+   * - inverted W bits of ``expected_pos``, at the end of long wires
+     - 4 (a NAND2 or NOR2 with both inputs joined)
    * - receivers at five delay-cell inputs
      - 10 (NAND2 or NOR2, and an inverter)
    * - read enable patches
-     - 6 (an inverter and a NAND2 or NOR2 each)
+     - 3 MUX2
    * - total
-     - 27 cells from 7 of the 49 groups
+     - 24 cells from 7 of the 49 groups
 
-The figures are those of ``runs/eco_1.rst``, which also gives the wires. No
-flop is added, so every scan chain is as in release 1.2, and the spares used
-count as logic in the floorplan check and the hold share. The longest new
-wire is the sweep's complement, about 1,000 um (half perimeter) from the
-scheduler to the FIFOs' enables, twice the 500 um detour that the spare grid
-plans for. In the trial sign-off the decode's four x1 stages on long wires
-took 4.9 ns and the path to the FIFOs' clock gates missed setup by 1.862 ns at
-slow (``runs/eco_1.rst``), so the sweep will be registered beside the FIFO
-enables from a spare flop, set in cycle 35, before release 1.3 is made.
+The figures are those of ``runs/eco_1.rst``, which also gives the wires. The
+sweep register sits on no scan chain: it is a spare DFRBP without a scan
+input, so every scan chain is as in release 1.2, the scan shift simulation and
+the lockup list are unchanged, and the register and its decode are not
+reached by scan tests. The spares used count as logic in the floorplan check
+and the hold share. The longest new wire is the sweep itself, about 770 um
+(half perimeter) from the register to the three MUX2s, over the 500 um detour
+that the spare grid plans for but driven by the register alone; the decode's
+wire to the register is about 260 um. The changed nets' timing is in
+``runs/eco_1.rst``.
+
+A first trial with the sweep decoded in cycle 0, without a register, ran the
+decode's four x1 stages on long wires (4.9 ns) and missed setup by 1.862 ns at
+slow; a second trial with the register and a NAND2 or NOR2 with an inverter at
+each enable missed by 0.063 ns on the request compare's path through those two
+stages to a FIFO clock gate (``runs/eco_1.rst``), which the single MUX2 now
+replaces.
 
 Power
 -----

@@ -7,7 +7,8 @@
 # inputs (the request tag, expected_pos, the strobe, the lock and DL_ENABLE) and feeds the
 # FIFOs, and give the FIFO side of each what it carries when the sweep forces a served request at
 # expected_pos: an address net takes expected_pos itself, an enable net its forced value while the
-# sweep is high. The equivalence check against the patched RTL proves the result.
+# sweep is high. The sweep itself is a spare flop, set from the scheduler's cycle 35 and lock, on a
+# leaf of the free core clock. The equivalence check against the patched RTL proves the result.
 import collections
 import itertools
 import os
@@ -418,11 +419,89 @@ note(f"{len(plan)} nets to patch: {addresses} address nets, {enables} enable net
 
 
 # spares
-# A spare is free while every input sits on its group's tie nets and its output is open.
+# A spare is free while every input sits on its group's tie nets and its output is open. Its output
+# pin had no route to keep room for, so a Metal2 wire of another net may run along it; a spare whose
+# output pin is covered so for more than half of its Metal1 area is left out, since the router would
+# have to move that net to reach the pin. In a trial it moved a release net that then broke the
+# antenna rule, and once that net was held in place, it shorted the new net to it at the pin (87% of
+# that pin was covered; 29 of 588 free outputs are over 80%, and 235 are not covered at all).
+COVERED_SHARE = 0.5
+BIN = 20 * dbu
+
+
+def covered_outputs(candidates):
+    metal2 = db.getTech().findLayer("Metal2")
+    pins = {}
+    for inst in candidates:
+        term = [it for it in inst.getITerms() if it.isOutputSignal()][0]
+        transform = inst.getTransform()
+        rects = []
+        for mpin in term.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer() is None or geometry.getTechLayer().getName() != "Metal1":
+                    continue
+                low = odb.Point(geometry.xMin(), geometry.yMin())
+                high = odb.Point(geometry.xMax(), geometry.yMax())
+                transform.apply(low)
+                transform.apply(high)
+                rects.append((min(low.getX(), high.getX()), min(low.getY(), high.getY()),
+                              max(low.getX(), high.getX()), max(low.getY(), high.getY())))
+        if not rects:
+            fail(f"no Metal1 shape on the output pin of {inst.getName()}")
+        pins[inst.getName()] = rects
+    keys = {(r[0] // BIN, r[1] // BIN) for rects in pins.values() for r in rects}
+    metal2_rects = collections.defaultdict(list)
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.isSpecial():
+            continue
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    via = item.getTechVia()
+                    if via is None:
+                        continue
+                    x, y = shape.point.getX(), shape.point.getY()
+                    rects = [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                             for box in via.getBoxes() if box.getTechLayer() == metal2]
+                elif item.getTechLayer() == metal2:
+                    rects = [(item.xMin(), item.yMin(), item.xMax(), item.yMax())]
+                else:
+                    continue
+                for rect in rects:
+                    for bx in range(rect[0] // BIN - 1, rect[2] // BIN + 1):
+                        for by in range(rect[1] // BIN - 1, rect[3] // BIN + 1):
+                            if (bx, by) in keys:
+                                metal2_rects[(bx, by)].append(rect)
+    covered = set()
+    for name, rects in pins.items():
+        total = 0
+        under = 0
+        for x1, y1, x2, y2 in rects:
+            area = (x2 - x1) * (y2 - y1)
+            overlap = 0
+            for a, b, c, d in metal2_rects[(x1 // BIN, y1 // BIN)]:
+                width = min(x2, c) - max(x1, a)
+                height = min(y2, d) - max(y1, b)
+                if width > 0 and height > 0:
+                    overlap += width * height
+            total += area
+            under += min(overlap, area)
+        if under > COVERED_SHARE * total:
+            covered.add(name)
+    return covered
+
+
 class Spares:
     def __init__(self):
         self.free = collections.defaultdict(list)
         self.high = {}
+        self.low = {}
         self.used = []
         for inst in block.getInsts():
             match = re.fullmatch(r"(spare_\d+_\d+)_(\d+|tielo\d+|tiehi\d+)", inst.getName())
@@ -432,11 +511,19 @@ class Spares:
             if match.group(2).startswith("tiehi"):
                 self.high[group] = output_net(inst)
                 continue
+            if match.group(2) == "tielo0":
+                self.low[group] = output_net(inst)
+                continue
             if match.group(2).startswith("tie"):
                 continue
             if output_net(inst) is None and all(it.getNet() is None or it.getNet().getName().startswith(group)
                                                 for it in inst.getITerms() if it.isInputSignal()):
                 self.free[inst.getMaster().getName()].append(inst)
+        covered = covered_outputs([inst for insts in self.free.values() for inst in insts])
+        for master in self.free:
+            self.free[master] = [inst for inst in self.free[master] if inst.getName() not in covered]
+        note(f"{len(covered)} free spare cells left out, their output pin under another net's Metal2: "
+             + " ".join(sorted(covered)))
 
     def take(self, master, point):
         if not self.free[master]:
@@ -479,14 +566,19 @@ def drive(inst, inputs, name):
 
 # An inverter from the nearest spare that can be one: an INV, a NAND2 or NOR2 with both inputs on
 # the signal, which also doubles the gate area on a long wire, or an AOI21 with B1 left tied low.
-def invert(source, point, name):
+def invert(source, point, name, end_of_wire=False):
     masters = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1")
     free = [inst for master in masters for inst in spares.free[master]]
     if not free:
         fail("no free spare can invert")
-    # an INV, unless only a gate lies within 150 um more
+    # An INV, unless only a gate lies within 150 um more. An inverted address bit at the end of a new
+    # wire of over RECEIVER_UM takes a gate with both inputs joined, unless only an INV lies within
+    # 150 um more: an INV there broke the antenna ratio of 200 in a trial route (204 on Metal3).
+    source_point = center([it.getInst() for it in source.getITerms() if it.isOutputSignal()][0])
+    far = end_of_wire and distance(source_point, point) > RECEIVER_UM * dbu
     nearest = min(free, key=lambda inst: (distance(center(inst), point)
-                                          + (0 if inst.getMaster().getName() == "sg13g2_inv_1" else 150 * dbu), inst.getName()))
+                                          + (0 if (inst.getMaster().getName() == "sg13g2_inv_1") != far else 150 * dbu),
+                                          inst.getName()))
     inst = spares.take(nearest.getMaster().getName(), center(nearest))
     master = nearest.getMaster().getName()
     if master == "sg13g2_inv_1":
@@ -548,22 +640,6 @@ def midpoint(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
-# sweep: lock and cycle 0 of the scheduler's basic frame
-cycle = {}
-for bit in range(6):
-    cycle[bit] = flop_q.get(f"u_core.u_scheduler.dl_cycle[{bit}]")
-locked_net = flop_q.get("u_core.u_scheduler.dl_locked")
-if None in cycle.values() or locked_net is None:
-    fail("no scheduler cycle count or lock")
-near_cycle = midpoint([center(it.getInst()) for bit in range(6) for it in cycle[bit].getITerms() if it.isOutputSignal()])
-low01 = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": cycle[0], "B": cycle[1]}, "eco_sweep_low01")
-low23 = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": cycle[2], "B": cycle[3]}, "eco_sweep_low23")
-low45 = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": cycle[4], "B": cycle[5]}, "eco_sweep_low45")
-not_low = drive(spares.take("sg13g2_nand2_1", near_cycle), {"A": low01, "B": low23}, "eco_sweep_not_low")
-not_ready = drive(spares.take("sg13g2_nand2_1", near_cycle), {"A": low45, "B": locked_net}, "eco_sweep_not_ready")
-sweep = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": not_low, "B": not_ready}, "eco_sweep")
-sweep_n = invert(sweep, near_cycle, "eco_sweep_n")
-
 # address nets
 # The FIFOs and the tag take expected_pos, since a read is only issued when the tag equals it. An
 # inverted bit gets a spare inverter beside the pins that take it. A small gate far from its new
@@ -592,7 +668,8 @@ for net_name in addresses:
     source = expected_net[f"exp{bit}"]
     if polarity:
         if bit not in inverted:
-            inverted[bit] = invert(source, midpoint([center(it.getInst()) for it in pins]), f"eco_expected_pos{bit}_n")
+            inverted[bit] = invert(source, midpoint([center(it.getInst()) for it in pins]), f"eco_expected_pos{bit}_n",
+                                   end_of_wire=True)
         source = inverted[bit]
     far = [it for it in pins if it.getInst().getMaster().getName().startswith("sg13g2_dlygate")
            and distance(center(it.getInst()), driver_point(source)) > RECEIVER_UM * dbu]
@@ -607,27 +684,137 @@ for net_name in addresses:
     move_pins(pins, source)
     note(f"address {bare(net_name)}: {len(pins)} pins to {'inverted ' if polarity else ''}expected_pos[{bit}]")
 
+# the sweep register
+# The sweep is registered from cycle 35 of the basic frame before, so that its long wires to the FIFO
+# enables start at a flop: a spare flop beside the enable patches takes the decode of lock and cycle
+# 35 from beside the scheduler, and gives the sweep on Q.
+# Each enable net gets one MUX2 that passes it with the sweep low and a tie level with the sweep
+# high, one stage where a NAND2 or NOR2 with an inverter for the complement were two: in a trial
+# route those two stages on the request compare's path to a FIFO clock gate missed setup by 0.063 ns
+# at slow. Each group has one MUX2, so the nets share out the nearest ones: the detour to a MUX2 costs
+# its length over the drive strength of the net's driver, and the sum of those costs is the least.
+enable_nets = [net_name for net_name, kind in sorted(plan.items()) if kind[0] == "enable"]
+
+
+def enable_point(net_name):
+    pins = [block.findInst(load) for load, pin in patch_pins[net_name]]
+    return midpoint([center(block.findInst(driver[net_name]))] + [center(inst) for inst in pins])
+
+
+def detour_cost(net_name, mux):
+    strength = int(block.findInst(driver[net_name]).getMaster().getName().rsplit("_", 1)[1])
+    return distance(center(mux), enable_point(net_name)) / strength
+
+
+choices = [sorted(spares.free["sg13g2_mux2_1"], key=lambda mux: (detour_cost(net_name, mux), mux.getName()))[:len(enable_nets) + 1]
+           for net_name in enable_nets]
+best = min((combination for combination in itertools.product(*choices) if len(set(combination)) == len(combination)),
+           key=lambda combination: (sum(detour_cost(net_name, mux) for net_name, mux in zip(enable_nets, combination)),
+                                    [mux.getName() for mux in combination]))
+enable_mux = {net_name: spares.take("sg13g2_mux2_1", center(mux)) for net_name, mux in zip(enable_nets, best)}
+enable_place = {net_name: center(mux) for net_name, mux in enable_mux.items()}
+
+cycle = {}
+for bit in range(6):
+    cycle[bit] = flop_q.get(f"u_core.u_scheduler.dl_cycle[{bit}]")
+locked_net = flop_q.get("u_core.u_scheduler.dl_locked")
+if None in cycle.values() or locked_net is None:
+    fail("no scheduler cycle count or lock")
+near_cycle = midpoint([center(it.getInst()) for bit in range(6) for it in cycle[bit].getITerms() if it.isOutputSignal()])
+# cycle 35 is 100011: D = locked and b5 and b1 and b0 and not (b4 or b3 or b2)
+not_51 = drive(spares.take("sg13g2_nand2_1", near_cycle), {"A": cycle[5], "B": cycle[1]}, "eco_sweep_not_51")
+low43 = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": cycle[4], "B": cycle[3]}, "eco_sweep_low43")
+high51_low2 = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": cycle[2], "B": not_51}, "eco_sweep_high51_low2")
+not_high = drive(spares.take("sg13g2_nand2_1", near_cycle), {"A": low43, "B": high51_low2}, "eco_sweep_not_high")
+not_ready = drive(spares.take("sg13g2_nand2_1", near_cycle), {"A": cycle[0], "B": locked_net}, "eco_sweep_not_ready")
+sweep_next = drive(spares.take("sg13g2_nor2_1", near_cycle), {"A": not_high, "B": not_ready}, "eco_sweep_next")
+
+sweep_flop = spares.take("sg13g2_dfrbp_1", midpoint(list(enable_place.values())))
+flop_point = center(sweep_flop)
+
+
+# The free core clock: a leaf is free when the way back to its root passes only buffers and clock
+# gates whose enable is tied high, as the sweep's own registers' leaves now are. The nearest such leaf
+# with room under the fanout limit of 8 takes the flop.
+def clock_root(net):
+    while True:
+        source = [it for it in net.getITerms() if it.isOutputSignal()]
+        if not source:
+            return net
+        inst = source[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_buf"):
+            net = inst.findITerm("A").getNet()
+        elif "lgcp" in master:
+            gate = inst.findITerm("GATE").getNet()
+            if not any(it.getInst().getMaster().getName().startswith("sg13g2_tiehi") for it in gate.getITerms()):
+                return None
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return net
+
+
+def load_count(net):
+    return sum(1 for it in net.getITerms() if not it.isOutputSignal())
+
+
+# the reset of the builder's registers, from the same buffer tree
+def buffer_tree(root):
+    nets = [root]
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        for it in net.getITerms():
+            if it.isInputSignal() and it.getInst().getMaster().getName().startswith("sg13g2_buf"):
+                out = output_net(it.getInst())
+                if out:
+                    nets.append(out)
+                    pending.append(out)
+    return nets
+
+
+def nearest_net(nets, point):
+    def reach(net):
+        return min(distance(center(it.getInst()), point) for it in net.getITerms())
+    room = [net for net in nets if load_count(net) < 8]
+    if not room:
+        fail("no net with room under the fanout limit")
+    return min(room, key=lambda net: (reach(net), net.getName()))
+
+
+builder_locked = [it.getInst() for it in flop_q["u_core.u_dl_frame_builder.locked"].getITerms() if it.isOutputSignal()][0]
+reset_root = builder_locked.findITerm("RESET_B").getNet()
+while reset_root.getFirstOutput() and reset_root.getFirstOutput().getInst().getMaster().getName().startswith("sg13g2_buf"):
+    reset_root = reset_root.getFirstOutput().getInst().findITerm("A").getNet()
+reset_net = nearest_net(buffer_tree(reset_root), flop_point)
+for it in sweep_flop.getITerms():
+    if it.getNet() and it.isInputSignal():
+        touched.add(it.getNet().getName())
+        it.disconnect()
+sweep_flop.findITerm("D").connect(sweep_next)
+sweep_flop.findITerm("RESET_B").connect(reset_net)
+touched.update((sweep_next.getName(), reset_net.getName()))
+sweep = odb.dbNet_create(block, "eco_sweep")
+sweep_flop.findITerm("Q").connect(sweep)
+touched.add("eco_sweep")
+new_count[sweep_flop.getMaster().getName()] += 1
+note(f"sweep register {sweep_flop.getName()}: reset from {bare(reset_net.getName())}")
+
 # enable nets
-# Forced high: N or sweep, as nand(not N, not sweep). Forced low: N and not sweep, as nor(not N, sweep).
-# Where N comes from an inverter, its input serves as not N.
-for net_name, (kind, level, unused) in sorted(plan.items()):
-    if kind != "enable":
-        continue
+# MUX2: A0 the net, A1 its forced level from the group's tie cells, S the sweep.
+for net_name in enable_nets:
+    level = plan[net_name][1]
     pins = [block.findInst(load).findITerm(pin) for load, pin in patch_pins[net_name]]
-    net = block.findNet(net_name)
-    place = midpoint([center(block.findInst(driver[net_name]))] + [center(it.getInst()) for it in pins])
-    place = center(pair_point(("sg13g2_nand2_1",) if level else ("sg13g2_nor2_1",), place))
-    source_inst = block.findInst(driver[net_name])
-    if source_inst.getMaster().getName().startswith("sg13g2_inv"):
-        complement = block.findNet(cells[driver[net_name]][0]["A"])
-    else:
-        complement = invert(net, place, f"eco_{bare(net_name)}_n")
-    if level:
-        patched = drive(spares.take("sg13g2_nand2_1", place), {"A": complement, "B": sweep_n}, f"eco_{bare(net_name)}_sweep")
-    else:
-        patched = drive(spares.take("sg13g2_nor2_1", place), {"A": complement, "B": sweep}, f"eco_{bare(net_name)}_sweep")
+    mux = enable_mux[net_name]
+    group = group_of(mux)
+    tie = spares.high[group] if level else spares.low[group]
+    tie.setDoNotTouch(False)
+    inputs = {"A0": block.findNet(net_name), "S": sweep}
+    if mux.findITerm("A1").getNet() != tie:
+        inputs["A1"] = tie
+    patched = drive(mux, inputs, f"eco_{bare(net_name)}_sweep")
     move_pins(pins, patched)
-    note(f"enable {bare(net_name)}: forced {level}, {len(pins)} pins")
+    note(f"enable {bare(net_name)}: forced {level} through {mux.getName()}, {len(pins)} pins")
 
 # free clock for expected_pos and locked
 # Their clock gate copies that clock nothing else get an enable tied high; a register left on a
@@ -645,28 +832,83 @@ for inst in block.getInsts():
         freed.append(inst)
         timing_names -= {sink.split("$")[0] for sink in sinks}
 note(f"{len(freed)} clock gate copies of the downlink path enabled for good")
-for name in sorted(timing_names):
-    flop = [it.getInst() for it in flop_q[name].getITerms() if it.isOutputSignal()][0]
-    clock = flop.findITerm("CLK")
-    leaf = min(freed, key=lambda gate: distance(center(gate), center(flop)))
-    leaf_net = output_net([it.getInst() for it in output_net(leaf).getITerms() if not it.isOutputSignal()][0])
-    move_pins([clock], leaf_net)
-    note(f"{name} moved to the clock leaf {bare(leaf_net.getName())}")
 
-# Nets left with one pin, such as a tie net whose inputs were all freed, go with their wires:
-# the router takes a pin that no route reaches for an error.
-removed = 0
+
+def freed_leaf(point):
+    gate = min(freed, key=lambda inst: distance(center(inst), point))
+    return output_net([it.getInst() for it in output_net(gate).getITerms() if not it.isOutputSignal()][0])
+
+
+# A register left on a shared copy: the buffers that clock it alone move as a branch, the first of
+# them onto the nearest freed leaf, so that the branch keeps its depth and no buffer is left without
+# a sink. With no such buffer, the register's own clock pin moves.
+for name in sorted(timing_names):
+    register = [it.getInst() for it in flop_q[name].getITerms() if it.isOutputSignal()][0]
+    pin = register.findITerm("CLK")
+    while load_count(pin.getNet()) == 1 and pin.getNet().getFirstOutput() \
+            and pin.getNet().getFirstOutput().getInst().getMaster().getName().startswith("sg13g2_buf"):
+        pin = pin.getNet().getFirstOutput().getInst().findITerm("A")
+    leaf_net = freed_leaf(center(register))
+    move_pins([pin], leaf_net)
+    note(f"{name}: {bare(pin.getInst().getName())}/{pin.getMTerm().getName()} moved to the clock leaf {bare(leaf_net.getName())}")
+
+# the sweep register's clock
+free_root = clock_root(freed_leaf(flop_point))
+if free_root is None:
+    fail("a freed leaf has no free root")
+leaves = set()
+for inst in block.getInsts():
+    if is_sequential(inst.getMaster()) and not inst.getMaster().isBlock() and inst.findITerm("CLK") \
+            and inst.findITerm("CLK").getNet() and "lgcp" not in inst.getMaster().getName():
+        net = inst.findITerm("CLK").getNet()
+        if net.getFirstOutput() and net.getFirstOutput().getInst().getMaster().getName().startswith("sg13g2_buf"):
+            leaves.add(net.getName())
+leaves = [block.findNet(name) for name in sorted(leaves)]
+leaves = [net for net in leaves if clock_root(net) == free_root]
+clock_net = nearest_net(leaves, flop_point)
+sweep_flop.findITerm("CLK").connect(clock_net)
+touched.add(clock_net.getName())
+note(f"sweep register {sweep_flop.getName()} at ({flop_point[0] / dbu:.0f}, {flop_point[1] / dbu:.0f}) um clocked from "
+     f"the leaf {bare(clock_net.getName())} of {bare(free_root.getName())}, driven at "
+     f"({center(clock_net.getFirstOutput().getInst())[0] / dbu:.0f}, {center(clock_net.getFirstOutput().getInst())[1] / dbu:.0f}) um")
+
+# A tie net whose inputs were all taken keeps its cell: an input of a free spare of the same group
+# on a sibling tie net of the same level moves onto it. Other nets left with a single pin keep it.
 for name in sorted(touched):
     net = block.findNet(name)
-    if len(net.getITerms()) + len(net.getBTerms()) < 2:
-        net.setDoNotTouch(False)
-        for it in net.getITerms():
-            it.getInst().setDoNotTouch(False)
-            it.disconnect()
-        odb.dbNet_destroy(net)
-        touched.discard(name)
-        removed += 1
-note(f"{removed} nets left with a single pin removed")
+    if net is None or len(net.getITerms()) + len(net.getBTerms()) >= 2:
+        continue
+    source = net.getFirstOutput()
+    master = source.getInst().getMaster().getName() if source else ""
+    if not master.startswith("sg13g2_tie"):
+        note(f"{bare(name)} is left with a single pin")
+        continue
+    group = group_of(source.getInst())
+    donors = [it for master_name, insts in sorted(spares.free.items()) for inst in insts if group_of(inst) == group
+              for it in inst.getITerms() if it.isInputSignal() and it.getNet() and it.getNet() != net
+              and it.getNet().getFirstOutput()
+              and it.getNet().getFirstOutput().getInst().getMaster().getName() == master
+              and load_count(it.getNet()) > 1]
+    if not donors:
+        fail(f"tie net {bare(name)} has no input left to hold")
+    donor = donors[0]
+    old_tie = donor.getNet()
+    touched.add(old_tie.getName())
+    donor.getInst().setDoNotTouch(False)
+    old_tie.setDoNotTouch(False)
+    net.setDoNotTouch(False)
+    donor.disconnect()
+    donor.connect(net)
+    # the donor stays a spare, and both tie nets stay ties
+    for item in (donor.getInst(), old_tie, net):
+        item.setDoNotTouch(True)
+    note(f"tie net {bare(name)} holds {donor.getInst().getName()}/{donor.getMTerm().getName()}")
+
+# Connecting a spare clears the dont_touch mark of the tie nets on its inputs; every tie net of the
+# groups gets it back, as every spare that stays free keeps its own.
+for inst in block.getInsts():
+    if re.fullmatch(r"spare_\d+_\d+_tie(lo|hi)\d+", inst.getName()) and output_net(inst):
+        output_net(inst).setDoNotTouch(True)
 
 # the report
 used_groups = sorted({re.match(r"(spare_\d+_\d+)", inst.getName()).group(1) for inst in spares.used})

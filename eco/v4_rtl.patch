@@ -38,7 +38,7 @@ diff -ru a/rtl/dl_frame_builder.sv b/rtl/dl_frame_builder.sv
      if (!rst_n) begin
        expected_pos <= 16'd0;
        locked <= 1'b0;
-@@ -86,8 +92,14 @@
+@@ -86,8 +92,27 @@
    // sample FIFO read, cycle 0
    // req_pos is held by the transmitter from four of its cycles before the toggle, so it is
    // taken here in the strobe cycle without a register of its own.
@@ -50,11 +50,24 @@ diff -ru a/rtl/dl_frame_builder.sv b/rtl/dl_frame_builder.sv
 +  // entry sweep
 +  // The window of entry W + 2 ends in cycle 0 of basic frame W + 1, the last cycle in which
 +  // expected_pos still holds W + 2. The sweep zeroes it there like a read whose data nobody uses.
-+  assign fifo_sweep = sched_dl_locked && sched_dl_cycle == 6'd0;
++  // It is registered from cycle 35 of the basic frame before, so that its long wires to the
++  // FIFOs start at a flop; the count runs 34, 35, 0 after a load, so only a load in cycle 35
++  // gives a sweep in a cycle other than 0, of the entry that expected_pos then names.
++  logic sweep_q;
++
++  always_ff @(posedge free_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sweep_q <= 1'b0;
++    end else begin
++      sweep_q <= sched_dl_locked && sched_dl_cycle == 6'd35;
++    end
++  end
++
++  assign fifo_sweep = sweep_q;
  
    // pipeline control, cycles 1 to 4
    // A request that is not served gets NO_POSITION (HFN 255) as its tag, so the transmitter
-@@ -106,8 +118,10 @@
+@@ -106,8 +131,10 @@
      end else begin
        stage_valid <= {stage_valid[3:1], strobe};
        stage_read <= {stage_read[2:1], fifo_rd_en};

@@ -98,7 +98,7 @@ handoff-check:
 
 # The hold report must fail when a section has no paths or a parasitics file is missing.
 test-hold-report: $(CHECK_STAGE)
-	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --sdc func=tests/cases/hold_report/func_without_rp3_rx.sdc \
+	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --sdc func=tests/cases/hold_report/func_without_rp3_rx.sdc \
 	  --spef $(PARASITICS)/slow_1p08V_125C.spef --report $(BUILD)/reports/hold_report_case.txt,no hold path at rp3_rx_data[0])
-	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --spef slow=$(PARASITICS)/slow_1p08V_125C.spef \
+	$(call expect_fail,$(PYTHON) scripts/hold_report.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --spef slow=$(PARASITICS)/slow_1p08V_125C.spef \
 	  --spef typ=$(PARASITICS)/typ_1p20V_25C.spef --spef fast=$(BUILD)/no_such.spef --report $(BUILD)/reports/hold_report_case.txt,no_such.spef is missing)

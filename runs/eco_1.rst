@@ -1,12 +1,13 @@
-Release 1.3 ECO, first trials: the entry sweep in metal
-=======================================================
+Release 1.3 ECO trials: the entry sweep in metal
+================================================
 
 These are the trials of the metal-only ECO for design review V4 on the
-release 1.2 final database (commit ed25e3f, ``runs/release_7.rst``), made in
-one session before the release 1.3 run. That run has not been made. The
-netlist step and the equivalence proof are done; the routing step ends with
-no DRC marker but one net over the antenna limit, so the ECO does not yet
-reach a database that ``make signoff`` accepts.
+release 1.2 final database (commit ed25e3f, ``runs/release_7.rst``), made
+before the release 1.3 run, which has not been made. The first trials below
+ended with the routing step one net over the antenna limit and the trial
+sign-off failing setup; the second trials (at the end) register the sweep,
+patch the enables with one MUX2 each and give the one rerouted release net
+its own wire back.
 
 Function
 --------
@@ -174,7 +175,9 @@ writes it with ``--record``. Against release 1.2 (``runs/release_7.rst``):
      - 1 net (274 against 200)
    * - cells added, moved
      - 
-     - 0, 0 The worst setup path shows the cause: the sweep's decode runs
+     - 0, 0
+
+The worst setup path shows the cause: the sweep's decode runs
 through four x1 spare gates with long wires, 4.9 ns from ``dl_cycle[4]`` to
 the enable patch (1.35 ns in the inverter that drives the 1,000 um
 complement alone), ahead of release 1.2's own 2.8 ns of FIFO enable logic and
@@ -194,3 +197,97 @@ cells stay in place.
 
 Open, in order: the sweep register, the antenna net, the disconnected cells,
 then the release 1.3 run.
+
+Second trials: the sweep register, MUX2 enables and kept routes
+----------------------------------------------------------------
+
+Each trial below ran the netlist step on the release 1.2 final database, the
+routing step with 12 threads, and the final-database and GDS scripts, in
+folders of their own under the build cache.
+
+Function. The RTL patch now registers the sweep: ``sweep_q`` is set from the
+scheduler's cycle 35 and lock on the free clock and is high in cycle 0, as the
+combinational sweep was, except after a load of the count in cycle 35 (a
+relock), where it gives one extra sweep. The ECO configuration's function
+checks on the new patch (``--only lock,design,bench,mutants,coverage``):
+12 of 12 bench runs, mutants 26 of 30 and 16 of 20 (one proved equivalent),
+lines 99.343%, branches 98.952%. The patch changed the mutant draw; every
+survivor of this draw is one that release 1.2's README already lists, and the
+read-enable-during-clear survivor of the first patch is no longer drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 7
+     - the sweep in a spare flop beside the FIFO enables, its next state
+       decoded (cycle 35, locked) by three NAND2 and three NOR2 beside the
+       scheduler; a NAND2 or NOR2 and an inverter at each enable
+     - antenna: ``expected_pos[4]`` at 204 against 200 on Metal3, at the
+       INV that inverts it 480 um from its flop; slack (``--only slack``)
+       -0.063 ns at slow, on the request compare's path from
+       ``cpri_tx_framer.req_pos[14]`` through the two new stages (1.07 ns) to
+       ``enable_gate_82_leaf4/GATE``; 5 endpoints
+   * - 8
+     - an inverted W bit at the end of a wire over 100 um takes a NAND2 or
+       NOR2 with both inputs joined
+     - ``net10765`` over the limit again
+   * - 9
+     - every other net held as special wiring while the new nets route
+     - the release's guides of the held nets stopped the router (DRT-0218);
+       with them cleared, 15 to 17 Metal2 shorts and spacing errors at the
+       new nets' pins after 64 iterations; stopped
+   * - 10
+     - as 9, but nets with a shape within 2 um of a cell that a new net
+       reaches left free (1,421 of them)
+     - 3,192 violations at first, 106 after 8 iterations; stopped
+   * - 11
+     - one MUX2 for each enable (the nets share out the nearest MUX2s by
+       detour over the driver's strength); a kept copy of every other net's
+       wire, and a release net that breaks the antenna rule after routing
+       gets its own wire back and is held while the router routes again
+     - ``net10765`` held, 0 DRC markers, 0 nets over the antenna limit; a
+       trial sign-off then found a Metal2 short between ``net10765`` and
+       the new net at ``spare_2_5_5/Y``, an output pin that the held wire
+       ran along (87% of the pin's Metal1 area under it), which the router
+       had not seen
+   * - 12
+     - spares whose output pin is more than half under another net's Metal2
+       are left out (102 of 588 free cells); after a held net is released,
+       the router runs once more and the antenna rule is judged on that
+     - 0 DRC markers and 0 nets over the antenna limit in the first round;
+       no net had to be held
+
+Trial 11's sign-off (``signoff run signoff/bonobo_iwf_eco1.toml`` with the
+release 1.2 build) passed ``slack``, ``antenna``, ``frozen`` (12 of 12),
+``equiv``, ``drc``, ``power``, ``ir`` and ``gatesim`` (24 of 24); ``lvs`` and
+``routing`` failed on that one short, and it was stopped before ``rtl``.
+
+Trial 12's netlist step::
+
+    15 nets to patch: 12 address nets, 3 enable nets, 17 pins
+    sweep register spare_2_5_10: reset from net9518
+    enable _08944_: forced 1 through spare_2_6_9, 1 pins
+    enable _08969_: forced 0 through spare_2_5_9, 1 pins
+    enable _09124_: forced 1 through spare_1_4_9, 1 pins
+    5 clock gate copies of the downlink path enabled for good
+    u_core.u_dl_frame_builder.expected_pos[14]: clkbuf_level_14/A moved to the clock leaf u_core.dl_path_clk_leaf44
+    sweep register spare_2_5_10 at (957, 1684) um clocked from the leaf clknet_level_219 of core_clk_in, driven at (955, 1695) um
+    tie net spare_4_5_low0 holds spare_4_5_7/A1
+    24 spare cells from 7 groups: 1 sg13g2_a21oi_1, 1 sg13g2_dfrbp_1, 4 sg13g2_inv_1, 3 sg13g2_mux2_1, 7 sg13g2_nand2_1, 8 sg13g2_nor2_1
+    80 nets touched; the longest spans 917 um (half perimeter)
+
+and its routing step::
+
+    route_eco: 80 nets to route, 56 old wires removed
+    route_eco: 56270 other wires kept
+    route_eco: antenna round 1, 0 nets over the limit
+
+.. image:: eco_routes.png
+
+The picture (``runs/eco_routes.png``, made by ``eco/eco_shapes.py`` and
+``eco/eco_picture.py`` from trial 12's final database and GDS) shows the new
+routes in red, the used spare cells in blue and their groups outlined in
+black, over the cells and the top metals.

@@ -48,7 +48,8 @@ proc trace {clock net depth} {
     set name [get_property $pin lib_pin_name]
     set kind ""
     set onward {}
-    if {[string match sg13g2_sdfrbp* $master] && $name eq "CLK"} {
+    if {[regexp {^sg13g2_s?dfrbp} $master] && $name eq "CLK"} {
+      # scan flops, and the plain spare flops that a metal fix may put on a tree
       set kind flop
     } elseif {[string match sg13g2_dllrq* $master] && $name eq "GATE_N"} {
       set kind latch

@@ -35,10 +35,11 @@ gds = "$eco/final/bonobo_iwf.gds"
 start = "$build/final/bonobo_iwf.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["clkbuf_level_14", "clkbuf_level_15", "u_core.u_dl_frame_builder.expected_pos[14]$_DFF_PN0_"]
+except = ["clkbuf_level_14", "spare_2_5_10"]
 reason = """the downlink entry sweep of design review V4, made from the spare groups in the metal layers alone; \
-expected_pos[14] moves to a freed leaf of its own gate so that all of expected_pos runs on the free clock, \
-which leaves the two buffers of its old branch with no sink"""
+the branch of expected_pos[14] (clkbuf_level_14 and clkbuf_level_15) moves to a freed leaf of its own gate so that \
+all of expected_pos runs on the free clock, and the spare flop spare_2_5_10, which registers the sweep, joins the \
+nearest leaf of the free core clock"""
 
 [[goal]]
 figure = "cells_added"

@@ -22,25 +22,31 @@ end of its read window (specification, Sample FIFOs; interface specification,
 Enables). The release 1.2 RTL, bench, constraints and flow stay as they are;
 the RTL and bench changes are the patches in `eco/`, which `make` applies to a
 copy under `build/eco1`, and `eco/sweep_eco.py` and `eco/route_eco.tcl` make the
-change on the release 1.2 database from 27 spare cells in 7 groups
-(specification, Metal fix of release 1.3). Its sign-off configuration is
-`signoff/bonobo_iwf_eco1.toml`, and `make signoff` runs it after release 1.2's.
+change on the release 1.2 database from 24 spare cells in 7 groups, one of them
+a flop that registers the sweep (specification, Metal fix of release 1.3). Its
+sign-off configuration is `signoff/bonobo_iwf_eco1.toml`, and `make signoff`
+runs it after release 1.2's, with every own check on the ECO database.
 
 Done and measured ([record](runs/eco_1.rst)): the V4 check fails on the
 release 1.2 RTL and passes on the patched RTL; the patched RTL keeps release
 1.2's mutant and coverage figures (26 of 30, 16 of 20, 99.3% lines, 98.9%
-branches); the patched netlist is proved equal to the patched RTL's synthesis;
-the ECO's routing ends with no DRC marker, and a trial sign-off of that
-database passed equivalence, DRC, LVS, gate-level simulation and the frozen
-check with the top metals held. Open: the sweep's decode through four x1 spare
-gates misses setup by 1.862 ns at slow (a sweep register beside the FIFOs is
-the planned fix), one net that the router took up again is over the antenna
-limit, so the ECO stage stops, and three spare cells lose their output nets,
-which the frozen check counts as removed; the release 1.3 run, its verdicts
-and `make handoff` on the ECO database have not been made. The design review of the fix (rows E1 to E11) leaves three cases
-that no metal change can reach, stated with a software remedy in the
-interface specification. Until release 1.3 is made, `make handoff-1.2` builds
-the release 1.2 views and release 1.2 below is the shipping release.
+branches); the patched netlist is proved equal to the patched RTL's synthesis.
+A trial of the ECO on the release 1.2 database (trial 12 in the record) routes
+with no DRC marker and no net over the antenna limit, and its trial sign-off
+passes slack (setup +0.183 ns at slow, where release 1.2 has +0.386 ns; see
+below), antenna, frozen with the base layers, placement and clock tree held
+(the spare flop and the moved clock branch excepted), equivalence, DRC, IR
+drop, power and the clock checks; the own checks on its database (clock
+report, hold share, hold report cases, scan shift simulation and lockup list,
+floorplan check, signal layers, control-word read, current density) pass.
+The release 1.3 run (one `make signoff` from a clean clone, with `--record` for
+both configurations) and `make handoff` on the ECO database have not been made;
+until they are, `make handoff-1.2` builds the release 1.2 views and release 1.2
+below is the shipping release. The design review of the fix (rows E1 to E11)
+leaves three cases that no metal change can reach, stated with a software
+remedy in the interface specification.
+
+![The ECO's new routes (red) and used spare cells (blue) over the layout, from the trial database](runs/eco_routes.png)
 
 ## Release 1.2
 
