@@ -1137,7 +1137,9 @@ decode's four x1 stages on long wires (4.9 ns) and missed setup by 1.862 ns at
 slow; a second trial with the register and a NAND2 or NOR2 with an inverter at
 each enable missed by 0.063 ns on the request compare's path through those two
 stages to a FIFO clock gate (``runs/eco_1.rst``), which the single MUX2 now
-replaces.
+replaces. With it the trial database meets setup at slow by 0.194 ns, where
+release 1.2 has 0.386 ns: the enable with the least slack in release 1.2
+(0.426 ns) has its nearest free MUX2 100 um away.
 
 Power
 -----

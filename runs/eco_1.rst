@@ -259,6 +259,13 @@ read-enable-during-clear survivor of the first patch is no longer drawn.
        the router runs once more and the antenna rule is judged on that
      - 0 DRC markers and 0 nets over the antenna limit in the first round;
        no net had to be held
+   * - 11, again
+     - trial 11's netlist through trial 12's routing step
+     - ``net10765`` held and released as in trial 11; the last detailed
+       route then mended the short by moving ``net10765`` again, which
+       broke the antenna rule again, and the stage stopped with the
+       database kept: holding a net is no cure where a new pin lies under
+       it, which is why trial 12 leaves such spares out
 
 Trial 11's sign-off (``signoff run signoff/bonobo_iwf_eco1.toml`` with the
 release 1.2 build) passed ``slack``, ``antenna``, ``frozen`` (12 of 12),
@@ -291,3 +298,289 @@ The picture (``runs/eco_routes.png``, made by ``eco/eco_shapes.py`` and
 ``eco/eco_picture.py`` from trial 12's final database and GDS) shows the new
 routes in red, the used spare cells in blue and their groups outlined in
 black, over the cells and the top metals.
+
+Trial 12's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/bonobo_iwf_eco1.toml -D build=<release 1.2
+build> -D eco=<trial 12>`` (8 jobs, beside other work)::
+
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  slack        39 of 39 items passed, 155 s
+    PASS  frozen       12 of 12 items passed, 176 s
+    OPEN  routing      5 of 6 items passed, 319 s
+    PASS  lvs          25 of 25 items passed, 908 s
+    PASS  drc          3 of 3 items passed, 1000 s
+    PASS  equiv        6 of 6 items passed, 1146 s
+    PASS  gatesim      24 of 24 items passed, 1660 s
+    PASS  mutants      3 of 3 items passed, 1736 s
+    PASS  rtl          7 of 7 items passed, 3206 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/cells_removed: nothing fails under the pending row bonobo_iwf_eco1:goals:cells_removed: remove the row
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bonobo_iwf_eco1: run once with --record, and commit it
+    SIGNOFF FAIL bonobo_iwf_eco1 (not signed off): 28 passed; failed: goals, record; open: routing; not applicable: rebuilt, levels, faults
+
+Every check but two passed, and ``routing`` is open only on its
+``top_layer`` tool row. ``goals`` failed only on the pending row of the first
+trials, which is now removed (``cells_removed`` is 0), and ``record`` only
+because ``runs/signoff.csv`` has no ECO row until the release run writes it
+with ``--record``. The frozen check's figures: ``cells_added`` 0,
+``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 92; base layers, placement, ports, pins, pin order,
+outline, the clock tree and the top metals unchanged, with the two excepted
+names each matching a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``runs/release_7.rst``)
+     - Trial 12
+   * - setup, slow, func
+     - +0.386 ns
+     - +0.194 ns (``req_pos[4]`` to ``enable_gate_62_leaf1/GATE``,
+       through the MUX2 of ``_09124_``)
+   * - setup, typical and fast, func
+     - met
+     - +2.900 ns, +3.352 ns
+   * - setup, shift, slow
+     - met
+     - +20.273 ns (outputs +2.274 ns)
+   * - hold, fast (func and shift)
+     - +0.033 ns
+     - +0.035 ns
+   * - transmit output hold, fast
+     - at least 0.15 ns planned
+     - +0.161 ns
+   * - power (typical, workload)
+     - 83.07 mW
+     - 83.56 mW
+   * - IR drop, VDD and VSS
+     - 0.363%
+     - 0.366%, 0.250%
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+   * - cells added, removed, moved
+     - 
+     - 0, 0, 0
+
+Setup at slow comes out 0.19 ns under release 1.2's, where the ECO aimed to
+stay within a few picoseconds. The three read enables ran with 0.736, 1.278
+and 0.426 ns of slack in release 1.2 (the same paths, read with
+``eco/eco_paths.tcl``'s method on release 1.2's sign-off parasitics), and
+with 0.355, 0.700 and 0.194 ns through their MUX2s: the nearest free MUX2s lie
+80 to 210 um from the enables' drivers, and the detour and the gate cost 0.23
+to 0.58 ns. The first two designs of the patch missed by 1.862 and 0.063 ns
+(trials 1 to 6 and 7 above); no MUX2 lies nearer to ``_09124_``, whose path
+had the least slack.
+
+The changed nets' timing (``make eco1-paths``, ``eco/eco_paths.tcl`` on the
+trial sign-off's own layout and parasitics): the worst setup and hold slack of
+the paths through each used spare cell's output and the moved clock branch,
+in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, net
+     - func slow
+     - func typ
+     - func fast
+     - shift slow
+     - shift typ
+     - shift fast
+   * - ``spare_1_5_0``, ``eco_expected_pos4_n``
+     - +3.526 / +1.755
+     - +4.989 / +0.966
+     - +5.789 / +0.534
+     - +45.009 / +1.755
+     - +46.472 / +0.966
+     - +47.272 / +0.534
+   * - ``spare_1_5_3``, ``eco__08897__receiver_n``
+     - +4.279 / +1.990
+     - +5.427 / +1.140
+     - +6.039 / +0.670
+     - +45.762 / +1.990
+     - +46.910 / +1.140
+     - +47.522 / +0.670
+   * - ``spare_1_5_5``, ``eco__08897__receiver``
+     - +4.279 / +1.990
+     - +5.427 / +1.140
+     - +6.039 / +0.670
+     - +45.762 / +1.990
+     - +46.910 / +1.140
+     - +47.522 / +0.670
+   * - ``spare_1_5_2``, ``eco_expected_pos6_n``
+     - +2.533 / +2.488
+     - +4.425 / +1.334
+     - +5.482 / +0.753
+     - +44.017 / +2.488
+     - +45.909 / +1.334
+     - +46.965 / +0.753
+   * - ``spare_2_5_0``, ``eco__08938__receiver_n``
+     - +3.448 / +2.660
+     - +4.943 / +1.509
+     - +5.762 / +0.894
+     - +44.931 / +2.660
+     - +46.426 / +1.509
+     - +47.245 / +0.894
+   * - ``spare_2_5_4``, ``eco__08938__receiver``
+     - +3.448 / +2.660
+     - +4.943 / +1.509
+     - +5.762 / +0.894
+     - +44.931 / +2.660
+     - +46.426 / +1.509
+     - +47.245 / +0.894
+   * - ``spare_2_5_3``, ``eco_u_core.cpri_tx_req_pos[2]_receiver_n``
+     - +2.555 / +2.404
+     - +4.372 / +1.370
+     - +5.382 / +0.822
+     - +44.038 / +2.404
+     - +45.855 / +1.370
+     - +46.865 / +0.822
+   * - ``spare_2_5_7``, ``eco_u_core.cpri_tx_req_pos[2]_receiver``
+     - +2.555 / +2.404
+     - +4.372 / +1.370
+     - +5.382 / +0.822
+     - +44.038 / +2.404
+     - +45.855 / +1.370
+     - +46.865 / +0.822
+   * - ``spare_3_5_0``, ``eco_u_core.cpri_tx_req_pos[3]_receiver_n``
+     - +1.990 / +2.817
+     - +4.088 / +1.584
+     - +5.236 / +0.929
+     - +43.473 / +2.817
+     - +45.572 / +1.584
+     - +46.719 / +0.929
+   * - ``spare_3_5_4``, ``eco_u_core.cpri_tx_req_pos[3]_receiver``
+     - +1.990 / +2.817
+     - +4.088 / +1.584
+     - +5.236 / +0.929
+     - +43.473 / +2.817
+     - +45.572 / +1.584
+     - +46.719 / +0.929
+   * - ``spare_1_6_3``, ``eco_u_core.cpri_tx_req_pos[7]_receiver_n``
+     - +2.584 / +2.514
+     - +4.425 / +1.425
+     - +5.432 / +0.839
+     - +44.068 / +2.514
+     - +45.908 / +1.425
+     - +46.915 / +0.839
+   * - ``spare_1_6_4``, ``eco_u_core.cpri_tx_req_pos[7]_receiver``
+     - +2.584 / +2.514
+     - +4.425 / +1.425
+     - +5.432 / +0.839
+     - +44.068 / +2.514
+     - +45.908 / +1.425
+     - +46.915 / +0.839
+   * - ``spare_2_5_1``, ``eco_expected_pos0_n``
+     - +4.754 / +1.351
+     - +5.719 / +0.749
+     - +6.203 / +0.411
+     - +46.237 / +1.351
+     - +47.202 / +0.749
+     - +47.686 / +0.411
+   * - ``spare_2_6_3``, ``eco_expected_pos1_n``
+     - +4.611 / +1.399
+     - +5.599 / +0.801
+     - +6.126 / +0.470
+     - +46.094 / +1.399
+     - +47.082 / +0.801
+     - +47.609 / +0.470
+   * - ``spare_2_6_9``, ``eco__08944__sweep``
+     - +0.355 / +2.180
+     - +3.035 / +1.241
+     - +4.538 / +0.743
+     - +41.957 / +1.455
+     - +44.534 / +0.854
+     - +45.962 / +0.520
+   * - ``spare_2_5_9``, ``eco__08969__sweep``
+     - +0.700 / +1.904
+     - +3.311 / +1.080
+     - +4.722 / +0.625
+     - +42.238 / +1.298
+     - +44.751 / +0.735
+     - +46.125 / +0.417
+   * - ``spare_1_4_9``, ``eco__09124__sweep``
+     - +0.194 / +1.782
+     - +2.956 / +0.996
+     - +4.493 / +0.582
+     - +41.665 / +1.365
+     - +44.358 / +0.803
+     - +45.856 / +0.463
+   * - ``spare_4_5_0``, ``eco_sweep_not_51``
+     - +4.085 / +1.605
+     - +5.285 / +0.962
+     - +5.917 / +0.608
+     - +45.569 / +1.604
+     - +46.768 / +0.962
+     - +47.400 / +0.608
+   * - ``spare_4_5_2``, ``eco_sweep_low43``
+     - +4.140 / +1.638
+     - +5.324 / +0.988
+     - +5.941 / +0.622
+     - +45.623 / +1.638
+     - +46.807 / +0.988
+     - +47.424 / +0.622
+   * - ``spare_4_5_3``, ``eco_sweep_high51_low2``
+     - +4.085 / +1.605
+     - +5.285 / +0.962
+     - +5.917 / +0.608
+     - +45.569 / +1.604
+     - +46.768 / +0.962
+     - +47.400 / +0.608
+   * - ``spare_4_5_1``, ``eco_sweep_not_high``
+     - +4.085 / +1.605
+     - +5.285 / +0.962
+     - +5.917 / +0.608
+     - +45.569 / +1.604
+     - +46.768 / +0.962
+     - +47.400 / +0.608
+   * - ``spare_3_5_1``, ``eco_sweep_not_ready``
+     - +5.004 / +1.003
+     - +5.804 / +0.609
+     - +6.228 / +0.392
+     - +46.488 / +1.002
+     - +47.288 / +0.609
+     - +47.711 / +0.392
+   * - ``spare_3_5_2``, ``eco_sweep_next``
+     - +4.085 / +1.003
+     - +5.285 / +0.609
+     - +5.917 / +0.392
+     - +45.569 / +1.002
+     - +46.768 / +0.609
+     - +47.400 / +0.392
+   * - ``spare_2_5_10``, ``eco_sweep``
+     - +1.992 / +1.782
+     - +4.017 / +0.996
+     - +5.158 / +0.582
+     - +43.475 / +1.782
+     - +45.500 / +0.996
+     - +46.641 / +0.582
+   * - ``clkbuf_level_14``, ``clknet_level_14``
+     - +0.652 / +0.849
+     - +3.193 / +0.502
+     - +4.613 / +0.306
+     - +42.135 / +0.850
+     - +44.676 / +0.502
+     - +46.096 / +0.306
+
+Each entry is setup / hold. Hold at the changed nets is at least +0.306 ns at
+fast; setup is least at the three MUX2s (above). In shift mode the core clock
+is the slow scan clock, so setup is wide.
+
+The own checks on trial 12's database, each pointed at it as ``make signoff``
+points them (``ECO_CHECK_VARIABLES`` in ``eco/eco.mk``): the clock report
+(all limits met; it first stopped on the spare flop's cell, which it now
+takes as a flop), the control-word read (+8.80 ns), the hold share (3.70%,
+under 8%), the current density, the signal layers, the lockup list (16, no
+mismatch), the scan shift simulation (8 of 8 chains, 11,007 flops), the
+floorplan check and the hold-share and hold-report cases pass. The floorplan
+check first failed on the spare whose input now holds a tie net, which the
+netlist step had left without its ``dont_touch`` mark; the step now gives the
+mark back to that spare and to every tie net, and its netlist is otherwise
+the same (the same report and touched nets). The hold-report cases now name
+the release 1.2 routed database, as the hold share does, since an ECO
+database has none of its own.

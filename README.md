@@ -32,13 +32,21 @@ release 1.2 RTL and passes on the patched RTL; the patched RTL keeps release
 1.2's mutant and coverage figures (26 of 30, 16 of 20, 99.3% lines, 98.9%
 branches); the patched netlist is proved equal to the patched RTL's synthesis.
 A trial of the ECO on the release 1.2 database (trial 12 in the record) routes
-with no DRC marker and no net over the antenna limit, and its trial sign-off
-passes slack (setup +0.183 ns at slow, where release 1.2 has +0.386 ns; see
-below), antenna, frozen with the base layers, placement and clock tree held
-(the spare flop and the moved clock branch excepted), equivalence, DRC, IR
-drop, power and the clock checks; the own checks on its database (clock
-report, hold share, hold report cases, scan shift simulation and lockup list,
-floorplan check, signal layers, control-word read, current density) pass.
+with no DRC marker and no net over the antenna limit. Its trial sign-off
+passes 28 checks, with `routing` open only on its `top_layer` tool row; the
+only failures were a pending row that the trial made stale (now removed) and
+the `record` row that the release run writes. `frozen` passes with the base
+layers, placement, clock tree and top metals held: 0 cells added, removed,
+resized or moved, 92 nets rerouted, the spare flop and the moved clock branch
+excepted. Hold at fast is +0.035 ns (release 1.2: +0.033), transmit output
+hold +0.161 ns, power 83.56 mW, IR drop 0.366%. Setup at slow is +0.194 ns
+against release 1.2's +0.386 ns, which misses the aim of a few picoseconds: the
+three FIFO read enables each take a MUX2 from the nearest spare group, and
+the one with the least slack in release 1.2 (0.426 ns) keeps 0.194 ns
+(`signoff/pending`, `eco1_setup`). Every own check passes on the trial
+database (clock report, hold share 3.70%, hold report cases, scan shift
+simulation and lockup list, floorplan check, signal layers, control-word read,
+current density).
 The release 1.3 run (one `make signoff` from a clean clone, with `--record` for
 both configurations) and `make handoff` on the ECO database have not been made;
 until they are, `make handoff-1.2` builds the release 1.2 views and release 1.2
