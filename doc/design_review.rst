@@ -311,7 +311,10 @@ sign-off configuration, ``signoff/bonobo_iwf_eco1.toml``.
      - A relock that jumps the scheduler forward past a frame boundary never
        opens the window of the positions jumped over.
      - minor
-     - None in the metal layers; stated with the forward moves (E10).
+     - None in the metal layers; stated with the forward moves (E10). The
+       sweep register adds one case, stated there too: a relock loaded in
+       the last cycle of a basic frame sweeps the entry whose window the old
+       timing was closing.
      - no run
      - open, documented
    * - E8

@@ -316,6 +316,36 @@ clock pins, with 10 pF on every line output. The hand-off has constraints for
 ``func`` and ``shift`` only, and none for the capture cycle (``test_mode``
 high, ``scan_en`` low).
 
+Release 1.3, a metal fix
+------------------------
+
+Release 1.3 is the release 1.2 die with the downlink entry sweep of design
+review V4 made in the metal layers alone (specification, Metal fix of release
+1.3). Its sign-off configuration holds to release 1.2's final database the
+base layers (every cell in its place, fill included), the ports, pins, pin
+order, outline, placement and clock tree, and the top metals TopMetal1,
+TopMetal2, TopVia1 and TopVia2. The masks that change are Metal1 to Metal5
+and Via1 to Via4: the 80 nets that the fix touched run on Metal2 to Metal5
+through Via1 to Via4, their vias land on Metal1 pins, and the metal fill of
+those layers is drawn again. In the trial database (``runs/eco_1.rst``, trial
+12) the frozen check reads 0 cells added, removed, resized or moved and 92 nets
+rerouted. Pads, pinout, supplies, clocks and timing budgets are as in release
+1.2.
+
+What software sees differently (interface specification, Enables): every
+downlink FIFO entry is cleared at the end of its read window, read or not, so
+a position whose basic frame passed while ``DL_ENABLE`` was low or the CPRI
+transmitter was in reset no longer sends its old sample one hyperframe later
+when the next message for it is lost. Three cases stay as in release 1.2 and
+are cleared by turning the carrier off and on in ``CARRIER_ENABLE``: a long
+``DL_ENABLE`` pause at a low ``DL_OFFSET``, a relock, and a move to a lower
+``DL_OFFSET``. No register, field or reset value changes.
+
+``make handoff`` builds the views below from the release 1.3 database, with
+the SPEF from ``build/signoff/bonobo_iwf_eco1/parasitics``; ``make
+handoff-1.2`` builds release 1.2's. Until the release 1.3 run is made, release
+1.2's views are the ones to use.
+
 Hand-off views
 --------------
 

@@ -747,8 +747,12 @@ lower offset limit less those 60 cycles, so at the reset value of 40 pauses of
 up to 16 BF leave nothing behind, while at the lowest offset of 24 a pause of
 more than about one basic frame can. A move that makes the downlink timing jump forward by *d*
 positions (a lower ``DL_OFFSET``, or a relock) never opens the windows of the
-*d* positions it jumps over, so their entries keep what they held. Where
-either case matters, software turns each downlink carrier off and on in
+*d* positions it jumps over, so their entries keep what they held. A relock
+whose load falls in the last core cycle of a basic frame also sweeps, in the
+next cycle, the entry whose window the old timing was closing; if the new
+timing reads that entry later, a sample already written there is sent as
+zero. Where
+any of these cases matters, software turns each downlink carrier off and on in
 ``CARRIER_ENABLE`` once the pause or the move is over, which clears its FIFO
 (256 core cycles).
 

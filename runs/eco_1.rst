@@ -584,3 +584,10 @@ mark back to that spare and to every tie net, and its netlist is otherwise
 the same (the same report and touched nets). The hold-report cases now name
 the release 1.2 routed database, as the hold share does, since an ECO
 database has none of its own.
+
+``make handoff-views`` pointed at trial 12's database and sign-off built every
+view (GDS, LEF, both netlists, the six timing models, both modes' SDC, the
+three SPEF files, the pad map and the hold report, whose output hold at fast
+is 0.161 ns); its view check then stopped, as it should, on the working tree
+having uncommitted changes at the time. The release 1.3 run makes the views
+from a clean commit.
