@@ -300,8 +300,13 @@ rest in the own checks ([record](runs/release_7.rst)). `make record` writes
 After release 1.2's checks, `make signoff` runs the release 1.3 ECO on the
 final database (`make eco1-signoff`: the patched copy and its synthesis, the
 netlist and routing steps, the final database and GDS in `build/eco1/final/`),
-then `signoff run` with `signoff/bonobo_iwf_eco1.toml` and the same own checks
-on the ECO's database.
+then `signoff run` with `signoff/bonobo_iwf_eco1.toml`, the changed nets'
+timing in both modes at every corner (`make eco1-paths`, `eco/eco_paths.tcl`,
+into `build/eco1/reports/`), and the same own checks on the ECO's database.
+The ECO stages took 7 minutes on the release 1.2 database (netlist 34 s,
+routing 162 s, GDS and the ECO picture 213 s; the result equals trial 12's to
+the byte), and a trial sign-off of the ECO about 55 minutes,
+bounded by the `rtl` check (3,206 s beside other work).
 
 `make handoff` builds the hand-off views from the ECO's final database (`make
 handoff-1.2` from release 1.2's) and sign-off's parasitics into the handoff
