@@ -358,7 +358,9 @@ sign-off configuration, ``signoff/bonobo_iwf_eco1.toml``.
        the same kind.
      - sign-off ``slack`` in both modes, ``frozen``, ``make signoff`` scan
        shift simulation
-     - see the release 1.3 run
+     - closed: ``slack``, ``frozen`` and the scan shift simulation pass on
+       the ECO database in the release 1.3 run on 2d25c74
+       (``runs/release_8.rst``)
 
 Cases found in verification
 ---------------------------
@@ -433,7 +435,10 @@ resets and the mutant survivors. They are kept here in the same form.
        a lost message and the position judged at the pins one hyperframe
        later, in the ECO's sign-off configuration; both fail on the release
        1.2 RTL (``runs/eco_1.rst``)
-     - passes on the patched RTL; the ECO's own run is open
+     - fixed in metal: passes on the patched RTL (bench, 19 of 19) and on
+       the ECO's final netlist (gatesim, 24 of 24) in the release 1.3 run on
+       2d25c74 (``runs/release_8.rst``); that run's verdict failed on the
+       ``rtl`` check alone, so the release run is to be made again
    * - V5
      - ``DL_OFFSET`` raised by two moves the CPRI transmit frame two basic
        frames back, with the reload at byte 4 of the old frame. The answers

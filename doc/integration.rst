@@ -327,9 +327,9 @@ order, outline, placement and clock tree, and the top metals TopMetal1,
 TopMetal2, TopVia1 and TopVia2. The masks that change are Metal1 to Metal5
 and Via1 to Via4: the 80 nets that the fix touched run on Metal2 to Metal5
 through Via1 to Via4, their vias land on Metal1 pins, and the metal fill of
-those layers is drawn again. In the trial database (``runs/eco_1.rst``, trial
-12) the frozen check reads 0 cells added, removed, resized or moved and 92 nets
-rerouted. Pads, pinout, supplies, clocks and timing budgets are as in release
+those layers is drawn again. In the release 1.3 run on commit 2d25c74
+(``runs/release_8.rst``), as in trial 12 of ``runs/eco_1.rst``, the frozen
+check reads 0 cells added, removed, resized or moved and 92 nets rerouted. Pads, pinout, supplies, clocks and timing budgets are as in release
 1.2.
 
 What software sees differently (interface specification, Enables): every
@@ -343,8 +343,10 @@ are cleared by turning the carrier off and on in ``CARRIER_ENABLE``: a long
 
 ``make handoff`` builds the views below from the release 1.3 database, with
 the SPEF from ``build/signoff/bonobo_iwf_eco1/parasitics``; ``make
-handoff-1.2`` builds release 1.2's. Until the release 1.3 run is made, release
-1.2's views are the ones to use.
+handoff-1.2`` builds release 1.2's. The release 1.3 run on 2d25c74 built
+every view from the ECO database, but its sign-off failed the ``rtl`` check
+(``runs/release_8.rst``); until a release 1.3 run passes, release 1.2's views
+are the ones to use.
 
 Hand-off views
 --------------

@@ -1121,7 +1121,8 @@ cell.
    * - total
      - 24 cells from 7 of the 49 groups
 
-The figures are those of ``runs/eco_1.rst``, which also gives the wires. The
+The figures are those of ``runs/eco_1.rst``, which also gives the wires, and
+the release 1.3 run on commit 2d25c74 (``runs/release_8.rst``) repeats them. The
 sweep register sits on no scan chain: it is a spare DFRBP without a scan
 input, so every scan chain is as in release 1.2, the scan shift simulation and
 the lockup list are unchanged, and the register and its decode are not
@@ -1137,7 +1138,8 @@ decode's four x1 stages on long wires (4.9 ns) and missed setup by 1.862 ns at
 slow; a second trial with the register and a NAND2 or NOR2 with an inverter at
 each enable missed by 0.063 ns on the request compare's path through those two
 stages to a FIFO clock gate (``runs/eco_1.rst``), which the single MUX2 now
-replaces. With it the trial database meets setup at slow by 0.194 ns, where
+replaces. With it the ECO database (trial 12, and the release 1.3 run on 2d25c74)
+meets setup at slow by 0.194 ns, where
 release 1.2 has 0.386 ns: the enable with the least slack in release 1.2
 (0.426 ns) has its nearest free MUX2 100 um away.
 

@@ -57,3 +57,8 @@ release7_eco,ed25e3f,eco,0.386,,,0.000,0.033,,,,,,12 hold cells; before setup +0
 release7_signoff,ed25e3f,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 run with --record: SIGNOFF OPEN, 28 passed, open only routing:top_layer (tool row); rtl pass in 3351 s with patience = 2; every own check passed; hold share 3.70%; branches 98.9%
 eco1_trial_route,f508956,ECO route,,,,,,,0,,,,release 1.3 trial on the release 1.2 database: 27 spare cells from 7 groups; 0 DRC markers; 1 net over the antenna limit (net10765 at 274 against 200)
 eco1_trial_signoff,f508956,sign-off,-1.862,,,-1348,,,0,,,,"release 1.3 trial sign-off on that database: equiv, drc, lvs, gatesim (24/24), bench, power, ir pass; slack fails on the sweep decode (dl_cycle[4] to a FIFO clock gate, 1,137 endpoints); antenna fails on net10765; frozen passes with the top metals held, cells_removed 3"
+release8_grt,2d25c74,global route,0.067,,,,0.022,0,,,,,release 1.3 run from an empty folder on a new machine 1.8 times slower; release 1.2's figures to the last digit
+release8_eco,2d25c74,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeated: before setup +0.301 hold -0.036; 12 hold cells
+release8_signoff,2d25c74,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF FAIL on rtl alone (66 registers behind 42 unpaired RTL registers at patience = 2; passed at patience = 4 on the same database); figures equal to release7_signoff; every own check passed
+release8_eco1_route,2d25c74,ECO route,,,,,,,0,,,,metal fix on the release 1.2 database: 24 spare cells from 7 groups; 80 nets routed; 0 DRC markers; 0 nets over the antenna limit; equal to trial 12
+release8_eco1_signoff,2d25c74,sign-off,0.194,,,,0.035,0,0,1200400,,,ECO configuration with --record: SIGNOFF FAIL on rtl alone (as release8_signoff); frozen 0 cells added/removed/resized/moved, 92 nets rerouted; power 83.56 mW; IR 0.366%; every own check passed

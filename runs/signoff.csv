@@ -13,3 +13,17 @@ bonobo_iwf,setup_slack_ns,0.38579
 bonobo_iwf,synth_cells,41860
 bonobo_iwf,timed_endpoints,52657
 bonobo_iwf,wire_length_um,3.37149e+06
+bonobo_iwf_eco1,bench_core_cycles_per_sample,36
+bonobo_iwf_eco1,cell_area_um2,1.2004e+06
+bonobo_iwf_eco1,core_area_um2,2.78132e+06
+bonobo_iwf_eco1,die_area_um2,5.80328e+06
+bonobo_iwf_eco1,excepted_endpoints,8788
+bonobo_iwf_eco1,exceptions,25
+bonobo_iwf_eco1,hold_slack_ns,0.035163
+bonobo_iwf_eco1,max_delays_ns,88.5098
+bonobo_iwf_eco1,period_ns,7.2338
+bonobo_iwf_eco1,power_mw,83.5603
+bonobo_iwf_eco1,setup_slack_ns,0.19444
+bonobo_iwf_eco1,synth_cells,41758
+bonobo_iwf_eco1,timed_endpoints,52651
+bonobo_iwf_eco1,wire_length_um,3.37732e+06

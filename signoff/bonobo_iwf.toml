@@ -7,10 +7,14 @@ design = "design.json"
 # The main rules and the density rules still run on every whole run.
 decks.extra_rules = false
 
-# Every tool's time-out doubled. The release 1.2 run on d777588 failed the rtl check after 3,015 s,
-# with 66 registers behind 42 RTL registers that it did not pair, while a second whole run shared the
-# machine; the same check on the same final database passed alone in 1,080 s (runs/rtl_check.rst).
-patience = 2
+# Every tool's time-out four times its default. The release 1.2 run on d777588 failed the rtl check
+# after 3,015 s, with 66 registers behind 42 RTL registers that it did not pair, while a second whole run
+# shared the machine; the same check on the same final database passed alone in 1,080 s
+# (runs/rtl_check.rst). At patience = 2 it passed in the release 1.2 run (3,351 s), and failed again the
+# same way in the release 1.3 run on 2d25c74, on a machine about 1.8 times slower (4,739 s); on that run's
+# own release 1.2 database, with the metal fix's sign-off beside it, it passed at patience = 4 (3,874 s,
+# runs/release_8.rst).
+patience = 4
 
 # the flow's build folder, which a trial run in another folder can override with -D build=...
 [vars]

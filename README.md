@@ -27,34 +27,48 @@ a flop that registers the sweep (specification, Metal fix of release 1.3). Its
 sign-off configuration is `signoff/bonobo_iwf_eco1.toml`, and `make signoff`
 runs it after release 1.2's, with every own check on the ECO database.
 
-Done and measured ([record](runs/eco_1.rst)): the V4 check fails on the
-release 1.2 RTL and passes on the patched RTL; the patched RTL keeps release
-1.2's mutant and coverage figures (26 of 30, 16 of 20, 99.3% lines, 98.9%
-branches); the patched netlist is proved equal to the patched RTL's synthesis.
-A trial of the ECO on the release 1.2 database (trial 12 in the record) routes
-with no DRC marker and no net over the antenna limit. Its trial sign-off
-passes 28 checks, with `routing` open only on its `top_layer` tool row; the
-only failures were a pending row that the trial made stale (now removed) and
-the `record` row that the release run writes. `frozen` passes with the base
-layers, placement, clock tree and top metals held: 0 cells added, removed,
-resized or moved, 92 nets rerouted, the spare flop and the moved clock branch
-excepted. Hold at fast is +0.035 ns (release 1.2: +0.033), transmit output
-hold +0.161 ns, power 83.56 mW, IR drop 0.366%. Setup at slow is +0.194 ns
-against release 1.2's +0.386 ns, which misses the aim of a few picoseconds: the
-three FIFO read enables each take a MUX2 from the nearest spare group, and
-the one with the least slack in release 1.2 (0.426 ns) keeps 0.194 ns
-(`signoff/pending`, `eco1_setup`). Every own check passes on the trial
-database (clock report, hold share 3.70%, hold report cases, scan shift
-simulation and lockup list, floorplan check, signal layers, control-word read,
-current density).
-The release 1.3 run (one `make signoff` from a clean clone, with `--record` for
-both configurations) and `make handoff` on the ECO database have not been made;
-until they are, `make handoff-1.2` builds the release 1.2 views and release 1.2
-below is the shipping release. The design review of the fix (rows E1 to E11)
-leaves three cases that no metal change can reach, stated with a software
-remedy in the interface specification.
+The release 1.3 run was made on commit 2d25c74 ([record](runs/release_8.rst)):
+one `make signoff BUILD=build/flow SIGNOFF_THREADS=8` on a clean clone with an
+empty build folder, not restarted, with `--record` for both configurations,
+then `make handoff` on the ECO database. It had the machine to itself until
+release 1.2's verdict; one `--only rtl` run (below) shared it with the ECO's
+sign-off. Its verdicts:
 
-![The ECO's new routes (red) and used spare cells (blue) over the layout, from the trial database](runs/eco_routes.png)
+- `signoff/bonobo_iwf.toml` (release 1.2's database, rebuilt with release
+  1.2's figures to the last digit): **SIGNOFF FAIL**, 27 passed; failed:
+  `rtl`; open: routing (the `top_layer` tool row).
+- `signoff/bonobo_iwf_eco1.toml` (the ECO's database): **SIGNOFF FAIL**, 28
+  passed; failed: `rtl`; open: routing (the `top_layer` tool row).
+
+Every other check passed in both, and every own check passed on both
+databases. The `rtl` check failed as in the first release 1.2 run (66
+registers behind 42 RTL registers that it does not pair), on a new machine of
+the same kind that runs the flow 1.8 times slower; run again on the same
+release 1.2 database with `patience = 4`, it passed (3,874 s, 7 of 7 items).
+Both configurations now set `patience = 4`, and the release 1.3 run is to be
+made again at that commit from an empty folder. Until it passes, release 1.2
+below is the shipping release and `make handoff-1.2` builds its views.
+
+Measured in that run on the ECO database: the V4 check passes in the sign-off
+bench (19 of 19) and in gatesim (24 of 24), and fails on the release 1.2 RTL
+([record](runs/eco_1.rst)); the patched RTL keeps release 1.2's mutant and
+coverage figures (26 of 30, 16 of 20, 99.343% lines, 98.952% branches);
+`equiv` proves the ECO netlist equal to the patched RTL's synthesis; `frozen`
+passes with the base layers, placement, clock tree and top metals held: 0
+cells added, removed, resized or moved, 92 nets rerouted, the spare flop and
+the moved clock branch excepted; no DRC marker, LVS and antenna clean. Hold
+at fast is +0.035 ns (release 1.2: +0.033), transmit output hold +0.161 ns,
+hold cells 3.70%, power 83.56 mW, IR drop 0.366%. Setup at slow is +0.194 ns
+against release 1.2's +0.386 ns, which misses the aim of a few picoseconds:
+the three FIFO read enables each take a MUX2 from the nearest spare group, and
+the one with the least slack in release 1.2 (0.426 ns) keeps 0.194 ns
+(`signoff/pending`, `eco1_setup`; the two earlier designs of the patch missed
+setup by 1.862 and 0.063 ns). Every figure equals that of trial 12's sign-off
+to the last digit. The design review of the fix (rows E1 to E11) leaves three
+cases that no metal change can reach, stated with a software remedy in the
+interface specification.
+
+![The ECO's new routes (red) and used spare cells (blue) over the layout, from the release 1.3 run on 2d25c74](runs/eco_routes.png)
 
 ## Release 1.2
 
@@ -233,9 +247,12 @@ Known weaknesses, found in this work and not yet closed:
 - The `rtl` check's verdict on this design followed the machine's load: on
   the same final database it failed beside a second whole run (3,015 s) and
   passed alone (1,080 s), with no time-out reported
-  ([record](runs/rtl_check.rst)). The configuration doubles every tool's
-  time-out, and a release run is made with the machine to itself; a run on a
-  loaded machine may fail it again.
+  ([record](runs/rtl_check.rst)). It failed the same way in the release 1.3
+  run on 2d25c74, alone on a machine 1.8 times slower, at `patience = 2`
+  (4,739 s), and passed on that run's database at `patience = 4` (3,874 s)
+  ([record](runs/release_8.rst)). The configurations now set `patience = 4`;
+  a slower or loaded machine may still fail it, and the check names no
+  time-out when it does.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); release 1.2 keeps it, and the
   release 1.3 ECO above fixes it.
@@ -294,7 +311,9 @@ check, and the bad cases of the hold-share and hold-report scripts. On this
 machine the release 1.2 run took 121 minutes with the machine to itself: 59
 from synthesis to the GDS (21 of them in detailed routing, 25 in the ECO
 stage), 56 in sign-off, which waited on the `rtl` check (3,351 s), and the
-rest in the own checks ([record](runs/release_7.rst)). `make record` writes
+rest in the own checks ([record](runs/release_7.rst)). The release 1.3 run
+on 2d25c74, on a new machine 1.8 times slower, took 5 hours with both
+configurations ([record](runs/release_8.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 After release 1.2's checks, `make signoff` runs the release 1.3 ECO on the
