@@ -438,7 +438,9 @@ resets and the mutant survivors. They are kept here in the same form.
      - fixed in metal: passes on the patched RTL (bench, 19 of 19) and on
        the ECO's final netlist (gatesim, 24 of 24) in the release 1.3 run on
        2d25c74 (``runs/release_8.rst``); that run's verdict failed on the
-       ``rtl`` check alone, so the release run is to be made again
+       ``rtl`` check alone, and so did release 1.2's configuration in the
+       run on 1f363b3 (``runs/release_9.rst``), which stopped there, so the
+       release run is to be made again
    * - V5
      - ``DL_OFFSET`` raised by two moves the CPRI transmit frame two basic
        frames back, with the reload at byte 4 of the old frame. The answers

@@ -345,8 +345,9 @@ are cleared by turning the carrier off and on in ``CARRIER_ENABLE``: a long
 the SPEF from ``build/signoff/bonobo_iwf_eco1/parasitics``; ``make
 handoff-1.2`` builds release 1.2's. The release 1.3 run on 2d25c74 built
 every view from the ECO database, but its sign-off failed the ``rtl`` check
-(``runs/release_8.rst``); until a release 1.3 run passes, release 1.2's views
-are the ones to use.
+(``runs/release_8.rst``), and the run on 1f363b3 failed it again in release
+1.2's configuration and stopped there (``runs/release_9.rst``); until a
+release 1.3 run passes, release 1.2's views are the ones to use.
 
 Hand-off views
 --------------

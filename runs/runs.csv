@@ -62,3 +62,6 @@ release8_eco,2d25c74,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeat
 release8_signoff,2d25c74,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF FAIL on rtl alone (66 registers behind 42 unpaired RTL registers at patience = 2; passed at patience = 4 on the same database); figures equal to release7_signoff; every own check passed
 release8_eco1_route,2d25c74,ECO route,,,,,,,0,,,,metal fix on the release 1.2 database: 24 spare cells from 7 groups; 80 nets routed; 0 DRC markers; 0 nets over the antenna limit; equal to trial 12
 release8_eco1_signoff,2d25c74,sign-off,0.194,,,,0.035,0,0,1200400,,,ECO configuration with --record: SIGNOFF FAIL on rtl alone (as release8_signoff); frozen 0 cells added/removed/resized/moved, 92 nets rerouted; power 83.56 mW; IR 0.366%; every own check passed
+release9_grt,1f363b3,global route,0.067,,,,0.022,0,,,,,release 1.3 run from an empty folder (both configurations at patience = 4); release 1.2's figures to the last digit
+release9_eco,1f363b3,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeated: before setup +0.301 hold -0.036; 12 hold cells
+release9_signoff,1f363b3,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF FAIL on rtl alone (66 registers behind 42 unpaired RTL registers; 5898 s at patience = 4); figures equal to release7_signoff; run stopped before the metal fix's sign-off

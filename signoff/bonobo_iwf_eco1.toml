@@ -18,7 +18,8 @@ decks.extra_rules = false
 # (runs/rtl_check.rst). At patience = 2 it passed in the release 1.2 run (3,351 s), and failed again the
 # same way in the release 1.3 run on 2d25c74, on a machine about 1.8 times slower (4,739 s); on that run's
 # own release 1.2 database, with the metal fix's sign-off beside it, it passed at patience = 4 (3,874 s,
-# runs/release_8.rst).
+# runs/release_8.rst). At patience = 4 it failed the same way in the whole run on 1f363b3 (5,898 s), and
+# passed on that run's database with --only rtl,equiv (3,856 s, runs/release_9.rst).
 patience = 4
 
 # the release 1.2 build that the ECO starts from, and the ECO's own folder

@@ -45,11 +45,21 @@ databases. The `rtl` check failed as in the first release 1.2 run (66
 registers behind 42 RTL registers that it does not pair), on a new machine of
 the same kind that runs the flow 1.8 times slower; run again on the same
 release 1.2 database with `patience = 4`, it passed (3,874 s, 7 of 7 items).
-Both configurations now set `patience = 4`, and the release 1.3 run is to be
-made again at that commit from an empty folder. Until it passes, release 1.2
-below is the shipping release and `make handoff-1.2` builds its views.
 
-Measured in that run on the ECO database: the V4 check passes in the sign-off
+The release 1.3 run was made again on commit 1f363b3, with both
+configurations at `patience = 4` ([record](runs/release_9.rst)). The flow
+repeated release 1.2 to the last figure, and release 1.2's configuration
+failed the `rtl` check again with the same lines (5,898 s), so the run was
+stopped before the metal fix's sign-off. On that run's own database the check
+passed with `--only rtl,equiv` (3,856 s, 7 of 7 items) and beside every
+other check but `equiv` (6,119 s). It fails only when `equiv` runs slowly
+beside it in the same run, which `patience` does not reach; it is to be
+listed as a `tool:` row of the `rtl` check with `--only rtl,equiv` standing
+in, and the release run made again. Until a
+release 1.3 run passes, release 1.2 below is the shipping release and
+`make handoff-1.2` builds its views.
+
+Measured in the run on 2d25c74 on the ECO database: the V4 check passes in the sign-off
 bench (19 of 19) and in gatesim (24 of 24), and fails on the release 1.2 RTL
 ([record](runs/eco_1.rst)); the patched RTL keeps release 1.2's mutant and
 coverage figures (26 of 30, 16 of 20, 99.343% lines, 98.952% branches);
@@ -250,9 +260,11 @@ Known weaknesses, found in this work and not yet closed:
   ([record](runs/rtl_check.rst)). It failed the same way in the release 1.3
   run on 2d25c74, alone on a machine 1.8 times slower, at `patience = 2`
   (4,739 s), and passed on that run's database at `patience = 4` (3,874 s)
-  ([record](runs/release_8.rst)). The configurations now set `patience = 4`;
-  a slower or loaded machine may still fail it, and the check names no
-  time-out when it does.
+  ([record](runs/release_8.rst)). At `patience = 4` it failed again in the
+  whole run on 1f363b3 (5,898 s) and passed on that run's database with
+  `--only rtl,equiv` (3,856 s) and beside every other check but `equiv` (6,119 s) ([record](runs/release_9.rst)):
+  it fails only when `equiv` runs slowly beside it in one run. The check
+  names no time-out when it fails.
 - A stale downlink FIFO entry can leave one hyperframe late after an enable
   pause and a lost message (design review V4); release 1.2 keeps it, and the
   release 1.3 ECO above fixes it.
@@ -313,7 +325,8 @@ from synthesis to the GDS (21 of them in detailed routing, 25 in the ECO
 stage), 56 in sign-off, which waited on the `rtl` check (3,351 s), and the
 rest in the own checks ([record](runs/release_7.rst)). The release 1.3 run
 on 2d25c74, on a new machine 1.8 times slower, took 5 hours with both
-configurations ([record](runs/release_8.rst)). `make record` writes
+configurations ([record](runs/release_8.rst)); the run on 1f363b3 took 84
+minutes to the GDS and 98 in release 1.2's sign-off ([record](runs/release_9.rst)). `make record` writes
 `runs/signoff.csv` from the slack, electrical, size and IR checks alone.
 
 After release 1.2's checks, `make signoff` runs the release 1.3 ECO on the
