@@ -143,7 +143,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 # The lockup check must pass on the good case and fail on both bad ones.
-test-scripts: test-current-density test-density-map
+test-scripts: test-current-density test-density-map test-rtl-standin
 	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
@@ -202,7 +202,7 @@ CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CAS
 comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: test-density-map signoff signoff-run record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: test-density-map signoff signoff-run rtl-standin test-rtl-standin record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
 
 # runs/signoff.csv holds the figures that sign-off's record check compares with; this writes it again.
@@ -212,6 +212,19 @@ record: gds
 # The whole run renews runs/signoff.csv, which is committed after it.
 signoff-run: gds
 	$(SIGNOFF) -D build=$(BUILD) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+
+# The rtl check's items are 'tool:' rows in signoff/pending: its verdict in a whole run follows the
+# order of the command's own checks, not the design (runs/release_9.rst). The command's rtl and equiv
+# checks alone, on the same database, with a pending list without those rows, stand in and must pass.
+RTL_STANDIN = bash scripts/rtl_standin.sh
+RTL_STANDIN_THREADS = 4
+rtl-standin: gds
+	$(RTL_STANDIN) build/rtl_standin/$(DESIGN) signoff/$(DESIGN).toml $(RTL_STANDIN_THREADS) -D build=$(BUILD)
+
+# The stand-in must fail on a missing database and on a missing configuration.
+test-rtl-standin:
+	$(call expect_fail,$(RTL_STANDIN) build/rtl_standin/test_missing signoff/$(DESIGN).toml 2 -D build=build/no_such,rtl-standin: FAIL$(comma) signoff exited with 1)
+	$(call expect_fail,$(RTL_STANDIN) build/rtl_standin/test_missing signoff/no_such.toml 2,no configuration at signoff/no_such.toml)
 
 clock-report-final: $(CHECK_STAGE)
 	$(PYTHON) scripts/clock_report.py $(CHECK_ODB) --report $(CHECK_REPORTS)/10_final_clocks.txt \
@@ -275,7 +288,7 @@ test-hold-share: $(CHECK_STAGE)
 # release 1.2 database is signed off first, then the ECO on it (eco/eco.mk).
 signoff: gds
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-run rtl-standin || status=1; \
 	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
 	    check-floorplan-final test-hold-share test-hold-report; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \

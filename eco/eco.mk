@@ -12,7 +12,7 @@ ECO_SIGNOFF = signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) -D eco=$
 ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco1
 ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO)
 
-.PHONY: eco1-sources eco1-synth eco1-netlist eco1-route eco1-gds eco1-function eco1-signoff-run eco1-paths eco1-signoff
+.PHONY: eco1-sources eco1-synth eco1-netlist eco1-route eco1-gds eco1-function eco1-signoff-run eco1-rtl-standin eco1-paths eco1-signoff
 
 # the patched copy of the RTL and bench, and its design.json
 eco1-sources:
@@ -66,6 +66,10 @@ eco1-function: eco1-sources
 eco1-signoff-run: eco1-gds eco1-synth
 	$(ECO_SIGNOFF) --record --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
+# the stand-in for the rtl check's 'tool:' rows on the ECO database (scripts/rtl_standin.sh)
+eco1-rtl-standin: eco1-gds eco1-synth
+	$(RTL_STANDIN) build/rtl_standin/$(DESIGN)_eco1 signoff/$(DESIGN)_eco1.toml $(RTL_STANDIN_THREADS) -D build=$(BUILD) -D eco=$(ECO)
+
 # The changed nets' timing in both modes at every corner, read from the ECO sign-off run's own layout
 # and parasitics, for the release record (eco/eco_paths.tcl).
 eco1-paths:
@@ -80,7 +84,7 @@ ECO_CHECK_VARIABLES = CHECK_STAGE=eco1-gds CHECK_FINAL=$(ECO_FINAL) CHECK_ODB=$(
                       CHECK_REPORTS=$(ECO_REPORTS) HANDOFF=$(ECO)/handoff SCAN_SIM_FINAL=build/scan_sim_eco1
 eco1-signoff: eco1-gds
 	status=0; \
-	$(MAKE) eco1-signoff-run || status=1; \
+	$(MAKE) -k -j2 --output-sync=target eco1-signoff-run eco1-rtl-standin || status=1; \
 	$(MAKE) eco1-paths || { echo "signoff: the changed nets' timing could not be read"; status=1; }; \
 	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
 	    check-floorplan-final test-hold-share test-hold-report; do \

@@ -53,9 +53,15 @@ failed the `rtl` check again with the same lines (5,898 s), so the run was
 stopped before the metal fix's sign-off. On that run's own database the check
 passed with `--only rtl,equiv` (3,856 s, 7 of 7 items) and beside every
 other check but `equiv` (6,119 s). It fails only when `equiv` runs slowly
-beside it in the same run, which `patience` does not reach; it is to be
-listed as a `tool:` row of the `rtl` check with `--only rtl,equiv` standing
-in, and the release run made again. Until a
+beside it in the same run, which `patience` does not reach. The check's
+`registers` and `macros` items are therefore `tool:` rows in `signoff/pending`
+for both configurations, and the command's own `rtl` and `equiv` checks, run
+alone on the same database with a pending list without those rows, stand in:
+`make signoff` runs them beside each whole run (`make rtl-standin`, `make
+eco1-rtl-standin`, `scripts/rtl_standin.sh`), and they must pass. A pending row
+under which nothing fails counts as a failure, so a whole run whose `rtl`
+check passes fails on those rows alone. The release run is to be made again
+with them. Until a
 release 1.3 run passes, release 1.2 below is the shipping release and
 `make handoff-1.2` builds its views.
 
@@ -150,6 +156,15 @@ What is open:
   open as a tool row in `signoff/pending`, and `scripts/signal_layers.py`
   stands in: no routed wire or via of a signal net lies above Metal5 in the
   final DEF, and the script fails when Metal5 is taken away.
+- Sign-off's `rtl` check gives a verdict that follows the order and speed of
+  the command's own checks within one run, not the design: on one database it
+  failed in a whole run and passed alone (`runs/release_9.rst`). Its
+  `registers` and `macros` items stay open as tool rows in `signoff/pending`
+  for both configurations, and `scripts/rtl_standin.sh` stands in: the
+  command's `rtl` and `equiv` checks alone on the same database, with a pending
+  list without those rows, which must pass (`make rtl-standin`, `make
+  eco1-rtl-standin`; `make test-rtl-standin` sees it fail on a missing database
+  and a missing configuration).
 - Mutants: 26 of 30 caught against 27 in 1.0 (the bar is 26), as in 1.1.
   Two survivors of the control draw are new with the core reset: the
   `cpri_rx` FIFO line-side synchronizer's reset stuck inactive, and a
@@ -303,7 +318,7 @@ reason:
     make ci
 
 It runs the unit tests under `tests/`, the reference model's tests, the
-lockup, current-density and density-map scripts on their own cases, the four-state reset
+lockup, current-density, density-map and rtl stand-in scripts on their own cases, the four-state reset
 simulation, the flow through global placement with its checks, the floorplan
 check, the lockup list against the stitched chains, `signoff run --early` on
 the placed database, and, beside these, `signoff run signoff/bonobo_iwf.toml
@@ -319,7 +334,10 @@ insertion and skew report at every corner on sign-off's parasitics, the
 control-word buffer read slack, the hold-cell share by class, the grid current
 density against the technology LEF, the signal-layer check, the lockup list,
 the scan shift simulation through every chain, the utilization and pin-side
-check, and the bad cases of the hold-share and hold-report scripts. On this
+check, and the bad cases of the hold-share and hold-report scripts. Beside the
+whole run it runs the stand-in for the `rtl` check's tool rows, the command's
+`rtl` and `equiv` checks alone on the same database (`make rtl-standin`, 4
+threads). On this
 machine the release 1.2 run took 121 minutes with the machine to itself: 59
 from synthesis to the GDS (21 of them in detailed routing, 25 in the ECO
 stage), 56 in sign-off, which waited on the `rtl` check (3,351 s), and the
