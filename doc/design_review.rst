@@ -435,12 +435,12 @@ resets and the mutant survivors. They are kept here in the same form.
        a lost message and the position judged at the pins one hyperframe
        later, in the ECO's sign-off configuration; both fail on the release
        1.2 RTL (``runs/eco_1.rst``)
-     - fixed in metal: passes on the patched RTL (bench, 19 of 19) and on
-       the ECO's final netlist (gatesim, 24 of 24) in the release 1.3 run on
-       2d25c74 (``runs/release_8.rst``); that run's verdict failed on the
-       ``rtl`` check alone, and so did release 1.2's configuration in the
-       run on 1f363b3 (``runs/release_9.rst``), which stopped there, so the
-       release run is to be made again
+     - closed, fixed in metal: passes on the patched RTL (bench, 19 of 19)
+       and on the ECO's final netlist (gatesim, 24 of 24) in the release 1.3
+       run on 61f26e6 (``runs/release_10.rst``), whose ECO configuration
+       gave SIGNOFF OPEN on its ``top_layer`` tool row alone; the earlier
+       runs on 2d25c74 and 1f363b3 failed on the ``rtl`` check, since listed
+       as a tool row (``runs/release_8.rst``, ``runs/release_9.rst``)
    * - V5
      - ``DL_OFFSET`` raised by two moves the CPRI transmit frame two basic
        frames back, with the reload at byte 4 of the old frame. The answers

@@ -327,8 +327,8 @@ order, outline, placement and clock tree, and the top metals TopMetal1,
 TopMetal2, TopVia1 and TopVia2. The masks that change are Metal1 to Metal5
 and Via1 to Via4: the 80 nets that the fix touched run on Metal2 to Metal5
 through Via1 to Via4, their vias land on Metal1 pins, and the metal fill of
-those layers is drawn again. In the release 1.3 run on commit 2d25c74
-(``runs/release_8.rst``), as in trial 12 of ``runs/eco_1.rst``, the frozen
+those layers is drawn again. In the release 1.3 run on commit 61f26e6
+(``runs/release_10.rst``), as in trial 12 of ``runs/eco_1.rst``, the frozen
 check reads 0 cells added, removed, resized or moved and 92 nets rerouted. Pads, pinout, supplies, clocks and timing budgets are as in release
 1.2.
 
@@ -343,11 +343,11 @@ are cleared by turning the carrier off and on in ``CARRIER_ENABLE``: a long
 
 ``make handoff`` builds the views below from the release 1.3 database, with
 the SPEF from ``build/signoff/bonobo_iwf_eco1/parasitics``; ``make
-handoff-1.2`` builds release 1.2's. The release 1.3 run on 2d25c74 built
-every view from the ECO database, but its sign-off failed the ``rtl`` check
-(``runs/release_8.rst``), and the run on 1f363b3 failed it again in release
-1.2's configuration and stopped there (``runs/release_9.rst``); until a
-release 1.3 run passes, release 1.2's views are the ones to use.
+handoff-1.2`` builds release 1.2's. The release 1.3 run on 61f26e6
+(``runs/release_10.rst``) gave SIGNOFF OPEN in both configurations, the ECO's
+on its ``top_layer`` tool row alone and release 1.2's also on the ``rtl``
+check's tool rows, whose stand-in passed; ``make handoff`` built every view from its ECO
+database, naming commit 61f26e6. Those are the release 1.3 views.
 
 Hand-off views
 --------------

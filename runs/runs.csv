@@ -65,3 +65,7 @@ release8_eco1_signoff,2d25c74,sign-off,0.194,,,,0.035,0,0,1200400,,,ECO configur
 release9_grt,1f363b3,global route,0.067,,,,0.022,0,,,,,release 1.3 run from an empty folder (both configurations at patience = 4); release 1.2's figures to the last digit
 release9_eco,1f363b3,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeated: before setup +0.301 hold -0.036; 12 hold cells
 release9_signoff,1f363b3,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF FAIL on rtl alone (66 registers behind 42 unpaired RTL registers; 5898 s at patience = 4); figures equal to release7_signoff; run stopped before the metal fix's sign-off
+release10_grt,61f26e6,global route,0.067,,,,0.022,0,,,,,release 1.3 run from an empty folder with the rtl tool rows and their stand-in; release 1.2's figures to the last digit
+release10_eco,61f26e6,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeated: before setup +0.301 hold -0.036
+release10_signoff,61f26e6,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF OPEN (rtl and top_layer tool rows); rtl failed in the whole run (6098 s) and its stand-in passed beside it (3896 s); figures equal to release7_signoff; every own check passed
+release10_eco1_signoff,61f26e6,sign-off,0.194,,,,0.035,0,0,1200400,,,ECO configuration with --record: SIGNOFF OPEN on top_layer alone (29 passed; rtl passed in the whole run in 6066 s; stand-in 3852 s); frozen 0 cells added/removed/resized/moved and 92 nets rerouted; equal to release8_eco1_signoff; every own check passed

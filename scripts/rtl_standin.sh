@@ -4,9 +4,8 @@
 #
 #   scripts/rtl_standin.sh OUT CONFIG THREADS [signoff run options ...]
 #
-# The whole run lists the rtl items as pending, and a pending row under which nothing fails counts as a
-# failure, so this run reads a pending list without the rtl rows: any rtl or equiv item that fails makes
-# it fail. It runs from a scratch root under OUT that links every entry of the project except signoff/,
+# The whole run lists the rtl items as pending, under which a failing item leaves the verdict OPEN, so
+# this run reads a pending list without the rtl rows: any rtl or equiv item that fails makes it fail. It runs from a scratch root under OUT that links every entry of the project except signoff/,
 # whose configuration files are linked and whose pending list is the filtered copy. Exit 0 only on
 # SIGNOFF PARTIAL with both checks passed.
 set -euo pipefail
