@@ -2,6 +2,8 @@
 include flow/flow.mk
 
 BUILD = build/flow
+# release (the release 1.2 level and its ECO) or small (the derivative, flow/small.mk)
+CONFIG = release
 REPORTS = $(BUILD)/reports
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -13,7 +15,7 @@ OPENROAD_PYTHON = openroad -python -no_init -no_splash -threads $(THREADS) -exit
 STAGE = $(PYTHON) flow/stage.py --build $(BUILD)
 
 FLOORPLAN_SETTINGS = DESIGN LEF_FILES PLACE_SITE DIE_SIDE CORE_WIDTH CORE_HEIGHT IO_LENGTH IO_WIDTH IO_BONDPAD_SIZE \
-                     IO_BONDPAD_NAME IO_SEALRING_OFFSET IO_CORE_GAP MACRO_HALO CHANNEL_SHARED CHANNEL_SINGLE \
+                     IO_BONDPAD_NAME IO_SEALRING_OFFSET IO_CORE_GAP MACRO_HALO MACRO_SIDE_HALO CHANNEL_SHARED CHANNEL_SINGLE \
                      BACK_TO_BACK_GAP COLUMN_GAP NARROW_CHANNEL ROW_MIN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PDN_SETTINGS = SRAMS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
                PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH
@@ -34,11 +36,14 @@ export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PL
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report grt-shift-report ci-flow check-floorplan clean-flow
 
-synth:
-	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(RTL) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
-	  -- yosys -c $(SYNTH_SCRIPT)
+# The derivative's sources are a patched copy (flow/small.mk), made first.
+SYNTH_INPUTS = $(RTL)
+SYNTH_COMMAND = yosys -c $(SYNTH_SCRIPT)
+synth: $(if $(filter small,$(CONFIG)),small-sources)
+	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(SYNTH_INPUTS) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
+	  -- $(SYNTH_COMMAND)
 
 # The scan swap runs on the floorplan, before the grid exists.
 floorplan: synth
@@ -116,15 +121,26 @@ clock-report-cts: cts
 clock-report: grt
 	$(PYTHON) scripts/clock_report.py $(BUILD)/7_grt.odb --spef $(BUILD)/7_grt_slow.spef --report $(REPORTS)/7_grt_clocks.txt
 
+# The shift mode on the same global-route parasitics, so that a trial is judged in both modes
+grt-shift-report: grt
+	env INPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SHIFT_SDC_FILE) SPEF_SLOW=$(BUILD)/7_grt_slow.spef SPEF_FAST=$(BUILD)/7_grt_fast.spef \
+	  REPORT=$(REPORTS)/7_grt_shift_timing.txt $(OPENROAD) flow/mode_report.tcl
+
 # CI: the flow through global placement, its checks and the floorplan targets, all reported before it fails
 ci-flow: global_place
 	status=0; \
 	INPUT=$(BUILD)/4_global_place.odb SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/ci_checks.tcl || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb flow/flow.mk --before-spares || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb $(FLOORPLAN_CHECK) --before-spares || status=1; \
+	( $(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/4_global_place.odb $(FLOORPLAN_CHECK_OTHER) --before-spares,check_floorplan: FAIL DIE_SIDE is) ) || status=1; \
 	exit $$status
 
+# the settings that the floorplan check reads, and the outline that it holds them to
+FLOORPLAN_CHECK = flow/flow.mk --outline release
+# Held to the other configuration's outline, the check must fail.
+FLOORPLAN_CHECK_OTHER = flow/flow.mk --outline small
+
 check-floorplan:
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb flow/flow.mk
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb $(FLOORPLAN_CHECK)
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def
@@ -134,7 +150,7 @@ clean-flow:
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 UNIT_TESTS = $(sort $(wildcard tests/*/run.sh))
 
-.PHONY: test-units test-model test-scripts lockups signoff-function signoff-early ci ci-physical
+.PHONY: test-units test-model test-scripts lockups signoff-function signoff-early ci ci-physical ci-small small-lock
 
 test-units:
 	@set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
@@ -156,14 +172,22 @@ lockups: global_place
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
 
+SIGNOFF_EARLY_OUT = build/signoff/early
 signoff-early: ci-flow
-	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff/early -j 4
+	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_EARLY_OUT) -j 4
 
 ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
-# The ECO's configuration runs its function checks on the patched copy beside them (eco/eco.mk).
+# The ECO's configuration runs its function checks on the patched copy beside them (eco/eco.mk), and
+# the derivative its lock check and its flow through global placement with the early sign-off.
 ci:
-	$(MAKE) -j3 --output-sync=target signoff-function eco1-function ci-physical
+	$(MAKE) -j4 --output-sync=target signoff-function eco1-function ci-physical ci-small
+
+ci-small:
+	$(MAKE) CONFIG=small small-lock signoff-early
+
+small-lock: $(if $(filter small,$(CONFIG)),small-sources)
+	$(SIGNOFF) --only lock --out build/signoff/$(DESIGN)_small_lock -j 1
 
 # One bench run alone, for instance TEST=realign_back or TEST=realign_back_ul, whose moves the
 # sign-off run +test=offsets also makes
@@ -202,7 +226,7 @@ CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CAS
 comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: test-density-map signoff signoff-run rtl-standin test-rtl-standin record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: test-density-map signoff signoff-small signoff-run rtl-standin test-rtl-standin record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
 
 # runs/signoff.csv holds the figures that sign-off's record check compares with; this writes it again.
@@ -213,8 +237,8 @@ record: gds
 signoff-run: gds
 	$(SIGNOFF) -D build=$(BUILD) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
-# The rtl check's items are 'tool:' rows in signoff/pending: its verdict in a whole run follows the
-# order of the command's own checks, not the design (runs/release_9.rst). The command's rtl and equiv
+# The rtl check's items are 'tool:' rows in signoff/pending: on one database it has failed in whole
+# runs and passed alone, for a cause not known (runs/release_9.rst, runs/release_10.rst). The command's rtl and equiv
 # checks alone, on the same database, with a pending list without those rows, stand in and must pass.
 RTL_STANDIN = bash scripts/rtl_standin.sh
 RTL_STANDIN_THREADS = 4
@@ -286,20 +310,32 @@ test-hold-share: $(CHECK_STAGE)
 
 # The command's verdict comes first; the own checks follow on its parasitics and grid files. The
 # release 1.2 database is signed off first, then the ECO on it (eco/eco.mk).
+# The derivative (flow/small.mk) has no rtl stand-in and no ECO after it.
+SIGNOFF_BESIDE = signoff-run rtl-standin
+SIGNOFF_AFTER = eco1-signoff
 signoff: gds
 	status=0; \
-	$(MAKE) -k -j2 --output-sync=target signoff-run rtl-standin || status=1; \
+	$(MAKE) -k -j2 --output-sync=target $(SIGNOFF_BESIDE) || status=1; \
 	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
 	    check-floorplan-final test-hold-share test-hold-report; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) eco1-signoff || status=1; \
+	$(if $(SIGNOFF_AFTER),$(MAKE) $(SIGNOFF_AFTER) || status=1;) \
 	exit $$status
+
+# The derivative alone, from its synthesis to its sign-off and own checks (flow/small.mk)
+signoff-small:
+	$(MAKE) CONFIG=small signoff
 
 # The spare groups' reach must also fail against a distance that the grid cannot meet.
 check-floorplan-final: $(CHECK_STAGE)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) flow/flow.mk
-	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) flow/flow.mk --spare-distance 200,farther than 200 um)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) $(FLOORPLAN_CHECK)
+	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) $(FLOORPLAN_CHECK) --spare-distance 200,farther than 200 um)
 
 include eco/eco.mk
 include flow/handoff.mk
+
+# The small-outline derivative: make CONFIG=small TARGET, or the targets that flow/small.mk names
+ifeq ($(CONFIG),small)
+include flow/small.mk
+endif

@@ -11,7 +11,7 @@ check. The states come from the release 1.2 run (commit ed25e3f,
 ``runs/release_7.rst``), that is its bench and mutant runs, the whole sign-off
 run and the project's scripts that ``make signoff`` runs on the final
 database. That run's verdict is SIGNOFF OPEN, with only the routing
-check's ``top_layer`` tool row open (README, Release 1.2). The states of V1 to V5 come from ``signoff run --only
+check's ``top_layer`` tool row open (release notes, Release 1.2). The states of V1 to V5 come from ``signoff run --only
 lock,design,bench,coverage``, the mutant check and ``make test-units`` on the
 present bench. The states of V5, V7 to V10 come
 from the sign-off bench runs ``+test=offsets`` and ``+test=reset_cpri_rx``

@@ -1436,6 +1436,167 @@ the die 2,412 um square at 53% in the first placement
 ``runs/release_7.rst``) the size check counted 31,355 cells, buffers and ties
 aside.
 
+Small-outline derivative
+------------------------
+
+The derivative is release 1.3's function on a die a tenth smaller, for a cheaper
+package. It keeps the pinout (sides, order, pad cells and supply pads), the
+registers, the timing budgets and every mission target of the level, and its
+goal is a die of at most 5,223,000 um\ :sup:`2`, a square of at most 2,285 um.
+Its sources are the release 1.2 RTL with the patches in ``eco/`` applied to a
+copy under ``build/small/src``, so the downlink entry sweep (Sample FIFOs) is
+synthesized into the base layers here rather than made from spare cells. Every
+flow setting is the level's except the outline and the settings that follow
+from it, which ``flow/small.mk`` holds and ``make CONFIG=small`` reads after
+``flow/flow.mk``. Its sign-off configuration is
+``signoff/bonobo_iwf_small.toml``.
+
+Outline
+~~~~~~~
+
+We take the largest square under the goal, 2,285 um (5,221,225 um\ :sup:`2`).
+The pad ring keeps its depth of 320 um a side (pad cell, bond pad and seal
+offset), and the gap from the pad cells to the core drops from 50 to 40 um.
+The core ring needs 28 of them (4 um offset, two 10 um rings and a 4 um
+space), which leaves 12 um clear of the pad cells. The core side is then 2,285 −
+2 x 360 = 1,565 um, rounded down to whole sites and rows.
+
+.. list-table:: Outline of the derivative against the level (floorplan stage)
+   :header-rows: 1
+
+   * - Quantity
+     - Level
+     - Derivative
+   * - Die
+     - 2,409 um, 5,803,281 um\ :sup:`2`
+     - 2,285 um, 5,221,225 um\ :sup:`2`
+   * - Core
+     - 1,668.48 x 1,666.98 um, 2,781,323 um\ :sup:`2`
+     - 1,564.80 x 1,564.92 um, 2,448,787 um\ :sup:`2`
+   * - Core to pad cells
+     - 50 um
+     - 40 um
+   * - Utilization at the floorplan (cells after scan and SRAMs over the core)
+     - 52.9%
+     - 60.1%
+   * - SRAM halo, pin edges and column ends / short sides
+     - 40 / 40 um
+     - 40 / 20 um
+   * - Row area, of it under the soft blockage
+     - 1,913,299 um\ :sup:`2`, 103,656 um\ :sup:`2`
+     - 1,651,024 um\ :sup:`2`, 103,656 um\ :sup:`2`
+   * - Standard-cell density at the floorplan, cells after scan over the rows
+     - 50.1%
+     - 58.0%
+   * - Standard-cell density at the end, from the level's 1,200,402 um\ :sup:`2`
+     - 62.7% (release 1.2 run)
+     - 72.7% (estimate)
+
+The cells after scan (959,774 um\ :sup:`2`) and the SRAMs (510,949
+um\ :sup:`2`) are those of the derivative's synthesis, which equal the level's
+within 0.1%. The same netlist in a 1,545 um core, with the level's 50 um gap and
+40 um halos on every edge, would start at 61.7% and end near 81% of its rows
+(estimate), which is more than we want to legalize and repair in. The two
+changes win back about 180,000 um\ :sup:`2` of rows. The 20 um gap takes
+61,000 of them, and the short sides of the SRAMs about 110,000, since those
+sides carry no pins and only need room for the taps of the rows beside them
+(``ROW_MIN_WIDTH`` of 14 um). The pin edges keep their 40 um, because the SRAM
+output flops and the hold cells at the SRAM inputs stand there.
+
+Pads
+~~~~
+
+Between the corner cells a side has 2,285 − 2 x 140 − 2 x 180 = 1,645 um. The
+floorplan script spreads each side's pads evenly from corner to corner, so the
+east side's 18 pads stand at (1,645 − 80) / 17 = 92.06 um, with 12.06 um of I/O
+filler between two pads (99.35 um on the level). The west side's 17 pads stand
+at 97.8 um, and the south and north sides' 15 at 111.8 um. ``core_clk`` keeps
+the slot next to the southwest corner, each line clock stays amid its own data
+pads, and the IO rails run through the pad cells as on the level. Every pad and
+bond pad moves inward with the smaller die, so the package and the board get new
+bond-pad positions but the same pin order.
+
+SRAM columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns keep their order, orientations and channels. A channel shared by
+two pin edges stays 120 um, 40 um of halo on each edge and 40 um of rows
+between. Each such channel holds the output flops and input hold cells of two
+SRAMs: 64 read-data flops of about 60 um\ :sup:`2` and up to 86 input pins at
+one or two delay cells of 16.3 um\ :sup:`2`, about 6,700 um\ :sup:`2` against
+16,600 um\ :sup:`2` of rows (40%). The columns stand 120 um apart about the core
+centre under the soft blockage, so they take 960 um of the core width and leave
+282 to 286 um of rows west of the downlink column and as much east of the
+uplink column, against 314 to 318 um on the level. Below and above them the
+core keeps 319 and 302 um of rows (368 and 355 um on the level). The data flow is the
+level's: the downlink enters at the west pads and leaves at the north, the
+uplink enters at the east and leaves at the south, each through its own column.
+
+The mean density of the rows rises by 10 points, and global placement needs a
+target density above the movable cells' share of the free area (74.9% in the
+first trial, against 62.7% on the level), so it runs at 0.80 rather than 0.70.
+The rows that fill first are those beside the column sides and ends, where the
+RP3 receive logic (west) and the CPRI receive logic (east) meet the FIFO writes.
+The global route and its congestion map decide whether that holds (Trials
+below).
+
+Clock trees
+~~~~~~~~~~~
+
+The core clock pad stands next to the southwest corner, about 1,600 um of
+Manhattan wire from the core centre where the tree's root stands (1,720 um on
+the level). At one buffer every 500 um the trunk keeps its three buffers, so the
+insertion stays near the level's 2.546 ns at slow (estimate, limit 3.5 ns), and
+the skew, set by the SRAM read paths, keeps its 0.6 ns limit. The line trees stay
+local to their sides. The receive trees reach their crossing FIFO storage,
+whose distance from the pads can only shrink with the core, so the 0.85 ns at
+fast that they may take (Clock trees) should hold as on the level, which
+measured 0.796 and 0.732 ns in the release 1.2 run. In ``shift`` every path between domains sees the
+difference between the core tree and a line tree, about 0.9 ns at slow on the
+level (a mean arrival of 2.29 ns against 1.27 to 1.58 ns in the release 1.3
+run). The shorter trunk makes it a little smaller, so the shift hold repair
+should need no more cells than the level's 1,633 (estimate).
+
+Receive and transmit pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each receive capture flop stays fixed 10 um inside the core edge, level with its
+pad, so it now stands about 90 + 40 + 10 = 140 um from the pad cell's centre
+(about 150 um on the level). The transmit delay chains stay at their pads,
+with the same five cells a pin, and so the transmit output hold keeps the
+level's margin (+0.161 ns at fast in the release 1.2 run against the 0.15 ns
+planned).
+
+Spare cells
+~~~~~~~~~~~
+
+The 7 by 7 grid stays. On a 1,565 um core a tile is 223.5 um wide, so a point
+of a row is at most about 224 um (Manhattan) from its tile's centre, and more
+only where an SRAM pushes a group aside. The level measured 245 um at worst on
+its 238 um tiles, so the 250 um reach holds with more room than there.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its TopMetal1 and TopMetal2 straps of 4 um at a 75.6 um pitch,
+its Metal1 rails and the Metal5 straps over the SRAMs. The power is the level's
+(83.56 mW at typical on the release 1.3 database, of which 43.71 mW are pads
+fed from the IO rails), and the core centre is 782 um from the core ring rather
+than 834, so the drop of the level (0.366% on VDD) should fall by about a tenth.
+The Metal1 rails carry the current of the cells along them, so the worst rail,
+30.8% of its DC limit on the level, should rise with the density, to about 36%
+(estimate). Both stay far inside their budgets of 3% and 100%.
+
+Trials
+~~~~~~
+
+Each idea is judged at global placement and global route: the overflow and the
+congestion map, setup at slow with OCV, the clock-gating checks and the hold
+estimate in both modes. Detailed routing starts only with no overflow and
+timing nearly met. ``scripts/check_floorplan.py --outline small`` holds the
+derivative to its die, its starting utilization (60.1% within 2 points), its
+halos, channels, pin sides and spare reach, as it holds the level to its own.
+
 Verification
 ------------
 

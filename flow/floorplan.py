@@ -234,14 +234,17 @@ for column, inner_edge in [(downlink, centre - column_gap / 2), (uplink, centre 
         inst.setOrient(orient)
         inst.setLocation(to_dbu(x), to_dbu(y))
         inst.setPlacementStatus("FIRM")
+        # MACRO_HALO on the pin edges and the column ends, MACRO_SIDE_HALO on the pinless short sides
         halo = to_dbu(micron("MACRO_HALO"))
-        odb.dbBox_create(inst, halo, halo, halo, halo)
+        side_halo = to_dbu(micron("MACRO_SIDE_HALO"))
+        odb.dbBox_create(inst, side_halo, halo, side_halo, halo)
         report(f"macro {inst.getName()} {inst.getMaster().getName()} {orient} at ({x:.2f}, {y:.2f})")
         y = snap_up(y + inst.getMaster().getHeight() / dbu + gap, row_height, core_y)
 
 # rows
 halo = micron("MACRO_HALO")
-tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo} -row_min_width {settings['ROW_MIN_WIDTH']}")
+side_halo = micron("MACRO_SIDE_HALO")
+tcl(f"cut_rows -halo_width_x {side_halo} -halo_width_y {halo} -row_min_width {settings['ROW_MIN_WIDTH']}")
 
 # soft blockage in the channel between the columns
 # Only repair buffers may enter it, to keep the routes past the SRAM edges free.

@@ -1,6 +1,9 @@
 """Hold the floorplan, the placed design and the flow settings to the floorplan and scan targets.
 
-openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb flow/flow.mk [--spare-distance UM | --before-spares]
+openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb SETTINGS.mk... --outline release|small
+                                          [--spare-distance UM | --before-spares]
+
+The settings files are read in order, a later one overriding an earlier one, as make reads them.
 """
 import argparse
 import math
@@ -11,11 +14,13 @@ from pathlib import Path
 
 import odb
 
-TARGET_UTILIZATION = 53.0
-# The die is fixed, so synthesis and scan changes move the starting utilization a little.
-UTILIZATION_BAND = 2.0
-DIE_SIDE = 2409.0
-HALO = 40.0
+# Each configuration's outline, from the specification's floorplan sections. The die is fixed, so
+# synthesis and scan changes move the starting utilization a little (the band). HALO is the keep-out
+# on the SRAMs' pin edges and column ends, SIDE_HALO on their pinless short sides.
+OUTLINES = {
+    "release": {"die_side": 2409.0, "utilization": 53.0, "band": 2.0, "halo": 40.0, "side_halo": 40.0},
+    "small": {"die_side": 2285.0, "utilization": 60.1, "band": 2.0, "halo": 40.0, "side_halo": 20.0},
+}
 SHARED_CHANNEL = 120.0
 SINGLE_CHANNEL = 60.0
 CHAINS = 8
@@ -224,25 +229,34 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__.strip())
     parser.add_argument("floorplan")
     parser.add_argument("placed")
-    parser.add_argument("settings")
+    parser.add_argument("settings", nargs="+")
+    parser.add_argument("--outline", required=True, choices=sorted(OUTLINES))
     reach = parser.add_mutually_exclusive_group()
     reach.add_argument("--spare-distance", type=float, help="reach of the spare groups in um (default: SPARE_DISTANCE)")
     reach.add_argument("--before-spares", action="store_true", help="the database predates the spare groups and must hold none")
     args = parser.parse_args()
-    for path in (args.floorplan, args.placed, args.settings):
+    for path in (args.floorplan, args.placed, *args.settings):
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: {path} is missing")
     floorplan = load(args.floorplan)
     block = load(args.placed)
-    settings = settings_of(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(settings_of(path))
+    outline = OUTLINES[args.outline]
+    DIE_SIDE, HALO, SIDE_HALO = outline["die_side"], outline["halo"], outline["side_halo"]
+    TARGET_UTILIZATION, UTILIZATION_BAND = outline["utilization"], outline["band"]
+    print(f"outline {args.outline}: die {DIE_SIDE:g} um, utilization {TARGET_UTILIZATION:g} +- {UTILIZATION_BAND:g}% "
+          f"at the floorplan, halos {HALO:g} um on pin edges and {SIDE_HALO:g} um on the short sides")
 
     # settings
-    for name in ("DIE_SIDE", "MACRO_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+    for name in ("DIE_SIDE", "MACRO_HALO", "MACRO_SIDE_HALO", "CHANNEL_SHARED", "CHANNEL_SINGLE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
                  "SPARE_GRID", "SPARE_DISTANCE", "SPARE_CELLS"):
         if name not in settings:
             sys.exit(f"check_floorplan: FAIL flow.mk lacks {name}")
     check(float(settings["DIE_SIDE"]) == DIE_SIDE, f"DIE_SIDE is {settings['DIE_SIDE']}, not {DIE_SIDE}")
     check(float(settings["MACRO_HALO"]) >= HALO, f"MACRO_HALO {settings['MACRO_HALO']} is under {HALO}")
+    check(float(settings["MACRO_SIDE_HALO"]) >= SIDE_HALO, f"MACRO_SIDE_HALO {settings['MACRO_SIDE_HALO']} is under {SIDE_HALO}")
     check(float(settings["CHANNEL_SHARED"]) >= SHARED_CHANNEL, f"CHANNEL_SHARED {settings['CHANNEL_SHARED']} is under {SHARED_CHANNEL}")
     check(float(settings["CHANNEL_SINGLE"]) >= SINGLE_CHANNEL, f"CHANNEL_SINGLE {settings['CHANNEL_SINGLE']} is under {SINGLE_CHANNEL}")
     for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
@@ -269,8 +283,10 @@ def main():
         edges[name] = pin_edge(inst)
         check(edges[name] != "mixed", f"{name}: pins on more than one edge")
         halo = inst.getHalo()
-        check(halo is not None and min(um(v, block) for v in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())) >= HALO,
-              f"{name}: halo under {HALO} um")
+        check(halo is not None and min(um(v, block) for v in (halo.yMin(), halo.yMax())) >= HALO,
+              f"{name}: halo under {HALO} um on the long edges")
+        check(halo is not None and min(um(v, block) for v in (halo.xMin(), halo.xMax())) >= SIDE_HALO,
+              f"{name}: halo under {SIDE_HALO} um on the short sides")
         downlink = "u_dl_" in name
         check((inst.getBBox().xMax() <= centre) if downlink else (inst.getBBox().xMin() >= centre),
               f"{name}: on the wrong side of the core centre")
@@ -314,11 +330,12 @@ def main():
 
     # The keep-out lies in the rows: none may reach into a halo, so no legal cell can either.
     halo_dbu = int(HALO * block.getDbUnitsPerMicron())
+    side_dbu = int(SIDE_HALO * block.getDbUnitsPerMicron())
     for inst in macros:
         box = inst.getBBox()
         for row in block.getRows():
             other = row.getBBox()
-            if (other.xMax() > box.xMin() - halo_dbu and other.xMin() < box.xMax() + halo_dbu
+            if (other.xMax() > box.xMin() - side_dbu and other.xMin() < box.xMax() + side_dbu
                     and other.yMax() > box.yMin() - halo_dbu and other.yMin() < box.yMax() + halo_dbu):
                 check(False, f"row {row.getName()} reaches into the halo of {clean(inst.getName())}")
 

@@ -1,0 +1,48 @@
+# Flow settings of the small-outline derivative, read after flow/flow.mk: make CONFIG=small TARGET
+# Release 1.3's function (the release 1.2 sources with the patches in eco/, in a copy under
+# build/small/src), synthesized afresh with the release settings on a die a tenth smaller. Only the
+# outline and the settings that follow from it differ from flow/flow.mk; the specification's
+# section "Small-outline derivative" derives each of them.
+
+BUILD = build/small
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).synth.v
+
+# sources: the patched copy, made by the ECO configuration's own recipe in this folder
+SMALL_SOURCES = $(BUILD)/src
+SYNTH_INPUTS = $(BUILD)/design.json $(ECO_PATCHES) $(RTL)
+SYNTH_COMMAND = sh -c 'cd $(SMALL_SOURCES) && SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) yosys -c $(CURDIR)/$(SYNTH_SCRIPT)'
+
+.PHONY: small-sources
+small-sources:
+	$(MAKE) eco1-sources ECO=$(BUILD)
+
+# floorplan
+# A die of 2,285 um, the largest square under the 5,223,000 um2 goal. The pad ring keeps its depth
+# (seal ring offset, bond pad and pad cell: 320 um a side), and the gap to the core drops from 50 to
+# 40 um: the core ring takes 4 + 10 + 4 + 10 = 28 um of it and 12 um stay clear of the pad cells.
+# So a core of 1,564.8 by 1,564.92 um (3,260 sites by 414 rows).
+DIE_SIDE = 2285
+CORE_WIDTH = 1564.8
+CORE_HEIGHT = 1564.92
+IO_CORE_GAP = 40
+# The SRAMs keep 40 um on their pin edges and the column ends, and 20 um on their pinless short sides.
+MACRO_SIDE_HALO = 20
+
+# placement
+# The movable cells take 74.9% of the free rows, against 62.7% on the level, and the target density
+# must stay above that share.
+PLACE_DENSITY = 0.80
+
+# detailed route and the last repair on eight threads, so that the level's twelve can run beside them
+ROUTE_THREADS = 8
+
+# sign-off and the own checks on this configuration's database
+SIGNOFF = signoff run signoff/$(DESIGN)_small.toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)_small
+SIGNOFF_EARLY_OUT = build/signoff/small_early
+SIGNOFF_BESIDE = signoff-run
+SIGNOFF_AFTER =
+SCAN_SIM_FINAL = build/scan_sim_small
+PAD_MAP_RST = doc/pad_map_small.rst
+FLOORPLAN_CHECK = flow/flow.mk flow/small.mk --outline small
+FLOORPLAN_CHECK_OTHER = flow/flow.mk flow/small.mk --outline release
