@@ -36,7 +36,7 @@ export TYP_LIB_FILES SDC_FILE THREADS $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PL
 SCAN_SWAP = $(wildcard flow/scan_swap.py)
 SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
-.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report grt-shift-report ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report grt-shift-report congestion-map ci-flow check-floorplan clean-flow
 
 # The derivative's sources are a patched copy (flow/small.mk), made first.
 SYNTH_INPUTS = $(RTL)
@@ -125,6 +125,10 @@ clock-report: grt
 grt-shift-report: grt
 	env INPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SHIFT_SDC_FILE) SPEF_SLOW=$(BUILD)/7_grt_slow.spef SPEF_FAST=$(BUILD)/7_grt_fast.spef \
 	  REPORT=$(REPORTS)/7_grt_shift_timing.txt $(OPENROAD) flow/mode_report.tcl
+
+# The congestion map of the global routes, for judging a trial
+congestion-map: grt
+	$(OPENROAD_PYTHON) flow/congestion_map.py $(BUILD)/7_grt.odb $(REPORTS)/7_grt_congestion.png $(REPORTS)/7_grt_congestion_map.txt
 
 # CI: the flow through global placement, its checks and the floorplan targets, all reported before it fails
 ci-flow: global_place
@@ -241,7 +245,7 @@ signoff-run: gds
 # runs and passed alone, for a cause not known (runs/release_9.rst, runs/release_10.rst). The command's rtl and equiv
 # checks alone, on the same database, with a pending list without those rows, stand in and must pass.
 RTL_STANDIN = bash scripts/rtl_standin.sh
-RTL_STANDIN_THREADS = 4
+RTL_STANDIN_THREADS = 2
 rtl-standin: gds
 	$(RTL_STANDIN) build/rtl_standin/$(DESIGN) signoff/$(DESIGN).toml $(RTL_STANDIN_THREADS) -D build=$(BUILD)
 
@@ -308,20 +312,47 @@ test-hold-share: $(CHECK_STAGE)
 	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/9_route.odb --class-limit chain=0.1,class chain: 0.1)
 	$(call expect_fail,$(OPENROAD_PYTHON) scripts/hold_share.py $(CHECK_ODB) --routed $(BUILD)/no_such.odb,no routed database at)
 
-# The command's verdict comes first; the own checks follow on its parasitics and grid files. The
-# release 1.2 database is signed off first, then the ECO on it (eco/eco.mk).
-# The derivative (flow/small.mk) has no rtl stand-in and no ECO after it.
+# The command's verdict comes first; the own checks follow on its parasitics and grid files, each
+# reported before the target fails. signoff-one does so for the configuration of CONFIG.
+OWN_CHECKS = clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
+             check-floorplan-final test-hold-share test-hold-report
+# The derivative (flow/small.mk) has no rtl stand-in.
 SIGNOFF_BESIDE = signoff-run rtl-standin
-SIGNOFF_AFTER = eco1-signoff
-signoff: gds
+
+.PHONY: signoff-one own-checks signoff-level
+
+own-checks:
 	status=0; \
-	$(MAKE) -k -j2 --output-sync=target $(SIGNOFF_BESIDE) || status=1; \
-	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
-	    check-floorplan-final test-hold-share test-hold-report; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(if $(SIGNOFF_AFTER),$(MAKE) $(SIGNOFF_AFTER) || status=1;) \
 	exit $$status
+
+signoff-one: gds
+	status=0; \
+	$(MAKE) -k -j2 --output-sync=target $(SIGNOFF_BESIDE) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The release 1.2 level and its ECO: the flow to the GDS, the ECO stages on it, then the four sign-off
+# runs side by side (each whole run and its rtl stand-in), and the own checks of each database.
+signoff-level:
+	$(MAKE) gds
+	$(MAKE) eco1-gds eco1-synth
+	status=0; \
+	$(MAKE) -k -j4 --output-sync=target signoff-run rtl-standin eco1-signoff-run eco1-rtl-standin || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-paths || { echo "signoff: the changed nets' timing could not be read"; status=1; }; \
+	$(MAKE) own-checks $(ECO_CHECK_VARIABLES) || status=1; \
+	exit $$status
+
+# Every configuration from an empty build folder: the level with its ECO, and the derivative beside them.
+ifeq ($(CONFIG),small)
+signoff: signoff-one
+else
+signoff:
+	$(MAKE) -k -j2 signoff-level signoff-small
+endif
 
 # The derivative alone, from its synthesis to its sign-off and own checks (flow/small.mk)
 signoff-small:

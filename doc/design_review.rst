@@ -429,7 +429,12 @@ resets and the mutant survivors. They are kept here in the same form.
        specification (Enables). Release 1.3: the entry sweep zeroes every
        entry at the end of its read window (specification, Sample FIFOs),
        made in metal from the spare groups (Metal fix of release 1.3), with
-       the cases that it cannot reach kept as E1, E7 and E10 below.
+       the cases that it cannot reach kept as E1, E7 and E10 below. The
+       small-outline derivative synthesizes the same patched RTL, so it
+       carries the sweep in its base layers, with the same function. It
+       keeps release 1.3's function exactly, so E1, E7 and E10 stay open
+       there too, each with its software remedy, although a base-layer
+       change could reach them.
      - the V4 check in ``+test=registers`` (a ``DL_ENABLE`` pause) and
        ``+test=reset_cpri_tx`` (a CPRI transmitter reset), each followed by
        a lost message and the position judged at the pins one hyperframe
@@ -767,3 +772,199 @@ release edge given in the interface specification (Reset timing).
        message's record is sent, the frame's samples are dropped by the
        clear); the next SPI read (``STATUS``), then the kept registers, the
        relock of both directions and the first samples at their positions
+
+Review of the small-outline derivative's floorplan
+--------------------------------------------------
+
+The derivative's plan (specification, Small-outline derivative) went through a
+review before placement. The review had only the requirements, the
+specification's memory, floorplan, spare-cell, power, clock-tree, port-timing,
+transmit output hold and hold-budget sections, the derivative's plan and
+``flow/small.mk``, and worked each case with the kit's LEF and Liberty data.
+Its findings and what became of them follow. The plan text was corrected where
+a row says so. The covering runs are those of the derivative's configuration,
+``signoff/bonobo_iwf_small.toml``, and its trials (``runs/small_trials.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - S1
+     - East side: 18 pads at 92.06 um leave 12 or 13 um of I/O filler on the
+       1 um site, and the only supply pads there (the core pair) abut no
+       other pad.
+     - holds
+     - none
+     - the floorplan check's pad order and abutment tests; DRC at sign-off
+     - holds in the first trial's floorplan; DRC open until the
+       derivative's sign-off
+   * - S2
+     - A shared 120 um channel holds 9 or 10 rows, not the 16,600
+       um\ :sup:`2` of the first plan, and must take the 64 read-data flops,
+       150 pin buffers, input hold cells and tie cells of two SRAMs, up to
+       about 10,200 um\ :sup:`2` or 72% of its rows (estimate), where the
+       plan counted 40%.
+     - minor
+     - plan corrected with the pin counts from the SRAM LEF; the channels are
+       unchanged from the level, which routed and met hold at the SRAM pins
+     - placement and global route of the first trial; sign-off hold at
+       fast on the SRAM inputs
+     - first trial: no overflow at global route; hold open until the
+       derivative's sign-off
+   * - S3
+     - A 60 um channel facing one pin edge would reach 81% of its rows.
+     - none
+     - no channel of either column faces a single pin edge (every one is
+       shared or back to back), so the case does not arise; the plan says so
+     - the floorplan check's channel test
+     - does not apply
+   * - S4
+     - North-south wiring past the columns needs about 300 of the 500
+       tracks of the 120 um gap (estimate).
+     - holds
+     - none; the congestion map shows the gap and the channel openings
+     - global route and congestion map of the first trial
+     - holds: no overflow at global route in the first trial; the map's
+       one hot strip in the gap stands at its south end
+   * - S5
+     - The plan kept the level's soft-blocked area of 103,656
+       um\ :sup:`2`, the blockage's box, while the rows under it grow with
+       the shorter side halos.
+     - minor
+     - plan corrected from the floorplan databases: 71,851 um\ :sup:`2` of
+       rows under the blockage (40,085 on the level), 1,579,173 free, 60.6%
+       at the floorplan and about 76% at the end over the free rows
+     - the floorplan databases of the first trial and the level
+     - closed
+   * - S6
+     - The core loses its height from the bands below and above the
+       columns, so those bands were expected densest, and the 0.80 target
+       might not hold there.
+     - serious
+     - measured instead of estimated: at the first trial's global route the
+       bands beside the columns are the densest (79% west, 82% east, against
+       68% and 72% on the level), and the bands below and above take 74%
+       and 76% (62% and 63%); a second trial narrows the gap between the
+       columns from 120 to 80 um to give the side bands 20 um each
+     - global route and congestion map of the first and second trials
+     - open until the trials are judged
+   * - S7
+     - The 74.9% that set the 0.80 target had no source and was compared
+       with an end density.
+     - minor
+     - plan corrected: it is the placer's movable share of the free area
+       (GPL-0019) in the first trial, against 62.745% in the same line of
+       the level's release 1.3 run
+     - global placement logs
+     - closed
+   * - S8
+     - The first plan's area sums and its 793 um column did not add up.
+     - minor
+     - plan corrected from the databases: 136,842 um\ :sup:`2` of rows won
+       back against a 1,544.64 um core with the level's gap and halos, of
+       them 105,076 free; columns 862.7 and 863.4 um tall
+     - the floorplan report
+     - closed
+   * - S9
+     - The core tree keeps its three trunk buffers and about 2.55 ns of
+       insertion, but the level's skew at slow had only 0.041 ns to spare.
+     - serious
+     - the first trial's clock report is the stop (0.655 ns at global route
+       on estimated wires, against 0.773 ns on the level's, which met at
+       sign-off)
+     - clock report of the routed database (``make signoff``'s
+       clock-report-final)
+     - open until the derivative's sign-off
+   * - S10
+     - The plan said the shorter trunk makes the shift-mode difference
+       between the core and line trees smaller; it does not.
+     - minor
+     - plan corrected: about the level's 1,633 shift hold cells, at the
+       core-side registers of the crossings
+     - shift hold at global route (+0.019 ns in the first trial, +0.016 ns
+       on the level), the hold share and hold report of the final database,
+       the scan shift simulation
+     - open until the derivative's sign-off
+   * - S11
+     - The receive tree may take 0.844 ns at fast, not 0.85, and
+       ``rp3_rx_clk`` took 0.796 ns on the level, so one more buffer stage
+       breaks it; nothing holds the crossing FIFO storage nearer its pads.
+     - serious
+     - plan corrected to 0.844 ns; the first trial reads 0.897 ns at global
+       route on estimated wires, against 1.322 ns on the level's, which met
+       at sign-off
+     - clock report at fast and sign-off hold on the 18 receive pins
+     - open until the derivative's sign-off
+   * - S12
+     - Transmit output hold had +0.161 ns (RP3) on the level against 0.15
+       ns planned, and its part outside the delay chains follows the
+       transmit trees, so a change of 0.011 ns brings it under the plan.
+     - serious
+     - none before sign-off; the chain length stays five cells a pin, and a
+       sixth cell (about 0.25 ns at fast) is the remedy if sign-off reads
+       less than 0.15 ns
+     - sign-off hold at fast on the 18 transmit pins, and the hold report
+     - open until the derivative's sign-off
+   * - S13
+     - Spare groups pushed off the SRAMs could leave the channel middles up
+       to about 340 um from a group (estimate).
+     - serious
+     - none needed: the grid's groups stand at the column sides, and the
+       check samples every row, the channels included
+     - ``scripts/check_floorplan.py`` on the placed database
+     - holds: 228 um at worst on the first trial's placement, against 250
+   * - S14
+     - The 28 um core ring in the 40 um gap, and the grid's DC current
+       limits.
+     - holds
+     - none
+     - ``scripts/current_density.py`` and sign-off's grid check
+     - open until the derivative's sign-off
+   * - S15
+     - The plan scaled the IR drop with the core's side, which a grid fed at
+       its edge does not follow.
+     - minor
+     - plan corrected: the drop stays near the level's 0.366%
+     - sign-off's static IR drop
+     - open until the derivative's sign-off
+   * - S16
+     - The requirements size the die at 53% starting utilization, which the
+       derivative's 2,285 um goal cannot meet (60.1%; 55% would need a
+       2,355 um die).
+     - serious
+     - none in the design: the goal is followed, and
+       ``small_start_utilization`` in ``signoff/pending`` lists the miss of
+       the rule
+     - the floorplan check (``--outline small``)
+     - open, listed
+   * - S17
+     - The first plan spoke of a package although the part ships as a bare
+       die, and the east bond pads stand 22 um apart.
+     - minor
+     - plan corrected; the integration notes give the bond-pad positions and
+       ask for the assembly's minimum pitch to be checked against 92 um
+     - the hand-off's pad map
+     - open until the hand-off of the derivative
+   * - S18
+     - The first plan gave row taps as the reason for the 20 um short-side
+       halos, and the kit's cells need no tap cell.
+     - minor
+     - plan corrected: the halo keeps the rows clear of the macro's edge and
+       leaves tracks beside it; DRC and routing judge it
+     - DRC at sign-off
+     - open until the derivative's sign-off
+   * - S19
+     - The derivative's settings emptied a variable of the level's sign-off
+       target without a reason.
+     - minor
+     - the sign-off targets were rebuilt: ``signoff-one`` runs the whole
+       sign-off and every own check for each configuration, and the level's
+       ECO follows in ``signoff-level``
+     - ``make CONFIG=small signoff``
+     - closed

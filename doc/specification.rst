@@ -1439,17 +1439,25 @@ aside.
 Small-outline derivative
 ------------------------
 
-The derivative is release 1.3's function on a die a tenth smaller, for a cheaper
-package. It keeps the pinout (sides, order, pad cells and supply pads), the
-registers, the timing budgets and every mission target of the level, and its
-goal is a die of at most 5,223,000 um\ :sup:`2`, a square of at most 2,285 um.
-Its sources are the release 1.2 RTL with the patches in ``eco/`` applied to a
-copy under ``build/small/src``, so the downlink entry sweep (Sample FIFOs) is
-synthesized into the base layers here rather than made from spare cells. Every
-flow setting is the level's except the outline and the settings that follow
-from it, which ``flow/small.mk`` holds and ``make CONFIG=small`` reads after
+The derivative is release 1.3's function on a die a tenth smaller, a cost-down
+part that ships as a bare die like the level. It keeps the pinout (sides,
+order, pad cells and supply pads), the registers, the timing budgets and every
+mission target of the level, and its goal is a die of at most 5,223,000
+um\ :sup:`2`, a square of at most 2,285 um. Its sources are the release 1.2 RTL
+with the patches in ``eco/`` applied to a copy under ``build/small/src``, so
+the downlink entry sweep (Sample FIFOs) is synthesized into the base layers
+here rather than made from spare cells. Every flow setting is the level's
+except the outline and the settings that follow from it, which
+``flow/small.mk`` holds and ``make CONFIG=small`` reads after
 ``flow/flow.mk``. Its sign-off configuration is
 ``signoff/bonobo_iwf_small.toml``.
+
+The requirements size the die at 53% starting utilization, and the level
+starts at 52.8% (release 1.2 run). The same netlist on a 2,285 um die cannot
+start below about 60%, and at 55% it would need a 2,355 um die, so the
+derivative's goal and that rule cannot both hold. We follow the goal, and the
+starting utilization stays listed as a miss of the rule in ``signoff/pending``
+(``small_start_utilization``).
 
 Outline
 ~~~~~~~
@@ -1461,7 +1469,7 @@ The core ring needs 28 of them (4 um offset, two 10 um rings and a 4 um
 space), which leaves 12 um clear of the pad cells. The core side is then 2,285 −
 2 x 360 = 1,565 um, rounded down to whole sites and rows.
 
-.. list-table:: Outline of the derivative against the level (floorplan stage)
+.. list-table:: Outline of the derivative against the level, read from the floorplan databases
    :header-rows: 1
 
    * - Quantity
@@ -1482,120 +1490,148 @@ space), which leaves 12 um clear of the pad cells. The core side is then 2,285 �
    * - SRAM halo, pin edges and column ends / short sides
      - 40 / 40 um
      - 40 / 20 um
-   * - Row area, of it under the soft blockage
-     - 1,913,299 um\ :sup:`2`, 103,656 um\ :sup:`2`
-     - 1,651,024 um\ :sup:`2`, 103,656 um\ :sup:`2`
-   * - Standard-cell density at the floorplan, cells after scan over the rows
-     - 50.1%
-     - 58.0%
-   * - Standard-cell density at the end, from the level's 1,200,402 um\ :sup:`2`
-     - 62.7% (release 1.2 run)
-     - 72.7% (estimate)
+   * - Row area, of it under the soft blockage between the columns
+     - 1,913,299 um\ :sup:`2`, 40,085 um\ :sup:`2`
+     - 1,651,024 um\ :sup:`2`, 71,851 um\ :sup:`2`
+   * - Rows in the SRAM channels
+     - 63,496 um\ :sup:`2`
+     - 63,496 um\ :sup:`2`
+   * - Standard-cell density at the floorplan, cells after scan over the free rows
+     - 51.2%
+     - 60.6%
+   * - The same at the end, with the level's 1,200,402 um\ :sup:`2` of cells
+     - 64.1% (release 1.2 run)
+     - 76.0% (estimate)
 
-The cells after scan (959,774 um\ :sup:`2`) and the SRAMs (510,949
-um\ :sup:`2`) are those of the derivative's synthesis, which equal the level's
-within 0.1%. The same netlist in a 1,545 um core, with the level's 50 um gap and
-40 um halos on every edge, would start at 61.7% and end near 81% of its rows
-(estimate), which is more than we want to legalize and repair in. The two
-changes win back about 180,000 um\ :sup:`2` of rows. The 20 um gap takes
-61,000 of them, and the short sides of the SRAMs about 110,000, since those
-sides carry no pins and only need room for the taps of the rows beside them
-(``ROW_MIN_WIDTH`` of 14 um). The pin edges keep their 40 um, because the SRAM
-output flops and the hold cells at the SRAM inputs stand there.
+The cells after scan (957,691 um\ :sup:`2` in the floorplan database) and the
+SRAMs (510,949 um\ :sup:`2`) are those of the derivative's synthesis, which
+equal the level's within 0.1%. The same netlist in a 1,544.64 x 1,542.24 um
+core, with the level's 50 um gap and 40 um halos on every edge, has 1,474,097
+um\ :sup:`2` of free rows, so it would start at 65.0% of them and end near
+81% (estimate). Its grid also failed: the 40 um strip of rows between the
+columns caught no TopMetal1 strap at the 75.6 um pitch, and the power-grid
+check found its Metal1 rails unconnected (PSM-0069, ``runs/small_trials.rst``).
+The 40 um gap and the 20 um short-side halos win back 136,842 um\ :sup:`2` of
+rows, of which 105,076 are free rows. The short sides carry no pins, so their
+halo only keeps the rows clear of the macro's edge and leaves a few tracks
+beside it. The pin edges keep their 40 um, because the SRAM output flops, their
+pin buffers and the hold cells at the SRAM inputs stand there.
 
 Pads
 ~~~~
 
 Between the corner cells a side has 2,285 − 2 x 140 − 2 x 180 = 1,645 um. The
 floorplan script spreads each side's pads evenly from corner to corner, so the
-east side's 18 pads stand at (1,645 − 80) / 17 = 92.06 um, with 12.06 um of I/O
-filler between two pads (99.35 um on the level). The west side's 17 pads stand
-at 97.8 um, and the south and north sides' 15 at 111.8 um. ``core_clk`` keeps
-the slot next to the southwest corner, each line clock stays amid its own data
-pads, and the IO rails run through the pad cells as on the level. Every pad and
-bond pad moves inward with the smaller die, so the package and the board get new
-bond-pad positions but the same pin order.
+east side's 18 pads stand at (1,645 − 80) / 17 = 92.06 um, with 12 or 13 um of
+I/O filler between two pads (99.35 um on the level). The only supply pads on
+that side are the core pair, and none abuts another pad. The west side's 17
+pads stand at 97.8 um, and the south and north sides' 15 at 111.8 um.
+``core_clk`` keeps the slot next to the southwest corner, each line clock
+stays amid its own data pads, and the IO rails run through the pad cells as on
+the level. Every pad and bond pad moves inward with the smaller die, and the
+gap between two 70 um bond pads on the east side drops from 29 to 22 um. The
+assembly house's minimum bond-pad pitch must admit 92 um (Integration notes).
 
 SRAM columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The columns keep their order, orientations and channels. A channel shared by
-two pin edges stays 120 um, 40 um of halo on each edge and 40 um of rows
-between. Each such channel holds the output flops and input hold cells of two
-SRAMs: 64 read-data flops of about 60 um\ :sup:`2` and up to 86 input pins at
-one or two delay cells of 16.3 um\ :sup:`2`, about 6,700 um\ :sup:`2` against
-16,600 um\ :sup:`2` of rows (40%). The columns stand 120 um apart about the core
-centre under the soft blockage, so they take 960 um of the core width and leave
-282 to 286 um of rows west of the downlink column and as much east of the
-uplink column, against 314 to 318 um on the level. Below and above them the
-core keeps 319 and 302 um of rows (368 and 355 um on the level). The data flow is the
-level's: the downlink enters at the west pads and leaves at the north, the
-uplink enters at the east and leaves at the south, each through its own column.
+The columns keep their order, orientations and channels. Every channel inside
+a column is shared by two pin edges or is a back-to-back joint, so no channel
+faces a single pin edge. A shared channel stays 120 um, 40 um of halo on each
+edge and 40 um of rows between, ten rows where the macros end on row
+boundaries and nine where they do not. Each SRAM has 186 signal pins on its
+pin edge, of which 43 are driven inputs, 32 read-data outputs and 110 tied
+inputs (the bit masks, BIST and delay pins). A shared channel holds, for its
+two SRAMs, 64 read-data flops (4,064 um\ :sup:`2` of sg13g2_sdfrbpq_1), 150 pin
+buffers (up to 1,361 um\ :sup:`2`), one or two hold cells at each driven
+input (1,400 to 2,800 um\ :sup:`2`) and a tie cell at each tied input,
+up to about 10,200 um\ :sup:`2` against 14,174 to 15,749 um\ :sup:`2` of rows,
+65 to 72% (estimate). The columns are 862.7 (downlink) and 863.4 um (uplink)
+tall and stand 120 um apart about the core centre under the soft blockage, so
+they take 960 um of the core width and leave 282 to 286 um of rows west of the
+downlink column and as much east of the uplink column, against 314 to 318 um
+on the level. Below and above them the core keeps 319 and 302 um of rows (368
+and 355 um on the level). The data flow is the level's: the downlink enters at
+the west pads and leaves at the north, the uplink enters at the east and leaves
+at the south, each through its own column.
 
-The mean density of the rows rises by 10 points, and global placement needs a
-target density above the movable cells' share of the free area (74.9% in the
-first trial, against 62.7% on the level), so it runs at 0.80 rather than 0.70.
-The rows that fill first are those beside the column sides and ends, where the
-RP3 receive logic (west) and the CPRI receive logic (east) meet the FIFO writes.
-The global route and its congestion map decide whether that holds (Trials
-below).
+The core loses 104 um of height, all of it from the bands below and above the
+columns, so those bands stand about 1.2 times as dense as on the level, and
+the bands beside the columns about 1.1 times (estimate, from band areas).
+Global placement needs a target density above the movable cells' share of the
+free area. That share (GPL-0019) is 74.9% in the first trial
+(``runs/small_trials.rst``) against 62.7% on the level, so the target is 0.80
+rather than 0.70. The global route and its congestion map decide whether the
+bands hold (Trials below).
 
 Clock trees
 ~~~~~~~~~~~
 
-The core clock pad stands next to the southwest corner, about 1,600 um of
-Manhattan wire from the core centre where the tree's root stands (1,720 um on
-the level). At one buffer every 500 um the trunk keeps its three buffers, so the
-insertion stays near the level's 2.546 ns at slow (estimate, limit 3.5 ns), and
-the skew, set by the SRAM read paths, keeps its 0.6 ns limit. The line trees stay
-local to their sides. The receive trees reach their crossing FIFO storage,
-whose distance from the pads can only shrink with the core, so the 0.85 ns at
-fast that they may take (Clock trees) should hold as on the level, which
-measured 0.796 and 0.732 ns in the release 1.2 run. In ``shift`` every path between domains sees the
-difference between the core tree and a line tree, about 0.9 ns at slow on the
-level (a mean arrival of 2.29 ns against 1.27 to 1.58 ns in the release 1.3
-run). The shorter trunk makes it a little smaller, so the shift hold repair
-should need no more cells than the level's 1,633 (estimate).
+The core clock pad stands next to the southwest corner, 1,605 um of Manhattan
+wire from the core centre where the tree's root stands (1,728 um on the
+level). At one buffer every 500 um the trunk keeps its three buffers, and the
+123 um saved is worth under 0.01 ns, so the insertion stays near the level's
+2.546 ns at slow (estimate, limit 3.5 ns). The skew at slow was 0.559 ns on the
+level against 0.6 ns, which leaves little room, and the first trial's clock
+report is the stop for it. The line trees stay local to their sides. The
+receive trees reach their crossing FIFO storage, which placement puts beside
+the receive framers. At fast a receive tree may take 1.0 + 0.049 − 0.055 −
+0.05 − 0.1 = 0.844 ns (Clock trees), and the level measured 0.796 ns
+(``rp3_rx_clk``) and 0.732 ns (``cpri_rx_clk``) in the release 1.2 run, so one
+more buffer stage on ``rp3_rx_clk`` would break it. In ``shift`` every path
+between domains sees the difference between the core tree and a line tree,
+a mean arrival of 2.29 ns against 1.27 to 1.58 ns at slow in the release 1.3
+run. The shorter trunk does not change that difference, so the shift hold
+repair needs about the level's 1,633 cells, and they stand at the core-side
+registers of the crossings, in the dense bands.
 
 Receive and transmit pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each receive capture flop stays fixed 10 um inside the core edge, level with its
 pad, so it now stands about 90 + 40 + 10 = 140 um from the pad cell's centre
-(about 150 um on the level). The transmit delay chains stay at their pads,
-with the same five cells a pin, and so the transmit output hold keeps the
-level's margin (+0.161 ns at fast in the release 1.2 run against the 0.15 ns
-planned).
+(162 um at most on the level, hold report of the release 1.2 run). The
+transmit delay chains stay at their pads, with the same five cells a pin. The
+output hold slack at fast was +0.161 ns (RP3) and +0.255 ns (CPRI) on the
+level, against the 0.15 ns planned, and its part outside the chains follows the
+transmit trees' arrival at the launch flops, so it is judged again on the
+derivative's sign-off.
 
 Spare cells
 ~~~~~~~~~~~
 
 The 7 by 7 grid stays. On a 1,565 um core a tile is 223.5 um wide, so a point
 of a row is at most about 224 um (Manhattan) from its tile's centre, and more
-only where an SRAM pushes a group aside. The level measured 245 um at worst on
-its 238 um tiles, so the 250 um reach holds with more room than there.
+where an SRAM pushes a group aside. The binding rows are the middles of the SRAM
+channels, 228 um from the rows beside a column. ``scripts/check_floorplan.py``
+samples every row, the channels included, and measured 228 um at worst on the
+first trial's placement (against 245 um on the level's).
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps its TopMetal1 and TopMetal2 straps of 4 um at a 75.6 um pitch,
-its Metal1 rails and the Metal5 straps over the SRAMs. The power is the level's
-(83.56 mW at typical on the release 1.3 database, of which 43.71 mW are pads
-fed from the IO rails), and the core centre is 782 um from the core ring rather
-than 834, so the drop of the level (0.366% on VDD) should fall by about a tenth.
-The Metal1 rails carry the current of the cells along them, so the worst rail,
-30.8% of its DC limit on the level, should rise with the density, to about 36%
-(estimate). Both stay far inside their budgets of 3% and 100%.
+its Metal1 rails and the Metal5 straps over the SRAMs, and the ring fits the
+40 um gap as above. The power is the level's (83.56 mW at typical on the
+release 1.3 database in the release 1.3 run, of which 43.71 mW are pads fed
+from the IO rails). For a grid fed at its edge under a uniform load the drop
+at the centre goes with the total current and the grid's sheet resistance, not
+with the core's side, so it stays near the level's 0.366% on VDD (release 1.3
+run), far inside the 3%. The worst Metal1 rail, 30.8% of its DC limit on the
+level, is set by a local load, so the derivative's is read from its own run.
 
 Trials
 ~~~~~~
 
 Each idea is judged at global placement and global route: the overflow and the
 congestion map, setup at slow with OCV, the clock-gating checks and the hold
-estimate in both modes. Detailed routing starts only with no overflow and
-timing nearly met. ``scripts/check_floorplan.py --outline small`` holds the
+estimate in both modes (``make congestion-map`` and ``make grt-shift-report``
+beside the stage's own reports). Detailed routing starts only with no overflow
+and timing nearly met. ``scripts/check_floorplan.py --outline small`` holds the
 derivative to its die, its starting utilization (60.1% within 2 points), its
 halos, channels, pin sides and spare reach, as it holds the level to its own.
+The trials and their figures are in ``runs/small_trials.rst``, and the review of
+this plan is in *Bonobo-IWF design review*, rows S1 and on.
 
 Verification
 ------------

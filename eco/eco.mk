@@ -86,8 +86,5 @@ eco1-signoff: eco1-gds
 	status=0; \
 	$(MAKE) -k -j2 --output-sync=target eco1-signoff-run eco1-rtl-standin || status=1; \
 	$(MAKE) eco1-paths || { echo "signoff: the changed nets' timing could not be read"; status=1; }; \
-	for check in clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
-	    check-floorplan-final test-hold-share test-hold-report; do \
-	  $(MAKE) $$check $(ECO_CHECK_VARIABLES) || { echo "signoff: $$check on the ECO database failed"; status=1; }; \
-	done; \
+	$(MAKE) own-checks $(ECO_CHECK_VARIABLES) || status=1; \
 	exit $$status

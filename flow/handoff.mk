@@ -10,6 +10,7 @@ SDC_func = $(SDC_FILE)
 SDC_shift = $(SHIFT_SDC_FILE)
 PAD_CASES = tests/cases/pad_map
 PAD_MAP_RST = doc/pad_map.rst
+PAD_MAP_TITLE = Pad map
 
 # The views name the commit that they were built from. Files under runs/ and the pad map are outputs
 # that the release steps rewrite (signoff --record writes runs/signoff.csv), so only a change to any
@@ -21,7 +22,7 @@ PAD_CASE = $(PYTHON) scripts/pad_map.py --lef $(LEF_FILES) --
 define pad_map
 mkdir -p $(HANDOFF)
 $(PYTHON) scripts/pad_map.py $(CHECK_FINAL)/$(DESIGN).def --lef $(LEF_FILES) \
-  --csv $(HANDOFF)/$(DESIGN)_pads.csv --rst $(PAD_MAP_RST) --run "commit $(HANDOFF_COMMIT)"
+  --csv $(HANDOFF)/$(DESIGN)_pads.csv --rst $(PAD_MAP_RST) --title "$(PAD_MAP_TITLE)" --run "commit $(HANDOFF_COMMIT)"
 $(PAD_CASE) $(PAD_CASES)/good.def
 $(call expect_fail,$(PAD_CASE) $(PAD_CASES)/no_bond_pad.def,u_pad_b has no bond pad beside it)
 $(call expect_fail,$(PAD_CASE) $(PAD_CASES)/port_without_pad.def,the port d is on 0 pads)

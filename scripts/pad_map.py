@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--csv")
     parser.add_argument("--rst")
     parser.add_argument("--run", help="the run that made the DEF, named in the RST table's text")
+    parser.add_argument("--title", default="Pad map", help="the RST document's title")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.lef:
@@ -222,7 +223,7 @@ def main():
                 f"{x1 - x0:,.0f} by {y1 - y0:,.0f} um. Positions are bond-pad centres in um from the lower left "
                 f"corner of the die. West and east count their pads from the south end, south and north from the "
                 f"west end. The figures come from the final DEF of {run}.")
-        lines = [f".. {header}", "", "Pad map", "=======", "", textwrap.fill(text, 100), "",
+        lines = [f".. {header}", "", args.title, "=" * len(args.title), "", textwrap.fill(text, 100), "",
                  ".. list-table::", "   :header-rows: 1", ""]
         for values in [columns] + table:
             lines.append(f"   * - {values[0]}")
