@@ -1490,18 +1490,21 @@ space), which leaves 12 um clear of the pad cells. The core side is then 2,285 â
    * - SRAM halo, pin edges and column ends / short sides
      - 40 / 40 um
      - 40 / 20 um
+   * - Gap between the SRAM columns
+     - 120 um
+     - 80 um
    * - Row area, of it under the soft blockage between the columns
      - 1,913,299 um\ :sup:`2`, 40,085 um\ :sup:`2`
-     - 1,651,024 um\ :sup:`2`, 71,851 um\ :sup:`2`
+     - 1,651,024 um\ :sup:`2`, 37,866 um\ :sup:`2`
    * - Rows in the SRAM channels
      - 63,496 um\ :sup:`2`
      - 63,496 um\ :sup:`2`
    * - Standard-cell density at the floorplan, cells after scan over the free rows
      - 51.2%
-     - 60.6%
+     - 59.4%
    * - The same at the end, with the level's 1,200,402 um\ :sup:`2` of cells
      - 64.1% (release 1.2 run)
-     - 76.0% (estimate)
+     - 74.4% (estimate)
 
 The cells after scan (957,691 um\ :sup:`2` in the floorplan database) and the
 SRAMs (510,949 um\ :sup:`2`) are those of the derivative's synthesis, which
@@ -1511,8 +1514,9 @@ um\ :sup:`2` of free rows, so it would start at 65.0% of them and end near
 81% (estimate). Its grid also failed: the 40 um strip of rows between the
 columns caught no TopMetal1 strap at the 75.6 um pitch, and the power-grid
 check found its Metal1 rails unconnected (PSM-0069, ``runs/small_trials.rst``).
-The 40 um gap and the 20 um short-side halos win back 136,842 um\ :sup:`2` of
-rows, of which 105,076 are free rows. The short sides carry no pins, so their
+The 40 um gap to the pads and the 20 um short-side halos win back 136,842
+um\ :sup:`2` of rows, and with the narrower gap between the columns 139,061
+um\ :sup:`2` of free rows. The short sides carry no pins, so their
 halo only keeps the rows clear of the macro's edge and leaves a few tracks
 beside it. The pin edges keep their 40 um, because the SRAM output flops, their
 pin buffers and the hold cells at the SRAM inputs stand there.
@@ -1547,8 +1551,8 @@ buffers (up to 1,361 um\ :sup:`2`), one or two hold cells at each driven
 input (1,400 to 2,800 um\ :sup:`2`) and a tie cell at each tied input,
 up to about 10,200 um\ :sup:`2` against 14,174 to 15,749 um\ :sup:`2` of rows,
 65 to 72% (estimate). The columns are 862.7 (downlink) and 863.4 um (uplink)
-tall and stand 120 um apart about the core centre under the soft blockage, so
-they take 960 um of the core width and leave 282 to 286 um of rows west of the
+tall and stand 80 um apart about the core centre under the soft blockage, so
+they take 920 um of the core width and leave 302 to 305 um of rows west of the
 downlink column and as much east of the uplink column, against 314 to 318 um
 on the level. Below and above them the core keeps 319 and 302 um of rows (368
 and 355 um on the level). The data flow is the level's: the downlink enters at
@@ -1561,8 +1565,17 @@ the bands beside the columns about 1.1 times (estimate, from band areas).
 Global placement needs a target density above the movable cells' share of the
 free area. That share (GPL-0019) is 74.9% in the first trial
 (``runs/small_trials.rst``) against 62.7% on the level, so the target is 0.80
-rather than 0.70. The global route and its congestion map decide whether the
-bands hold (Trials below).
+rather than 0.70.
+
+The first trial kept the level's 120 um between the columns. At its global
+route the bands beside the columns were the fullest, 79% (west) and 82% (east)
+of their rows against 74% and 76% below and above and 25% in the channels and
+the gap, and the worst setup paths ran through the east band (the CPRI receive
+FIFO's read into the uplink unpack). The gap's rows take only repair buffers,
+so the derivative gives 20 um of it to each side band. The 40 um of rows left
+between the halos still meet a TopMetal1 strap at the 75.6 um pitch, which the
+grid check confirms. At global route the second trial read -0.009 ns of setup
+at slow against -0.244 ns (Trials below).
 
 Clock trees
 ~~~~~~~~~~~

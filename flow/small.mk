@@ -27,6 +27,10 @@ CORE_HEIGHT = 1564.92
 IO_CORE_GAP = 40
 # The SRAMs keep 40 um on their pin edges and the column ends, and 20 um on their pinless short sides.
 MACRO_SIDE_HALO = 20
+# The rows beside the columns fill first (79% and 82% at global route with the level's 120 um between
+# the columns, against 25% in the channels and the gap), so the gap gives 20 um to each side: setup at
+# slow went from -0.244 to -0.009 ns at global route (runs/small_trials.rst).
+COLUMN_GAP = 80
 
 # placement
 # The movable cells take 74.9% of the free rows, against 62.7% on the level, and the target density
