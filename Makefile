@@ -109,10 +109,13 @@ route: grt
 # The last repair on extracted parasitics, scripted on the routed database
 eco: route
 	$(STAGE) eco --outputs $(BUILD)/10_eco.odb $(REPORTS)/10_eco.txt $(REPORTS)/10_eco_after.txt \
-	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/sram_hold.tcl flow/gating_report.tcl \
-	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- \
-	  env INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
-	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
+	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl \
+	    flow/sram_hold.tcl flow/gating_report.tcl \
+	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- sh -c '\
+	  INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl && \
+	  INPUT=$(BUILD)/10_eco.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
+	    openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_antenna.tcl'
 
 clock-report-cts: cts
 	$(PYTHON) scripts/clock_report.py $(BUILD)/6_cts.odb --report $(REPORTS)/6_cts_clocks.txt

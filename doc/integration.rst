@@ -404,3 +404,50 @@ there, not empty and holding its key text, and writes ``SHA256SUMS`` over
 every file. In the release 1.2 run (commit ed25e3f, ``runs/release_7.rst``) it
 built every view from the release database and passed its own view check. Its
 hold report is kept as ``runs/hold_report_release.txt``.
+
+Small-outline derivative
+------------------------
+
+The derivative ``signoff/bonobo_iwf_small.toml`` is the same part on a die a
+tenth smaller (*Bonobo-IWF specification*, Small-outline derivative). For a
+board or an assembly that takes the release 1.3 die, the following changes
+and the rest stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Derivative
+   * - Die
+     - 2,409 um square, 5,803,281 um\ :sup:`2`
+     - 2,285 um square, 5,221,225 um\ :sup:`2`
+   * - Bond-pad centres from the die edge
+     - 105 um
+     - 105 um
+   * - First and last bond-pad centre along each side
+     - 360 and 2,049 um
+     - 360 and 1,925 um
+   * - Bond-pad pitch, west / south and north / east
+     - 105 to 106 / 120 to 121 / 99 to 100 um
+     - 97 to 98 / 111 to 112 / 92 to 93 um
+   * - Gap between two 70 um bond pads on the east side
+     - 29 um
+     - 22 um
+   * - Pad map
+     - ``doc/pad_map.rst``, ``bonobo_iwf_pads.csv``
+     - ``doc/pad_map_small.rst``, ``bonobo_iwf_pads.csv`` of ``make
+       handoff-small``
+
+The assembly's minimum bond-pad pitch must admit 92 um, and the bond wires
+and the board land on the new positions, so a board laid out for the release
+die needs its land pattern or its interposer redone. What does not change:
+every pad keeps its side, its order along the side, its net and its pad cell
+(compared pad by pad with the release 1.3 pad map on the derivative's first
+routed database, commit 1f9988b), so the pinout, the
+supply pads and the IO rails are those of release 1.3. The function, the
+registers and their reset values, the clocks and their budgets, the port
+budgets of the line interfaces, the scan pins and the timing corners
+are those of release 1.3 as this page gives them. The derivative carries the
+downlink entry sweep in its base layers and has the same spare groups for a
+later metal fix.

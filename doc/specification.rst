@@ -1175,6 +1175,36 @@ and the budget is 100% of that limit on every one of them.
 
 Both rails use about a tenth of their IR budget.
 
+Sign-off's power check reads the workload run's activity at the typical corner
+and splits the total by the kind of cell. Pads take over half, since every
+transmit pad drives its 10 pF board load, and the clock trees take most of the
+rest.
+
+.. list-table:: Power on the workload at typical, release 1.3 run (commit 61f26e6, ``runs/release_10.rst``)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2 database
+     - Release 1.3 (ECO) database
+   * - Clock network
+     - 25.00 mW
+     - 25.02 mW
+   * - Sequential cells
+     - 12.70 mW
+     - 12.87 mW
+   * - Combinational cells
+     - 1.34 mW
+     - 1.44 mW
+   * - SRAM macros
+     - 0.32 mW
+     - 0.52 mW
+   * - Pads
+     - 43.71 mW
+     - 43.71 mW
+   * - Total (internal, switching, leakage)
+     - 83.07 mW (33.66, 49.40, 0.017)
+     - 83.56 mW (34.05, 49.49, 0.017)
+
 Clock trees
 -----------
 

@@ -69,3 +69,7 @@ release10_grt,61f26e6,global route,0.067,,,,0.022,0,,,,,release 1.3 run from an 
 release10_eco,61f26e6,eco,0.386,,,0.000,0.033,,,,,,release 1.2's ECO stage repeated: before setup +0.301 hold -0.036
 release10_signoff,61f26e6,sign-off,0.386,,,,0.033,0,0,1200400,31355,52.8,release 1.2 configuration with --record: SIGNOFF OPEN (rtl and top_layer tool rows); rtl failed in the whole run (6098 s) and its stand-in passed beside it (3896 s); figures equal to release7_signoff; every own check passed
 release10_eco1_signoff,61f26e6,sign-off,0.194,,,,0.035,0,0,1200400,,,ECO configuration with --record: SIGNOFF OPEN on top_layer alone (29 passed; rtl passed in the whole run in 6066 s; stand-in 3852 s); frozen 0 cells added/removed/resized/moved and 92 nets rerouted; equal to release8_eco1_signoff; every own check passed
+small_scaled,1f9988b,power grid,,,,,,,,,,61.7,derivative on the level's outline scaled to a 2285 um die (IO_CORE_GAP 50 and 40 um halos on every SRAM edge): PSM-0069 on VSS; the 40 um of rows between the columns met no TopMetal1 strap
+small_trial1_grt,0952735,global route,-0.244,,,,0.092,0,,1194263,,60.1,derivative trial 1: 40 um core gap and 20 um SRAM side halos; gating -0.096 ns (2 of 1898); shift hold +0.019 ns; side bands 79 and 82% full; hold cells 3.46%
+small_trial2_grt,1f9988b,global route,-0.009,,,,0.084,0,,1191435,,60.1,derivative trial 2: COLUMN_GAP 80 gives 20 um to each side band; gating +0.003 ns; shift hold -0.058 ns on cpri_tx to core crossings; hold cells 3.50%
+small_eco,1f9988b,eco,0.212,,,0.000,0.056,,,,,,derivative in build/small: nothing fails on the extracted routes (shift hold +0.056 ns), so the routed database stands unchanged; detailed routing 3616 s on 8 threads

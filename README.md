@@ -96,13 +96,23 @@ Known weaknesses:
 It runs the unit and model tests, the own scripts on their cases, the
 four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
-lock,design,bench,mutants,coverage` on both release configurations.
+lock,design,bench,mutants,coverage` on both release configurations. For the
+derivative it runs the `lock` check and its own flow through global placement
+with the floorplan check and `signoff run --early`. On a clean clone of commit
+1f9988b with an empty HOME it passed in 823 s.
 
-`make signoff` rebuilds the flow to the GDS and runs the sign-off command,
-the `rtl` stand-in and the own checks, on release 1.2 and then on the ECO.
-`make handoff` builds the hand-off views from the ECO database. In the run on
-61f26e6 `make signoff` took 5 hours 19 minutes, 80 of them to the GDS and 102
-and 101 in the two sign-offs (runs/release_10.rst).
+`make signoff` rebuilds every configuration from an empty build folder: the
+level's flow to the GDS, its ECO stages, the four sign-off runs of the level
+and the ECO side by side (each whole run beside its `rtl` stand-in), then the
+own checks of each database, and beside all of it the derivative's flow,
+sign-off and own checks. Each whole run uses four threads (`SIGNOFF_THREADS`),
+each stand-in two. `make signoff-small` runs the derivative alone, and `make
+CONFIG=small TARGET` runs any flow stage or check on it. `make handoff` builds
+the hand-off views from the ECO database and `make handoff-small` from the
+derivative's. The run on 61f26e6 ran the level and the ECO one after the other
+in 5 hours 19 minutes, 80 of them to the GDS and 102 and 101 in the two
+sign-offs (runs/release_10.rst). The side-by-side `make signoff` has not yet
+run whole.
 
 ## Tools
 
