@@ -802,8 +802,8 @@ a row says so. The covering runs are those of the derivative's configuration,
      - holds
      - none
      - the floorplan check's pad order and abutment tests; DRC at sign-off
-     - holds in the first trial's floorplan; DRC open until the
-       derivative's sign-off
+     - holds: the floorplan check passed and DRC found no pad rule in the
+       first sign-off on 63dbf9c (``runs/small_1.rst``)
    * - S2
      - A shared 120 um channel holds 9 or 10 rows, not the 16,600
        um\ :sup:`2` of the first plan, and must take the 64 read-data flops,
@@ -815,8 +815,8 @@ a row says so. The covering runs are those of the derivative's configuration,
        unchanged from the level, which routed and met hold at the SRAM pins
      - placement and global route of the first trial; sign-off hold at
        fast on the SRAM inputs
-     - first trial: no overflow at global route; hold open until the
-       derivative's sign-off
+     - holds: no overflow at global route, hold at the SRAM inputs met in
+       the first sign-off (+0.056 ns at fast at worst, 436 cells)
    * - S3
      - A 60 um channel facing one pin edge would reach 81% of its rows.
      - none
@@ -853,7 +853,8 @@ a row says so. The covering runs are those of the derivative's configuration,
        and 76% (62% and 63%); a second trial narrows the gap between the
        columns from 120 to 80 um to give the side bands 20 um each
      - global route and congestion map of the first and second trials
-     - open until the trials are judged
+     - closed: the second trial read -0.009 ns at global route and +0.212
+       ns at sign-off
    * - S7
      - The 74.9% that set the 0.80 target had no source and was compared
        with an end density.
@@ -880,7 +881,7 @@ a row says so. The covering runs are those of the derivative's configuration,
        sign-off)
      - clock report of the routed database (``make signoff``'s
        clock-report-final)
-     - open until the derivative's sign-off
+     - holds: 2.385 ns and 0.539 ns at slow in the first sign-off
    * - S10
      - The plan said the shorter trunk makes the shift-mode difference
        between the core and line trees smaller; it does not.
@@ -890,7 +891,8 @@ a row says so. The covering runs are those of the derivative's configuration,
      - shift hold at global route (+0.019 ns in the first trial, +0.016 ns
        on the level), the hold share and hold report of the final database,
        the scan shift simulation
-     - open until the derivative's sign-off
+     - holds: shift hold +0.056 ns at fast, 1,933 cells between domains
+       (1,627 on release 1.3), 3.65% in all, scan shift 8 of 8 chains
    * - S11
      - The receive tree may take 0.844 ns at fast, not 0.85, and
        ``rp3_rx_clk`` took 0.796 ns on the level, so one more buffer stage
@@ -900,7 +902,8 @@ a row says so. The covering runs are those of the derivative's configuration,
        route on estimated wires, against 1.322 ns on the level's, which met
        at sign-off
      - clock report at fast and sign-off hold on the 18 receive pins
-     - open until the derivative's sign-off
+     - holds: 0.616 ns (``rp3_rx_clk``) and 0.611 ns at fast in the first
+       sign-off
    * - S12
      - Transmit output hold had +0.161 ns (RP3) on the level against 0.15
        ns planned, and its part outside the delay chains follows the
@@ -910,7 +913,8 @@ a row says so. The covering runs are those of the derivative's configuration,
        sixth cell (about 0.25 ns at fast) is the remedy if sign-off reads
        less than 0.15 ns
      - sign-off hold at fast on the 18 transmit pins, and the hold report
-     - open until the derivative's sign-off
+     - open, listed: +0.137 ns on ``rp3_tx_k`` in the first sign-off
+       (``small_tx_output_hold``)
    * - S13
      - Spare groups pushed off the SRAMs could leave the channel middles up
        to about 340 um from a group (estimate).
@@ -925,14 +929,15 @@ a row says so. The covering runs are those of the derivative's configuration,
      - holds
      - none
      - ``scripts/current_density.py`` and sign-off's grid check
-     - open until the derivative's sign-off
+     - holds: 26.1% at worst, grid check passed
    * - S15
      - The plan scaled the IR drop with the core's side, which a grid fed at
        its edge does not follow.
      - minor
      - plan corrected: the drop stays near the level's 0.366%
      - sign-off's static IR drop
-     - open until the derivative's sign-off
+     - holds: 0.248% on VDD and 0.207% on VSS, lower than the level's, so
+       the corrected reasoning still overstated the drop
    * - S16
      - The requirements size the die at 53% starting utilization, which the
        derivative's 2,285 um goal cannot meet (60.1%; 55% would need a
@@ -958,7 +963,8 @@ a row says so. The covering runs are those of the derivative's configuration,
      - plan corrected: the halo keeps the rows clear of the macro's edge and
        leaves tracks beside it; DRC and routing judge it
      - DRC at sign-off
-     - open until the derivative's sign-off
+     - holds: no marker near the SRAMs in the first sign-off; its one
+       marker was the global GatPoly density (``runs/small_1.rst``)
    * - S19
      - The derivative's settings emptied a variable of the level's sign-off
        target without a reason.
@@ -968,3 +974,23 @@ a row says so. The covering runs are those of the derivative's configuration,
        ECO follows in ``signoff-level``
      - ``make CONFIG=small signoff``
      - closed
+   * - S20
+     - Found in the first sign-off, not by the review: the front-end fill
+       left GatPoly at 14.91% of the smaller die against GFil.g's 15%,
+       since the die has a fifth less room free of cells.
+     - serious
+     - the fill's first passes draw GatPoly 5.5 um wide on the derivative
+       (``FILL_GATPOLY_WIDTH``, 5 um on the level): 15.52% GatPoly and
+       35.92% Activ on the same DEF
+     - sign-off's DRC; the GDS stage's density map
+     - fixed in the flow, open until a whole run shows it
+   * - S21
+     - Found in the first routed database: one net kept a Metal4 antenna
+       ratio of 345 against 200, and the ECO stage copies a database that
+       needs no timing repair without its antenna rounds.
+     - serious
+     - ``flow/eco_antenna.tcl`` repairs antennas on such a database and
+       leaves a clean one as it is
+     - sign-off's antenna check
+     - closed: one diode, 0 nets over the limit, antenna check passed in
+       the first sign-off

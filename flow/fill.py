@@ -19,16 +19,23 @@ FILL, NOFILL, NO_METAL_FILL, TRANS = 22, 23, (160, 0), (26, 0)
 FRONT_LAYERS = {"GatPoly": 5, "Activ": 1}
 FRONT_SPACE = {("GatPoly", "GatPoly"): 800, ("Activ", "Activ"): 420, ("GatPoly", "Activ"): 1100,
                ("Activ", "GatPoly"): 1100}
-FRONT_PASSES = [  # pitch in x and y, shapes in the unit
-    (10600, 10800, [("GatPoly", db.Box(0, 0, 5000, 10000)), ("Activ", db.Box(6100, 0, 9500, 10380))]),
-    (10600, 5800, [("GatPoly", db.Box(0, 0, 5000, 5000)), ("Activ", db.Box(6100, 0, 9500, 5380))]),
-    (5800, 5800, [("GatPoly", db.Box(0, 0, 5000, 5000))]),
-    (5420, 5420, [("Activ", db.Box(0, 0, 5000, 5000))]),
-    (2800, 2800, [("GatPoly", db.Box(0, 0, 2000, 2000))]),
-    (2420, 2420, [("Activ", db.Box(0, 0, 2000, 2000))]),
-    (1800, 1800, [("GatPoly", db.Box(0, 0, 1000, 1000))]),
-    (1420, 1420, [("Activ", db.Box(0, 0, 1000, 1000))]),
-]
+# The first two passes' GatPoly width (5 um on the level) trades GatPoly against Activ: on the
+# derivative's smaller die, with less room free of cells, 5 um left GatPoly at 14.91% of the die
+# against the 15% of GFil.g, with Activ at 36.55% against the 35% of AFil.g.
+def front_passes(gatpoly_width=5000):
+    activ_start = gatpoly_width + FRONT_SPACE["GatPoly", "Activ"]
+    return [  # pitch in x and y, shapes in the unit
+        (10600, 10800, [("GatPoly", db.Box(0, 0, gatpoly_width, 10000)), ("Activ", db.Box(activ_start, 0, 9500, 10380))]),
+        (10600, 5800, [("GatPoly", db.Box(0, 0, gatpoly_width, 5000)), ("Activ", db.Box(activ_start, 0, 9500, 5380))]),
+        (5800, 5800, [("GatPoly", db.Box(0, 0, 5000, 5000))]),
+        (5420, 5420, [("Activ", db.Box(0, 0, 5000, 5000))]),
+        (2800, 2800, [("GatPoly", db.Box(0, 0, 2000, 2000))]),
+        (2420, 2420, [("Activ", db.Box(0, 0, 2000, 2000))]),
+        (1800, 1800, [("GatPoly", db.Box(0, 0, 1000, 1000))]),
+        (1420, 1420, [("Activ", db.Box(0, 0, 1000, 1000))]),
+    ]
+
+
 FRONT_KEEPOUT = {  # (layer, datatype or None for all): distance, from AFil.c/d/e/i and GFil.d/e/f
     (1, None): 1100, (5, None): 1100, (6, 0): 1100, (14, 0): 1100, (7, 21): 1100, (28, 0): 1100,
     (31, 0): 1100, (32, 0): 1100, (26, 0): 1100, (46, 21): 1500,
@@ -152,7 +159,7 @@ def _place(top, region, cell, pitch, origin):
     return left + unfilled, sum(parent.inst().size() for parent in cell.each_parent_inst())
 
 
-def _front_end(layout, top, frame, outlines, masters, origin, log):
+def _front_end(layout, top, frame, outlines, masters, origin, log, passes):
     start = time.time()
     blocked = outlines.sized(CELL_KEEPOUT)
     for (number, datatype), distance in FRONT_KEEPOUT.items():
@@ -161,7 +168,7 @@ def _front_end(layout, top, frame, outlines, masters, origin, log):
         blocked += _shapes(layout, top, _indexes(layout, number, NOFILL))
     free = frame - blocked
     placed = []
-    for step, (pitch_x, pitch_y, shapes) in enumerate(FRONT_PASSES):
+    for step, (pitch_x, pitch_y, shapes) in enumerate(passes):
         done = {other: _shapes(layout, top, _indexes(layout, number, FILL)) for other, number in FRONT_LAYERS.items()}
         region = free.dup()
         for name, _ in shapes:
@@ -221,7 +228,7 @@ def _pieces(layout, die, leftover, mesh, budget, threads):
     return kept
 
 
-def fill(layout, top, die, classes, threads=4, log=print):
+def fill(layout, top, die, classes, threads=4, log=print, gatpoly_width=5000):
     """Fill top inside the seal ring. classes gives each placed master's LEF class (CORE, BLOCK, PAD, COVER)."""
     if round(layout.dbu * 1000, 9) != 1:
         raise SystemExit(f"fill: the layout's unit is {layout.dbu} um, not 1 nm")
@@ -257,7 +264,7 @@ def fill(layout, top, die, classes, threads=4, log=print):
             if not box.empty():
                 drawn[metal].insert(box.transformed(instance.cplx_trans))
 
-    _front_end(layout, top, frame, outlines, masters, origin, log)
+    _front_end(layout, top, frame, outlines, masters, origin, log, front_passes(gatpoly_width))
 
     # metals
     tiles = dict(_tile_boxes(die))

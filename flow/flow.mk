@@ -121,6 +121,10 @@ FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 DETAILED_ROUTE_END_ITERATION = 64
 ANTENNA_ROUNDS = 3
 
+# GDS
+# GatPoly width of the front-end fill's first passes, in um (flow/fill.py)
+FILL_GATPOLY_WIDTH = 5.0
+
 # last repair on the routed database
 # The routed database of the first release 1.2 run read -0.036 ns of hold at fast on downlink SRAM data
 # inputs, and a repair to 0.03 ns left hold exactly at the 0.03 ns that the release keeps as its floor.

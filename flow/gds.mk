@@ -4,9 +4,9 @@ GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
             $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(sram).gds)
-GDS_SETTINGS = DESIGN LEF_FILES GDS_FILES PLATFORM_DIR THREADS
+GDS_SETTINGS = DESIGN LEF_FILES GDS_FILES PLATFORM_DIR THREADS FILL_GATPOLY_WIDTH
 
-export GDS_FILES
+export GDS_FILES FILL_GATPOLY_WIDTH
 
 .PHONY: gds
 

@@ -117,7 +117,8 @@ report(f"gds: seal ring {seal.bbox().width() * layout.dbu:g} um, {time.time() - 
 # fill
 step = time.time()
 before = fill.density_table(layout, top, die, threads)
-fill.fill(layout, top, die, {name: classes[name] for name in masters}, threads, report)
+fill.fill(layout, top, die, {name: classes[name] for name in masters}, threads, report,
+          round(float(settings["FILL_GATPOLY_WIDTH"]) * 1000))
 after = fill.density_table(layout, top, die, threads)
 report(f"gds: fill {time.time() - step:.0f} s")
 report("gds: global density in %, before and after fill")

@@ -33,12 +33,17 @@ MACRO_SIDE_HALO = 20
 COLUMN_GAP = 80
 
 # placement
-# The movable cells take 74.9% of the free rows, against 62.7% on the level, and the target density
-# must stay above that share.
+# The placer's movable share of the free area (GPL-0019) is 73.2%, against 62.7% on the level, and
+# the target density must stay above it.
 PLACE_DENSITY = 0.80
 
-# detailed route and the last repair on eight threads, so that the level's twelve can run beside them
+# detailed route and the last repair on eight threads, pinned so that the routes repeat exactly
 ROUTE_THREADS = 8
+
+# GDS
+# With 5 um the front-end fill left GatPoly at 14.91% of the smaller die (GFil.g asks 15%) and Activ at
+# 36.55% (AFil.g asks 35%), so the first passes' GatPoly column is 0.5 um wider and Activ's narrower.
+FILL_GATPOLY_WIDTH = 5.5
 
 # sign-off and the own checks on this configuration's database
 SIGNOFF = signoff run signoff/$(DESIGN)_small.toml

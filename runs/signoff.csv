@@ -27,3 +27,17 @@ bonobo_iwf_eco1,setup_slack_ns,0.19444
 bonobo_iwf_eco1,synth_cells,41758
 bonobo_iwf_eco1,timed_endpoints,52651
 bonobo_iwf_eco1,wire_length_um,3.37732e+06
+bonobo_iwf_small,bench_core_cycles_per_sample,36
+bonobo_iwf_small,cell_area_um2,1.1919e+06
+bonobo_iwf_small,core_area_um2,2.44879e+06
+bonobo_iwf_small,die_area_um2,5.22122e+06
+bonobo_iwf_small,excepted_endpoints,8788
+bonobo_iwf_small,exceptions,25
+bonobo_iwf_small,hold_slack_ns,0.055607
+bonobo_iwf_small,max_delays_ns,88.5098
+bonobo_iwf_small,period_ns,7.2338
+bonobo_iwf_small,power_mw,82.2997
+bonobo_iwf_small,setup_slack_ns,0.212489
+bonobo_iwf_small,synth_cells,41758
+bonobo_iwf_small,timed_endpoints,52478
+bonobo_iwf_small,wire_length_um,3.21407e+06
