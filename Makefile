@@ -249,8 +249,9 @@ signoff-run: gds
 # checks alone, on the same database, with a pending list without those rows, stand in and must pass.
 RTL_STANDIN = bash scripts/rtl_standin.sh
 RTL_STANDIN_THREADS = 2
+RTL_STANDIN_NAME = $(DESIGN)
 rtl-standin: gds
-	$(RTL_STANDIN) build/rtl_standin/$(DESIGN) signoff/$(DESIGN).toml $(RTL_STANDIN_THREADS) -D build=$(BUILD)
+	$(RTL_STANDIN) build/rtl_standin/$(RTL_STANDIN_NAME) signoff/$(RTL_STANDIN_NAME).toml $(RTL_STANDIN_THREADS) -D build=$(BUILD)
 
 # The stand-in must fail on a missing database and on a missing configuration.
 test-rtl-standin:

@@ -983,7 +983,8 @@ a row says so. The covering runs are those of the derivative's configuration,
        (``FILL_GATPOLY_WIDTH``, 5 um on the level): 15.52% GatPoly and
        35.92% Activ on the same DEF
      - sign-off's DRC; the GDS stage's density map
-     - fixed in the flow, open until a whole run shows it
+     - fixed in the flow: ``signoff run --only drc`` on the refilled GDS
+       passed; open until a whole run shows it
    * - S21
      - Found in the first routed database: one net kept a Metal4 antenna
        ratio of 345 against 200, and the ECO stage copies a database that

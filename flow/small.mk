@@ -50,6 +50,7 @@ SIGNOFF = signoff run signoff/$(DESIGN)_small.toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)_small
 SIGNOFF_EARLY_OUT = build/signoff/small_early
 SIGNOFF_BESIDE = signoff-run
+RTL_STANDIN_NAME = $(DESIGN)_small
 SCAN_SIM_FINAL = build/scan_sim_small
 PAD_MAP_RST = doc/pad_map_small.rst
 PAD_MAP_TITLE = Pad map of the small-outline derivative

@@ -22,8 +22,10 @@ Three checks failed, and each is followed below.
   draw their GatPoly column 5.5 um wide on the derivative and 5 um on the level
   (``FILL_GATPOLY_WIDTH``), which narrows Activ's column by as much. On this
   run's DEF that gives GatPoly 15.52% and Activ 35.92% (AFil.g asks 35%), and
-  the density map passes. ``signoff run --only drc`` on that GDS is recorded
-  below.
+  the density map passes, and ``signoff run --only drc`` on that GDS with
+  the same database passed, 3 of 3 items in 1,287 s (``PASS  drc  3 of 3 items
+  passed``), with the 755 markers where a bond pad meets its I/O cell inside
+  the kit's black boxes as on the level.
 - ``rtl``: failed in the whole run with the level's signature, 66 of 9,424
   registers and 9 of 1,592 macro inputs, behind 42 RTL registers that it did
   not pair, in 6,087 s, while ``equiv`` passed 6 of 6 items in 1,924 s. The

@@ -73,8 +73,8 @@ the *Bonobo-IWF specification*, Small-outline derivative, derives its
 floorplan. Its first sign-off on 63dbf9c (runs/small_1.rst) gave **SIGNOFF
 FAIL**, 26 passed, failed on `rtl` (the level's signature in a whole run),
 on `routing` (`top_layer`, whose tool row came in after the run started) and
-on DRC (global GatPoly density 14.91% against 15%, since fixed in the fill and
-held by `signoff run --only drc` on the fixed GDS). Every own check passed on
+on DRC (global GatPoly density 14.91% against 15%, since fixed in the fill,
+and `signoff run --only drc` passed on the refilled GDS). Every own check passed on
 its database. The floorplan trials are in runs/small_trials.rst.
 
 The history of every release and run is in doc/release_notes.rst.
