@@ -320,7 +320,6 @@ test-hold-share: $(CHECK_STAGE)
 # reported before the target fails. signoff-one does so for the configuration of CONFIG.
 OWN_CHECKS = clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
              check-floorplan-final test-hold-share test-hold-report
-# The derivative (flow/small.mk) has no rtl stand-in.
 SIGNOFF_BESIDE = signoff-run rtl-standin
 
 .PHONY: signoff-one own-checks signoff-level

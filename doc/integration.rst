@@ -436,8 +436,9 @@ and the rest stays.
      - 22 um
    * - Pad map
      - ``doc/pad_map.rst``, ``bonobo_iwf_pads.csv``
-     - ``doc/pad_map_small.rst``, ``bonobo_iwf_pads.csv`` of ``make
-       handoff-small``
+     - ``doc/pad_map_small.rst`` and ``bonobo_iwf_pads.csv``, both written
+       by ``make handoff-small``, which has not run yet; the positions above
+       come from ``scripts/pad_map.py`` on the first routed database
 
 The assembly's minimum bond-pad pitch must admit 92 um, and the bond wires
 and the board land on the new positions, so a board laid out for the release

@@ -49,7 +49,9 @@ FILL_GATPOLY_WIDTH = 5.5
 SIGNOFF = signoff run signoff/$(DESIGN)_small.toml
 SIGNOFF_OUT = build/signoff/$(DESIGN)_small
 SIGNOFF_EARLY_OUT = build/signoff/small_early
-SIGNOFF_BESIDE = signoff-run
+# The rtl check failed in the whole run and passed alone on the same database, as on the level
+# (runs/small_1.rst), so its stand-in runs beside the whole run here too.
+SIGNOFF_BESIDE = signoff-run rtl-standin
 RTL_STANDIN_NAME = $(DESIGN)_small
 SCAN_SIM_FINAL = build/scan_sim_small
 PAD_MAP_RST = doc/pad_map_small.rst

@@ -30,7 +30,12 @@ Three checks failed, and each is followed below.
   registers and 9 of 1,592 macro inputs, behind 42 RTL registers that it did
   not pair, in 6,087 s, while ``equiv`` passed 6 of 6 items in 1,924 s. The
   command's ``rtl`` and ``equiv`` checks alone on the same database
-  (``scripts/rtl_standin.sh``) are recorded below.
+  (``scripts/rtl_standin.sh``, four threads, its layout export byte-equal to
+  the whole run's database) passed both, ``PASS  rtl  7 of 7 items passed,
+  3844 s`` and ``PASS  equiv  6 of 6 items passed, 83 s``. That is what the
+  level's runs showed, so the derivative's ``rtl:registers`` and
+  ``rtl:macros`` items are now ``tool:`` rows in ``signoff/pending``, and its
+  stand-in runs beside its whole run (``make CONFIG=small rtl-standin``).
 
 The first attempt of this sign-off, on commit 1f9988b, was stopped after 21
 minutes: the detailed route had left one net over the antenna limit (a Metal4

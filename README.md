@@ -44,7 +44,7 @@ derivative's figures come from its first sign-off on 63dbf9c
 | No unknown output after reset | pass on the RTL | not run on the patched RTL | not run on the patched RTL | `make four-state` in `make ci` |
 | Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,007 flops, 16 lockups, 0 mismatches | the same | 8 of 8 chains, 11,008 flops, 16 lockups, 0 mismatches | ed25e3f / 61f26e6 / 63dbf9c |
 | Slew, load, fanout, 150 ps clock edges, crossings, structure, equivalence, pass | pass | pass | pass | ed25e3f / 61f26e6 / 63dbf9c |
-| Netlist against RTL (`rtl`), pass | open on tool rows, stand-in passed | pass | failed in the whole run, the level's signature | 61f26e6 / 61f26e6 / 63dbf9c |
+| Netlist against RTL (`rtl`), pass | open on tool rows, stand-in passed | pass | failed in the whole run, passed alone (now tool rows) | 61f26e6 / 61f26e6 / 63dbf9c |
 | Frozen base layers and cells (ECO) | does not apply | pass, 92 nets rerouted | does not apply | 61f26e6 (ECO) |
 | Routing, Metal1 to Metal5 | open, `top_layer` tool row | open, `top_layer` tool row | open, `top_layer` only | 61f26e6 / 61f26e6 / 63dbf9c |
 | DRC, LVS and antenna, clean | 0 markers, clean, clean | 0 markers, clean, clean | 1 marker (GFil.g, fill fixed since), clean, clean | ed25e3f / 61f26e6 / 63dbf9c |
@@ -71,7 +71,9 @@ smaller (2,285 um square), is in work and not yet released. Its configuration
 is `signoff/bonobo_iwf_small.toml`, its flow settings `flow/small.mk`, and
 the *Bonobo-IWF specification*, Small-outline derivative, derives its
 floorplan. Its first sign-off on 63dbf9c (runs/small_1.rst) gave **SIGNOFF
-FAIL**, 26 passed, failed on `rtl` (the level's signature in a whole run),
+FAIL**, 26 passed, failed on `rtl` (the level's signature in a whole run,
+while the check passed alone on the same database, so it is now a tool row
+with its stand-in as on the level),
 on `routing` (`top_layer`, whose tool row came in after the run started) and
 on DRC (global GatPoly density 14.91% against 15%, since fixed in the fill,
 and `signoff run --only drc` passed on the refilled GDS). Every own check passed on
@@ -82,7 +84,7 @@ The history of every release and run is in doc/release_notes.rst.
 ## What is open
 
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row in all three configurations, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
-- The `rtl` check's `registers` and `macros` items are `tool:` rows in both configurations. `scripts/rtl_standin.sh` stands in, running the command's `rtl` and `equiv` checks alone on the same database, and must pass. On the release 1.2 database of the run on 1f363b3 the check failed in the whole run (66 of 9,423 registers behind 42 RTL registers it did not pair, 5,898 s) and passed with `--only rtl,equiv` (3,856 s) and in a run of every check but `equiv` (6,119 s) on the same database (runs/release_9.rst). In the release 1.3 run on 61f26e6 it failed in the whole run on the release 1.2 database (6,098 s) while its stand-in passed beside it (3,896 s), and passed inside the whole run on the ECO database (6,066 s, with `equiv` taking 2,414 s beside it) (runs/release_10.rst). The cause is not known.
+- The `rtl` check's `registers` and `macros` items are `tool:` rows in all three configurations. `scripts/rtl_standin.sh` stands in, running the command's `rtl` and `equiv` checks alone on the same database, and must pass. On the release 1.2 database of the run on 1f363b3 the check failed in the whole run (66 of 9,423 registers behind 42 RTL registers it did not pair, 5,898 s) and passed with `--only rtl,equiv` (3,856 s) and in a run of every check but `equiv` (6,119 s) on the same database (runs/release_9.rst). In the release 1.3 run on 61f26e6 it failed in the whole run on the release 1.2 database (6,098 s) while its stand-in passed beside it (3,896 s), and passed inside the whole run on the ECO database (6,066 s, with `equiv` taking 2,414 s beside it) (runs/release_10.rst). On the derivative's first database it failed in the whole run (6,087 s) and passed alone (3,844 s, runs/small_1.rst). The cause is not known.
 - The derivative starts at 60.0% utilization at the floorplan, where the requirements size a die at 53%. Its 2,285 um goal cannot be met at 53% (that needs the level's 2,409 um), so `small_start_utilization` lists the miss of the rule.
 - The derivative's transmit output hold at fast is +0.137 ns on `rp3_tx_k`, under the 0.15 ns that the specification plans, and is listed as `small_tx_output_hold`. Sign-off's own bar passes.
 - Release 1.4, one `make signoff` of all three configurations from an empty build folder followed by both hand-offs, has not been run.
@@ -110,7 +112,7 @@ checks, `signoff run --early` on the placed database, and `signoff run --only
 lock,design,bench,mutants,coverage` on both release configurations. For the
 derivative it runs the `lock` check and its own flow through global placement
 with the floorplan check and `signoff run --early`. On a clean clone of commit
-1f9988b with an empty HOME it passed in 823 s.
+9be87a5 with an empty HOME it passed in 802 s.
 
 `make signoff` rebuilds every configuration from an empty build folder: the
 level's flow to the GDS, its ECO stages, the four sign-off runs of the level
