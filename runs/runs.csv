@@ -73,3 +73,4 @@ small_scaled,1f9988b,power grid,,,,,,,,,,61.7,derivative on the level's outline 
 small_trial1_grt,0952735,global route,-0.244,,,,0.092,0,,1194263,,60.1,derivative trial 1: 40 um core gap and 20 um SRAM side halos; gating -0.096 ns (2 of 1898); shift hold +0.019 ns; side bands 79 and 82% full; hold cells 3.46%
 small_trial2_grt,1f9988b,global route,-0.009,,,,0.084,0,,1191435,,60.1,derivative trial 2: COLUMN_GAP 80 gives 20 um to each side band; gating +0.003 ns; shift hold -0.058 ns on cpri_tx to core crossings; hold cells 3.50%
 small_eco,1f9988b,eco,0.212,,,0.000,0.056,,,,,,derivative in build/small: nothing fails on the extracted routes (shift hold +0.056 ns), so the routed database stands unchanged; detailed routing 3616 s on 8 threads
+small_signoff,63dbf9c,sign-off,0.212,,,,0.056,0,1,1191898,31253,60.0,derivative with --record: SIGNOFF FAIL on rtl (whole run 6087 s; alone 3844 s passed; now tool rows) top_layer (row added during the run) and drc GFil.g (GatPoly 14.91%; refilled GDS passes --only drc); transmit output hold +0.137 ns against the planned 0.15; every own check passed
