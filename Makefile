@@ -2,7 +2,7 @@
 include flow/flow.mk
 
 BUILD = build/flow
-# release (the release 1.2 level and its ECO) or small (the derivative, flow/small.mk)
+# release (the level) or small (the derivative, flow/small.mk)
 CONFIG = release
 REPORTS = $(BUILD)/reports
 PYTHON ?= python3
@@ -38,10 +38,9 @@ SCAN_STITCH = $(wildcard flow/scan_stitch.py)
 
 .PHONY: synth floorplan pdn global_place place cts grt route eco clock-report-cts clock-report grt-shift-report congestion-map ci-flow check-floorplan clean-flow
 
-# The derivative's sources are a patched copy (flow/small.mk), made first.
 SYNTH_INPUTS = $(RTL)
 SYNTH_COMMAND = yosys -c $(SYNTH_SCRIPT)
-synth: $(if $(filter small,$(CONFIG)),small-sources)
+synth:
 	$(STAGE) synth --outputs $(SYNTH_NETLIST) --inputs $(SYNTH_INPUTS) $(SYNTH_SCRIPT) --settings LINE_FIFO_DEPTH SYNTH_NETLIST \
 	  -- $(SYNTH_COMMAND)
 
@@ -185,15 +184,13 @@ signoff-early: ci-flow
 
 ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
-# The ECO's configuration runs its function checks on the patched copy beside them (eco/eco.mk), and
-# the derivative its lock check and its flow through global placement with the early sign-off.
 ci:
-	$(MAKE) -j4 --output-sync=target signoff-function eco1-function ci-physical ci-small
+	$(MAKE) -j4 --output-sync=target signoff-function ci-physical
 
 ci-small:
 	$(MAKE) CONFIG=small small-lock signoff-early
 
-small-lock: $(if $(filter small,$(CONFIG)),small-sources)
+small-lock:
 	$(SIGNOFF) --only lock --out build/signoff/$(DESIGN)_small_lock -j 1
 
 # One bench run alone, for instance TEST=realign_back or TEST=realign_back_ul, whose moves the
@@ -222,7 +219,7 @@ SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_THREADS = 4
 FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
 
-# The own checks judge the release 1.2 database unless eco/eco.mk points them at the ECO's.
+# The own checks judge the final database of the configuration.
 CHECK_STAGE = gds
 CHECK_FINAL = $(FINAL)
 CHECK_ODB = $(FINAL_ODB)
@@ -322,7 +319,7 @@ OWN_CHECKS = clock-report-final cw-read-slack hold-share current-density signal-
              check-floorplan-final test-hold-share test-hold-report
 SIGNOFF_BESIDE = signoff-run rtl-standin
 
-.PHONY: signoff-one own-checks signoff-level
+.PHONY: signoff-one own-checks
 
 own-checks:
 	status=0; \
@@ -337,25 +334,8 @@ signoff-one: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The release 1.2 level and its ECO: the flow to the GDS, the ECO stages on it, then the four sign-off
-# runs side by side (each whole run and its rtl stand-in), and the own checks of each database.
-signoff-level:
-	$(MAKE) gds
-	$(MAKE) eco1-gds eco1-synth
-	status=0; \
-	$(MAKE) -k -j4 --output-sync=target signoff-run rtl-standin eco1-signoff-run eco1-rtl-standin || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-paths || { echo "signoff: the changed nets' timing could not be read"; status=1; }; \
-	$(MAKE) own-checks $(ECO_CHECK_VARIABLES) || status=1; \
-	exit $$status
-
-# Every configuration from an empty build folder: the level with its ECO, and the derivative beside them.
-ifeq ($(CONFIG),small)
+# One configuration from an empty build folder: the level, or the derivative with CONFIG=small
 signoff: signoff-one
-else
-signoff:
-	$(MAKE) -k -j2 signoff-level signoff-small
-endif
 
 # The derivative alone, from its synthesis to its sign-off and own checks (flow/small.mk)
 signoff-small:
@@ -366,7 +346,6 @@ check-floorplan-final: $(CHECK_STAGE)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) $(FLOORPLAN_CHECK)
 	$(call expect_fail,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(CHECK_ODB) $(FLOORPLAN_CHECK) --spare-distance 200,farther than 200 um)
 
-include eco/eco.mk
 include flow/handoff.mk
 
 # The small-outline derivative: make CONFIG=small TARGET, or the targets that flow/small.mk names

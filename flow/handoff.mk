@@ -33,13 +33,9 @@ endef
 # A view that is missing, empty or without its key text fails the hand-off.
 check_view = { test -s $(HANDOFF)/$(1) && grep -qaF '$(2)' $(HANDOFF)/$(1); } || { echo "handoff: $(1) is missing, empty or holds no '$(2)'"; status=1; };
 
-.PHONY: handoff handoff-1.2 handoff-small handoff-views handoff-check pad-map test-hold-report
+.PHONY: handoff handoff-small handoff-views handoff-check pad-map test-hold-report
 
-# The hand-off is that of release 1.3, the ECO's database; handoff-1.2 builds release 1.2's.
-handoff: eco1-gds
-	$(MAKE) handoff-views $(ECO_CHECK_VARIABLES)
-
-handoff-1.2: gds
+handoff: gds
 	$(MAKE) handoff-views
 
 # the derivative's views from its own database (flow/small.mk)

@@ -1,20 +1,11 @@
 # Flow settings of the small-outline derivative, read after flow/flow.mk: make CONFIG=small TARGET
-# Release 1.3's function (the release 1.2 sources with the patches in eco/, in a copy under
-# build/small/src), synthesized afresh with the release settings on a die a tenth smaller. Only the
+# The level's sources, synthesized afresh with the release settings on a die a tenth smaller. Only the
 # outline and the settings that follow from it differ from flow/flow.mk; the specification's
 # section "Small-outline derivative" derives each of them.
 
 BUILD = build/small
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).synth.v
 
-# sources: the patched copy, made by the ECO configuration's own recipe in this folder
-SMALL_SOURCES = $(BUILD)/src
-SYNTH_INPUTS = $(BUILD)/design.json $(ECO_PATCHES) $(RTL)
-SYNTH_COMMAND = sh -c 'cd $(SMALL_SOURCES) && SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) yosys -c $(CURDIR)/$(SYNTH_SCRIPT)'
-
-.PHONY: small-sources
-small-sources:
-	$(MAKE) eco1-sources ECO=$(BUILD)
 
 # floorplan
 # A die of 2,285 um, the largest square under the 5,223,000 um2 goal. The pad ring keeps its depth

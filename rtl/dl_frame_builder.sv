@@ -5,16 +5,21 @@
 // frames ahead of the scheduler's own position, rounds the samples to 15 bits and writes
 // one word to the transmit crossing FIFO. Every request gives a word with the same fixed
 // latency. Where nothing was read the word has zero I/Q and a tag that names no position.
+// In the last cycle of each basic frame's read window the builder also sweeps the entry of
+// that window, read or not, so that no sample outlives its basic frame.
 module dl_frame_builder (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         req_toggle,
   input  logic [15:0]  req_pos,
   input  logic [15:0]  sched_dl_pos,
+  input  logic [5:0]   sched_dl_cycle,
   input  logic         sched_dl_locked,
   input  logic [3:0]   cfg_carrier_enable,
   output logic         fifo_rd_en,
   output logic [7:0]   fifo_rd_addr,
+  output logic         fifo_sweep,
   input  logic [3:0]   fifo_rd_valid,
   input  logic [127:0] fifo_rd_data,
   output logic         tx_wr_en,
@@ -64,11 +69,12 @@ module dl_frame_builder (
   // expected request
   // The scheduler position plus two is registered, so the compare in the strobe cycle is a
   // plain equality. Requests land near the middle of a basic frame, so the one cycle of
-  // lag at the frame boundary never matters.
+  // lag at the frame boundary never matters. These registers run on the free clock, because
+  // the sweep follows the scheduler while DL_ENABLE is low too.
   logic [15:0] expected_pos;
   logic        locked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_pos <= 16'd0;
       locked <= 1'b0;
@@ -86,8 +92,27 @@ module dl_frame_builder (
   // sample FIFO read, cycle 0
   // req_pos is held by the transmitter from four of its cycles before the toggle, so it is
   // taken here in the strobe cycle without a register of its own.
+  // A read names the same entry through either, since its tag equals expected_pos.
   assign fifo_rd_en = strobe && locked && (req_pos == expected_pos);
-  assign fifo_rd_addr = req_pos[7:0];
+  assign fifo_rd_addr = expected_pos[7:0];
+
+  // entry sweep
+  // The window of entry W + 2 ends in cycle 0 of basic frame W + 1, the last cycle in which
+  // expected_pos still holds W + 2. The sweep zeroes it there like a read whose data nobody uses.
+  // It is registered from cycle 35 of the basic frame before, so that its long wires to the
+  // FIFOs start at a flop; the count runs 34, 35, 0 after a load, so only a load in cycle 35
+  // gives a sweep in a cycle other than 0, of the entry that expected_pos then names.
+  logic sweep_q;
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_q <= 1'b0;
+    end else begin
+      sweep_q <= sched_dl_locked && sched_dl_cycle == 6'd35;
+    end
+  end
+
+  assign fifo_sweep = sweep_q;
 
   // pipeline control, cycles 1 to 4
   // A request that is not served gets NO_POSITION (HFN 255) as its tag, so the transmitter
@@ -106,8 +131,10 @@ module dl_frame_builder (
     end else begin
       stage_valid <= {stage_valid[3:1], strobe};
       stage_read <= {stage_read[2:1], fifo_rd_en};
+      // W comes from expected_pos, like the FIFO address: a served tag equals it, and an unserved
+      // one is replaced in cycle 1 before it is written.
       if (strobe) begin
-        word_pos <= req_pos;
+        word_pos <= {req_pos[15:8], expected_pos[7:0]};
       end else if (stage_valid[1] && !stage_read[1]) begin
         word_pos <= NO_POSITION;
       end

@@ -314,6 +314,7 @@ module iwf_core #(
 
   logic         dl_rd_en;
   logic [7:0]   dl_rd_addr;
+  logic         dl_sweep;
   logic [3:0]   dl_rd_valid;
   logic [127:0] dl_rd_data;
   logic [3:0]   dl_clear_done;
@@ -326,6 +327,7 @@ module iwf_core #(
       .clear     (carrier_clear[c]),
       .clear_done(dl_clear_done[c]),
       .rd_en     (dl_rd_en & cfg_dl_enable & cfg_carrier_enable[c]),
+      .sweep     (dl_sweep & cfg_carrier_enable[c]),
       .rd_addr   (dl_rd_addr),
       .rd_valid  (dl_rd_valid[c]),
       .rd_data   (dl_rd_data[32*c +: 32]),
@@ -347,14 +349,17 @@ module iwf_core #(
 
   dl_frame_builder u_dl_frame_builder (
     .clk               (dl_path_clk),
+    .free_clk          (core_clk),
     .rst_n             (core_path_rst_n),
     .req_toggle        (cpri_tx_req_toggle),
     .req_pos           (cpri_tx_req_pos),
     .sched_dl_pos      (dl_pos),
+    .sched_dl_cycle    (dl_cycle),
     .sched_dl_locked   (dl_locked),
     .cfg_carrier_enable(cfg_carrier_enable[3:0]),
     .fifo_rd_en        (dl_rd_en),
     .fifo_rd_addr      (dl_rd_addr),
+    .fifo_sweep        (dl_sweep),
     .fifo_rd_valid     (dl_rd_valid),
     .fifo_rd_data      (dl_rd_data),
     .tx_wr_en          (builder_wr_en),
@@ -531,6 +536,7 @@ module iwf_core #(
       .clear     (carrier_clear[4+c]),
       .clear_done(ul_clear_done[c]),
       .rd_en     (ul_rd_en[c] & cfg_ul_enable & cfg_carrier_enable[4+c]),
+      .sweep     (1'b0),
       .rd_addr   (ul_rd_addr),
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),

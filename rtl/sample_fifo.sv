@@ -2,8 +2,9 @@
 
 // Sample store of one carrier and direction: a 256x32 SRAM addressed by the sample's
 // position in the hyperframe. A read takes the SRAM at once and returns its word three
-// cycles later; the entry read is then zeroed. Sample writes and these zero writes wait
-// in a staging queue of six and drain in order whenever no read holds the SRAM.
+// cycles later; the entry read is then zeroed. A sweep zeroes the entry in the same way, and
+// nobody uses what it reads. Sample writes and these zero writes wait in a staging queue of six
+// and drain in order whenever no read holds the SRAM.
 // After reset, and on each clear pulse, all 256 entries are zeroed first.
 
 module sample_fifo (
@@ -12,6 +13,7 @@ module sample_fifo (
   input  logic        clear,
   output logic        clear_done,
   input  logic        rd_en,
+  input  logic        sweep,
   input  logic [7:0]  rd_addr,
   output logic        rd_valid,
   output logic [31:0] rd_data,
@@ -30,6 +32,7 @@ module sample_fifo (
   logic [7:0]  clear_addr_q;
   logic        clear_done_q;
   logic        clear_active;
+  logic        access;
 
   logic [STAGES-1:0][7:0]  stage_addr;
   logic [STAGES-1:0][31:0] stage_data;
@@ -82,9 +85,10 @@ module sample_fifo (
   assign clear_done = clear_done_q;
 
   // Staging queue
-  assign push_zero = rd_en && !clear_active;
+  assign access = rd_en || sweep;
+  assign push_zero = access && !clear_active;
   assign push_sample = wr_en && !clear_active;
-  assign pop = !clear_active && !rd_en && (count_q != 3'd0);
+  assign pop = !clear_active && !access && (count_q != 3'd0);
   assign second_slot = next_slot(tail_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,9 +146,9 @@ module sample_fifo (
       sram_write_q <= 1'b0;
       sram_read_q <= 1'b0;
     end else begin
-      sram_enable_q <= !clear && (clearing_q || rd_en || pop);
+      sram_enable_q <= !clear && (clearing_q || access || pop);
       sram_write_q <= !clear && (clearing_q || pop);
-      sram_read_q <= !clear_active && rd_en;
+      sram_read_q <= !clear_active && access;
     end
   end
 
@@ -153,7 +157,7 @@ module sample_fifo (
       sram_addr_q <= clear_addr_q;
       sram_wdata_q <= 32'd0;
     end else begin
-      sram_addr_q <= rd_en ? rd_addr : head_addr;
+      sram_addr_q <= access ? rd_addr : head_addr;
       sram_wdata_q <= head_data;
     end
   end
@@ -178,7 +182,7 @@ module sample_fifo (
       rd_valid_q <= 1'b0;
       read_keep_q <= 1'b0;
     end else begin
-      read_valid1_q <= rd_en;
+      read_valid1_q <= access;
       read_zero1_q <= clear_active;
       read_valid2_q <= read_valid1_q;
       read_zero2_q <= read_zero1_q;

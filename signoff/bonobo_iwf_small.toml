@@ -1,8 +1,7 @@
 include = "signoff/bonobo_iwf_small.limits.toml"
-design = "build/small/design.json"
+design = "design.json"
 
-# The small-outline derivative: release 1.3's function (the release 1.2 RTL and bench with the patches
-# in eco/, copied to build/small/src, which design.json there names), synthesized afresh and laid out
+# The small-outline derivative: the level's RTL and bench, synthesized afresh and laid out
 # on a 2,285 um die (flow/small.mk; the specification's section "Small-outline derivative"). Every
 # other setting is that of signoff/bonobo_iwf.toml.
 

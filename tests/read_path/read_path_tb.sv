@@ -32,10 +32,10 @@ module read_path_tb;
   logic [7:0]   sample_wr_addr = 8'd0;
 
   dl_frame_builder dut (
-    .clk(core_clk), .rst_n(rst_n),
+    .clk(core_clk), .free_clk(core_clk), .rst_n(rst_n),
     .req_toggle(req_toggle), .req_pos(req_pos),
-    .sched_dl_pos(sched_pos), .sched_dl_locked(1'b1), .cfg_carrier_enable(4'hF),
-    .fifo_rd_en(fifo_rd_en), .fifo_rd_addr(fifo_rd_addr),
+    .sched_dl_pos(sched_pos), .sched_dl_cycle(sched_cycle), .sched_dl_locked(1'b1), .cfg_carrier_enable(4'hF),
+    .fifo_rd_en(fifo_rd_en), .fifo_rd_addr(fifo_rd_addr), .fifo_sweep(),
     .fifo_rd_valid(fifo_rd_valid), .fifo_rd_data(fifo_rd_data),
     .tx_wr_en(tx_wr_en), .tx_wr_data(tx_wr_data), .tx_full(1'b0)
   );
@@ -55,7 +55,7 @@ module read_path_tb;
 
   for (genvar carrier = 0; carrier < 4; carrier++) begin : g_fifo
     sample_fifo u_fifo (
-      .clk(core_clk), .rst_n(rst_n), .clear(1'b0), .clear_done(clear_done[carrier]),
+      .clk(core_clk), .rst_n(rst_n), .clear(1'b0), .clear_done(clear_done[carrier]), .sweep(1'b0),
       .rd_en(fifo_rd_en), .rd_addr(fifo_rd_addr),
       .rd_valid(fifo_rd_valid[carrier]), .rd_data(fifo_rd_data[32 * carrier +: 32]),
       .wr_en(sample_wr_en), .wr_addr(sample_wr_addr), .wr_data(sample_value(carrier, sample_wr_addr))
