@@ -126,8 +126,10 @@ long as ``spi_sclk`` has no rising edge in the first 50 ns.
 
 Each line domain also has a soft reset bit in ``SOFT_RESET`` (``0x03``): bit 0
 ``RP3_RX``, bit 1 ``CPRI_TX``, bit 2 ``CPRI_RX``, bit 3 ``RP3_TX``. A set bit
-holds its domain in reset while the others run on. The core domain has no
-reset but ``rst_n``. ``CW_POINTER`` and ``L1_TX_VERSION_STARTUP`` must be
+holds its domain in reset while the others run on. Bit 4 ``CORE`` holds the
+core datapath and both sides of all four crossing FIFOs in reset, while the
+configuration port and registers keep working (*Bonobo-IWF interface*, Resets).
+``CW_POINTER`` and ``L1_TX_VERSION_STARTUP`` must be
 written while the line domain that uses them is in soft reset.
 
 A soft reset's latencies count core edges from edge 0, the first rising edge

@@ -337,7 +337,10 @@ The RP3 link offers one control slot per group, 12.8 per hyperframe, which
 is more than any *R*. Received control and timing messages wait in a queue
 of four. Each record position of the hyperframe takes the oldest waiting
 message, or stays unused, when the writer of the control-word buffer reaches
-it, 32 basic frames behind the transmitter. Every record is sent once. A
+it, 32 basic frames behind the transmitter. Every record is sent once. A move
+of the downlink timing while a record is written sends that message again
+whole at the next record position, and the hyperframe that the move cuts may
+carry it cut. A
 message that arrives while four are waiting is dropped: ``DL_CW_DROPS``
 counts it and ``IRQ_STATUS.DL_CW_DROP`` is set. Rates up to *R* per
 hyperframe, spread over the groups, therefore pass without loss, and
@@ -467,7 +470,8 @@ it runs free and only moves again when a mark finds it more than two byte
 clocks away, or finds another HFN or BFN (CPRI). The hyperframe or group in
 which such a move happens is cut short or lengthened, its first sync byte
 may be missing, and up to three basic frames or messages after it carry zero
-samples. So once aligned, every CPRI basic frame is 16 bytes and every
+samples. Between a jump of the received HFN and the RP3 transmitter's move, a
+slot carries the samples received at its W, or zero. So once aligned, every CPRI basic frame is 16 bytes and every
 RP3 group 400 bytes. Before its first mark, a transmitter starts its frame at
 its reset release and sends zero I/Q (CPRI) or zero samples (RP3), with its
 control words and idle bytes in the normal format.
@@ -658,7 +662,7 @@ listed field bits only.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable. It
 follows the register by one core cycle, so it rises two core edges after the
-event and falls two core edges after the write that clears the bit or its
+event and falls at core edge 3 of the write that clears the bit or its
 enable. A write to a read-only register is ignored, and the hardware value
 stands. ``RX_L1_VERSION_STARTUP`` and ``RX_L1_CONTROL`` are loaded once per
 received hyperframe in sync, with the words of the hyperframe that has just
@@ -691,7 +695,9 @@ dropped without a count, but a record already begun is completed.
 The receive crossing FIFO keeps taking messages (RP3) or basic frames (CPRI)
 while its direction is off, until it holds six (``LINE_FIFO_DEPTH``). Each
 later one finds the FIFO full and is lost without a count. A message that the
-parser had already taken when ``DL_ENABLE`` fell stays there. When the
+parser had already taken when ``DL_ENABLE`` fell stays there. A message that
+entered the FIFO less than three core cycles before the write's edge 2 is not
+yet taken and counts among the six. When the
 direction is turned on again, that message and then the waiting ones are used
 first, in order of arrival, and their samples go to their own positions like
 any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
@@ -1010,8 +1016,10 @@ Shared resources
        locked, every vendor entry is written again within one hyperframe.
    * - uplink control-word buffer (two-port)
      - ``cpri_rx`` write of entry *j*, core read of entry *j*
-     - cannot meet: the core reads 128 entries behind the receiver, and the
-       same assertion holds the window
+     - cannot meet while ``cpri_rx_clk`` runs: the core reads 128 entries
+       behind the receiver, and the same assertion holds the window. After
+       the clock stops for more than about 112 BF with the receiver in sync,
+       records read in the next hyperframe may be mixed from two hyperframes.
    * - uplink control-word buffer, after ``rst_n``
      - the clear through port B (core), ``cpri_rx`` writes through port A
      - cannot meet: the receiver writes only in sync, which takes more than
