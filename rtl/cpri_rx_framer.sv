@@ -4,9 +4,9 @@
 // one exactly 4096 bytes later gives sync; three missing K28.5 in consecutive hyperframes
 // lose it. In sync, every control word is written to the uplink buffer at its W, HFN is
 // read at W = 64, and once an HFN is known each basic frame goes to the crossing FIFO with
-// its position and a hyperframe toggle marks every W = 0. The toggle is reset by the chip
-// reset alone and keeps its level through a soft reset, so that the core sees no hyperframe
-// that the line did not bring.
+// its position and a hyperframe toggle marks every W = 0. The toggle and the HFN and L1 words
+// held beside it are reset by the chip reset alone and keep their values through a soft reset,
+// so that the core sees no hyperframe that the line did not bring and reads settled values.
 module cpri_rx_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -152,7 +152,6 @@ module cpri_rx_framer (
     if (!rst_n) begin
       hfn <= 8'd0;
       hfn_known <= 1'b0;
-      hf_hfn <= 8'd0;
     end else if (!sync) begin
       hfn_known <= 1'b0;
     end else if (control) begin
@@ -163,9 +162,14 @@ module cpri_rx_framer (
         hfn <= byte_data;
         hfn_known <= 1'b1;
       end
-      if (basic_frame == 8'd128) begin
-        hf_hfn <= (hfn >= LAST_HFN) ? 8'd0 : hfn + 8'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      hf_hfn <= 8'd0;
+    end else if (control && basic_frame == 8'd128) begin
+      hf_hfn <= (hfn >= LAST_HFN) ? 8'd0 : hfn + 8'd1;
     end
   end
 
@@ -214,24 +218,28 @@ module cpri_rx_framer (
       startup_word <= 8'd0;
       control_word <= 8'd0;
       pointer_word <= 6'd0;
-      rx_l1_version <= 8'd0;
-      rx_l1_startup <= 8'd0;
-      rx_l1_control <= 8'd0;
-      rx_l1_pointer <= 6'd0;
     end else if (control) begin
       case (basic_frame)
         8'd2: version_word <= byte_data;
         8'd66: startup_word <= byte_data;
         8'd130: control_word <= byte_data;
         8'd194: pointer_word <= byte_data[5:0];
-        8'd255: begin
-          rx_l1_version <= version_word;
-          rx_l1_startup <= startup_word;
-          rx_l1_control <= control_word;
-          rx_l1_pointer <= pointer_word;
-        end
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      rx_l1_version <= 8'd0;
+      rx_l1_startup <= 8'd0;
+      rx_l1_control <= 8'd0;
+      rx_l1_pointer <= 6'd0;
+    end else if (control && basic_frame == 8'd255) begin
+      rx_l1_version <= version_word;
+      rx_l1_startup <= startup_word;
+      rx_l1_control <= control_word;
+      rx_l1_pointer <= pointer_word;
     end
   end
 

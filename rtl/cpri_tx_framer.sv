@@ -141,7 +141,6 @@ module cpri_tx_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       following_position <= 16'd0;
-      req_pos <= 16'd0;
       request_ready <= 1'b0;
     end else begin
       if (reload) begin
@@ -150,7 +149,6 @@ module cpri_tx_framer (
         following_position <= position_after({hfn, basic_frame});
       end
       if (byte_index == REQUEST_BYTE) begin
-        req_pos <= position_after(following_position);
         request_ready <= 1'b1;
       end else if (byte_index == TOGGLE_BYTE) begin
         request_ready <= 1'b0;
@@ -158,13 +156,19 @@ module cpri_tx_framer (
     end
   end
 
-  // Request toggle, on the chip reset only, so that a soft reset does not hand the core a
-  // request that was never made.
+  // Request toggle and position, on the chip reset only, so that a soft reset neither hands the
+  // core a request that was never made nor changes the position of one it is reading.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       req_toggle <= 1'b0;
-    end else if ((byte_index == TOGGLE_BYTE) && request_ready) begin
-      req_toggle <= !req_toggle;
+      req_pos <= 16'd0;
+    end else begin
+      if (byte_index == REQUEST_BYTE) begin
+        req_pos <= position_after(following_position);
+      end
+      if ((byte_index == TOGGLE_BYTE) && request_ready) begin
+        req_toggle <= !req_toggle;
+      end
     end
   end
 

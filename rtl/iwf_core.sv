@@ -165,11 +165,11 @@ module iwf_core #(
   logic [7:0] st_rp3_rx_errors_gray;
   logic [7:0] st_cpri_rx_errors_gray;
 
-  sync_2ff #(.WIDTH(3)) u_sync_status (
+  sync_2ff #(.WIDTH(2)) u_sync_status (
     .clk  (core_clk),
     .rst_n(core_rst_n),
-    .d    ({rp3_rx_aligned, cpri_tx_aligned, rp3_tx_aligned}),
-    .q    ({st_rp3_rx_aligned, st_cpri_tx_aligned, st_rp3_tx_aligned})
+    .d    ({cpri_tx_aligned, rp3_tx_aligned}),
+    .q    ({st_cpri_tx_aligned, st_rp3_tx_aligned})
   );
 
   sync_2ff #(.WIDTH(8)) u_sync_rp3_rx_errors (
@@ -238,6 +238,7 @@ module iwf_core #(
     .ul_locked       (ul_locked),
     .rx_hf_strobe    (rx_hf_strobe),
     .rx_sync         (rx_sync),
+    .rx_aligned      (st_rp3_rx_aligned),
     .dl_align_error  (dl_align_error),
     .ul_align_error  (ul_align_error),
     .ev_dl_relock    (ev_dl_relock),

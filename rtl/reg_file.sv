@@ -242,7 +242,7 @@ module reg_file (
       rp3_rx_aligned_q <= 1'b0;
       cpri_rx_sync_q <= 1'b0;
     end else begin
-      if (rx_hf_strobe) begin
+      if (rx_hf_strobe && st_cpri_rx_sync) begin
         rx_l1_version_startup_q <= {rx_l1_startup, rx_l1_version};
         rx_l1_control_q <= {rx_l1_pointer, rx_l1_control};
       end

@@ -6,9 +6,9 @@
 // aligned, the counters describe the byte held in the pad register. The idle position must carry
 // a K character (K28.7 restarts the frame, K28.5 continues it), and four data bytes there in
 // consecutive groups lose alignment. Each 19-byte message is pushed with its group and slot when
-// its last byte is in, unless it contains a K character. The group toggle is reset by the chip
-// reset alone and keeps its level through a soft reset, so that the core sees no group start that
-// the line did not bring.
+// its last byte is in, unless it contains a K character. The group toggle and the group number
+// beside it are reset by the chip reset alone and keep their values through a soft reset, so that
+// the core sees no group start that the line did not bring and reads a settled number.
 module rp3_rx_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,18 +69,16 @@ module rp3_rx_framer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned      <= 1'b0;
-      slot         <= '0;
-      slot_byte    <= '0;
-      idle_misses  <= '0;
-      group_number <= '0;
+      aligned     <= 1'b0;
+      slot        <= '0;
+      slot_byte   <= '0;
+      idle_misses <= '0;
     end else if (!aligned) begin
       if (is_frame_end) begin
-        aligned      <= 1'b1;
-        slot         <= '0;
-        slot_byte    <= '0;
-        idle_misses  <= '0;
-        group_number <= '0;
+        aligned     <= 1'b1;
+        slot        <= '0;
+        slot_byte   <= '0;
+        idle_misses <= '0;
       end
     end else if (at_idle) begin
       slot      <= '0;
@@ -92,12 +90,6 @@ module rp3_rx_framer (
       end
       if (alignment_lost) begin
         aligned <= 1'b0;
-      end else begin
-        if (is_frame_end) begin
-          group_number <= '0;
-        end else begin
-          group_number <= (group_number == 11'd1919) ? 11'd0 : group_number + 11'd1;
-        end
       end
     end else if (at_last_byte) begin
       slot_byte <= '0;
@@ -107,13 +99,19 @@ module rp3_rx_framer (
     end
   end
 
-  // Group toggle, on the chip reset only. A soft reset clears aligned and the pad register,
-  // which stops it.
+  // Group toggle and number, on the chip reset only. The number changes only with the toggle, and
+  // a soft reset clears aligned and the pad register, which stops both.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       group_toggle <= 1'b0;
+      group_number <= '0;
     end else if (group_start) begin
       group_toggle <= ~group_toggle;
+      if (is_frame_end) begin
+        group_number <= '0;
+      end else begin
+        group_number <= (group_number == 11'd1919) ? 11'd0 : group_number + 11'd1;
+      end
     end
   end
 

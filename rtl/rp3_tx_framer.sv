@@ -10,7 +10,8 @@
 // Each reload starts a new timing epoch. Requests carry the epoch and the core writes it back
 // into the message tag, so the answers to requests of the old timing, still on their way when
 // the frame moves, are dropped as stale instead of standing in for the new timing's answers.
-// The request toggle is reset by the chip reset alone and keeps its level through a soft reset.
+// The request toggle and the request beside it are reset by the chip reset alone and keep their
+// values through a soft reset.
 module rp3_tx_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -114,8 +115,8 @@ module rp3_tx_framer (
 
   // Slot requests, two slots ahead. A reload sets the byte back to 3, so the request of a
   // slot always carries the epoch of the timing that toggles it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       req_group  <= '0;
       req_slot   <= '0;
       req_epoch  <= 1'b0;

@@ -34,6 +34,7 @@ module scheduler (
   output logic        ul_locked,
   output logic        rx_hf_strobe,
   output logic        rx_sync,
+  output logic        rx_aligned,
   output logic [7:0]  dl_align_error,
   output logic [7:0]  ul_align_error,
   output logic        ev_dl_relock,
@@ -121,8 +122,11 @@ module scheduler (
   assign rp3_edge  = primed && (rp3_toggle_sync != rp3_toggle_seen);
   assign cpri_edge = primed && (cpri_toggle_sync != cpri_toggle_seen);
 
+  // The register file's status bits come from these synchronizers too, so that they fall in the
+  // same core cycles as the qualifiers of the reference events.
   assign rx_hf_strobe = cpri_edge;
   assign rx_sync      = cpri_sync_sync;
+  assign rx_aligned   = rp3_aligned_sync;
 
   // Downlink counter
   logic [7:0]  dl_w;

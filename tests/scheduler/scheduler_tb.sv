@@ -36,6 +36,7 @@ module scheduler_tb;
   logic        ul_locked;
   logic        rx_hf_strobe;
   logic        rx_sync;
+  logic        rx_aligned;
   logic [7:0]  dl_align_error;
   logic [7:0]  ul_align_error;
   logic        ev_dl_relock;
