@@ -174,12 +174,16 @@ module scheduler (
 
   // Downlink mark
   // HFN and BFN are loaded 25 cycles ahead of the toggle. A reload in between disarms the mark,
-  // because the held values may no longer belong to the next hyperframe.
+  // because the held values may no longer belong to the next hyperframe. While the RP3 receiver
+  // is aligned, marks wait for the lock, so that a timing that still runs from position 0 after
+  // a core reset never moves the transmitter; without a reference they align it there.
   logic dl_mark_armed;
+  logic dl_mark_allowed;
   logic dl_mark_load;
   logic dl_mark_fire;
 
-  assign dl_mark_load = !dl_reload && started && dl_w == 8'd255 && dl_cycle == 6'd10;
+  assign dl_mark_allowed = dl_locked || !rp3_aligned_sync;
+  assign dl_mark_load    = !dl_reload && started && dl_mark_allowed && dl_w == 8'd255 && dl_cycle == 6'd10;
   assign dl_mark_fire = !dl_reload && started && dl_w == 8'd255 && dl_cycle == 6'd35 && dl_mark_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -373,15 +377,18 @@ module scheduler (
 
   // Uplink mark
   // The group after this one is checked for a multiple of five over three cycles, using 16 = 1
-  // (mod 5) on its nibbles, and the group is held 17 cycles before the toggle.
+  // (mod 5) on its nibbles, and the group is held 17 cycles before the toggle. Marks wait for the
+  // lock while the CPRI receiver is in sync, as downlink marks do.
   logic [10:0] mark_next_group;
   logic [5:0]  mark_nibble_sum;
   logic [1:0]  mark_step;
   logic        ul_mark_armed;
+  logic        ul_mark_allowed;
   logic        ul_mark_load;
   logic        ul_mark_fire;
 
-  assign ul_mark_load = !ul_reload && mark_step[1]
+  assign ul_mark_allowed = ul_locked || !cpri_sync_sync;
+  assign ul_mark_load = !ul_reload && mark_step[1] && ul_mark_allowed
                      && (mark_nibble_sum == 6'd0 || mark_nibble_sum == 6'd5
                          || mark_nibble_sum == 6'd10 || mark_nibble_sum == 6'd15
                          || mark_nibble_sum == 6'd20 || mark_nibble_sum == 6'd25
