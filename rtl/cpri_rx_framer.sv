@@ -128,17 +128,21 @@ module cpri_rx_framer (
   end
 
   // control words into the uplink buffer
+  // Address and data have no reset, so that a soft reset never changes them under a write. The
+  // soft reset of this domain is taken at a clock edge (reset_ctrl), so the write enable falls
+  // between two write edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cwbuf_write <= 1'b0;
-      cwbuf_addr <= 8'd0;
-      cwbuf_wdata <= 16'd0;
     end else begin
       cwbuf_write <= control;
-      if (control) begin
-        cwbuf_addr <= basic_frame;
-        cwbuf_wdata <= {8'h00, byte_data};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control) begin
+      cwbuf_addr <= basic_frame;
+      cwbuf_wdata <= {8'h00, byte_data};
     end
   end
 

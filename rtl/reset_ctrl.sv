@@ -8,6 +8,13 @@
 // released and that has been reported back into the core. Each line domain also has a reset
 // that only the chip reset asserts, for its toggles to the core. In test mode every reset
 // follows rst_n directly.
+//
+// A soft reset of a receive domain, and the CORE bit on a transmit FIFO's line side, are taken
+// at an edge of the line clock, through the synchronizer's data input. Those domains write the
+// control-word buffer or load registers that outlive the reset, and an asynchronous assertion
+// could land inside the setup or hold window of such a write. If the line clock is stopped, the
+// bit asserts the reset at once after it has been high for eight core cycles, by which time a
+// running clock has already taken it.
 
 module reset_ctrl (
   input  logic       rst_n,
@@ -32,6 +39,11 @@ module reset_ctrl (
   output logic [3:0] fifo_core_rst_n
 );
 
+  // Receive domains take their own bit, and transmit FIFOs' line sides the CORE bit, at a line
+  // clock edge
+  localparam logic [3:0] LINE_SOFT_AT_EDGE = 4'b0101;
+  localparam logic [3:0] FIFO_CORE_AT_EDGE = 4'b1010;
+
   logic       core_sync_rst_n;
   logic       core_path_raw_rst_n;
   logic       core_path_sync_rst_n;
@@ -44,6 +56,8 @@ module reset_ctrl (
   logic [3:0] line_chip_rst_n;
   logic [3:0] fifo_line_raw_rst_n;
   logic [3:0] fifo_line_sync_rst_n;
+  logic [7:0] core_soft_held;
+  logic [3:0][7:0] line_soft_held;
   logic [3:0] line_released_q;
   logic [3:0] line_released_core;
   logic [3:0] fifo_core_rst_n_q;
@@ -75,18 +89,56 @@ module reset_ctrl (
 
   assign core_path_rst_n = test_mode ? rst_n : core_path_sync_rst_n;
 
+  // Stopped-clock fallback
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_soft_held <= '0;
+    end else begin
+      core_soft_held <= {core_soft_held[6:0], core_soft_reset};
+    end
+  end
+
   // Line domains, in the bit order of soft_reset
   assign line_clk = {rp3_tx_clk, cpri_rx_clk, cpri_tx_clk, rp3_rx_clk};
 
   for (genvar line = 0; line < 4; line++) begin : g_line
-    assign line_raw_rst_n[line] = rst_n && (test_mode || !soft_reset[line]);
+    logic line_soft_async;
+    logic line_soft_sync;
+    logic core_soft_async;
+    logic core_soft_sync;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_soft_held[line] <= '0;
+      end else begin
+        line_soft_held[line] <= {line_soft_held[line][6:0], soft_reset[line]};
+      end
+    end
+
+    if (LINE_SOFT_AT_EDGE[line]) begin : g_line_soft_at_edge
+      assign line_soft_async = soft_reset[line] && line_soft_held[line][7];
+      assign line_soft_sync  = soft_reset[line];
+    end else begin : g_line_soft_at_once
+      assign line_soft_async = soft_reset[line];
+      assign line_soft_sync  = 1'b0;
+    end
+
+    if (FIFO_CORE_AT_EDGE[line]) begin : g_core_at_edge
+      assign core_soft_async = core_soft_reset && core_soft_held[7];
+      assign core_soft_sync  = core_soft_reset;
+    end else begin : g_core_at_once
+      assign core_soft_async = core_soft_reset;
+      assign core_soft_sync  = 1'b0;
+    end
+
+    assign line_raw_rst_n[line] = rst_n && (test_mode || !line_soft_async);
 
     sync_2ff #(
       .WIDTH(1)
     ) u_sync (
       .clk  (line_clk[line]),
       .rst_n(line_raw_rst_n[line]),
-      .d    (1'b1),
+      .d    (test_mode || !line_soft_sync),
       .q    (line_sync_rst_n[line])
     );
 
@@ -104,14 +156,14 @@ module reset_ctrl (
     assign line_chip_rst_n[line] = test_mode ? rst_n : line_chip_sync_rst_n[line];
 
     // Line side of the crossing FIFO
-    assign fifo_line_raw_rst_n[line] = rst_n && (test_mode || !(soft_reset[line] || core_soft_reset));
+    assign fifo_line_raw_rst_n[line] = rst_n && (test_mode || !(soft_reset[line] || core_soft_async));
 
     sync_2ff #(
       .WIDTH(1)
     ) u_fifo_sync (
       .clk  (line_clk[line]),
       .rst_n(fifo_line_raw_rst_n[line]),
-      .d    (1'b1),
+      .d    (test_mode || !core_soft_sync),
       .q    (fifo_line_sync_rst_n[line])
     );
 

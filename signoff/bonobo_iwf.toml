@@ -158,9 +158,9 @@ reason = "line error counts in Gray code, read as a whole only for a change"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_reg_file.soft_reset_q"]
+from = ["rst_n", "u_core.u_reg_file.soft_reset_q", "u_core.u_reset_ctrl.core_soft_held", "u_core.u_reset_ctrl.line_soft_held"]
 modes = ["func"]
-reason = "chip reset and the soft resets, asserted at once and released through each domain's reset synchronizer"
+reason = "chip reset and the soft resets, released through each domain's reset synchronizer; a receive domain's bit and the CORE bit on a transmit FIFO's line side enter that synchronizer's data input, so they are asserted at a line clock edge, or at once by the bit and its eight-cycle delayed copy when that clock is stopped; every other bit is asserted at once"
 
 [[crossing]]
 scheme = "other"

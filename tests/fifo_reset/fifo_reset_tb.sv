@@ -176,7 +176,8 @@ module fifo_reset_tb;
         @(cfg_soft_reset);
         edge_of_bit = core_edges - edges_at_write - 1;
         #0.1;
-        check(line_rst_n[line] == 1'b0, $sformatf("line %0d not in reset when its bit rises", line));
+        // a receive domain takes its bit at its own clock edges, checked below
+        check(line == 0 || line == 2 || line_rst_n[line] == 1'b0, $sformatf("line %0d not in reset when its bit rises", line));
         check(fifo_core_rst_n[line] == 1'b1, $sformatf("core side %0d in reset with its bit", line));
         @(negedge core_clk);
         rx_empty_before = rx_empty;
@@ -194,6 +195,7 @@ module fifo_reset_tb;
       check(rx_empty_after, "receive FIFO not empty to the core at edge 3");
     end
     repeat (40) @(posedge core_clk);
+    check(line_rst_n[line] == 1'b0, $sformatf("line %0d not in reset 40 core cycles after its bit rises", line));
 
     // clear: the line side leaves reset at its second edge after the bit falls, and the core side
     // at the third core edge after the first line edge out of reset
@@ -267,9 +269,16 @@ module fifo_reset_tb;
         #0.1;
         check(core_path_rst_n == 1'b0, "core datapath not in reset when CORE rises");
         check(fifo_core_rst_n == 4'h0, $sformatf("core sides %b not all in reset when CORE rises", fifo_core_rst_n));
-        check(fifo_line_rst_n == 4'h0, $sformatf("line sides %b not all in reset when CORE rises", fifo_line_rst_n));
+        check(fifo_line_rst_n == 4'b1010, $sformatf("line sides %b when CORE rises: receive sides at once, transmit sides at their own clock edges", fifo_line_rst_n));
         check(line_rst_n == 4'hF && core_rst_n, "a line domain or the register file reset by CORE");
-        check(rx_empty && tx_empty, "FIFOs not empty at once after CORE rises");
+        check(rx_empty, "receive FIFO not empty at once after CORE rises");
+        fork
+          repeat (2) @(posedge cpri_tx_clk);
+          repeat (2) @(posedge rp3_tx_clk);
+        join
+        #0.1;
+        check(fifo_line_rst_n == 4'h0, $sformatf("line sides %b not all in reset two line edges after CORE rises", fifo_line_rst_n));
+        check(rx_empty && tx_empty, "FIFOs not empty two line edges after CORE rises");
       end
     join
     check(edge_of_bit == 2, $sformatf("CORE changes at core edge %0d, not 2", edge_of_bit));

@@ -195,17 +195,19 @@ module reset_ctrl_tb;
     #300;
     expect_levels(1'b1, 4'hF, 4'hF, "line clock running again");
 
-    // Core datapath reset: every FIFO empties on both sides, the line domains and the chip-only
-    // resets stay released
+    // Core datapath reset: every FIFO empties on both sides, the transmit FIFOs' line sides at
+    // their next clock edges, the line domains and the chip-only resets stay released
     set_soft_reset(5'b10000);
     #0.2;
     expect_levels(1'b1, 4'hF, 4'h0, "at a core reset");
-    expect_path(1'b0, 4'h0, "at a core reset");
+    expect_path(1'b0, 4'b1010, "at a core reset");
     if (chip_rst_n !== 4'hF) begin
       $display("chip-only line resets %b at a core reset", chip_rst_n);
       errors++;
     end
-    #300;
+    #40;
+    expect_path(1'b0, 4'h0, "40 ns into a core reset");
+    #260;
     set_soft_reset(5'b00000);
     #1;
     expect_path(1'b0, 4'h0, "just after a core reset ends");
@@ -224,6 +226,31 @@ module reset_ctrl_tb;
     #200;
     expect_levels(1'b1, 4'hF, 4'hF, "after both resets");
     expect_path(1'b1, 4'hF, "after both resets");
+
+    // Soft reset of cpri_rx: the domain takes it at its own clock edges, its FIFO line side at once
+    set_soft_reset(5'b00100);
+    #0.2;
+    expect_levels(1'b1, 4'hF, 4'hF, "at a receive soft reset");
+    expect_path(1'b1, 4'b1011, "at a receive soft reset");
+    #40;
+    expect_levels(1'b1, 4'b1011, 4'b1011, "40 ns into a receive soft reset");
+    set_soft_reset(5'b00000);
+    #200;
+    expect_levels(1'b1, 4'hF, 4'hF, "after a receive soft reset");
+
+    // The same with its clock stopped: asserted eight core cycles after the bit
+    line_stopped[2] = 1'b1;
+    #50;
+    set_soft_reset(5'b00100);
+    #20;
+    expect_levels(1'b1, 4'hF, 4'b1011, "20 ns into a receive soft reset, clock stopped");
+    #50;
+    expect_levels(1'b1, 4'b1011, 4'b1011, "70 ns into a receive soft reset, clock stopped");
+    set_soft_reset(5'b00000);
+    #50;
+    line_stopped[2] = 1'b0;
+    #200;
+    expect_levels(1'b1, 4'hF, 4'hF, "after a receive soft reset with its clock stopped");
 
     // Chip reset in mid-run
     #3.3;
