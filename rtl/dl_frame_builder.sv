@@ -11,6 +11,7 @@ module dl_frame_builder (
   input  logic         clk,
   input  logic         free_clk,
   input  logic         rst_n,
+  input  logic         path_enable,
   input  logic         req_toggle,
   input  logic [15:0]  req_pos,
   input  logic [15:0]  sched_dl_pos,
@@ -39,20 +40,23 @@ module dl_frame_builder (
 
   // request strobe
   // The detector takes the synchronized level as it is for three cycles after reset, because a
-  // core reset leaves the transmitter's toggle where it was.
+  // core reset leaves the transmitter's toggle where it was. It runs on the free clock so that
+  // a request made while DL_ENABLE is low is seen then and dropped, rather than appearing when
+  // the clock returns beside the next one.
   logic       request_sync;
   logic       request_seen;
   logic [1:0] settle_count;
   logic       strobe;
+  logic       take;
 
   sync_2ff u_request_sync (
-    .clk  (clk),
+    .clk  (free_clk),
     .rst_n(rst_n),
     .d    (req_toggle),
     .q    (request_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
       request_seen <= 1'b0;
@@ -65,6 +69,7 @@ module dl_frame_builder (
   end
 
   assign strobe = settle_count == 2'd3 && request_sync != request_seen;
+  assign take = strobe && path_enable;
 
   // expected request
   // The scheduler position plus two is registered, so the compare in the strobe cycle is a
@@ -93,7 +98,7 @@ module dl_frame_builder (
   // req_pos is held by the transmitter from four of its cycles before the toggle, so it is
   // taken here in the strobe cycle without a register of its own.
   // A read names the same entry through either, since its tag equals expected_pos.
-  assign fifo_rd_en = strobe && locked && (req_pos == expected_pos);
+  assign fifo_rd_en = take && locked && (req_pos == expected_pos);
   assign fifo_rd_addr = expected_pos[7:0];
 
   // entry sweep
@@ -119,21 +124,24 @@ module dl_frame_builder (
   // discards the word. With its own tag, the answer to a request made under the old timing
   // can match a frame after a move of two frames back and displace the real answer behind it.
   // The tag is replaced in cycle 1 to keep the compare off the crossing path into word_pos.
+  // These flops run on the free clock and drop every word in flight in a cycle with DL_ENABLE
+  // low, because the rounding flop misses that edge. A word that is written therefore had the
+  // path clock in each of its cycles, and nothing is left in the pipeline after a pause.
   logic [4:1]  stage_valid;
   logic [3:1]  stage_read;
   logic [15:0] word_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 4'd0;
       stage_read <= 3'd0;
       word_pos <= 16'd0;
     end else begin
-      stage_valid <= {stage_valid[3:1], strobe};
+      stage_valid <= path_enable ? {stage_valid[3:1], take} : 4'd0;
       stage_read <= {stage_read[2:1], fifo_rd_en};
       // W comes from expected_pos, like the FIFO address: a served tag equals it, and an unserved
       // one is replaced in cycle 1 before it is written.
-      if (strobe) begin
+      if (take) begin
         word_pos <= {req_pos[15:8], expected_pos[7:0]};
       end else if (stage_valid[1] && !stage_read[1]) begin
         word_pos <= NO_POSITION;
@@ -162,13 +170,15 @@ module dl_frame_builder (
   // Requests come 36 cycles apart, so one word_pos register serves the whole pipeline.
   // The write must follow its strobe by exactly five edges: the core read path latency is
   // fixed for CPRI delay calibration and the specification allows at most 8 cycles.
-  always_ff @(posedge clk) begin
+  // A strobe taken with the path on in all of its cycles must reach the transmit FIFO.
+  always_ff @(posedge free_clk) begin
     if (rst_n && $past(rst_n, 5)) begin
       assert (!strobe || (stage_valid == 4'd0))
         else $error("request strobe while the previous word is in the pipeline");
-      assert (!tx_wr_en || $past(strobe, 4))
+      assert (!tx_wr_en || $past(take, 4))
         else $error("transmit FIFO write not five cycles after its strobe");
-      assert (!$past(strobe, 4) || tx_wr_en || tx_full)
+      assert (!($past(take, 4) && $past(path_enable, 3) && $past(path_enable, 2) && $past(path_enable, 1))
+              || tx_wr_en || tx_full)
         else $error("request strobe without its transmit FIFO write");
     end
   end

@@ -351,6 +351,7 @@ module iwf_core #(
     .clk               (dl_path_clk),
     .free_clk          (core_clk),
     .rst_n             (core_path_rst_n),
+    .path_enable       (cfg_dl_enable),
     .req_toggle        (cpri_tx_req_toggle),
     .req_pos           (cpri_tx_req_pos),
     .sched_dl_pos      (dl_pos),

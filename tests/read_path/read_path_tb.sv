@@ -32,7 +32,7 @@ module read_path_tb;
   logic [7:0]   sample_wr_addr = 8'd0;
 
   dl_frame_builder dut (
-    .clk(core_clk), .free_clk(core_clk), .rst_n(rst_n),
+    .clk(core_clk), .free_clk(core_clk), .rst_n(rst_n), .path_enable(1'b1),
     .req_toggle(req_toggle), .req_pos(req_pos),
     .sched_dl_pos(sched_pos), .sched_dl_cycle(sched_cycle), .sched_dl_locked(1'b1), .cfg_carrier_enable(4'hF),
     .fifo_rd_en(fifo_rd_en), .fifo_rd_addr(fifo_rd_addr), .fifo_sweep(),
