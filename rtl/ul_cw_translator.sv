@@ -94,16 +94,22 @@ module ul_cw_translator (
 
   // receiver position
   // The count runs on through a drain as the estimate of the stopped writer.
+  // CW_POINTER changes only while the receiver is in soft reset, so the value at a hyperframe
+  // strobe is the one that hyperframe was received under.
+  logic [5:0] rx_pointer;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking <= 1'b0;
       rx_entry <= 8'd0;
       rx_cycle <= 6'd0;
+      rx_pointer <= 6'd0;
     end else begin
       if (rx_sync && rx_hf_strobe) begin
         tracking <= 1'b1;
         rx_entry <= 8'd0;
         rx_cycle <= 6'd1;
+        rx_pointer <= cfg_cw_pointer;
       end else if (rx_cycle == LAST_CYCLE) begin
         rx_entry <= rx_entry + 8'd1;
         rx_cycle <= 6'd0;
@@ -119,7 +125,11 @@ module ul_cw_translator (
   // reader
   // The reader keeps its own counters, so that a strobe that moves by a cycle never skips
   // or repeats an entry. It restarts when a strobe finds it more than one entry off.
+  // At entry 0 it takes the pointer of the hyperframe it starts, which the receiver reached
+  // 128 entries before. A drain reads the last hyperframe with that hyperframe's pointer, even
+  // when CW_POINTER was written during the soft reset that stopped it.
   logic [5:0] read_cycle;
+  logic [5:0] read_pointer;
   logic       start;
   logic       reader_off;
 
@@ -133,16 +143,21 @@ module ul_cw_translator (
       reading <= 1'b0;
       read_entry <= 8'd0;
       read_cycle <= 6'd0;
+      read_pointer <= 6'd0;
     end else if (idle || drain_end || (reading && rx_sync && rx_hf_strobe && reader_off)) begin
       reading <= 1'b0;
     end else if (start) begin
       reading <= 1'b1;
       read_entry <= 8'd0;
       read_cycle <= 6'd0;
+      read_pointer <= rx_pointer;
     end else if (reading) begin
       if (read_cycle == LAST_CYCLE) begin
         read_entry <= read_entry + 8'd1;
         read_cycle <= 6'd0;
+        if (read_entry == 8'hFF) begin
+          read_pointer <= rx_pointer;
+        end
       end else begin
         read_cycle <= read_cycle + 6'd1;
       end
@@ -157,7 +172,7 @@ module ul_cw_translator (
   logic       entry_vendor;
   logic [4:0] entry_byte;
 
-  assign vendor = (read_entry[5:4] != 2'b00) && ((cfg_cw_pointer == 6'd0) || (read_entry[5:0] < cfg_cw_pointer));
+  assign vendor = (read_entry[5:4] != 2'b00) && ((read_pointer == 6'd0) || (read_entry[5:0] < read_pointer));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -41,6 +41,7 @@ module ul_cw_translator_tb;
   logic         ev_ul_cw_drop;
   logic         rx_hf_strobe;
   logic         rx_sync;
+  logic [5:0]   cw_pointer = 6'd0;
 
   cpri_rx_framer u_rx (
     .clk(cpri_clk), .rst_n(rst_n && rx_rst_n), .chip_rst_n(rst_n), .rx_data(rx_data), .rx_k(rx_k),
@@ -59,7 +60,7 @@ module ul_cw_translator_tb;
 
   ul_cw_translator dut (
     .clk(core_clk), .rst_n(rst_n), .chip_rst_n(rst_n), .rx_hf_strobe(rx_hf_strobe), .rx_sync(rx_sync),
-    .cfg_cw_pointer(6'd0),
+    .cfg_cw_pointer(cw_pointer),
     .cwbuf_enable(cwbuf_enable), .cwbuf_write(cwbuf_write), .cwbuf_read(cwbuf_read),
     .cwbuf_addr(cwbuf_addr), .cwbuf_wdata(cwbuf_wdata), .cwbuf_rdata(cwbuf_rdata),
     .ctrl_valid(ctrl_valid), .ctrl_timing(ctrl_timing), .ctrl_timestamp(ctrl_timestamp),
@@ -254,13 +255,21 @@ module ul_cw_translator_tb;
     // Receiver reset in mid-hyperframe, up to three basic frames before the last byte of a
     // used record, or in the first bytes of that basic frame: records that ended at least
     // two basic frames before it are delivered, and the record it cuts never comes out.
+    // In the last four, CW_POINTER is 48 for most of the reset: the drain must still parse
+    // the last hyperframe with pointer 0, also across the reader's wrap (cuts below W 128).
     for (int k = 0; k < 8; k++) begin
       int reset_w;
       int reset_b;
       int record_first;
       int cut;
       wait (line_w == 0);
-      do cut = $urandom_range(1, RECORDS - 1); while (!record_used(line_hfn, cut));
+      if (k < 4) begin
+        do cut = $urandom_range(1, RECORDS - 1); while (!record_used(line_hfn, cut));
+      end else if (k < 6) begin
+        do cut = $urandom_range(1, 4); while (!record_used(line_hfn, cut));
+      end else begin
+        do cut = $urandom_range(5, RECORDS - 1); while (!record_used(line_hfn, cut));
+      end
       reset_w = record_end_w(cut) - ((k % 2 == 0) ? 0 : $urandom_range(1, 3));
       reset_b = (k % 2 == 0) ? k / 2 : $urandom_range(0, 15);
       wait (line_w == reset_w && line_b == reset_b);
@@ -271,7 +280,15 @@ module ul_cw_translator_tb;
       window_from.push_back(line_hfn * RECORDS + record_first);
       window_to.push_back(1 << 30);
       rx_rst_n = 1'b0;
-      repeat (4096 + 2048) @(posedge cpri_clk);
+      if (k >= 4) begin
+        repeat (4) @(posedge core_clk);
+        cw_pointer = 6'd48;
+        repeat (4096 + 2048 - 16) @(posedge cpri_clk);
+        cw_pointer = 6'd0;
+        repeat (8) @(posedge cpri_clk);
+      end else begin
+        repeat (4096 + 2048) @(posedge cpri_clk);
+      end
       rx_rst_n = 1'b1;
       await_candidate = 1'b1;
       messages = 0;
