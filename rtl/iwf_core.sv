@@ -524,6 +524,7 @@ module iwf_core #(
     .fifo_empty        (cpri_rx_fifo_empty),
     .fifo_data         (cpri_rx_fifo_data),
     .fifo_pop          (unpack_pop),
+    .sample_read       (|ul_rd_en),
     .cfg_carrier_enable(cfg_carrier_enable[7:4]),
     .sample_wr_en      (unpack_wr_en),
     .sample_wr_addr    (unpack_wr_addr),

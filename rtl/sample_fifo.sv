@@ -208,15 +208,25 @@ module sample_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!clearing_q && !clear && rd_en) begin
-      for (int position = 0; position < STAGES; position++) begin
-        if (position < 32'(count_q)) begin
-          assert (stage_addr[(32'(head_q) + position) % STAGES] != rd_addr)
-            else $error("sample_fifo: read of entry %0d while a write to it is staged", rd_addr);
-        end
-      end
+  // A read of an entry whose sample is still staged is legal: the sample came after its read
+  // and the read's zero write clears it. What must hold is that accesses never keep the port
+  // from the queue for longer than the four reads of one uplink message, so that a sample
+  // staged ahead of its read by more than that reaches the SRAM first.
+  logic [2:0] blocked_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked_count <= 3'd0;
+    end else if (!clear_active && access && count_q != 3'd0) begin
+      blocked_count <= (blocked_count == 3'd7) ? 3'd7 : blocked_count + 3'd1;
+    end else begin
+      blocked_count <= 3'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (blocked_count <= 3'd4)
+      else $error("sample_fifo: staged writes held from the port for %0d cycles", blocked_count);
   end
 
 endmodule

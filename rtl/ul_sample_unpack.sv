@@ -7,29 +7,26 @@ module ul_sample_unpack (
   input  logic         fifo_empty,
   input  logic [135:0] fifo_data,
   output logic         fifo_pop,
+  input  logic         sample_read,
   input  logic [3:0]   cfg_carrier_enable,
   output logic [3:0]   sample_wr_en,
   output logic [7:0]   sample_wr_addr,
   output logic [127:0] sample_wr_data
 );
 
-  // Pops are at least eight cycles apart. A backlog in the crossing FIFO (after
-  // UL_ENABLE comes back) would otherwise write every FIFO in back-to-back cycles
-  // and overrun the sample FIFOs' staging queues while a message is being read.
-  logic [2:0] pace_count;
-  logic       pop;
+  // A waiting basic frame is taken in every cycle except while the message builder reads a
+  // sample FIFO. A backlog after UL_ENABLE returns then reaches the sample FIFOs ahead of
+  // the reads of its positions, and the four reads of one message, their zero writes and
+  // the one sample written in their first cycle fit the staging queue of six.
+  logic pop;
 
-  assign pop = !fifo_empty && pace_count == 3'd0;
+  assign pop = !fifo_empty && !sample_read;
   assign fifo_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pace_count   <= 3'd0;
       sample_wr_en <= 4'd0;
     end else begin
-      if (pop || pace_count != 3'd0) begin
-        pace_count <= pace_count + 3'd1;
-      end
       sample_wr_en <= {4{pop}} & cfg_carrier_enable;
     end
   end
