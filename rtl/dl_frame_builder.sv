@@ -149,12 +149,32 @@ module dl_frame_builder (
     end
   end
 
+  // carrier bits held over the read
+  // A carrier's bit stops its FIFO's clock, which freezes rd_valid and rd_data, and a FIFO
+  // that starts again shifts out a read it took before the stop. Its data is used only when
+  // the bit was set in cycles 0 to 3, so that the word returned is this read's.
+  logic [3:0] carrier_on1;
+  logic [3:0] carrier_on2;
+  logic [3:0] carrier_on3;
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_on1 <= 4'd0;
+      carrier_on2 <= 4'd0;
+      carrier_on3 <= 4'd0;
+    end else begin
+      carrier_on1 <= cfg_carrier_enable;
+      carrier_on2 <= carrier_on1 & cfg_carrier_enable;
+      carrier_on3 <= carrier_on2 & cfg_carrier_enable;
+    end
+  end
+
   // rounding, cycle 3 into the flop of cycle 4
   logic [119:0] rounded_iq;
 
   always_ff @(posedge clk) begin
     for (int carrier = 0; carrier < 4; carrier++) begin
-      if (stage_read[3] && fifo_rd_valid[carrier] && cfg_carrier_enable[carrier]) begin
+      if (stage_read[3] && fifo_rd_valid[carrier] && cfg_carrier_enable[carrier] && carrier_on3[carrier]) begin
         rounded_iq[119 - 30 * carrier -: 30] <= {round_sample(fifo_rd_data[32 * carrier + 16 +: 16]),
                                                  round_sample(fifo_rd_data[32 * carrier +: 16])};
       end else begin
