@@ -39,3 +39,19 @@ if [ "$values" -gt "$limit" ]; then
   exit 1
 fi
 echo "read path: $values cycles for all $1 requests, limit $limit"
+
+# DL_ENABLE pauses and CARRIER_ENABLE changes behind latch-based clock gates
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module enable_tb --Mdir "$build/enable_obj" -o sim \
+  tests/read_path/enable_tb.sv "$rtl/dl_frame_builder.sv" "$rtl/sample_fifo.sv" \
+  "$rtl/sram_sp_256x32.sv" "$rtl/sync_2ff.sv" \
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$build/enable_build.log" 2>&1 || { tail -30 "$build/enable_build.log"; echo "read path enables: build failed"; exit 1; }
+"$build/enable_obj/sim" > "$build/enable_sim.log" 2>&1 || true
+grep '^enable test:' "$build/enable_sim.log" || true
+if grep -q -e '%Error' -e 'Assertion failed' -e 'BENCH ERROR' "$build/enable_sim.log" || ! grep -q '^enable test PASS' "$build/enable_sim.log"; then
+  grep -e '%Error' -e 'Assertion failed' -e 'BENCH ERROR' "$build/enable_sim.log" | head -5
+  echo "read path enables: FAIL"
+  exit 1
+fi
+echo "read path enables: PASS"
