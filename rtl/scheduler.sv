@@ -182,7 +182,11 @@ module scheduler (
   logic dl_mark_load;
   logic dl_mark_fire;
 
-  assign dl_mark_allowed = dl_locked || !rp3_aligned_sync;
+  // A reload just after a mark could load the next one while the transmitter still reads the
+  // last, so loads wait 16 cycles after each mark.
+  logic [3:0] dl_mark_quiet;
+
+  assign dl_mark_allowed = (dl_locked || !rp3_aligned_sync) && dl_mark_quiet == 4'd0;
   assign dl_mark_load    = !dl_reload && started && dl_mark_allowed && dl_w == 8'd255 && dl_cycle == 6'd10;
   assign dl_mark_fire = !dl_reload && started && dl_w == 8'd255 && dl_cycle == 6'd35 && dl_mark_armed;
 
@@ -193,6 +197,16 @@ module scheduler (
       dl_mark_armed <= 1'b0;
     end else if (dl_mark_load) begin
       dl_mark_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_mark_quiet <= '0;
+    end else if (dl_mark_fire) begin
+      dl_mark_quiet <= 4'd15;
+    end else if (dl_mark_quiet != 4'd0) begin
+      dl_mark_quiet <= dl_mark_quiet - 4'd1;
     end
   end
 
@@ -378,7 +392,8 @@ module scheduler (
   // Uplink mark
   // The group after this one is checked for a multiple of five over three cycles, using 16 = 1
   // (mod 5) on its nibbles, and the group is held 17 cycles before the toggle. Marks wait for the
-  // lock while the CPRI receiver is in sync, as downlink marks do.
+  // lock while the CPRI receiver is in sync, and for 16 cycles after the last mark, as downlink
+  // marks do.
   logic [10:0] mark_next_group;
   logic [5:0]  mark_nibble_sum;
   logic [1:0]  mark_step;
@@ -386,8 +401,9 @@ module scheduler (
   logic        ul_mark_allowed;
   logic        ul_mark_load;
   logic        ul_mark_fire;
+  logic [3:0]  ul_mark_quiet;
 
-  assign ul_mark_allowed = ul_locked || !cpri_sync_sync;
+  assign ul_mark_allowed = (ul_locked || !cpri_sync_sync) && ul_mark_quiet == 4'd0;
   assign ul_mark_load = !ul_reload && mark_step[1] && ul_mark_allowed
                      && (mark_nibble_sum == 6'd0 || mark_nibble_sum == 6'd5
                          || mark_nibble_sum == 6'd10 || mark_nibble_sum == 6'd15
@@ -410,6 +426,16 @@ module scheduler (
       if (ul_mark_fire) begin
         ul_mark_armed <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ul_mark_quiet <= '0;
+    end else if (ul_mark_fire) begin
+      ul_mark_quiet <= 4'd15;
+    end else if (ul_mark_quiet != 4'd0) begin
+      ul_mark_quiet <= ul_mark_quiet - 4'd1;
     end
   end
 

@@ -182,7 +182,7 @@ from = ["u_core.u_rp3_rx_framer.group_number", "u_core.u_cpri_rx_framer.hf_hfn",
         "u_core.u_cpri_tx_framer.req_pos", "u_core.u_rp3_tx_framer.req_group", "u_core.u_rp3_tx_framer.req_slot",
         "u_core.u_rp3_tx_framer.req_epoch",
         "u_core.u_scheduler.dl_mark_hfn", "u_core.u_scheduler.dl_mark_bfn", "u_core.u_scheduler.ul_mark_group"]
-reason = "values beside a toggle that change only with it (group_number) or at least 4 source cycles before it and then hold for at least 4 source cycles after it; only rst_n clears them, never a soft reset; the reader takes them when its synchronized toggle changes, group_number and hf_hfn two cycles later, and the scheduler and register file take the receivers' values only while the status synchronized with the toggle is high"
+reason = "values beside a toggle that change only with it (group_number) or at least 4 source cycles before it and then hold for at least 4 source cycles after it, the scheduler's marks for at least 16 core cycles; only rst_n clears them, never a soft reset; the reader takes them when its synchronized toggle changes, group_number and hf_hfn two cycles later, and the scheduler and register file take the receivers' values only while the status synchronized with the toggle is high"
 
 [[crossing]]
 scheme = "static"
