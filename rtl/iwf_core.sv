@@ -614,7 +614,9 @@ module iwf_core #(
 
   rp3_msg_builder u_rp3_msg_builder (
     .clk               (ul_path_clk),
+    .free_clk          (core_clk),
     .rst_n             (core_path_rst_n),
+    .path_enable       (cfg_ul_enable),
     .req_toggle        (rp3_tx_req_toggle),
     .req_group         (rp3_tx_req_group),
     .req_slot          (rp3_tx_req_slot),

@@ -6,12 +6,15 @@
 // the scheduler's slot in progress advanced by two, and only on a match read the carrier's four
 // samples at (20 g + 4 m + k) mod 256 or take the oldest control message for slot 20. Otherwise
 // the slot gets zero samples, or an empty message in slot 20, and the control queue is left alone.
-// Every request writes exactly one message, 12 cycles after its strobe. The message tag carries
+// Every request taken writes exactly one message, 12 cycles after its strobe. The message tag carries
 // the request's group, slot and timing epoch back to the transmitter, which drops a message whose
-// epoch is not its own.
+// epoch is not its own. The request detector and the pipeline control run on the free clock and
+// drop a build in any cycle with UL_ENABLE low, so a pause never finishes a build late.
 module rp3_msg_builder (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
+  input  logic         path_enable,
   input  logic         req_toggle,
   input  logic [10:0]  req_group,
   input  logic [4:0]   req_slot,
@@ -44,19 +47,22 @@ module rp3_msg_builder (
 
   // Request synchronizer
   // The edge detector takes the synchronized level as it is for three cycles after reset.
+  // It runs on the free clock, so a request made while UL_ENABLE is low is seen then and
+  // dropped instead of showing up when the path clock returns.
   logic       req_sync;
   logic       req_seen;
   logic [1:0] settle_count;
   logic       strobe;
+  logic       take;
 
   sync_2ff u_req_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
       req_seen     <= 1'b0;
@@ -71,17 +77,17 @@ module rp3_msg_builder (
   // step[n] is high in cycle n + 1 after the strobe
   logic [10:0] step;
 
-  // A request that comes while a message is still being built is dropped, and
-  // the transmitter then sends an empty message in that slot. In use requests
-  // are 34 cycles apart; only a clock gate that stops the build halfway through
-  // brings two closer together.
-  assign strobe = settle_count == 2'd3 && req_sync != req_seen && step == '0;
+  // Requests are 34 cycles apart, and at least 13 across a reload of the transmitter, so the
+  // idle check never drops one in use. The step flops clear in a cycle with UL_ENABLE low,
+  // because the data flops on the path clock miss that edge.
+  assign strobe = settle_count == 2'd3 && req_sync != req_seen;
+  assign take   = strobe && path_enable && step == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[9:0], strobe};
+      step <= path_enable ? {step[9:0], take} : '0;
     end
   end
 
@@ -94,7 +100,7 @@ module rp3_msg_builder (
   logic        sched_locked;
 
   always_ff @(posedge clk) begin
-    if (strobe) begin
+    if (take) begin
       slot_group   <= req_group;
       slot_index   <= req_slot;
       slot_epoch   <= req_epoch;
@@ -146,14 +152,15 @@ module rp3_msg_builder (
   logic [1:0] read_index;
   logic       reading;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading    <= 1'b0;
       read_index <= '0;
       fifo_rd_en <= '0;
-      ctrl_pop   <= 1'b0;
+    end else if (!path_enable) begin
+      reading    <= 1'b0;
+      fifo_rd_en <= '0;
     end else begin
-      ctrl_pop <= control_go;
       if (read_go) begin
         reading    <= 1'b1;
         read_index <= '0;
@@ -183,6 +190,7 @@ module rp3_msg_builder (
   logic [127:0] payload;
   logic [31:0]  sample;
   logic         sample_valid;
+  logic         control_taken;
 
   // A sample whose HFN parity is not the slot's came from the last hyperframe
   // and was never read, so it goes out as zero.
@@ -191,6 +199,7 @@ module rp3_msg_builder (
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
+      control_taken <= control_go;
       payload <= '0;
       if (is_control_slot) begin
         header <= EMPTY_HEADER;
@@ -210,11 +219,15 @@ module rp3_msg_builder (
   end
 
   // Cycle 11: write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The control record leaves the queue with the write of its message, so a build dropped
+  // by a pause or a full FIFO leaves the record for the next slot 20.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_wr_en <= 1'b0;
+      ctrl_pop <= 1'b0;
     end else begin
-      tx_wr_en <= step[10] && !tx_full;
+      tx_wr_en <= path_enable && step[10] && !tx_full;
+      ctrl_pop <= path_enable && step[10] && !tx_full && control_taken;
     end
   end
 

@@ -1,4 +1,4 @@
-// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag
+// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag, UL_ENABLE pauses
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -29,9 +29,31 @@ module rp3_msg_builder_tb;
   logic [168:0] tx_wr_data;
   logic         tx_full = 1'b0;
 
-  rp3_msg_builder dut (.*);
+  logic         path_enable = 1'b1;
+  logic         path_clk;
+  logic         gate_open = 1'b1;
+
+  rp3_msg_builder dut (.*, .clk(path_clk), .free_clk(clk));
 
   always #3.6169 clk = !clk;
+
+  // Clock gate of the uplink path, as the kit's cell: the enable is latched while clk is low
+  always_latch begin
+    if (!clk) begin
+      gate_open = path_enable;
+    end
+  end
+
+  assign path_clk = clk && gate_open;
+
+  // The core qualifies the builder's pulses with UL_ENABLE
+  logic [3:0] read_enable;
+  logic       pop_enable;
+  logic       write_enable;
+
+  assign read_enable  = fifo_rd_en & {4{path_enable}};
+  assign pop_enable   = ctrl_pop && path_enable;
+  assign write_enable = tx_wr_en && path_enable;
 
   assign cfg_ul_addr = {13'h1F00, 13'h0333, 13'h1234, 13'h0007};
 
@@ -39,7 +61,8 @@ module rp3_msg_builder_tb;
   logic [3:0]   valid_pipe [3];
   logic [31:0]  data_pipe [3][4];
   logic [134:0] ctrl_queue [$];
-  logic [168:0] expect_queue [$];
+  // Bit 169 marks a message that may be missing, for a request cut by a pause
+  logic [169:0] expect_queue [$];
   int           cycle;
   int           errors;
   int           messages_seen;
@@ -47,22 +70,23 @@ module rp3_msg_builder_tb;
   int           reads_expected;
   int           pops_seen;
   int           pops_expected;
+  int           reads_cut;
 
   // Sample FIFO model: data three cycles after rd_en, other lanes carry noise without rd_valid
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    valid_pipe[0] <= fifo_rd_en;
+    valid_pipe[0] <= read_enable;
     for (int c = 0; c < 4; c++) begin
-      data_pipe[0][c] <= fifo_rd_en[c] ? memory[c][fifo_rd_addr] : $urandom;
+      data_pipe[0][c] <= read_enable[c] ? memory[c][fifo_rd_addr] : $urandom;
     end
     valid_pipe[1] <= valid_pipe[0];
     valid_pipe[2] <= valid_pipe[1];
     data_pipe[1] <= data_pipe[0];
     data_pipe[2] <= data_pipe[1];
-    if (rst_n && fifo_rd_en != 4'b0000) begin
+    if (rst_n && read_enable != 4'b0000) begin
       reads_seen++;
-      if (!$onehot(fifo_rd_en)) begin
-        $display("fifo_rd_en %b is not one-hot at cycle %0d", fifo_rd_en, cycle);
+      if (!$onehot(read_enable)) begin
+        $display("fifo_rd_en %b is not one-hot at cycle %0d", read_enable, cycle);
         errors++;
       end
     end
@@ -76,7 +100,7 @@ module rp3_msg_builder_tb;
   assign {ctrl_timing, ctrl_timestamp, ctrl_payload} = ctrl_valid ? ctrl_queue[0] : '0;
 
   always @(posedge clk) begin
-    if (rst_n && ctrl_pop) begin
+    if (rst_n && pop_enable) begin
       pops_seen++;
       if (!ctrl_valid) begin
         $display("ctrl_pop with no control message at cycle %0d", cycle);
@@ -89,19 +113,33 @@ module rp3_msg_builder_tb;
 
   // Messages in request order
   always @(posedge clk) begin
-    if (rst_n && tx_wr_en) begin
+    if (rst_n && write_enable) begin
       messages_seen++;
+      while (expect_queue.size() != 0 && expect_queue[0][169] && tx_wr_data !== expect_queue[0][168:0]) begin
+        void'(expect_queue.pop_front());
+      end
       if (expect_queue.size() == 0) begin
         $display("unexpected message %h at cycle %0d", tx_wr_data, cycle);
         errors++;
       end else begin
-        if (tx_wr_data !== expect_queue[0]) begin
+        if (expect_queue[0][169] && tx_wr_data[156:152] == 5'd20 && tx_wr_data[138:134] != 5'h1F) begin
+          pops_expected++;
+        end
+        if (tx_wr_data !== expect_queue[0][168:0]) begin
           $display("message %h", tx_wr_data);
-          $display("expected %h at cycle %0d", expect_queue[0], cycle);
+          $display("expected %h at cycle %0d", expect_queue[0][168:0], cycle);
           errors++;
         end
         void'(expect_queue.pop_front());
       end
+    end
+  end
+
+  // A record leaves the queue exactly with the write of its message
+  always @(posedge clk) begin
+    if (rst_n && pop_enable != (write_enable && tx_wr_data[156:152] == 5'd20 && tx_wr_data[138:134] != 5'h1F)) begin
+      $display("control pop %b with message write %b (%h) at cycle %0d", pop_enable, write_enable, tx_wr_data, cycle);
+      errors++;
     end
   end
 
@@ -115,9 +153,9 @@ module rp3_msg_builder_tb;
     end
   endtask
 
-  // One request with the scheduler at (scheduler group, slot), then the expected message
-  task automatic request(input int group, input int slot, input int sched_group, input int sched_slot,
-                         input logic locked);
+  // One request with the scheduler at (scheduler group, slot) and its expected message
+  task automatic issue(input int group, input int slot, input int sched_group, input int sched_slot,
+                       input logic locked, input logic optional);
     logic        match;
     int          carrier;
     int          sequence_number;
@@ -168,8 +206,48 @@ module rp3_msg_builder_tb;
         reads_expected += 4;
       end
     end
-    expect_queue.push_back({req_epoch, 11'(group), 5'(slot), header, payload});
+    if (optional) begin
+      if (slot == 20 && match && ctrl_queue.size() != 0) begin
+        pops_expected--;
+      end else if (match && slot != 20 && cfg_carrier_enable[carrier]) begin
+        reads_expected -= 4;
+        reads_cut++;
+      end
+    end
+    expect_queue.push_back({optional, req_epoch, 11'(group), 5'(slot), header, payload});
+  endtask
+
+  task automatic request(input int group, input int slot, input int sched_group, input int sched_slot,
+                         input logic locked);
+    issue(group, slot, sched_group, sched_slot, locked, 1'b0);
     repeat (30) @(negedge clk);
+  endtask
+
+  // A request made while UL_ENABLE is low gets no message
+  task automatic paused_toggle(input int group, input int slot);
+    @(negedge clk);
+    req_group = 11'(group);
+    req_slot  = 5'(slot);
+    repeat (4) @(negedge clk);
+    req_toggle = !req_toggle;
+  endtask
+
+  // UL_ENABLE falls a given number of cycles after a matching request and stays low for some
+  // requests. Whether the cut request's message is written depends on the cycle, but a record
+  // must leave the queue with its message, and the next request must be served alone.
+  task automatic pause_after(input int group, input int slot, input int fall_cycle, input int pause_requests);
+    int before_group;
+    int before_slot;
+    slot_before(group, slot, before_group, before_slot);
+    issue(group, slot, before_group, before_slot, 1'b1, 1'b1);
+    repeat (fall_cycle) @(negedge clk);
+    path_enable = 1'b0;
+    for (int n = 0; n < pause_requests; n++) begin
+      repeat (25) @(negedge clk);
+      paused_toggle(group, slot);
+    end
+    repeat (40) @(negedge clk);
+    path_enable = 1'b1;
   endtask
 
   task automatic matching(input int group, input int slot);
@@ -228,6 +306,26 @@ module rp3_msg_builder_tb;
     matching(103, 20);
     matching(104, 20);
 
+    // UL_ENABLE pauses that cut a build, with requests in the pause
+    for (int fall = 0; fall < 16; fall++) begin
+      add_control(1'(fall), 6'(fall));
+      pause_after(200 + fall, 20, fall, fall % 3);
+      // Served at once when the enable returns: no stale strobe, and the waiting record goes out
+      matching(300 + fall, 20);
+      pause_after(400 + fall, 4 * (fall % 5) + fall % 4, fall, fall % 3);
+      matching(600 + fall, 4 * (fall % 5) + fall % 4);
+    end
+    // The enable returns a few cycles before a request
+    for (int lead = 0; lead < 8; lead++) begin
+      @(negedge clk);
+      path_enable = 1'b0;
+      paused_toggle(700, 3);
+      repeat (30) @(negedge clk);
+      path_enable = 1'b1;
+      repeat (lead) @(negedge clk);
+      matching(701 + lead, 5);
+    end
+
     // Disabled uplink carriers carry empty messages and are not read
     @(negedge clk);
     cfg_carrier_enable = 4'b1010;
@@ -243,8 +341,9 @@ module rp3_msg_builder_tb;
       $display("%0d messages not written", expect_queue.size());
       errors++;
     end
-    if (reads_seen != reads_expected) begin
-      $display("%0d FIFO reads, expected %0d", reads_seen, reads_expected);
+    // A cut build reads none to four entries
+    if (reads_seen < reads_expected || reads_seen > reads_expected + 4 * reads_cut) begin
+      $display("%0d FIFO reads, expected %0d and up to %0d of cut builds", reads_seen, reads_expected, 4 * reads_cut);
       errors++;
     end
     if (pops_seen != pops_expected) begin
