@@ -186,18 +186,27 @@ module rp3_msg_builder (
   // Message assembly
   // Samples are shifted in as they return, and a missing rd_valid leaves a zero sample. The
   // control slot skips the shift to keep the control payload.
+  // A sample is taken only in a slot that read it and only while its carrier has stayed on,
+  // because CARRIER_ENABLE stops the FIFO's clock and freezes rd_valid and rd_data.
   logic [23:0]  header;
   logic [127:0] payload;
   logic [31:0]  sample;
   logic         sample_valid;
   logic         control_taken;
+  logic         samples_live;
 
   // A sample whose HFN parity is not the slot's came from the last hyperframe
   // and was never read, so it goes out as zero.
   assign sample       = {fifo_rd_data[32 * carrier + 17 +: 15], 1'b0, fifo_rd_data[32 * carrier +: 16]};
-  assign sample_valid = fifo_rd_valid[carrier] && fifo_rd_data[32 * carrier + 16] == hfn_parity;
+  assign sample_valid = samples_live && carrier_on && fifo_rd_valid[carrier]
+                        && fifo_rd_data[32 * carrier + 16] == hfn_parity;
 
   always_ff @(posedge clk) begin
+    if (step[2]) begin
+      samples_live <= read_go;
+    end else if (!carrier_on) begin
+      samples_live <= 1'b0;
+    end
     if (step[2]) begin
       control_taken <= control_go;
       payload <= '0;

@@ -1,4 +1,4 @@
-// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag, UL_ENABLE pauses
+// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag, UL_ENABLE pauses, carrier bit changes
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -51,7 +51,7 @@ module rp3_msg_builder_tb;
   logic       pop_enable;
   logic       write_enable;
 
-  assign read_enable  = fifo_rd_en & {4{path_enable}};
+  assign read_enable  = fifo_rd_en & {4{path_enable}} & cfg_carrier_enable;
   assign pop_enable   = ctrl_pop && path_enable;
   assign write_enable = tx_wr_en && path_enable;
 
@@ -61,8 +61,9 @@ module rp3_msg_builder_tb;
   logic [3:0]   valid_pipe [3];
   logic [31:0]  data_pipe [3][4];
   logic [134:0] ctrl_queue [$];
-  // Bit 169 marks a message that may be missing, for a request cut by a pause
-  logic [169:0] expect_queue [$];
+  // Bit 169 marks a message that may be missing, for a request cut by a pause. Bit 170 marks
+  // one read as its carrier's bit changes: it may be empty, and each sample may be zero.
+  logic [170:0] expect_queue [$];
   int           cycle;
   int           errors;
   int           messages_seen;
@@ -72,17 +73,20 @@ module rp3_msg_builder_tb;
   int           pops_expected;
   int           reads_cut;
 
-  // Sample FIFO model: data three cycles after rd_en, other lanes carry noise without rd_valid
+  // Sample FIFO model: data three cycles after rd_en, other lanes carry noise without rd_valid.
+  // A carrier that is off stops its FIFO's clock, which holds its lane.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    valid_pipe[0] <= read_enable;
     for (int c = 0; c < 4; c++) begin
-      data_pipe[0][c] <= read_enable[c] ? memory[c][fifo_rd_addr] : $urandom;
+      if (cfg_carrier_enable[c]) begin
+        valid_pipe[0][c] <= read_enable[c];
+        data_pipe[0][c] <= read_enable[c] ? memory[c][fifo_rd_addr] : $urandom;
+        valid_pipe[1][c] <= valid_pipe[0][c];
+        valid_pipe[2][c] <= valid_pipe[1][c];
+        data_pipe[1][c] <= data_pipe[0][c];
+        data_pipe[2][c] <= data_pipe[1][c];
+      end
     end
-    valid_pipe[1] <= valid_pipe[0];
-    valid_pipe[2] <= valid_pipe[1];
-    data_pipe[1] <= data_pipe[0];
-    data_pipe[2] <= data_pipe[1];
     if (rst_n && read_enable != 4'b0000) begin
       reads_seen++;
       if (!$onehot(read_enable)) begin
@@ -125,7 +129,21 @@ module rp3_msg_builder_tb;
         if (expect_queue[0][169] && tx_wr_data[156:152] == 5'd20 && tx_wr_data[138:134] != 5'h1F) begin
           pops_expected++;
         end
-        if (tx_wr_data !== expect_queue[0][168:0]) begin
+        if (expect_queue[0][170] && tx_wr_data[168:152] === expect_queue[0][168:152]) begin
+          logic loose_match;
+          loose_match = tx_wr_data[151:128] === expect_queue[0][151:128]
+                        || (tx_wr_data[151:128] === {13'h0, 5'h1F, 6'h0} && tx_wr_data[127:0] === '0);
+          for (int k = 0; k < 4; k++) begin
+            if (tx_wr_data[32 * k +: 32] !== expect_queue[0][32 * k +: 32] && tx_wr_data[32 * k +: 32] !== '0) begin
+              loose_match = 1'b0;
+            end
+          end
+          if (!loose_match) begin
+            $display("message %h", tx_wr_data);
+            $display("expected %h or zero samples at cycle %0d", expect_queue[0][168:0], cycle);
+            errors++;
+          end
+        end else if (tx_wr_data !== expect_queue[0][168:0]) begin
           $display("message %h", tx_wr_data);
           $display("expected %h at cycle %0d", expect_queue[0][168:0], cycle);
           errors++;
@@ -155,7 +173,7 @@ module rp3_msg_builder_tb;
 
   // One request with the scheduler at (scheduler group, slot) and its expected message
   task automatic issue(input int group, input int slot, input int sched_group, input int sched_slot,
-                       input logic locked, input logic optional);
+                       input logic locked, input logic optional, input logic loose = 1'b0);
     logic        match;
     int          carrier;
     int          sequence_number;
@@ -190,7 +208,7 @@ module rp3_msg_builder_tb;
       end else begin
         header = {13'h0, 5'h1F, 6'h0};
       end
-    end else if (!cfg_carrier_enable[carrier]) begin
+    end else if (!cfg_carrier_enable[carrier] && !loose) begin
       header = {13'h0, 5'h1F, 6'h0};
     end else begin
       header = {cfg_ul_addr[13 * carrier +: 13], 5'h02, 6'(sequence_number)};
@@ -206,6 +224,10 @@ module rp3_msg_builder_tb;
         reads_expected += 4;
       end
     end
+    if (loose && match && slot != 20) begin
+      reads_expected -= 4;
+      reads_cut++;
+    end
     if (optional) begin
       if (slot == 20 && match && ctrl_queue.size() != 0) begin
         pops_expected--;
@@ -214,13 +236,24 @@ module rp3_msg_builder_tb;
         reads_cut++;
       end
     end
-    expect_queue.push_back({optional, req_epoch, 11'(group), 5'(slot), header, payload});
+    expect_queue.push_back({loose, optional, req_epoch, 11'(group), 5'(slot), header, payload});
   endtask
 
   task automatic request(input int group, input int slot, input int sched_group, input int sched_slot,
                          input logic locked);
     issue(group, slot, sched_group, sched_slot, locked, 1'b0);
     repeat (30) @(negedge clk);
+  endtask
+
+  // A carrier's bit changes a given number of cycles after the toggle of one of its slots
+  task automatic carrier_change(input int group, input int slot, input int change_cycle, input logic value);
+    int before_group;
+    int before_slot;
+    slot_before(group, slot, before_group, before_slot);
+    issue(group, slot, before_group, before_slot, 1'b1, 1'b0, 1'b1);
+    repeat (change_cycle) @(negedge clk);
+    cfg_carrier_enable[slot % 4] = value;
+    repeat (30 - change_cycle) @(negedge clk);
   endtask
 
   // A request made while UL_ENABLE is low gets no message
@@ -324,6 +357,16 @@ module rp3_msg_builder_tb;
       path_enable = 1'b1;
       repeat (lead) @(negedge clk);
       matching(701 + lead, 5);
+    end
+
+    // A carrier turned off and on around its reads: its slots in between are empty messages
+    for (int change = 0; change < 18; change++) begin
+      carrier_change(800 + change, 4 * (change % 5) + change % 4, change, 1'b0);
+      for (int slot = 0; slot < 20; slot++) begin
+        matching(820 + change, slot);
+      end
+      carrier_change(840 + change, 4 * (change % 5) + change % 4, change, 1'b1);
+      matching(860 + change, 4 * (change % 5) + change % 4);
     end
 
     // Disabled uplink carriers carry empty messages and are not read
