@@ -514,6 +514,7 @@ module iwf_core #(
   logic [127:0] unpack_wr_data;
   logic [3:0]   ul_rd_en;
   logic [7:0]   ul_rd_addr;
+  logic [3:0]   ul_sweep;
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
 
@@ -536,7 +537,7 @@ module iwf_core #(
       .clear     (carrier_clear[4+c]),
       .clear_done(ul_clear_done[c]),
       .rd_en     (ul_rd_en[c] & cfg_ul_enable & cfg_carrier_enable[4+c]),
-      .sweep     (1'b0),
+      .sweep     (ul_sweep[c] & cfg_carrier_enable[4+c]),
       .rd_addr   (ul_rd_addr),
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),
@@ -626,6 +627,7 @@ module iwf_core #(
     .sched_ul_locked   (ul_locked),
     .fifo_rd_en        (ul_rd_en),
     .fifo_rd_addr      (ul_rd_addr),
+    .fifo_sweep        (ul_sweep),
     .fifo_rd_valid     (ul_rd_valid),
     .fifo_rd_data      (ul_rd_data),
     .ctrl_valid        (ctrl_valid),

@@ -9,7 +9,9 @@
 // Every request taken writes exactly one message, 12 cycles after its strobe. The message tag carries
 // the request's group, slot and timing epoch back to the transmitter, which drops a message whose
 // epoch is not its own. The request detector and the pipeline control run on the free clock and
-// drop a build in any cycle with UL_ENABLE low, so a pause never finishes a build late.
+// drop a build in any cycle with UL_ENABLE low, so a pause never finishes a build late. After
+// each slot's read window the builder also sweeps that slot's four entries, read or not, so
+// that no sample outlives its hyperframe.
 module rp3_msg_builder (
   input  logic         clk,
   input  logic         free_clk,
@@ -24,6 +26,7 @@ module rp3_msg_builder (
   input  logic         sched_ul_locked,
   output logic [3:0]   fifo_rd_en,
   output logic [7:0]   fifo_rd_addr,
+  output logic [3:0]   fifo_sweep,
   input  logic [3:0]   fifo_rd_valid,
   input  logic [127:0] fifo_rd_data,
   input  logic         ctrl_valid,
@@ -175,11 +178,54 @@ module rp3_msg_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entry sweep
+  // The read window of slot s closes as the scheduler enters slot s - 1. Thirteen cycles later,
+  // when the last read of slot s has left the FIFO's staging queue, its four entries are
+  // zeroed like reads whose data nobody uses. Slot 0 of the next group follows slot 20, and
+  // 5 (g + 1) + 0 equals 5 g + 21 / 4 modulo 64, across the frame wrap too. A sweep waits
+  // while a read holds the shared address.
+  logic [4:0] slot_seen;
+  logic [4:0] closed_slot;
+  logic [5:0] sweep_quad;
+  logic [1:0] sweep_carrier;
+  logic [3:0] sweep_timer;
+  logic       sweep_issue;
+  logic       read_busy;
+
+  assign closed_slot = sched_ul_slot + 5'd1;
+  assign read_busy   = read_go || reading;
+  assign sweep_issue = sweep_timer != 4'd0 && sweep_timer <= 4'd4 && !read_busy;
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_seen   <= '0;
+      sweep_timer <= '0;
+      fifo_sweep  <= '0;
+    end else begin
+      slot_seen  <= sched_ul_slot;
+      fifo_sweep <= sweep_issue ? 4'b0001 << sweep_carrier : 4'b0000;
+      if (sched_ul_locked && sched_ul_slot != slot_seen && sched_ul_slot != 5'd19) begin
+        sweep_timer <= 4'd15;
+      end else if (sweep_timer != 4'd0 && (sweep_timer > 4'd4 || !read_busy)) begin
+        sweep_timer <= sweep_timer - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (sched_ul_slot != slot_seen) begin
+      sweep_quad    <= {sched_ul_group[3:0], 2'd0} + sched_ul_group[5:0] + {3'd0, closed_slot[4:2]};
+      sweep_carrier <= (sched_ul_slot == 5'd20) ? 2'd0 : closed_slot[1:0];
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
     if (read_go) begin
       fifo_rd_addr <= {base_quad, 2'd0};
     end else if (reading) begin
       fifo_rd_addr <= {base_quad, read_index + 2'd1};
+    end else if (sweep_issue) begin
+      fifo_rd_addr <= {sweep_quad, 2'(4'd4 - sweep_timer)};
     end
   end
 
@@ -195,8 +241,8 @@ module rp3_msg_builder (
   logic         control_taken;
   logic         samples_live;
 
-  // A sample whose HFN parity is not the slot's came from the last hyperframe
-  // and was never read, so it goes out as zero.
+  // A sample whose HFN parity is not the slot's came from the last hyperframe, written after
+  // its entry's sweep, so it goes out as zero.
   assign sample       = {fifo_rd_data[32 * carrier + 17 +: 15], 1'b0, fifo_rd_data[32 * carrier +: 16]};
   assign sample_valid = samples_live && carrier_on && fifo_rd_valid[carrier]
                         && fifo_rd_data[32 * carrier + 16] == hfn_parity;

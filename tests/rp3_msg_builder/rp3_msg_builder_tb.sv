@@ -1,4 +1,4 @@
-// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag, UL_ENABLE pauses, carrier bit changes
+// Unit test of rp3_msg_builder: slot match, sample reads, control slot, empty messages, disabled carriers, epoch tag, UL_ENABLE pauses, carrier bit changes, entry sweep
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -15,6 +15,7 @@ module rp3_msg_builder_tb;
   logic         sched_ul_locked = 1'b0;
   logic [3:0]   fifo_rd_en;
   logic [7:0]   fifo_rd_addr;
+  logic [3:0]   fifo_sweep;
   logic [3:0]   fifo_rd_valid;
   logic [127:0] fifo_rd_data;
   logic         ctrl_valid;
@@ -113,6 +114,54 @@ module rp3_msg_builder_tb;
         void'(ctrl_queue.pop_front());
       end
     end
+  end
+
+  // Sweep of the slot whose window closes as the scheduler moves on: the four entries of
+  // slot + 1 (slot 0 of the next group after slot 20), in order, on that slot's carrier,
+  // never beside a read and whatever UL_ENABLE is
+  int          sweeps_seen;
+  int          sweeps_expected;
+  logic [11:0] sweep_queue [$];
+  logic [4:0]  slot_seen;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (sched_ul_slot != slot_seen) begin
+        int closed_group;
+        int closed_slot;
+        if (sweep_queue.size() != 0) begin
+          $display("%0d sweeps missing at cycle %0d", sweep_queue.size(), cycle);
+          errors++;
+          sweep_queue.delete();
+        end
+        closed_group = sched_ul_slot == 20 ? (sched_ul_group + 1) % 1920 : sched_ul_group;
+        closed_slot  = sched_ul_slot == 20 ? 0 : sched_ul_slot + 1;
+        if (sched_ul_locked && closed_slot != 20) begin
+          for (int k = 0; k < 4; k++) begin
+            sweep_queue.push_back({4'b0001 << (closed_slot % 4), 8'((20 * closed_group + 4 * (closed_slot / 4) + k) % 256)});
+          end
+          sweeps_expected += 4;
+        end
+      end
+      if (fifo_sweep != 4'b0000) begin
+        sweeps_seen++;
+        if (fifo_rd_en != 4'b0000) begin
+          $display("sweep beside a read at cycle %0d", cycle);
+          errors++;
+        end
+        if (sweep_queue.size() == 0) begin
+          $display("unexpected sweep %b of entry %0d at cycle %0d", fifo_sweep, fifo_rd_addr, cycle);
+          errors++;
+        end else begin
+          if ({fifo_sweep, fifo_rd_addr} !== sweep_queue[0]) begin
+            $display("sweep %b of entry %0d, expected %h at cycle %0d", fifo_sweep, fifo_rd_addr, sweep_queue[0], cycle);
+            errors++;
+          end
+          void'(sweep_queue.pop_front());
+        end
+      end
+    end
+    slot_seen  <= sched_ul_slot;
   end
 
   // Messages in request order
@@ -279,6 +328,9 @@ module rp3_msg_builder_tb;
       repeat (25) @(negedge clk);
       paused_toggle(group, slot);
     end
+    // the sweep follows the scheduler in the pause, one slot later
+    repeat (35) @(negedge clk);
+    sched_ul_slot = (sched_ul_slot == 5'd20) ? 5'd0 : sched_ul_slot + 5'd1;
     repeat (40) @(negedge clk);
     path_enable = 1'b1;
   endtask
@@ -393,7 +445,11 @@ module rp3_msg_builder_tb;
       $display("%0d control pops, expected %0d", pops_seen, pops_expected);
       errors++;
     end
-    $display("messages %0d, reads %0d, control pops %0d", messages_seen, reads_seen, pops_seen);
+    if (sweeps_seen != sweeps_expected) begin
+      $display("%0d sweeps, expected %0d", sweeps_seen, sweeps_expected);
+      errors++;
+    end
+    $display("messages %0d, reads %0d, control pops %0d, sweeps %0d", messages_seen, reads_seen, pops_seen, sweeps_seen);
     if (errors == 0) begin
       $display("rp3_msg_builder_tb PASS");
     end else begin
