@@ -6,12 +6,17 @@
 // the scheduler's slot in progress advanced by two, and only on a match read the carrier's four
 // samples at (20 g + 4 m + k) mod 256 or take the oldest control message for slot 20. Otherwise
 // the slot gets zero samples, or an empty message in slot 20, and the control queue is left alone.
-// Every request writes exactly one message, 12 cycles after its strobe. The message tag carries
+// Every request taken writes exactly one message, 12 cycles after its strobe. The message tag carries
 // the request's group, slot and timing epoch back to the transmitter, which drops a message whose
-// epoch is not its own.
+// epoch is not its own. The request detector and the pipeline control run on the free clock and
+// drop a build in any cycle with UL_ENABLE low, so a pause never finishes a build late. After
+// each slot's read window the builder also sweeps that slot's four entries, read or not, so
+// that no sample outlives its hyperframe.
 module rp3_msg_builder (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
+  input  logic         path_enable,
   input  logic         req_toggle,
   input  logic [10:0]  req_group,
   input  logic [4:0]   req_slot,
@@ -21,6 +26,7 @@ module rp3_msg_builder (
   input  logic         sched_ul_locked,
   output logic [3:0]   fifo_rd_en,
   output logic [7:0]   fifo_rd_addr,
+  output logic [3:0]   fifo_sweep,
   input  logic [3:0]   fifo_rd_valid,
   input  logic [127:0] fifo_rd_data,
   input  logic         ctrl_valid,
@@ -44,19 +50,22 @@ module rp3_msg_builder (
 
   // Request synchronizer
   // The edge detector takes the synchronized level as it is for three cycles after reset.
+  // It runs on the free clock, so a request made while UL_ENABLE is low is seen then and
+  // dropped instead of showing up when the path clock returns.
   logic       req_sync;
   logic       req_seen;
   logic [1:0] settle_count;
   logic       strobe;
+  logic       take;
 
   sync_2ff u_req_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
       req_seen     <= 1'b0;
@@ -71,17 +80,17 @@ module rp3_msg_builder (
   // step[n] is high in cycle n + 1 after the strobe
   logic [10:0] step;
 
-  // A request that comes while a message is still being built is dropped, and
-  // the transmitter then sends an empty message in that slot. In use requests
-  // are 34 cycles apart; only a clock gate that stops the build halfway through
-  // brings two closer together.
-  assign strobe = settle_count == 2'd3 && req_sync != req_seen && step == '0;
+  // Requests are 34 cycles apart, and at least 13 across a reload of the transmitter, so the
+  // idle check never drops one in use. The step flops clear in a cycle with UL_ENABLE low,
+  // because the data flops on the path clock miss that edge.
+  assign strobe = settle_count == 2'd3 && req_sync != req_seen;
+  assign take   = strobe && path_enable && step == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[9:0], strobe};
+      step <= path_enable ? {step[9:0], take} : '0;
     end
   end
 
@@ -94,7 +103,7 @@ module rp3_msg_builder (
   logic        sched_locked;
 
   always_ff @(posedge clk) begin
-    if (strobe) begin
+    if (take) begin
       slot_group   <= req_group;
       slot_index   <= req_slot;
       slot_epoch   <= req_epoch;
@@ -146,14 +155,15 @@ module rp3_msg_builder (
   logic [1:0] read_index;
   logic       reading;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading    <= 1'b0;
       read_index <= '0;
       fifo_rd_en <= '0;
-      ctrl_pop   <= 1'b0;
+    end else if (!path_enable) begin
+      reading    <= 1'b0;
+      fifo_rd_en <= '0;
     end else begin
-      ctrl_pop <= control_go;
       if (read_go) begin
         reading    <= 1'b1;
         read_index <= '0;
@@ -168,29 +178,83 @@ module rp3_msg_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entry sweep
+  // The read window of slot s closes as the scheduler enters slot s - 1. Thirteen cycles later,
+  // when the last read of slot s has left the FIFO's staging queue, its four entries are
+  // zeroed like reads whose data nobody uses. Slot 0 of the next group follows slot 20, and
+  // 5 (g + 1) + 0 equals 5 g + 21 / 4 modulo 64, across the frame wrap too. A sweep waits
+  // while a read holds the shared address.
+  logic [4:0] slot_seen;
+  logic [4:0] closed_slot;
+  logic [5:0] sweep_quad;
+  logic [1:0] sweep_carrier;
+  logic [3:0] sweep_timer;
+  logic       sweep_issue;
+  logic       read_busy;
+
+  assign closed_slot = sched_ul_slot + 5'd1;
+  assign read_busy   = read_go || reading;
+  assign sweep_issue = sweep_timer != 4'd0 && sweep_timer <= 4'd4 && !read_busy;
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_seen   <= '0;
+      sweep_timer <= '0;
+      fifo_sweep  <= '0;
+    end else begin
+      slot_seen  <= sched_ul_slot;
+      fifo_sweep <= sweep_issue ? 4'b0001 << sweep_carrier : 4'b0000;
+      if (sched_ul_locked && sched_ul_slot != slot_seen && sched_ul_slot != 5'd19) begin
+        sweep_timer <= 4'd15;
+      end else if (sweep_timer != 4'd0 && (sweep_timer > 4'd4 || !read_busy)) begin
+        sweep_timer <= sweep_timer - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (sched_ul_slot != slot_seen) begin
+      sweep_quad    <= {sched_ul_group[3:0], 2'd0} + sched_ul_group[5:0] + {3'd0, closed_slot[4:2]};
+      sweep_carrier <= (sched_ul_slot == 5'd20) ? 2'd0 : closed_slot[1:0];
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
     if (read_go) begin
       fifo_rd_addr <= {base_quad, 2'd0};
     end else if (reading) begin
       fifo_rd_addr <= {base_quad, read_index + 2'd1};
+    end else if (sweep_issue) begin
+      fifo_rd_addr <= {sweep_quad, 2'(4'd4 - sweep_timer)};
     end
   end
 
   // Message assembly
   // Samples are shifted in as they return, and a missing rd_valid leaves a zero sample. The
   // control slot skips the shift to keep the control payload.
+  // A sample is taken only in a slot that read it and only while its carrier has stayed on,
+  // because CARRIER_ENABLE stops the FIFO's clock and freezes rd_valid and rd_data.
   logic [23:0]  header;
   logic [127:0] payload;
   logic [31:0]  sample;
   logic         sample_valid;
+  logic         control_taken;
+  logic         samples_live;
 
-  // A sample whose HFN parity is not the slot's came from the last hyperframe
-  // and was never read, so it goes out as zero.
+  // A sample whose HFN parity is not the slot's came from the last hyperframe, written after
+  // its entry's sweep, so it goes out as zero.
   assign sample       = {fifo_rd_data[32 * carrier + 17 +: 15], 1'b0, fifo_rd_data[32 * carrier +: 16]};
-  assign sample_valid = fifo_rd_valid[carrier] && fifo_rd_data[32 * carrier + 16] == hfn_parity;
+  assign sample_valid = samples_live && carrier_on && fifo_rd_valid[carrier]
+                        && fifo_rd_data[32 * carrier + 16] == hfn_parity;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
+      samples_live <= read_go;
+    end else if (!carrier_on) begin
+      samples_live <= 1'b0;
+    end
+    if (step[2]) begin
+      control_taken <= control_go;
       payload <= '0;
       if (is_control_slot) begin
         header <= EMPTY_HEADER;
@@ -210,11 +274,15 @@ module rp3_msg_builder (
   end
 
   // Cycle 11: write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The control record leaves the queue with the write of its message, so a build dropped
+  // by a pause or a full FIFO leaves the record for the next slot 20.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_wr_en <= 1'b0;
+      ctrl_pop <= 1'b0;
     end else begin
-      tx_wr_en <= step[10] && !tx_full;
+      tx_wr_en <= path_enable && step[10] && !tx_full;
+      ctrl_pop <= path_enable && step[10] && !tx_full && control_taken;
     end
   end
 
