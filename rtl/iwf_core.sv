@@ -515,6 +515,7 @@ module iwf_core #(
   logic [3:0]   ul_rd_en;
   logic [7:0]   ul_rd_addr;
   logic [3:0]   ul_sweep;
+  logic         ul_write_allow;
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
 
@@ -541,7 +542,7 @@ module iwf_core #(
       .rd_addr   (ul_rd_addr),
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),
-      .wr_en     (unpack_wr_en[c] & cfg_ul_enable & cfg_carrier_enable[4+c]),
+      .wr_en     (unpack_wr_en[c] & ul_write_allow & cfg_ul_enable & cfg_carrier_enable[4+c]),
       .wr_addr   (unpack_wr_addr),
       .wr_data   (unpack_wr_data[32*c +: 32])
     );
@@ -628,6 +629,9 @@ module iwf_core #(
     .fifo_rd_en        (ul_rd_en),
     .fifo_rd_addr      (ul_rd_addr),
     .fifo_sweep        (ul_sweep),
+    .frame_pop         (unpack_pop & cfg_ul_enable),
+    .frame_hfn         (cpri_rx_fifo_data[135:128]),
+    .frame_write_allow (ul_write_allow),
     .fifo_rd_valid     (ul_rd_valid),
     .fifo_rd_data      (ul_rd_data),
     .ctrl_valid        (ctrl_valid),
