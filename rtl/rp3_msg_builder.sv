@@ -185,9 +185,9 @@ module rp3_msg_builder (
   // Entry sweep
   // The read window of slot s closes as the scheduler enters slot s - 1. Thirteen cycles later,
   // when the last read of slot s has left the FIFO's staging queue, its four entries are
-  // zeroed like reads whose data nobody uses. Slot 0 of the next group follows slot 20, and
-  // 5 (g + 1) + 0 equals 5 g + 21 / 4 modulo 64, across the frame wrap too. A sweep waits
-  // while a read holds the shared address.
+  // zeroed like reads whose data nobody uses. Slot 0 of the next group follows slot 20, and its
+  // quad 5 (g + 1) is 5 g + 21 div 4; 5 x 1920 is a multiple of 64, so the frame wrap needs no
+  // case. A sweep waits while a read holds the shared address.
   logic [4:0] slot_seen;
   logic [4:0] closed_slot;
   logic [5:0] sweep_quad;
