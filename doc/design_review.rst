@@ -494,10 +494,10 @@ resets and the mutant survivors. They are kept here in the same form.
        line domain (``reset_ctrl``), so a soft reset leaves it where it
        is and the core sees no extra hyperframe. The interface
        specification (Resets) states what the registers read after the
-       reset. The held L1 words still take the soft reset, so a reset
-       whose bit rises in the three core cycles between a real toggle
-       and the core's load still clears them; that window is stated
-       there too and no run hits it.
+       reset. The held L1 words, like every value held beside a toggle,
+       are also reset by ``rst_n`` alone, and the register file loads
+       them only while the synchronized sync is high, so no reset
+       clears them.
      - ``+test=reset_cpri_rx`` (both registers read before each of its four
        ``CPRI_RX`` resets, in the reset, before and after sync, and after the
        first hyperframe in sync, with other L1 words sent after each reset;

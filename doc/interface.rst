@@ -382,9 +382,10 @@ a later transmit group: type control or timing from descriptor bit 6, the
 descriptor's time stamp, the address ``UL_CTRL_ADDR`` and the record's 16
 bytes as payload. The records wait in a queue of four, and one that arrives
 while four wait is dropped (``UL_CW_DROPS``, ``IRQ_STATUS.UL_CW_DROP``).
-Records are read half a hyperframe after they arrive. At a loss of sync the
-records received in sync are still read, and a record cut by the loss is
-dropped without a count. After each sync
+Records are read half a hyperframe after they arrive, with the
+``CW_POINTER`` of the hyperframe in which they arrived, also after a
+``SOFT_RESET.CPRI_RX``. At a loss of sync the records received in sync are
+still read, and a record cut by the loss is dropped without a count. After each sync
 acquisition, records are used from the first hyperframe that starts after
 HFN has been read.
 
@@ -685,11 +686,15 @@ Enables
 ``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
 datapath, so the direction takes nothing out of its receive crossing FIFO.
 The scheduler and the sample FIFOs keep their clocks (``CARRIER_ENABLE``
-alone stops a sample FIFO's), and so, from release 1.3, do the downlink frame
-builder's position registers, which the entry sweep below needs.
-With ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused records.
-With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in every
-slot. Control messages waiting for a record when ``DL_ENABLE`` falls are
+alone stops a sample FIFO's), and so do the request detectors, read control
+and entry sweeps of the downlink frame builder and the uplink message
+builder. With ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused
+records. With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in
+every slot. A basic frame or slot whose request reaches the core while its
+direction is off, or whose message is being built when ``UL_ENABLE`` falls,
+is sent as zero I/Q or an empty message. A control record leaves the uplink
+queue only with the message that carries it, so the records that wait while
+``UL_ENABLE`` is low go out in the first slots 20 after it returns. Control messages waiting for a record when ``DL_ENABLE`` falls are
 dropped without a count, but a record already begun is completed.
 
 The receive crossing FIFO keeps taking messages (RP3) or basic frames (CPRI)
@@ -705,8 +710,11 @@ any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
 cycles of the write and every one of their samples is still sent in its own
 basic frame, at least 20 basic frames after its message arrived.
 
-Uplink entries carry the parity of their hyperframe, so a sample that was
-never sent goes out as zero one hyperframe later.
+Every uplink entry is cleared at the end of its slot's read window, read or
+not, and a basic frame that waited out an ``UL_ENABLE`` pause is not stored
+when its hyperframe is older than the one being read. Uplink entries also
+carry the parity of their hyperframe, so a sample that was never sent goes
+out as zero one hyperframe later.
 
 Downlink entries carry no such mark. From release 1.3, every downlink FIFO
 entry is cleared at the end of its read window, whether it was read or not
@@ -768,7 +776,9 @@ later if the next message for it is lost.
 
 A carrier's bit in ``CARRIER_ENABLE`` stops the clock of its sample FIFO. A
 carrier that is turned on again has its FIFO cleared first, which takes 256
-core cycles, and sends zero I/Q until new samples reach it.
+core cycles, and sends zero I/Q until new samples reach it. A slot or basic
+frame read while its carrier's bit changes carries that carrier's samples of
+its own positions or zero.
 
 Resets
 ------
@@ -852,8 +862,7 @@ was, with these exceptions:
    * - ``RX_L1_VERSION_STARTUP``, ``RX_L1_CONTROL`` (``CPRI_RX``)
      - keep the words of the last hyperframe received before the reset;
        they load again at the end of the first whole hyperframe received
-       after sync and HFN are regained; a write whose bit rises within 3
-       core cycles after a received hyperframe start clears them instead
+       after sync and HFN are regained
    * - ``STATUS`` (``CORE``)
      - ``DL_LOCKED`` and ``UL_LOCKED`` fall at core edge 2 and rise again at
        each direction's first reference event after the sample FIFOs have
@@ -903,8 +912,11 @@ the ``CORE`` bit clears (core edge 4 of the clearing write).
 
    * - Event
      - Edge
-   * - line domain enters reset (bit set)
+   * - transmit domain enters reset (bit set)
      - core edge 2, at once; transmit data and K outputs low from then on
+   * - receive domain enters reset (bit set)
+     - the second or third rising edge of its clock after core edge 2, or
+       core edge 10 if that clock has stopped
    * - core side of its crossing FIFO enters reset
      - core edge 3 (core edge 0 plus 3 core cycles, 21.7 ns)
    * - line domain leaves reset (bit cleared, or ``rst_n`` high)
@@ -944,8 +956,11 @@ from core edge 2 until its first frame starts as in the table.
    * - core datapath and the core sides of all four crossing FIFOs enter
        reset
      - core edge 2, at once
-   * - line side of each crossing FIFO enters reset
-     - at once after core edge 2, in its own clock domain
+   * - line side of each receive crossing FIFO enters reset
+     - core edge 2, at once
+   * - line side of each transmit crossing FIFO enters reset
+     - the second or third rising edge of its line clock after core edge 2,
+       or core edge 10 if that clock has stopped
    * - core datapath leaves reset (bit cleared)
      - *C*, core edge 4 of the clearing write
    * - line side of each crossing FIFO leaves reset
@@ -984,7 +999,11 @@ where it was, which the transmitters' two-byte-clock tolerance absorbs, so
 their frames do not move. A ``DL_OFFSET`` or ``UL_OFFSET`` written during the
 reset takes effect at this lock, and the frame moves at the next mark as for
 any relock. A direction with no reference runs on from position 0 as after
-``rst_n``, and its marks then align the transmitter there.
+``rst_n``, and its marks then align the transmitter there. After ``rst_n`` or
+a ``CORE`` reset, a direction with a reference sends no mark before its first
+lock, and its first mark within one hyperframe (CPRI) or five groups (RP3)
+after it. A direction without one sends its first mark within the same time
+after the scheduler starts.
 
 Shared resources
 ----------------
@@ -1048,8 +1067,7 @@ Shared resources
        (with an illegal offset, which the register rejects, or for a message
        that waited out a ``DL_ENABLE`` pause)
      - the read returns the old contents and the waiting sample is then
-       overwritten by the zero write, so it is never sent; an RTL assertion
-       flags the case in every bench run, none of which makes it
+       overwritten by the zero write, so it is never sent
    * - sample FIFO, one entry
      - a sweep of entry *j* while a sample for *j* waits in the staging
        buffer (a sample written after its read)

@@ -281,9 +281,15 @@ read. The unpacker stores the parity of the sample's HFN there, and the builder
 sends zero for a sample whose parity is not that of the slot's position. Without
 it, an entry written before the RP3 transmitter's first mark was never read, so
 never zeroed, and went out one hyperframe late (the ``reset_cpri_rx`` bench run
-showed this). The unpacker also pops at most one basic frame every eight cycles,
-because a backlog in the crossing FIFO after ``UL_ENABLE`` returns would
-otherwise overrun the staging queues.
+showed this). The parity cannot tell hyperframes two apart, so the builder
+also sweeps the four entries of each slot 13 cycles after its read window
+closes, on the free clock, and once the uplink is locked the unpacker's
+writes are kept only for a basic frame whose HFN is that of the hyperframe
+being read or one of the next two. While basic frames wait in the crossing FIFO, the unpacker takes one every
+core cycle except in the four cycles of each sample-slot read, so a backlog of
+sixteen after ``UL_ENABLE`` returns is written within about 20 cycles. The
+staging queue then holds at most six writes (one waiting, one sample and four
+zero writes).
 
 Each read is followed by a write of zero to the entry it read. A position that
 has received nothing since it was last sent therefore goes out as zero, and a
@@ -298,9 +304,12 @@ goes first, the zero write of the entry it read goes next, and sample writes
 wait in a staging queue of six entries that drains in order whenever the SRAM
 is free. Per carrier there is at most one read and one zero write per basic
 frame (36 cycles) against 20 sample writes per 720 cycles, so the queue never
-holds more than a few entries. With a legal offset a staged write never holds
-the entry that is being read. RTL assertions check both facts in every bench
-run.
+holds more than a few entries. With a legal offset and no ``DL_ENABLE`` pause
+a staged write never holds the entry that is being read. After a pause one
+can, and the sample is then written after its read, cleared by the zero
+write and never sent (interface, Shared resources). RTL assertions check in
+every bench run that the queue never overflows and that reads and sweeps
+never hold the port for more than four cycles running while a write waits.
 
 After reset each FIFO clears its 256 entries (256 core cycles), and a carrier
 that is turned on again is cleared first in the same way. Reads during a clear
@@ -694,7 +703,10 @@ the link delay once for CPRI delay calibration.
 
 Five cycles are planned against the limit of 8 in the specification's
 requirements. An RTL assertion checks that every write follows its request by
-exactly 5 cycles, also when the answer is zero, and the project script
+exactly 5 cycles, also when the answer is zero. The request detector and the
+pipeline control run on the free core clock, so a request that comes while
+``DL_ENABLE`` is low, or whose five cycles it cuts, gives no write, and the
+transmitter sends zero I/Q for it. The project script
 ``tests/read_path/run.sh`` measures it.
 
 Resets
@@ -757,22 +769,38 @@ hyperframe starts and the transmitters' requests) have a reset of their own,
 second synchronizer in the line domain. A soft reset would otherwise return a
 high toggle to 0, and the core would take that edge as one more event. For the
 CPRI receiver that loaded its cleared L1 words into ``RX_L1_VERSION_STARTUP``
-and ``RX_L1_CONTROL``. The held values beside a toggle still take the soft
-reset. A soft reset asserted in the two or three core cycles between a real
-toggle and the core sampling its values can still hand the core cleared
-values. The scheduler also checks the synchronized aligned or sync status,
-which falls in the same cycles, and a transmit answer built in that window goes
-into a FIFO whose core side is already in reset, so it is lost. The L1
-registers have no such check and read 0 after a ``SOFT_RESET.CPRI_RX`` write
-that lands in that window, about 3 core cycles in each hyperframe of 9,216.
+and ``RX_L1_CONTROL``. The values held beside a toggle (``group_number``,
+``hf_hfn``, the L1 words and the transmitters' request tags) are also reset by
+``rst_n`` alone. Each changes with its toggle or at least four source cycles
+before it and holds at least four source cycles after it, so a soft reset
+asserted between a toggle and the core's sampling of its values leaves them
+as they were. The scheduler and the register file use a receiver's values
+only while the aligned or sync status that the scheduler synchronizes beside
+the toggle is high. ``RP3_RX_ALIGN_LOSS`` and ``STATUS`` take their RP3 bit
+from the same synchronizer, so the status falls in the same core cycles as
+the qualifier, and the L1 registers are loaded only while the synchronized
+CPRI sync is high.
+
+A receive domain's own bit is taken at an edge of its line clock, through
+the data input of its reset synchronizer, because the receivers write the
+uplink control-word buffer and load registers that outlive the reset. An
+asynchronous assertion could land inside the setup or hold window of such a
+write and store a partial word. If the line clock has stopped, the bit
+asserts the reset at once after eight core cycles, by which time a running
+clock has taken it. The address and data flops of the buffer's write port
+have no reset. The transmit domains' own bits are asserted at once, since
+their pins must go low at core edge 2.
 
 A core reset has the same hazards in the other direction, and each is
 answered in the design as follows.
 
 * The crossing FIFOs. Each FIFO's line side has a reset of its own,
   ``fifo_line_rst_n`` from ``reset_ctrl``. It is asserted at once by
-  ``rst_n``, the line domain's bit or ``CORE``, and released through its own
-  synchronizer in the line clock. The framer keeps its ``*_rst_n``, so a
+  ``rst_n`` or the line domain's bit. ``CORE`` asserts it at once on the
+  receive FIFOs, and at a line clock edge on the transmit FIFOs (with the
+  same eight-cycle fallback), so that a FIFO word being loaded into
+  ``iq_shift`` or the RP3 message register is never cut. It is released
+  through its own synchronizer in the line clock. The framer keeps its ``*_rst_n``, so a
   receiver stays aligned and a transmitter keeps its frame while the FIFO
   between it and the core is empty. Both pointers of a FIFO are in reset
   from core edge 2, so neither side can see the other's pointer in
