@@ -1,4 +1,6 @@
 # Release 1.3: the downlink entry sweep, made in metal on the release 1.2 database
+# The Makefile no longer includes this file: rtl/ and tb/ hold the patched sources, and the level is
+# synthesized from them. The recipe runs at commit c67def2.
 # The release 1.2 sources stay as they are. The patches in eco/ go to a copy under $(ECO), which
 # is synthesized for the equivalence check and signed off by signoff/$(DESIGN)_eco1.toml.
 ECO = build/eco1
