@@ -82,10 +82,7 @@
       "+test=offsets",
       "+test=control_words",
       "+test=control_rate",
-      "+test=line_errors",
-      "+test=soft_reset_edges",
-      "+test=core_reset_marks",
-      "+test=cw_pointer_reset"
+      "+test=line_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,18 @@
-// Resets placed at the line timing's edges, and CW_POINTER written during a CPRI reset
+// Resets placed at the line timing's edges, and CW_POINTER written during a CPRI reset, each run
+// after the checks of an existing run
+
+  // Interrupt bits cleared, records judged afresh and control traffic on both ways again, as after
+  // bring-up. The run before ends with its queues drained and control traffic off.
+  task automatic resume_traffic();
+    reg_write(REG_IRQ_STATUS, 16'h07FF);
+    dl_record_drops_allowed = 1'b0;
+    ul_record_drops_allowed = 1'b0;
+    ul_realign_losses = 0;
+    records_settle(0);
+    records_settle(1);
+    bb_control_pattern = 1;
+    radio_record_mode = 1;
+  endtask
 
   // interrupt bits after a receiver's soft reset: its loss bit, no relock, alignment errors in tolerance
   task automatic expect_no_relock(int loss_bit, string what);
@@ -101,10 +115,21 @@
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h07FF, "IRQ_STATUS after the CPRI receiver synchronized again (Lock and realignment: no relock)");
   endtask
 
-  task automatic run_soft_reset_edges();
+  // after reset_rp3_rx
+  task automatic run_rp3_rx_reset_edges();
+    resume_traffic();
     #(0.3 * hf_ns);
     for (int late = 0; late < 2; late++)
       rp3_rx_reset_at_group_start(late);
+    #(0.5 * hf_ns);
+    drain_and_account();
+    final_registers(16'h0000, 16'h07FF);
+  endtask
+
+  // after reset_cpri_tx
+  task automatic run_cpri_rx_reset_edges();
+    resume_traffic();
+    #(0.3 * hf_ns);
     for (int step = 0; step < 3; step++)
       cpri_rx_reset_at_hyperframe_start(step);
     #(0.5 * hf_ns);
@@ -117,6 +142,7 @@
   // and runs from position 0 for over 100 BF, more than five RP3 groups, before the uplink can
   // lock. The downlink locks within a group. Neither transmitter may move at any time, and each
   // direction comes back where it was. Samples are judged loosely until each direction has locked.
+  // Run after reset_chip.
   task automatic run_core_reset_marks();
     real hyperframe_edge;
     real release_edge;
@@ -124,6 +150,7 @@
     real start;
     real group_zero;
     real dl_event;
+    resume_traffic();
     #(0.5 * hf_ns);
 
     // plan, with no RP3 group start near the scheduler's start
@@ -211,7 +238,9 @@
     dl_records_empty();
   endtask
 
+  // after control_rate
   task automatic run_cw_pointer_reset();
+    resume_traffic();
     #(0.5 * hf_ns);
     cw_pointer_in_reset(48);
     cw_pointer_in_reset(0);
