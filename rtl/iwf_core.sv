@@ -332,6 +332,7 @@ module iwf_core #(
       .rd_addr   (dl_rd_addr),
       .rd_valid  (dl_rd_valid[c]),
       .rd_data   (dl_rd_data[32*c +: 32]),
+      .stage_low (),
       .wr_en     (parser_wr_en & cfg_dl_enable & cfg_carrier_enable[c] & (parser_wr_carrier == 2'(c))),
       .wr_addr   (parser_wr_addr),
       .wr_data   (parser_wr_data)
@@ -517,6 +518,7 @@ module iwf_core #(
   logic [3:0]   ul_rd_en;
   logic [7:0]   ul_rd_addr;
   logic [3:0]   ul_sweep;
+  logic [3:0]   ul_stage_low;
   logic         ul_write_allow;
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
@@ -527,7 +529,7 @@ module iwf_core #(
     .fifo_empty        (cpri_rx_fifo_empty),
     .fifo_data         (cpri_rx_fifo_data),
     .fifo_pop          (unpack_pop),
-    .sample_read       (|ul_rd_en),
+    .sample_busy       ((|(ul_rd_en | ul_sweep)) || !(&(ul_stage_low | ~cfg_carrier_enable[7:4]))),
     .cfg_carrier_enable(cfg_carrier_enable[7:4]),
     .sample_wr_en      (unpack_wr_en),
     .sample_wr_addr    (unpack_wr_addr),
@@ -545,6 +547,7 @@ module iwf_core #(
       .rd_addr   (ul_rd_addr),
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),
+      .stage_low (ul_stage_low[c]),
       .wr_en     (unpack_wr_en[c] & ul_write_allow & cfg_ul_enable & cfg_carrier_enable[4+c]),
       .wr_addr   (unpack_wr_addr),
       .wr_data   (unpack_wr_data[32*c +: 32])

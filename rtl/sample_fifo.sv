@@ -17,6 +17,7 @@ module sample_fifo (
   input  logic [7:0]  rd_addr,
   output logic        rd_valid,
   output logic [31:0] rd_data,
+  output logic        stage_low,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data
@@ -89,6 +90,7 @@ module sample_fifo (
   assign push_zero = access && !clear_active;
   assign push_sample = wr_en && !clear_active;
   assign pop = !clear_active && !access && (count_q != 3'd0);
+  assign stage_low = count_q <= 3'd1;
   assign second_slot = next_slot(tail_q);
 
   always_ff @(posedge clk or negedge rst_n) begin

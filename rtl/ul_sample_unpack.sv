@@ -7,20 +7,20 @@ module ul_sample_unpack (
   input  logic         fifo_empty,
   input  logic [135:0] fifo_data,
   output logic         fifo_pop,
-  input  logic         sample_read,
+  input  logic         sample_busy,
   input  logic [3:0]   cfg_carrier_enable,
   output logic [3:0]   sample_wr_en,
   output logic [7:0]   sample_wr_addr,
   output logic [127:0] sample_wr_data
 );
 
-  // A waiting basic frame is taken in every cycle except while the message builder reads a
-  // sample FIFO. A backlog after UL_ENABLE returns then reaches the sample FIFOs ahead of
-  // the reads of its positions, and the four reads of one message, their zero writes and
-  // the one sample written in their first cycle fit the staging queue of six.
+  // A waiting basic frame is taken in every cycle in which no sample FIFO is read or swept and
+  // every staging queue holds at most one write. A backlog after UL_ENABLE returns then
+  // reaches the sample FIFOs ahead of the reads of its positions, and four accesses, their
+  // zero writes, the sample popped before them and one queued write fit the queue of six.
   logic pop;
 
-  assign pop = !fifo_empty && !sample_read;
+  assign pop = !fifo_empty && !sample_busy;
   assign fifo_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin

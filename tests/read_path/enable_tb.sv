@@ -76,7 +76,7 @@ module enable_tb;
       .clk(carrier_clk[carrier]), .rst_n(rst_n), .clear(carrier_clear[carrier]),
       .clear_done(clear_done[carrier]), .sweep(fifo_sweep & carrier_enable[carrier]),
       .rd_en(fifo_rd_en & path_enable & carrier_enable[carrier]), .rd_addr(fifo_rd_addr),
-      .rd_valid(fifo_rd_valid[carrier]), .rd_data(fifo_rd_data[32 * carrier +: 32]),
+      .rd_valid(fifo_rd_valid[carrier]), .rd_data(fifo_rd_data[32 * carrier +: 32]), .stage_low(),
       .wr_en(sample_wr_en & path_enable & carrier_enable[carrier]), .wr_addr(sample_wr_addr),
       .wr_data(sample_value(carrier, sample_wr_addr))
     );

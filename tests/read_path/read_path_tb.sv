@@ -57,7 +57,7 @@ module read_path_tb;
     sample_fifo u_fifo (
       .clk(core_clk), .rst_n(rst_n), .clear(1'b0), .clear_done(clear_done[carrier]), .sweep(1'b0),
       .rd_en(fifo_rd_en), .rd_addr(fifo_rd_addr),
-      .rd_valid(fifo_rd_valid[carrier]), .rd_data(fifo_rd_data[32 * carrier +: 32]),
+      .rd_valid(fifo_rd_valid[carrier]), .rd_data(fifo_rd_data[32 * carrier +: 32]), .stage_low(),
       .wr_en(sample_wr_en), .wr_addr(sample_wr_addr), .wr_data(sample_value(carrier, sample_wr_addr))
     );
   end

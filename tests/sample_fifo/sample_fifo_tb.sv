@@ -10,6 +10,7 @@ module sample_fifo_tb;
   logic        clear_done;
   logic        rd_en = 1'b0;
   logic        sweep = 1'b0;
+  logic        stage_low;
   logic [7:0]  rd_addr = '0;
   logic        rd_valid;
   logic [31:0] rd_data;
