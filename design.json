@@ -64,7 +64,9 @@
     "files": [
       "tb/bonobo_iwf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -80,7 +82,10 @@
       "+test=offsets",
       "+test=control_words",
       "+test=control_rate",
-      "+test=line_errors"
+      "+test=line_errors",
+      "+test=enable_pauses",
+      "+test=carrier_toggle",
+      "+test=ul_backlog"
     ]
   },
   "spec": "doc/specification.rst",
