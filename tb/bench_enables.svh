@@ -95,17 +95,20 @@
         end
   endfunction
 
-  // The slots requested before a write of UL_ENABLE took effect may carry zero samples.
+  // A slot is requested at byte 9 of the slot two before it. The slots whose request may have
+  // reached the core before a write of UL_ENABLE took effect may carry zero samples.
   function automatic void ul_slots_soften(real change);
     int group;
     int position;
     int index;
     real start;
+    real request;
     group = ul_group_at(change) - 1;
     for (int g = group; g < group + 3; g++)
       for (int i = 0; i < 20; i++) begin
         start = ul_group_edge(modulo(g, FRAME_GROUPS)) + 19.0 * i * rp3_t;
-        if (start < change - 19.0 * rp3_t || start > change + 3.0 * 19.0 * rp3_t)
+        request = start - ((i < 2) ? 30.0 : 29.0) * rp3_t;
+        if (start < change - 19.0 * rp3_t || request > change + 3.0 * tc)
           continue;
         for (int k = 0; k < 4; k++) begin
           position = modulo(20 * g + 4 * (i / 4) + k, FRAME_BF);
@@ -118,8 +121,9 @@
 
   // DL_ENABLE low for 13 basic frames, so that the CPRI transmitter makes an odd number of
   // requests while the path clock is stopped, and back a chosen number of core cycles after a
-  // basic frame starts at cpri_tx_data, just before the next request reaches the core. The frame
-  // requested before the return may carry zero I/Q, and every later one carries its own samples.
+  // basic frame starts at cpri_tx_data, just before the next request reaches the core. A frame
+  // whose request may have come before the return carries zero I/Q or its own samples, and every
+  // later one carries its own samples.
   task automatic dl_odd_pause(int cycles);
     int position;
     real frame_start;
@@ -130,7 +134,17 @@
     back = fall + 13.0 * bf_ns;
     reg_write_edge(fall, REG_CONTROL, 16'h0002);
     reg_write_edge(back, REG_CONTROL, 16'h0003);
-    dl_pause_until = back + 1.4 * bf_ns;
+
+    // a frame is requested at byte 8 of the frame two before it
+    dl_pause_until = back;
+    position = dl_position_after(back, frame_start);
+    while (frame_start - 2.0 * bf_ns + 8.0 * cpri_t < back + 3.0 * tc) begin
+      for (int c = 0; c < 4; c++)
+        if (entry_kind[0][c][position % 256] == EXPECT_VALUE && entry_position[0][c][position % 256] == position)
+          entry_kind[0][c][position % 256] = EXPECT_MAYBE;
+      position = modulo(position + 1, FRAME_BF);
+      frame_start += bf_ns;
+    end
     note($sformatf("DL_ENABLE back at core edge 2 %0d core cycles after a basic frame starts at cpri_tx_data, after 13 basic frames", cycles));
     #(12.0 * bf_ns);
   endtask
@@ -263,6 +277,11 @@
         fail($sformatf("bench error: no record could be placed at a slot-20 request in %0d hyperframes", trials));
     end
     #(0.3 * hf_ns);
+
+    // uplink: odd numbers of slot requests in the pause
+    for (int cycles = 4; cycles <= 16; cycles++)
+      ul_odd_pause(cycles);
+    #(1.2 * hf_ns);
     records_settle(1);
 
     // downlink: odd numbers of requests in the pause, returns at seven core edges; this comes
@@ -316,15 +335,14 @@
     final_registers(16'h0000, 16'h07FF);
   endtask
 
-  // At UL_OFFSET 8 a pause fills the crossing FIFO, and the waiting frames and the first live ones
-  // are drained after the return. Every frame that waited and every frame after the return is
-  // written, and each goes out at its position if its slot is still ahead.
-  task automatic ul_backlog_pause(int length);
-    real fall;
-    real back;
-    int stored;
-    fall = radio_mid_entry($realtime + 2500.0);
-    back = fall + length * bf_ns;
+  // UL_ENABLE off and on again with the 24th rising edges given. The crossing FIFO keeps the first
+  // frames of the pause, up to its depth, and they and every frame after the return are written
+  // at their positions. A frame that enters the FIFO near either write may go either way.
+  task automatic ul_pause_modelled(real fall, real back, output int stored);
+    real margin;
+    bit sure;
+    int near_fall;
+    margin = 150.0;
     radio_log_position.delete();
     radio_log_time.delete();
     radio_log_values.delete();
@@ -337,23 +355,68 @@
     ul_entries_restore(back);
     radio_log_on = 1'b0;
 
-    // the first frames of the pause waited, and every frame after the return is taken
+    near_fall = 0;
+    for (int n = 0; n < radio_log_position.size(); n++)
+      if (absolute(radio_log_time[n] - fall) < margin)
+        near_fall++;
     stored = 0;
     for (int n = 0; n < radio_log_position.size(); n++) begin
       if (radio_log_time[n] < fall)
         continue;
+      sure = 1'b1;
       if (radio_log_time[n] < back) begin
-        if (stored >= line_fifo_depth)
+        if (stored < line_fifo_depth + near_fall) begin
+          stored++;
+          if (stored > line_fifo_depth - near_fall || radio_log_time[n] > back - margin)
+            sure = 1'b0;
+        end else if (radio_log_time[n] > back - margin) begin
+          sure = 1'b0;
+        end else begin
           continue;
-        stored++;
+        end
+      end else if (radio_log_time[n] < back + margin) begin
+        sure = 1'b0;
       end
       for (int c = 0; c < 4; c++)
-        entry_write(1, c, radio_log_position[n], radio_log_values[n][127 - 32 * c -: 32], 1'b1);
+        entry_write(1, c, radio_log_position[n], radio_log_values[n][127 - 32 * c -: 32], sure);
     end
     ul_unsure_until = $realtime;
     ul_slots_soften(back);
+  endtask
+
+  // At UL_OFFSET 8 a pause fills the crossing FIFO, and the waiting frames and the first live ones
+  // are drained after the return. Each goes out at its position if its slot is still ahead.
+  task automatic ul_backlog_pause(int length);
+    real fall;
+    int stored;
+    fall = radio_mid_entry($realtime + 2500.0);
+    ul_pause_modelled(fall, fall + length * bf_ns, stored);
     note($sformatf("UL_ENABLE low for %0d basic frames, %0d frames waited", length, stored));
     #(30.0 * bf_ns);
+  endtask
+
+  // UL_ENABLE low while the RP3 transmitter makes 11 slot requests, and back a chosen number of
+  // core cycles before the next request leaves rp3_tx_data. The slot of that request and the three
+  // after it are sample messages with their own samples.
+  task automatic ul_odd_pause(int cycles);
+    int group;
+    int stored;
+    real fall;
+    real back;
+    logic [23:0] header;
+    group = modulo(ul_group_at($realtime) + 2, FRAME_GROUPS);
+    fall = core_edge_from(ul_group_edge(group) + (19.0 * 1.0 + 9.0) * rp3_t - cycles * tc);
+    back = core_edge_from(ul_group_edge(group) + (19.0 * 12.0 + 9.0) * rp3_t - cycles * tc);
+    ul_pause_modelled(fall - 2.5 * tc, back - 2.5 * tc, stored);
+    note($sformatf("UL_ENABLE back %0d core cycles before the slot-14 request of group %0d, after 11 requests", cycles, group));
+    wait_until(ul_group_edge(group) + (19.0 * 18.0 + 1.0) * rp3_t + 12.0);
+    for (int i = 14; i < 18; i++) begin
+      header = {rtx_buf[19 * i], rtx_buf[19 * i + 1], rtx_buf[19 * i + 2]};
+      if (header != {model_ul_addr[i % 4], 5'h02, 6'(i / 4)})
+        fail($sformatf("RP3 transmit group %0d slot %0d header %h, expected %h: the slot was requested after UL_ENABLE returned %0d core cycles before the slot-14 request (Enables)",
+                       group, i, header, {model_ul_addr[i % 4], 5'h02, 6'(i / 4)}, cycles));
+    end
+    #(20.0 * bf_ns);
   endtask
 
   // DL_ENABLE falls just before a sample message enters the receive crossing FIFO, and returns so
