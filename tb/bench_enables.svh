@@ -381,7 +381,7 @@
         entry_write(1, c, radio_log_position[n], radio_log_values[n][127 - 32 * c -: 32], sure);
     end
     ul_unsure_until = $realtime;
-    ul_slots_soften(back);
+    ul_slots_soften(write_effect_edge(back));
   endtask
 
   // At UL_OFFSET 8 a pause fills the crossing FIFO, and the waiting frames and the first live ones
