@@ -342,7 +342,7 @@
     real margin;
     bit sure;
     int near_fall;
-    margin = 150.0;
+    margin = 100.0;
     radio_log_position.delete();
     radio_log_time.delete();
     radio_log_values.delete();
