@@ -85,7 +85,10 @@
       "+test=line_errors",
       "+test=soft_reset_edges",
       "+test=core_reset_marks",
-      "+test=cw_pointer_reset"
+      "+test=cw_pointer_reset",
+      "+test=enable_pauses",
+      "+test=carrier_toggle",
+      "+test=ul_backlog"
     ]
   },
   "spec": "doc/specification.rst",
