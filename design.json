@@ -82,10 +82,7 @@
       "+test=offsets",
       "+test=control_words",
       "+test=control_rate",
-      "+test=line_errors",
-      "+test=enable_pauses",
-      "+test=carrier_toggle",
-      "+test=ul_backlog"
+      "+test=line_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,5 @@
-// Enable pauses, carrier switches and the uplink backlog, with writes placed at chosen core edges
+// Enable pauses, carrier switches and the uplink backlog, with writes placed at chosen core edges,
+// each run after the checks of an existing run
 
   // depth of the crossing FIFOs in the build, for the frames that wait out an UL_ENABLE pause
   int line_fifo_depth = 6;
@@ -256,9 +257,12 @@
       note($sformatf("the waiting record went out in group %0d slot 20 after UL_ENABLE fell %0d core cycles after the slot-20 request", target, cycles));
   endtask
 
+  // after workload
   task automatic run_enable_pauses();
     bit taken;
     int trials;
+    resume_traffic();
+    #(0.3 * hf_ns);
 
     // uplink: a pause of about two hyperframes
     ul_long_pause();
@@ -281,6 +285,8 @@
     // uplink: odd numbers of slot requests in the pause
     for (int cycles = 4; cycles <= 16; cycles++)
       ul_odd_pause(cycles);
+    for (int cycles = 4; cycles <= 16; cycles += 4)
+      ul_pause_at_group_end(cycles);
     #(1.2 * hf_ns);
     records_settle(1);
 
@@ -293,7 +299,11 @@
     #(0.3 * hf_ns);
     records_settle(0);
     drain_and_account();
-    final_registers(16'h0000, 16'h07FF & ~(16'h1 << IRQ_CPRI_RX_SYNC_LOSS) & ~(16'h1 << IRQ_UL_CW_DROP));
+    // The capacity pattern drops to one message a hyperframe at once when CW_POINTER becomes 21,
+    // so the messages queued at the old rate can overflow the downlink queue while the records are
+    // not judged, and DL_CW_DROP is not checked.
+    final_registers(16'h0000, 16'h07FF & ~(16'h1 << IRQ_CPRI_RX_SYNC_LOSS) & ~(16'h1 << IRQ_UL_CW_DROP)
+                    & ~(16'h1 << IRQ_DL_CW_DROP));
   endtask
 
   // Uplink carrier 0 goes off with its core edge 2 a chosen number of core cycles after the slot-4
@@ -325,7 +335,10 @@
     #(256.0 * tc + 6.0 * bf_ns);
   endtask
 
+  // after control_words
   task automatic run_carrier_toggle();
+    resume_traffic();
+    #(0.3 * hf_ns);
     for (int cycles = 6; cycles <= 13; cycles++)
       ul_carrier_switch(cycles);
     for (int cycles = 0; cycles <= 7; cycles++)
@@ -419,6 +432,33 @@
     #(20.0 * bf_ns);
   endtask
 
+  // The same across a group end: UL_ENABLE low for the 11 requests from byte 9 of slot 9 and back a
+  // chosen number of core cycles before the request of slot 20, which asks for slot 1 of the next
+  // group. Slot 0 of that group has no message, and the transmitter looks for it until the idle
+  // byte has passed, while the message of slot 1 may already wait behind. Slots 1 to 4 of the next
+  // group are sample messages with their own samples.
+  task automatic ul_pause_at_group_end(int cycles);
+    int group;
+    int stored;
+    real fall;
+    real back;
+    logic [23:0] header;
+    group = modulo(ul_group_at($realtime) + 2, FRAME_GROUPS);
+    fall = core_edge_from(ul_group_edge(group) + (19.0 * 9.0 + 9.0) * rp3_t - cycles * tc);
+    back = core_edge_from(ul_group_edge(group) + (19.0 * 20.0 + 9.0) * rp3_t - cycles * tc);
+    ul_pause_modelled(fall - 2.5 * tc, back - 2.5 * tc, stored);
+    note($sformatf("UL_ENABLE back %0d core cycles before the slot-20 request of group %0d, after 11 requests", cycles, group));
+    group = modulo(group + 1, FRAME_GROUPS);
+    wait_until(ul_group_edge(group) + (19.0 * 5.0 + 1.0) * rp3_t + 12.0);
+    for (int i = 1; i < 5; i++) begin
+      header = {rtx_buf[19 * i], rtx_buf[19 * i + 1], rtx_buf[19 * i + 2]};
+      if (header != {model_ul_addr[i % 4], 5'h02, 6'(i / 4)})
+        fail($sformatf("RP3 transmit group %0d slot %0d header %h, expected %h: the slot was requested after UL_ENABLE returned %0d core cycles before the slot-20 request of the group before (Enables)",
+                       group, i, header, {model_ul_addr[i % 4], 5'h02, 6'(i / 4)}, cycles));
+    end
+    #(20.0 * bf_ns);
+  endtask
+
   // DL_ENABLE falls just before a sample message enters the receive crossing FIFO, and returns so
   // that the parser writes the message's first sample about when the core reads that position for
   // the CPRI transmitter. The sample is then lost, which is legal, and no assertion may fire.
@@ -444,8 +484,11 @@
     #(4.0 * bf_ns);
   endtask
 
+  // after line_errors
   task automatic run_ul_backlog();
     int lengths [7] = '{10, 13, 16, 20, 25, 32, 40};
+    resume_traffic();
+    #(0.3 * hf_ns);
     change_offsets(model_dl_offset, 8);
     ul_record_loose = 1'b1;
     ul_record_drops_allowed = 1'b1;
