@@ -519,6 +519,7 @@ module iwf_core #(
   logic [7:0]   ul_rd_addr;
   logic [3:0]   ul_sweep;
   logic [3:0]   ul_stage_low;
+  logic         ul_access_next;
   logic         ul_write_allow;
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
@@ -529,7 +530,7 @@ module iwf_core #(
     .fifo_empty        (cpri_rx_fifo_empty),
     .fifo_data         (cpri_rx_fifo_data),
     .fifo_pop          (unpack_pop),
-    .sample_busy       ((|(ul_rd_en | ul_sweep)) || !(&(ul_stage_low | ~cfg_carrier_enable[7:4]))),
+    .sample_busy       ((|(ul_rd_en | ul_sweep)) || ul_access_next || !(&(ul_stage_low | ~cfg_carrier_enable[7:4]))),
     .cfg_carrier_enable(cfg_carrier_enable[7:4]),
     .sample_wr_en      (unpack_wr_en),
     .sample_wr_addr    (unpack_wr_addr),
@@ -635,6 +636,7 @@ module iwf_core #(
     .fifo_rd_en        (ul_rd_en),
     .fifo_rd_addr      (ul_rd_addr),
     .fifo_sweep        (ul_sweep),
+    .fifo_access_next  (ul_access_next),
     .frame_pop         (unpack_pop & cfg_ul_enable),
     .frame_hfn         (cpri_rx_fifo_data[135:128]),
     .frame_write_allow (ul_write_allow),

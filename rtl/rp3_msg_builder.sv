@@ -28,6 +28,7 @@ module rp3_msg_builder (
   output logic [3:0]   fifo_rd_en,
   output logic [7:0]   fifo_rd_addr,
   output logic [3:0]   fifo_sweep,
+  output logic         fifo_access_next,
   input  logic         frame_pop,
   input  logic [7:0]   frame_hfn,
   output logic         frame_write_allow,
@@ -199,6 +200,7 @@ module rp3_msg_builder (
   assign closed_slot = sched_ul_slot + 5'd1;
   assign read_busy   = read_go || reading;
   assign sweep_issue = sweep_timer != 4'd0 && sweep_timer <= 4'd4 && !read_busy;
+  assign fifo_access_next = read_busy || sweep_issue;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -90,7 +90,7 @@ module sample_fifo (
   assign push_zero = access && !clear_active;
   assign push_sample = wr_en && !clear_active;
   assign pop = !clear_active && !access && (count_q != 3'd0);
-  assign stage_low = count_q <= 3'd1;
+  assign stage_low = count_q <= 3'd2;
   assign second_slot = next_slot(tail_q);
 
   always_ff @(posedge clk or negedge rst_n) begin

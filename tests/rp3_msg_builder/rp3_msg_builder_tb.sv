@@ -37,6 +37,8 @@ module rp3_msg_builder_tb;
   logic         path_clk;
   logic         gate_open = 1'b1;
 
+  logic         fifo_access_next;
+
   rp3_msg_builder dut (.*, .clk(path_clk), .free_clk(clk));
 
   always #3.6169 clk = !clk;
