@@ -705,7 +705,9 @@ entered the FIFO less than three core cycles before the write's edge 2 is not
 yet taken and counts among the six. When the
 direction is turned on again, that message and then the waiting ones are used
 first, in order of arrival, and their samples go to their own positions like
-any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
+any others. The uplink is the exception at ``LINE_FIFO_DEPTH`` 16 and the
+lowest ``UL_OFFSET`` of 8, where the samples of the newest frames of a pause
+that fills the FIFO can be lost. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
 10 basic frames, the six messages that waited are parsed within about 60 core
 cycles of the write and every one of their samples is still sent in its own
 basic frame, at least 20 basic frames after its message arrived.

@@ -285,11 +285,14 @@ showed this). The parity cannot tell hyperframes two apart, so the builder
 also sweeps the four entries of each slot 13 cycles after its read window
 closes, on the free clock, and once the uplink is locked the unpacker's
 writes are kept only for a basic frame whose HFN is that of the hyperframe
-being read or one of the next two. While basic frames wait in the crossing FIFO, the unpacker takes one every
-core cycle except in the four cycles of each sample-slot read, so a backlog of
-sixteen after ``UL_ENABLE`` returns is written within about 20 cycles. The
-staging queue then holds at most six writes (one waiting, one sample and four
-zero writes).
+being read or one of the next two. While basic frames wait in the crossing FIFO, the unpacker takes one in each
+core cycle in which no uplink sample FIFO is read or swept, in that cycle or
+the next, and every enabled uplink staging queue holds at most two writes.
+The four zero writes of a read or a sweep then find at most two writes
+queued, so the queue of six never overflows. At ``LINE_FIFO_DEPTH`` 16 and
+the lowest ``UL_OFFSET`` of 8 the drain is not fast enough for the newest
+frames of a pause that fills the FIFO, whose samples can then be written
+after their reads and are not sent (``tests/ul_backlog``).
 
 Each read is followed by a write of zero to the entry it read. A position that
 has received nothing since it was last sent therefore goes out as zero, and a
