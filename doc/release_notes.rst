@@ -6,6 +6,47 @@ one flat level, ``bonobo_iwf``, inside a full pad ring. These notes keep its
 releases and the runs that made them, newest first. Each run named here has
 its record in ``runs/``, and the README gives the present state.
 
+Release 1.4
+-----------
+
+Release 1.4 mends nine defects of release 1.3 that showed at the pins with
+legal input, in the RTL, and lays the level out again from synthesis with
+the release flow, constraints and limits. The release 1.3 RTL and bench (the
+release 1.2 sources with the patches in ``eco/``) are now ``rtl/`` and ``tb/``.
+The metal fix's recipe, ``eco/eco.mk`` and ``signoff/bonobo_iwf_eco1.toml``,
+stays in the tree outside the build and CI, and runs at commit c67def2.
+
+- A receive soft reset at a group or hyperframe start no longer relocks the
+  other link's timing: the values held beside the line toggles take only
+  ``rst_n``, and status and qualifier fall in the same cycles (design review
+  V7 closes).
+- A core reset no longer moves the RP3 transmitter twice: a mark waits for
+  its direction's lock where the direction has a reference.
+- An ``UL_ENABLE`` pause no longer leaves stale uplink samples: the uplink
+  entries are swept at the end of their read windows, and frames older than
+  the hyperframe being read are not stored.
+- A ``DL_ENABLE`` or ``UL_ENABLE`` return just before a request no longer
+  gives a second strobe, a lost slot or a neighbouring sample: the request
+  detectors and read control run on the free core clock.
+- A control record is no longer lost when ``UL_ENABLE`` falls at a slot-20
+  request: it leaves the queue with its message.
+- Records received before a ``CPRI_RX`` soft reset keep the ``CW_POINTER``
+  of their hyperframe.
+- A carrier turned off sends empty messages with a zero payload, and a slot or
+  basic frame read as the bit changes carries its own samples or zero.
+- The sample FIFO assertion no longer flags a legal late sample, and the
+  uplink backlog after a pause drains faster, without overflowing a staging
+  queue.
+- A receive soft reset and ``CORE`` on a transmit FIFO's line side are taken
+  at a line clock edge, and the control-word buffer's write address and data
+  have no reset, so no reset lands inside a write.
+
+The interface specification states the behaviour at each of these cases, and
+the bench checks each at the pins, or a unit test where the pins cannot show
+it.
+
+RELEASE14_RUN
+
 Release 1.3
 -----------
 
