@@ -505,7 +505,11 @@ resets and the mutant survivors. They are kept here in the same form.
        counted from the chip reset or from the soft reset before)
      - passes on the release 1.2 RTL; on the release 1.0 RTL it fails with
        both registers at 0 at the three resets that follow an odd number
-       of hyperframe starts, eight checks in all
+       of hyperframe starts, eight checks in all. ``+test=reset_cpri_tx``
+       also writes ``CPRI_RX`` resets whose core edge 2 falls 56 to 70 ns
+       after a received hyperframe start; it passes on the release 1.4 RTL
+       and fails on the release 1.3 RTL (commit 8ecd44d) with both
+       registers at 0
    * - V8
      - ``UL_OFFSET`` raised by *n* moves the RP3 transmit frame 20 *n*
        bytes back at the next mark, with the reload at byte 3 of slot 0.
