@@ -165,7 +165,7 @@ KNOWN_MISSES = tests/ul_backlog/run.sh
 known-misses:
 	$(call expect_fail,bash tests/ul_backlog/run.sh,ul_backlog test FAIL)
 	test "$$(grep -c 'CHECK FAILED' build/tests/ul_backlog/run.log)" = 4
-	grep -qF 'RP3 transmit group 46 slot 9 sample 0 (position 928, carrier 1): 00000000, expected f476b074' build/tests/ul_backlog/run.log
+	grep -qF 'RP3 transmit group 256 slot 9 sample 0 (position 5128, carrier 1): 00000000, expected 294af24e' build/tests/ul_backlog/run.log
 
 test-units:
 	@set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done

@@ -74,3 +74,6 @@ small_trial1_grt,0952735,global route,-0.244,,,,0.092,0,,1194263,,60.1,derivativ
 small_trial2_grt,1f9988b,global route,-0.009,,,,0.084,0,,1191435,,60.1,derivative trial 2: COLUMN_GAP 80 gives 20 um to each side band; gating +0.003 ns; shift hold -0.058 ns on cpri_tx to core crossings; hold cells 3.50%
 small_eco,1f9988b,eco,0.212,,,0.000,0.056,,,,,,derivative in build/small: nothing fails on the extracted routes (shift hold +0.056 ns), so the routed database stands unchanged; detailed routing 3616 s on 8 threads
 small_signoff,63dbf9c,sign-off,0.212,,,,0.056,0,1,1191898,31253,60.0,derivative with --record: SIGNOFF FAIL on rtl (whole run 6087 s; alone 3844 s passed; now tool rows) top_layer (row added during the run) and drc GFil.g (GatPoly 14.91%; refilled GDS passes --only drc); transmit output hold +0.137 ns against the planned 0.15; every own check passed
+release11_trial_grt,8254d5c,global route,0.056,,,,0.033,0,,,,53.3,mended RTL before the unpacker throttle (r1 r2 r3 merged); route and ECO reached (ECO after: setup +0.160 hold +0.068 shift hold +0.012); stopped when the merged bench found a staging queue overflow; its sign-off was stopped too
+release11_grt,42213eb,global route,0.045,4.179,4.472,,0.097,0,,,42010,53.3,release 1.4 level from synthesis on the mended RTL; synthesis 42085 cells with ties and buffers (42010 counted)
+release11_eco,42213eb,eco,0.025,,,0.000,0.066,,0,,,,ECO stage: before setup +0.097 hold -0.081 (shift -0.081); after setup +0.025 hold +0.066 shift hold +0.066; 0 nets over the antenna limit; detailed routing 1174 s and ECO 1230 s on 12 threads

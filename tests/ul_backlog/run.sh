@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The top-level bench's ul_backlog run on the RTL built with LINE_FIFO_DEPTH 16, the largest legal
-# depth, which the bench cannot set itself because it keeps the design's parameters.
+# The top-level bench's line_errors run, which ends with the uplink backlog pauses, on the RTL
+# built with LINE_FIFO_DEPTH 16, the largest legal depth, which the bench cannot set itself
+# because it keeps the design's parameters.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -39,7 +40,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --time
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 status=0
-"$build/obj/bench" +verilator+seed+1 +test=ul_backlog "+line_fifo_depth=$depth" "+period_ns=$period" > "$build/run.log" 2>&1 || status=$?
+"$build/obj/bench" +verilator+seed+1 +test=line_errors "+line_fifo_depth=$depth" "+period_ns=$period" > "$build/run.log" 2>&1 || status=$?
 tail -n 15 "$build/run.log"
 if [[ $status -ne 0 ]] || grep -qE '%Error|Assertion failed|BENCH FAIL' "$build/run.log" || ! grep -q 'BENCH PASS' "$build/run.log"; then
   echo "ul_backlog test FAIL"
