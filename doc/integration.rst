@@ -144,8 +144,11 @@ a synchronizer that resolves late can add one edge.
 
    * - Event
      - Edge
-   * - line domain enters reset, transmit data and K low
+   * - transmit domain enters reset, data and K low
      - core edge 2
+   * - receive domain enters reset
+     - its second or third clock edge after core edge 2, or core edge 10
+       if its clock has stopped
    * - line domain leaves reset, first byte that a receiver takes
      - *R*, the byte launched at *R*
    * - byte 0 of the first RP3 transmit group
@@ -318,38 +321,26 @@ clock pins, with 10 pF on every line output. The hand-off has constraints for
 ``func`` and ``shift`` only, and none for the capture cycle (``test_mode``
 high, ``scan_en`` low).
 
-Release 1.3, a metal fix
-------------------------
+Release 1.4
+-----------
 
-Release 1.3 is the release 1.2 die with the downlink entry sweep of design
-review V4 made in the metal layers alone (specification, Metal fix of release
-1.3). Its sign-off configuration holds to release 1.2's final database the
-base layers (every cell in its place, fill included), the ports, pins, pin
-order, outline, placement and clock tree, and the top metals TopMetal1,
-TopMetal2, TopVia1 and TopVia2. The masks that change are Metal1 to Metal5
-and Via1 to Via4: the 80 nets that the fix touched run on Metal2 to Metal5
-through Via1 to Via4, their vias land on Metal1 pins, and the metal fill of
-those layers is drawn again. In the release 1.3 run on commit 61f26e6
-(``runs/release_10.rst``), as in trial 12 of ``runs/eco_1.rst``, the frozen
-check reads 0 cells added, removed, resized or moved and 92 nets rerouted. Pads, pinout, supplies, clocks and timing budgets are as in release
-1.2.
+Release 1.4 is the level laid out again from synthesis, with the same pad
+ring, pad order, die, supplies, clocks and timing budgets as release 1.2 and
+1.3, so every mask is new but nothing changes on the board. It mends nine
+defects of release 1.3 at soft resets, enables, carrier switches and pointer
+changes (release notes, Release 1.4). No register, field or reset value
+changes. What software and the system see differently is stated in the
+interface specification: the Reset timing table (a receive domain enters
+reset at an edge of its own clock), the first marks after ``rst_n`` and
+``CORE``, the Enables section (requests during a pause, control records, the
+uplink entry sweep, carrier switches) and the received control words, which
+keep the ``CW_POINTER`` of their hyperframe.
 
-What software sees differently (interface specification, Enables): every
-downlink FIFO entry is cleared at the end of its read window, read or not, so
-a position whose basic frame passed while ``DL_ENABLE`` was low or the CPRI
-transmitter was in reset no longer sends its old sample one hyperframe later
-when the next message for it is lost. Three cases stay as in release 1.2 and
-are cleared by turning the carrier off and on in ``CARRIER_ENABLE``: a long
-``DL_ENABLE`` pause at a low ``DL_OFFSET``, a relock, and a move to a lower
-``DL_OFFSET``. No register, field or reset value changes.
-
-``make handoff`` builds the views below from the release 1.3 database, with
-the SPEF from ``build/signoff/bonobo_iwf_eco1/parasitics``; ``make
-handoff-1.2`` builds release 1.2's. The release 1.3 run on 61f26e6
-(``runs/release_10.rst``) gave SIGNOFF OPEN in both configurations, the ECO's
-on its ``top_layer`` tool row alone and release 1.2's also on the ``rtl``
-check's tool rows, whose stand-in passed; ``make handoff`` built every view from its ECO
-database, naming commit 61f26e6. Those are the release 1.3 views.
+``make handoff`` builds the views below from the release 1.4 database. The
+run on 7885703 (``runs/release_11.rst``) is not signed off: its whole run
+failed on two checks of the bench at that commit, which pass with the final
+bench on the same database, and routing is open on its ``top_layer`` tool
+row. The release 1.3 views are built at commit 61f26e6.
 
 Hand-off views
 --------------

@@ -45,7 +45,23 @@ The interface specification states the behaviour at each of these cases, and
 the bench checks each at the pins, or a unit test where the pins cannot show
 it.
 
-RELEASE14_RUN
+Release run on 7885703
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on 7885703 (``runs/release_11.rst``), whose RTL, flow and
+constraints the release keeps. The whole run gave **SIGNOFF FAIL**, 26 passed,
+failed on ``design`` and ``mutants``, both of the bench at that commit, which
+still ran the new cases as six runs of their own (18 runs against at most 12,
+and 24 of 30 mutants). With the final bench, which folds them into the twelve
+runs, ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` (26 of 30,
+17 of 20) and ``gatesim`` passed on the same database. Routing is open on its
+``top_layer`` tool row. The ``rtl`` check passed inside the whole run and its
+stand-in passed alone. Every own check passed. No single whole run has been
+made on the final bench, so the release is not signed off.
+
+Setup at slow is +0.025 ns, against +0.386 ns in release 1.2, and hold at fast
++0.066 ns. ``ul_backlog_depth16`` stays open: at ``LINE_FIFO_DEPTH`` 16 and
+``UL_OFFSET`` 8 the samples of one slot after a 16 BF uplink pause are lost.
 
 Release 1.3
 -----------

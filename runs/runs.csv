@@ -77,3 +77,4 @@ small_signoff,63dbf9c,sign-off,0.212,,,,0.056,0,1,1191898,31253,60.0,derivative 
 release11_trial_grt,8254d5c,global route,0.056,,,,0.033,0,,,,53.3,mended RTL before the unpacker throttle (r1 r2 r3 merged); route and ECO reached (ECO after: setup +0.160 hold +0.068 shift hold +0.012); stopped when the merged bench found a staging queue overflow; its sign-off was stopped too
 release11_grt,42213eb,global route,0.045,4.179,4.472,,0.097,0,,,42010,53.3,release 1.4 level from synthesis on the mended RTL; synthesis 42085 cells with ties and buffers (42010 counted)
 release11_eco,42213eb,eco,0.025,,,0.000,0.066,,0,,,,ECO stage: before setup +0.097 hold -0.081 (shift -0.081); after setup +0.025 hold +0.066 shift hold +0.066; 0 nets over the antenna limit; detailed routing 1174 s and ECO 1230 s on 12 threads
+release11_signoff,7885703,sign-off,0.025,,,,0.066,0,0,1226342,31472,53.3,level from synthesis on the mended RTL with --record: SIGNOFF FAIL on design (18 bench runs) and mutants (24 of 30) of the bench at that commit; with the folded bench on the same database lock design bench coverage mutants (26 of 30) gatesim pass; rtl passed in the whole run (5162 s) and alone (3745 s); power 84.04 mW; IR 0.291%; hold cells 5.03%; every own check passed
