@@ -137,3 +137,13 @@ one slot::
 The same case failed with the unpacker pausing only for reads and sweeps, so
 the drain rule is not the whole cause. It is listed as ``ul_backlog_depth16``,
 and ``make known-misses`` in CI requires that exact failure.
+
+Hand-off
+--------
+
+``make handoff BUILD=build/flow`` on cf82497 built every view from the final
+database and the run's parasitics into ``build/flow/handoff/``, with a
+manifest that begins ``Bonobo-IWF hand-off views, built from commit
+cf82497``, and its view check passed (``handoff: every view is in
+build/flow/handoff``). A first attempt on a tree with uncommitted edits
+stopped, as it must, with ``handoff: built from a tree with changed inputs``.
