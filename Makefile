@@ -154,18 +154,10 @@ clean-flow:
 # Tests and CI
 # The README's test command is `make ci`. The function checks run beside the flow.
 SIGNOFF = signoff run signoff/$(DESIGN).toml
-UNIT_TESTS = $(filter-out $(KNOWN_MISSES),$(sort $(wildcard tests/*/run.sh)))
-# Tests that fail on the present RTL, each a listed miss in signoff/pending. They run in CI and must
-# fail with their known message, so that a mend or a new failure shows.
-KNOWN_MISSES = tests/ul_backlog/run.sh
+# Every tests/*/run.sh, ul_backlog (the top-level bench's line_errors run at LINE_FIFO_DEPTH 16) among them
+UNIT_TESTS = $(sort $(wildcard tests/*/run.sh))
 
-.PHONY: test-units test-model test-scripts lockups signoff-function signoff-early ci ci-physical ci-small small-lock known-misses
-
-# ul_backlog at LINE_FIFO_DEPTH 16: the four samples of one slot after a 16 BF pause (ul_backlog_depth16)
-known-misses:
-	$(call expect_fail,bash tests/ul_backlog/run.sh,ul_backlog test FAIL)
-	test "$$(grep -c 'CHECK FAILED' build/tests/ul_backlog/run.log)" = 4
-	grep -qF 'RP3 transmit group 256 slot 9 sample 0 (position 5128, carrier 1): 00000000, expected 294af24e' build/tests/ul_backlog/run.log
+.PHONY: test-units test-model test-scripts lockups signoff-function signoff-early ci ci-physical ci-small small-lock
 
 test-units:
 	@set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
@@ -191,7 +183,7 @@ SIGNOFF_EARLY_OUT = build/signoff/early
 signoff-early: ci-flow
 	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_EARLY_OUT) -j 4
 
-ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early known-misses
+ci-physical: test-units test-model test-scripts four-state ci-flow lockups signoff-early
 
 ci:
 	$(MAKE) -j4 --output-sync=target signoff-function ci-physical

@@ -684,12 +684,15 @@ Enables
 ~~~~~~~
 
 ``DL_ENABLE`` or ``UL_ENABLE`` low stops the clock of that direction's core
-datapath, so the direction takes nothing out of its receive crossing FIFO.
-The scheduler and the sample FIFOs keep their clocks (``CARRIER_ENABLE``
-alone stops a sample FIFO's), and so do the request detectors, read control
-and entry sweeps of the downlink frame builder and the uplink message
-builder. With ``DL_ENABLE`` low the CPRI transmitter sends zero I/Q and unused
-records. With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in
+datapath. The scheduler and the sample FIFOs keep their clocks
+(``CARRIER_ENABLE`` alone stops a sample FIFO's), and so do the request
+detectors, read control and entry sweeps of the downlink frame builder and
+the uplink message builder, and the uplink sample unpacker. With
+``DL_ENABLE`` low the downlink takes nothing out of its receive crossing
+FIFO. With ``UL_ENABLE`` low the uplink goes on storing the samples of every
+basic frame it receives, so a slot requested after ``UL_ENABLE`` returns
+carries its samples like any other. With ``DL_ENABLE`` low the CPRI
+transmitter sends zero I/Q and unused records. With ``UL_ENABLE`` low the RP3 transmitter sends empty messages in
 every slot. A basic frame or slot whose request reaches the core while its
 direction is off, or whose message is being built when ``UL_ENABLE`` falls,
 is sent as zero I/Q or an empty message. A control record leaves the uplink
@@ -697,24 +700,22 @@ queue only with the message that carries it, so the records that wait while
 ``UL_ENABLE`` is low go out in the first slots 20 after it returns. Control messages waiting for a record when ``DL_ENABLE`` falls are
 dropped without a count, but a record already begun is completed.
 
-The receive crossing FIFO keeps taking messages (RP3) or basic frames (CPRI)
-while its direction is off, until it holds six (``LINE_FIFO_DEPTH``). Each
-later one finds the FIFO full and is lost without a count. A message that the
+The downlink's receive crossing FIFO keeps taking messages while
+``DL_ENABLE`` is low, until it holds six (``LINE_FIFO_DEPTH``). Each later one
+finds the FIFO full and is lost without a count. A message that the
 parser had already taken when ``DL_ENABLE`` fell stays there. A message that
 entered the FIFO less than three core cycles before the write's edge 2 is not
 yet taken and counts among the six. When the
 direction is turned on again, that message and then the waiting ones are used
 first, in order of arrival, and their samples go to their own positions like
-any others. The uplink is the exception at ``LINE_FIFO_DEPTH`` 16 and the
-lowest ``UL_OFFSET`` of 8, where the samples of the newest frames of a pause
-that fills the FIFO can be lost. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
+any others. For example, with ``DL_OFFSET`` = 40 and ``DL_ENABLE`` low for
 10 basic frames, the six messages that waited are parsed within about 60 core
 cycles of the write and every one of their samples is still sent in its own
 basic frame, at least 20 basic frames after its message arrived.
 
 Every uplink entry is cleared at the end of its slot's read window, read or
-not, and a basic frame that waited out an ``UL_ENABLE`` pause is not stored
-when its hyperframe is older than the one being read. Uplink entries also
+not, and a basic frame is not stored when its hyperframe is older than the
+one being read. Uplink entries also
 carry the parity of their hyperframe, so a sample that was never sent goes
 out as zero one hyperframe later.
 

@@ -285,14 +285,16 @@ showed this). The parity cannot tell hyperframes two apart, so the builder
 also sweeps the four entries of each slot 13 cycles after its read window
 closes, on the free clock, and once the uplink is locked the unpacker's
 writes are kept only for a basic frame whose HFN is that of the hyperframe
-being read or one of the next two. While basic frames wait in the crossing FIFO, the unpacker takes one in each
-core cycle in which no uplink sample FIFO is read or swept, in that cycle or
-the next, and every enabled uplink staging queue holds at most two writes.
-The four zero writes of a read or a sweep then find at most two writes
-queued, so the queue of six never overflows. At ``LINE_FIFO_DEPTH`` 16 and
-the lowest ``UL_OFFSET`` of 8 the drain is not fast enough for the newest
-frames of a pause that fills the FIFO, whose samples can then be written
-after their reads and are not sent (``tests/ul_backlog``).
+being read or one of the next two. The unpacker runs on the free core clock,
+so it stores the received basic frames while ``UL_ENABLE`` is low too. No
+frame waits for the enable: at the lowest ``UL_OFFSET`` of 8 the first reads
+after the return come within about ten core cycles, for frames that would sit
+behind up to ten older ones in a crossing FIFO of depth 16, which gives one
+frame a cycle (``tests/ul_backlog`` runs that case). While basic frames wait in the crossing FIFO, the
+unpacker takes one in each core cycle in which no uplink sample FIFO is read
+or swept, in that cycle or the next, and every enabled uplink staging queue
+holds at most two writes. The four zero writes of a read or a sweep then find
+at most two writes queued, so the queue of six never overflows.
 
 Each read is followed by a write of zero to the entry it read. A position that
 has received nothing since it was last sent therefore goes out as zero, and a
@@ -875,11 +877,11 @@ has nothing to do.
      - ``rp3_msg_parser``, ``address_map``, ``dl_frame_builder``
      - ``DL_ENABLE``
    * - ``u_gate_ul_path``
-     - ``ul_sample_unpack``, ``rp3_msg_builder``
+     - ``rp3_msg_builder``
      - ``UL_ENABLE``
 
-The scheduler, the translators, the register file and the crossing FIFOs' core
-sides run on the free core clock. The gated branches reach their flops about
+The scheduler, the translators, the register file, the uplink sample unpacker
+and the crossing FIFOs' core sides run on the free core clock. The gated branches reach their flops about
 0.3 ns after the free ones (estimate), which the clock tree balances.
 
 In the layout each gate is copied down to the tree's leaves, so that no gate

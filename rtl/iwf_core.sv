@@ -506,7 +506,7 @@ module iwf_core #(
     .wr_full (cpri_rx_fifo_full),
     .rd_clk  (core_clk),
     .rd_rst_n(fifo_core_rst_n[2]),
-    .rd_en   (unpack_pop & cfg_ul_enable),
+    .rd_en   (unpack_pop),
     .rd_data (cpri_rx_fifo_data),
     .rd_empty(cpri_rx_fifo_empty)
   );
@@ -524,8 +524,10 @@ module iwf_core #(
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
 
+  // The unpacker keeps the free clock while UL_ENABLE is low, so received basic frames never wait
+  // in the crossing FIFO: their reads can come within a few cycles of the enable's return.
   ul_sample_unpack u_ul_sample_unpack (
-    .clk               (ul_path_clk),
+    .clk               (core_clk),
     .rst_n             (core_path_rst_n),
     .fifo_empty        (cpri_rx_fifo_empty),
     .fifo_data         (cpri_rx_fifo_data),
@@ -549,7 +551,7 @@ module iwf_core #(
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),
       .stage_low (ul_stage_low[c]),
-      .wr_en     (unpack_wr_en[c] & ul_write_allow & cfg_ul_enable & cfg_carrier_enable[4+c]),
+      .wr_en     (unpack_wr_en[c] & ul_write_allow & cfg_carrier_enable[4+c]),
       .wr_addr   (unpack_wr_addr),
       .wr_data   (unpack_wr_data[32*c +: 32])
     );
@@ -637,7 +639,7 @@ module iwf_core #(
     .fifo_rd_addr      (ul_rd_addr),
     .fifo_sweep        (ul_sweep),
     .fifo_access_next  (ul_access_next),
-    .frame_pop         (unpack_pop & cfg_ul_enable),
+    .frame_pop         (unpack_pop),
     .frame_hfn         (cpri_rx_fifo_data[135:128]),
     .frame_write_allow (ul_write_allow),
     .fifo_rd_valid     (ul_rd_valid),

@@ -227,11 +227,11 @@ module rp3_msg_builder (
 
   // Late frames
   // Frames lead the reads by UL_OFFSET, so a frame of the reads' hyperframe F or of F + 1 or
-  // F + 2 can still be read. One from an earlier hyperframe waited out an UL_ENABLE pause in
-  // the crossing FIFO, and all its positions are past, so its writes are stopped: with a pause
-  // of two hyperframes its HFN parity would match the reads'. F is 5 g / 64, one cycle late.
-  // The allowance is loaded as the unpacker pops the frame and used for its write in the next
-  // path clock cycle. Loading it only at the pop keeps the crossing FIFO's word qualified.
+  // F + 2 can still be read. All the positions of a frame from an earlier hyperframe are past,
+  // so its writes are stopped: two hyperframes behind, its HFN parity would match the reads'.
+  // F is 5 g / 64, one cycle late. The allowance is loaded as the unpacker pops the frame and
+  // used for its write in the next cycle. Loading it only at the pop keeps the crossing FIFO's
+  // word qualified.
   logic [13:0] group_times_five;
   logic [7:0]  frame_lead;
 

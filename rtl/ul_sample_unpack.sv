@@ -14,10 +14,10 @@ module ul_sample_unpack (
   output logic [127:0] sample_wr_data
 );
 
-  // A waiting basic frame is taken in every cycle in which no sample FIFO is read or swept,
-  // none will be in the next cycle, and every staging queue holds at most two writes. A
-  // backlog after UL_ENABLE returns then reaches the sample FIFOs ahead of the reads of its
-  // positions, and the four zero writes of a read or sweep find at most two writes queued.
+  // The unpacker runs on the free clock, so basic frames are stored while UL_ENABLE is low too
+  // and none waits for the enable. A waiting basic frame is taken in every cycle in which no
+  // sample FIFO is read or swept, none will be in the next cycle, and every staging queue holds
+  // at most two writes, so the four zero writes of a read or sweep find at most two queued.
   logic pop;
 
   assign pop = !fifo_empty && !sample_busy;

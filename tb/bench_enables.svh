@@ -151,8 +151,9 @@
   endtask
 
   // UL_ENABLE low for about two hyperframes. The entries left unread at the fall have the parity
-  // of the positions read just after the return, whose own frames were lost in the full crossing
-  // FIFO. Every position whose sample did not arrive in its own hyperframe must go out as zero.
+  // of the positions read just after the return. The frames of the pause are stored, so every
+  // position read after the return carries the sample of its own hyperframe, never one that
+  // arrived 512 positions earlier.
   task automatic ul_long_pause();
     int length;
     real fall;
@@ -164,10 +165,7 @@
     fall = last_write_time;
     back = radio_mid_entry(fall + length * bf_ns);
     reg_write_at(back, REG_CONTROL, 16'h0003);
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < 256; i++)
-        if (entry_time[1][c][i] < back + 0.01)
-          entry_kind[1][c][i] = EXPECT_NONE;
+    ul_slots_soften(write_effect_edge(back));
     note($sformatf("UL_ENABLE low for %0.1f basic frames", (back - fall) / bf_ns));
     #(0.5 * hf_ns);
   endtask
@@ -348,14 +346,10 @@
     final_registers(16'h0000, 16'h07FF);
   endtask
 
-  // UL_ENABLE off and on again with the 24th rising edges given. The crossing FIFO keeps the first
-  // frames of the pause, up to its depth, and they and every frame after the return are written
-  // at their positions. A frame that enters the FIFO near either write may go either way.
+  // UL_ENABLE off and on again with the 24th rising edges given. The uplink keeps storing the
+  // received frames while UL_ENABLE is low, so every frame of the pause and after it is written
+  // at its position, whatever the depth of the crossing FIFO.
   task automatic ul_pause_modelled(real fall, real back, output int stored);
-    real margin;
-    bit sure;
-    int near_fall;
-    margin = 100.0;
     radio_log_position.delete();
     radio_log_time.delete();
     radio_log_values.delete();
@@ -368,43 +362,27 @@
     ul_entries_restore(back);
     radio_log_on = 1'b0;
 
-    near_fall = 0;
-    for (int n = 0; n < radio_log_position.size(); n++)
-      if (absolute(radio_log_time[n] - fall) < margin)
-        near_fall++;
     stored = 0;
     for (int n = 0; n < radio_log_position.size(); n++) begin
       if (radio_log_time[n] < fall)
         continue;
-      sure = 1'b1;
-      if (radio_log_time[n] < back) begin
-        if (stored < line_fifo_depth + near_fall) begin
-          stored++;
-          if (stored > line_fifo_depth - near_fall || radio_log_time[n] > back - margin)
-            sure = 1'b0;
-        end else if (radio_log_time[n] > back - margin) begin
-          sure = 1'b0;
-        end else begin
-          continue;
-        end
-      end else if (radio_log_time[n] < back + margin) begin
-        sure = 1'b0;
-      end
+      if (radio_log_time[n] < back)
+        stored++;
       for (int c = 0; c < 4; c++)
-        entry_write(1, c, radio_log_position[n], radio_log_values[n][127 - 32 * c -: 32], sure);
+        entry_write(1, c, radio_log_position[n], radio_log_values[n][127 - 32 * c -: 32], 1'b1);
     end
     ul_unsure_until = $realtime;
     ul_slots_soften(write_effect_edge(back));
   endtask
 
-  // At UL_OFFSET 8 a pause fills the crossing FIFO, and the waiting frames and the first live ones
-  // are drained after the return. Each goes out at its position if its slot is still ahead.
+  // At UL_OFFSET 8 the reads after the return come within a few core cycles for frames that
+  // arrived during the pause. Each goes out at its position if its slot is still ahead.
   task automatic ul_backlog_pause(int length);
     real fall;
     int stored;
     fall = radio_mid_entry($realtime + 2500.0);
     ul_pause_modelled(fall, fall + length * bf_ns, stored);
-    note($sformatf("UL_ENABLE low for %0d basic frames, %0d frames waited", length, stored));
+    note($sformatf("UL_ENABLE low for %0d basic frames, %0d frames stored in the pause", length, stored));
     #(30.0 * bf_ns);
   endtask
 
