@@ -333,7 +333,8 @@ changes. What software and the system see differently is stated in the
 interface specification: the Reset timing table (a receive domain enters
 reset at an edge of its own clock), the first marks after ``rst_n`` and
 ``CORE``, the Enables section (requests during a pause, control records, the
-uplink entry sweep, carrier switches) and the received control words, which
+uplink entry sweep, carrier switches, and the uplink storing its received
+samples while ``UL_ENABLE`` is low) and the received control words, which
 keep the ``CW_POINTER`` of their hyperframe.
 
 ``make handoff`` builds the views below from the release 1.4 database. The

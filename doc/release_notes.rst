@@ -34,9 +34,10 @@ stays in the tree outside the build and CI, and runs at commit c67def2.
   of their hyperframe.
 - A carrier turned off sends empty messages with a zero payload, and a slot or
   basic frame read as the bit changes carries its own samples or zero.
-- The sample FIFO assertion no longer flags a legal late sample, and the
-  uplink backlog after a pause drains faster, without overflowing a staging
-  queue.
+- The sample FIFO assertion no longer flags a legal late sample. The uplink
+  sample unpacker runs on the free clock, so the frames received while
+  ``UL_ENABLE`` is low are stored at their positions and none waits in the
+  crossing FIFO, at any ``LINE_FIFO_DEPTH``.
 - A receive soft reset and ``CORE`` on a transmit FIFO's line side are taken
   at a line clock edge, and the control-word buffer's write address and data
   have no reset, so no reset lands inside a write.

@@ -290,10 +290,10 @@ so it stores the received basic frames while ``UL_ENABLE`` is low too. No
 frame waits for the enable: at the lowest ``UL_OFFSET`` of 8 the first reads
 after the return come within about ten core cycles, for frames that would sit
 behind up to ten older ones in a crossing FIFO of depth 16, which gives one
-frame a cycle (``tests/ul_backlog`` runs that case). While basic frames wait in the crossing FIFO, the
-unpacker takes one in each core cycle in which no uplink sample FIFO is read
-or swept, in that cycle or the next, and every enabled uplink staging queue
-holds at most two writes. The four zero writes of a read or a sweep then find
+frame a cycle (``tests/ul_backlog`` runs that case). While basic frames wait
+in the crossing FIFO, the unpacker takes one in each core cycle in which no
+uplink sample FIFO is read or swept, in that cycle or the next, and every
+enabled uplink staging queue holds at most two writes. The four zero writes of a read or a sweep then find
 at most two writes queued, so the queue of six never overflows.
 
 Each read is followed by a write of zero to the entry it read. A position that

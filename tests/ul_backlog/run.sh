@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The top-level bench's line_errors run, which ends with the uplink backlog pauses, on the RTL
+# The top-level bench's line_errors run, which ends with the uplink pauses at UL_OFFSET 8, on the RTL
 # built with LINE_FIFO_DEPTH 16, the largest legal depth, which the bench cannot set itself
 # because it keeps the design's parameters.
 set -euo pipefail

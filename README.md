@@ -85,7 +85,6 @@ The history of every release and run is in doc/release_notes.rst.
 
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
 - The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On 7885703 it passed both inside the whole run (5,162 s) and in its stand-in, `scripts/rtl_standin.sh` (3,745 s). The rows stay until a run shows the fault mended.
-- `ul_backlog_depth16`: at `LINE_FIFO_DEPTH` 16 and `UL_OFFSET` 8, the four samples of one slot after a 16 BF uplink pause are written after their read and not sent (`tests/ul_backlog`, which `make known-misses` runs in CI and which must fail with that message). The built depth of 6 passes.
 - Mutants are caught 26 of 30 (the bar is 26). The four survivors cannot be seen at the pins, and `signoff/pending` gives each reason.
 - No single whole run on the final bench, as above.
 - The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c.
@@ -97,6 +96,7 @@ Known weaknesses:
 - A basic frame that the uplink unpacker holds while the sample FIFOs are read or swept (up to 13 core cycles) can be lost at a `SOFT_RESET.CPRI_RX`, as *Bonobo-IWF interface*, Reset timing, now states.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
 - With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
+- A probe that ran `line_errors` with fourteen uplink pauses of 9 to 27 BF instead of seven (at depths 6 and 16, and on the RTL before the unpacker kept its clock alike) ended with `UL_CW_DROPS` at 2 while the bench found no record missing. The bench judges no record in those pauses, and the cause was not traced.
 - `dl_cw_translator` and `cpri_tx_framer` read `CW_POINTER` live, so the first hyperframe after a write outside a soft reset can mix the two grids, as the interface allows.
 - The core's own reset release edge is checked only in unit tests, and no run resets the core with a receive link down (design review C8).
 - `+test=offsets` pauses its downlink control messages for 0.6 hyperframe after the realignment moves.
@@ -105,9 +105,9 @@ Known weaknesses:
 ## Test and release commands
 
 `make ci` is the test command, which `.ci/run` calls after installing pytest.
-It runs the unit and model tests, the own scripts on their cases, the
-four-state reset simulation, the known misses (`make known-misses`, which must
-fail with their listed messages), the flow through global placement with its
+It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`
+run at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
+four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
 lock,design,bench,mutants,coverage`. On a clean clone of 01b1cd7 with an
 empty HOME it passed in 723 s.
