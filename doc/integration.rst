@@ -337,11 +337,10 @@ uplink entry sweep, carrier switches, and the uplink storing its received
 samples while ``UL_ENABLE`` is low) and the received control words, which
 keep the ``CW_POINTER`` of their hyperframe.
 
-``make handoff`` builds the views below from the release 1.4 database. The
-run on 7885703 (``runs/release_11.rst``) is not signed off: its whole run
-failed on two checks of the bench at that commit, which pass with the final
-bench on the same database, and routing is open on its ``top_layer`` tool
-row. The release 1.3 views are built at commit 61f26e6.
+``make handoff`` builds the views below from the release 1.4 database. Its
+run on 1824f97 (``runs/release_12.rst``) is SIGNOFF OPEN, on routing's
+``top_layer`` tool row alone, as in every release, so it is not signed off in
+the command's sense. The release 1.3 views are built at commit 61f26e6.
 
 Hand-off views
 --------------

@@ -46,23 +46,25 @@ The interface specification states the behaviour at each of these cases, and
 the bench checks each at the pins, or a unit test where the pins cannot show
 it.
 
-Release run on 7885703
+Release run on 1824f97
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ran on 7885703 (``runs/release_11.rst``), whose RTL, flow and
-constraints the release keeps. The whole run gave **SIGNOFF FAIL**, 26 passed,
-failed on ``design`` and ``mutants``, both of the bench at that commit, which
-still ran the new cases as six runs of their own (18 runs against at most 12,
-and 24 of 30 mutants). With the final bench, which folds them into the twelve
-runs, ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` (26 of 30,
-17 of 20) and ``gatesim`` passed on the same database. Routing is open on its
-``top_layer`` tool row. The ``rtl`` check passed inside the whole run and its
-stand-in passed alone. Every own check passed. No single whole run has been
-made on the final bench, so the release is not signed off.
+``make gds`` ran on bb9e59a and ``make signoff`` on 1824f97, which changes
+only documents (``runs/release_12.rst``). The whole run gave **SIGNOFF OPEN**,
+28 passed, open only on routing's ``top_layer`` tool row, as in every release.
+The ``rtl`` check passed inside the whole run and its stand-in passed alone,
+and every own check passed. Mutants are caught 26 of 30 and 17 of 20, and
+coverage is 99.79% of lines and 99.30% of branches. Setup at slow is +0.230
+ns and hold at fast +0.051 ns. The transmit output hold at fast is +0.147 ns
+on ``rp3_tx_k``, 3 ps under the 0.15 ns planned, and stays listed as
+``tx_output_hold``.
 
-Setup at slow is +0.025 ns, against +0.386 ns in release 1.2, and hold at fast
-+0.066 ns. ``ul_backlog_depth16`` stays open: at ``LINE_FIFO_DEPTH`` 16 and
-``UL_OFFSET`` 8 the samples of one slot after a 16 BF uplink pause are lost.
+An earlier layout of the mended RTL, on 7885703 (``runs/release_11.rst``), had
+the unpacker on the gated path clock. Its whole run failed on ``design`` and
+``mutants`` of the bench at that commit, which pass with the final bench on
+the same database. At ``LINE_FIFO_DEPTH`` 16 and ``UL_OFFSET`` 8 it lost the
+samples of one slot after a 16 BF uplink pause (``tests/ul_backlog``). That
+layout is superseded.
 
 Release 1.3
 -----------

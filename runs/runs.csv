@@ -78,3 +78,6 @@ release11_trial_grt,8254d5c,global route,0.056,,,,0.033,0,,,,53.3,mended RTL bef
 release11_grt,42213eb,global route,0.045,4.179,4.472,,0.097,0,,,42010,53.3,release 1.4 level from synthesis on the mended RTL; synthesis 42085 cells with ties and buffers (42010 counted)
 release11_eco,42213eb,eco,0.025,,,0.000,0.066,,0,,,,ECO stage: before setup +0.097 hold -0.081 (shift -0.081); after setup +0.025 hold +0.066 shift hold +0.066; 0 nets over the antenna limit; detailed routing 1174 s and ECO 1230 s on 12 threads
 release11_signoff,7885703,sign-off,0.025,,,,0.066,0,0,1226342,31472,53.3,level from synthesis on the mended RTL with --record: SIGNOFF FAIL on design (18 bench runs) and mutants (24 of 30) of the bench at that commit; with the folded bench on the same database lock design bench coverage mutants (26 of 30) gatesim pass; rtl passed in the whole run (5162 s) and alone (3745 s); power 84.04 mW; IR 0.291%; hold cells 5.03%; every own check passed
+release12_grt,bb9e59a,global route,0.045,4.722,7.272,,0.096,0,,,,53.3,release 1.4 level from synthesis with the uplink unpacker on the free clock; flow 51 min (synthesis 16 s global placement 94 s placement 31 s tree 101 s global routing 124 s)
+release12_eco,bb9e59a,eco,0.230,,,0.000,0.051,,0,,,,ECO stage: before setup +0.222 hold -0.074 (shift -0.074); after setup +0.230 hold +0.051 shift hold +0.051; 10 hold buffers; detailed routing 1115 s and ECO 1389 s on 12 threads; GDS 227 s
+release12_signoff,1824f97,sign-off,0.230,,,,0.051,0,0,1220779,31718,53.2,level from synthesis with the uplink unpacker on the free clock; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (5358 s) and in its stand-in (3772 s); mutants 26 of 30 and 17 of 20; power 84.65 mW; IR 0.295%; hold cells 4.19%; TX output hold at fast +0.147 ns (rp3_tx_k); every own check passed; 95 min

@@ -13,32 +13,32 @@ and a scan shift mode.
 ## Targets and results
 
 Release 1.4 is the level laid out again from synthesis on the mended RTL. Its
-figures come from the run on 7885703 (runs/release_11.rst), whose RTL, flow
-and constraints the release keeps, and the function checks on the same
-database with the final bench (01b1cd7). Release 1.3, the metal fix on the
+figures come from the run on 1824f97 (runs/release_12.rst): the flow on
+bb9e59a, whose RTL, flow and constraints 1824f97 keeps, and the whole
+sign-off with the own checks on 1824f97. Release 1.3, the metal fix on the
 release 1.2 die, is given for comparison from its run on 61f26e6
 (runs/release_10.rst).
 
 | Target | Release 1.4 (bonobo_iwf) | Release 1.3 ECO (bonobo_iwf_eco1) |
 | --- | --- | --- |
 | Core cycles per sample, at most 36 | 36 | 36 |
-| Bench on RTL and netlist, pass | 19 of 19, 24 of 24 with the final bench | 19 of 19, 24 of 24 |
+| Bench on RTL and netlist, pass | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
 | Coverage, 90% of lines and branches | 99.79%, 99.30% | 99.343%, 98.952% |
-| Mutants, 85% of 30, 70% of 20 | 26 of 30, 17 of 20 with the final bench (24 of 30 in the whole run) | 26 of 30, 16 of 20 |
-| Cells, about 32,000 | 31,472, buffers and ties aside | 31,355, no cell added |
+| Mutants, 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| Cells, about 32,000 | 31,718, buffers and ties aside | 31,355, no cell added |
 | Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 241 um | 757 free |
 | Die, at most 5,803,300 um2 | 5,803,281 um2, 2,409 um square | the same die |
-| Utilization, 53% at the floorplan | 53.3% | 52.8% |
-| Setup at slow with OCV, met | +0.025 ns | +0.194 ns |
-| Setup at typical and fast, shift at slow, met | +2.761, +3.391 ns, shift +1.645 ns | +2.900, +3.352 ns, shift +2.274 ns |
-| Hold at slow, typical, fast, both modes, met | +0.194, +0.119, +0.066 ns | met, +0.035 ns at fast |
-| Transmit output hold at fast, met | +0.151 ns (RP3) | +0.161 ns (RP3) |
-| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.534 / 0.559 ns | 2.546 / 0.559 ns |
-| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.781 / 0.461 ns, 0.758 ns at fast | 0.796 ns at fast |
-| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.431 / 0.203 ns, 0.597 ns at fast | 0.732 ns at fast |
-| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.320 / 0.151 ns, 1.500 / 0.194 ns | met |
-| Hold cells, under 8% of cell area | 5.03% | 3.70% |
-| Control-word buffer read, one cpri_tx cycle | +8.68 ns | +8.80 ns |
+| Utilization, 53% at the floorplan | 53.2% | 52.8% |
+| Setup at slow with OCV, met | +0.230 ns | +0.194 ns |
+| Setup at typical and fast, shift at slow, met | +2.840, +3.367 ns, shift +2.132 ns | +2.900, +3.352 ns, shift +2.274 ns |
+| Hold at slow, typical, fast, both modes, met | +0.126, +0.074, +0.051 ns | met, +0.035 ns at fast |
+| Transmit output hold at fast, met (0.15 ns planned) | +0.147 ns (RP3), `tx_output_hold` | +0.161 ns (RP3) |
+| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.435 / 0.461 ns | 2.546 / 0.559 ns |
+| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.726 / 0.248 ns, 0.724 ns at fast | 0.796 ns at fast |
+| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.361 / 0.217 ns, 0.573 ns at fast | 0.732 ns at fast |
+| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.322 / 0.155 ns, 1.604 / 0.276 ns | met |
+| Hold cells, under 8% of cell area | 4.19% | 3.70% |
+| Control-word buffer read, one cpri_tx cycle | +8.96 ns | +8.80 ns |
 | Core read path, at most 8 cycles, fixed | 5 cycles | not run on the patched RTL |
 | No unknown output after reset | pass on the RTL | not run on the patched RTL |
 | Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,142 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,007 flops |
@@ -46,9 +46,9 @@ release 1.2 die, is given for comparison from its run on 61f26e6
 | Netlist against RTL (`rtl`), pass | passed in the whole run and alone (tool rows stay) | pass |
 | Routing, Metal1 to Metal5 | open, `top_layer` tool row | open, `top_layer` tool row |
 | DRC, LVS and antenna, clean | 0 markers, clean, clean | 0 markers, clean, clean |
-| Static IR drop, 3% per rail | 0.291% / 0.237% | 0.366% / 0.250% |
+| Static IR drop, 3% per rail | 0.295% / 0.237% | 0.366% / 0.250% |
 | Grid current density, DC limits | met | met, highest use 31.3% |
-| Power on the workload at typical, no limit | 84.04 mW | 83.56 mW |
+| Power on the workload at typical, no limit | 84.65 mW | 83.56 mW |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -58,14 +58,12 @@ Release 1.4 mends nine defects of release 1.3 that showed at the pins with
 legal input: relocks and a frame jump at soft resets, and lost or stale data
 at enables, carrier switches and pointer changes (doc/release_notes.rst
 lists them). The release 1.3 RTL and bench are now `rtl/` and `tb/`, and the
-level was rebuilt from synthesis. The whole run on 7885703 gave **SIGNOFF
-FAIL**, 26 passed, failed on `design` (18 bench runs, at most 12) and
-`mutants` (24 of 30), both of the bench at that commit. The final bench
-folds the new cases into the twelve runs, and with it `lock`, `design`,
-`bench`, `coverage`, `mutants` and `gatesim` passed on the same database.
-Routing stays open on its `top_layer` tool row. Every own check passed, and
-`make handoff` built the views. No single whole run has been made on the
-final bench, so release 1.4 is not signed off.
+level was rebuilt from synthesis. The uplink sample unpacker runs on the free
+clock, so the frames received while `UL_ENABLE` is low are stored and none
+waits in the crossing FIFO. The whole run on 1824f97 gave **SIGNOFF OPEN**,
+28 passed, open only on routing's `top_layer` tool row, as in every release,
+and every own check passed (runs/release_12.rst). The earlier layout of the
+mended RTL, on 7885703 (runs/release_11.rst), is superseded.
 
 Release 1.3 (commit 61f26e6, SIGNOFF OPEN on the `top_layer` tool row) made
 design review V4's fix in metal on the release 1.2 die. Its recipe,
@@ -84,15 +82,15 @@ The history of every release and run is in doc/release_notes.rst.
 ## What is open
 
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
-- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On 7885703 it passed both inside the whole run (5,162 s) and in its stand-in, `scripts/rtl_standin.sh` (3,745 s). The rows stay until a run shows the fault mended.
+- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On 1824f97 it passed both inside the whole run (5,358 s) and in its stand-in, `scripts/rtl_standin.sh` (3,772 s), as on 7885703. The rows stay until a run shows the fault mended.
 - Mutants are caught 26 of 30 (the bar is 26). The four survivors cannot be seen at the pins, and `signoff/pending` gives each reason.
-- No single whole run on the final bench, as above.
+- `tx_output_hold`: the transmit output hold at fast is +0.147 ns on `rp3_tx_k`, 3 ps under the 0.15 ns that the specification plans (TX output hold). Sign-off's -1.0 ns bar passes on every pin. A hold cell on the RP3 transmit paths at the ECO stage is the remedy not yet tried.
 - The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c.
 - The kit's extra DRC rules are left out (`decks.extra_rules = false`), because their first deck had not finished after the 180-minute time-out (runs/release_1.rst).
 
 Known weaknesses:
 
-- Setup at slow is +0.025 ns, against +0.386 ns in release 1.2. The ECO stage read +0.097 ns before its hold repair, and the worst path after it runs from the RP3 receive FIFO's read index into the message parser.
+- Setup at slow is +0.230 ns, against +0.386 ns in release 1.2. The worst path runs from the uplink crossing FIFO's read index into the unpacker's write data.
 - A basic frame that the uplink unpacker holds while the sample FIFOs are read or swept (up to 13 core cycles) can be lost at a `SOFT_RESET.CPRI_RX`, as *Bonobo-IWF interface*, Reset timing, now states.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
 - With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
@@ -109,14 +107,14 @@ It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`
 run at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
 four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
-lock,design,bench,mutants,coverage`. On a clean clone of 01b1cd7 with an
-empty HOME it passed in 723 s.
+lock,design,bench,mutants,coverage`. On a clean clone of 1824f97 with an
+empty HOME it passed in 678 s.
 
 `make signoff` rebuilds the level from an empty build folder to the GDS, runs
 the whole sign-off (`SIGNOFF_THREADS`, four by default) with the `rtl`
 stand-in beside it, and then the own checks on the final database. On
-7885703 the flow took 51 minutes and the sign-off with its own checks 92
-(runs/release_11.rst). `make handoff` builds the hand-off views from the final
+bb9e59a and 1824f97 the flow took 51 minutes and the sign-off with its own
+checks 95 (runs/release_12.rst). `make handoff` builds the hand-off views from the final
 database and its sign-off's parasitics. `make CONFIG=small TARGET` runs any
 stage or check of the derivative.
 
