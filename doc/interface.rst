@@ -756,13 +756,15 @@ when its sample was written:
      - the old sample
 
 A sample that is written after its read but before its sweep is not sent
-and is cleared. A waiting message is written within about 60 core cycles of
-the write that sets ``DL_ENABLE`` again. Its positions whose windows ended
-during the pause are written after their sweeps and stay. That can happen
-once a pause lasts longer than about ``DL_OFFSET`` − 23 BF, the margin of the
-lower offset limit less those 60 cycles, so at the reset value of 40 pauses of
-up to 16 BF leave nothing behind, while at the lowest offset of 24 a pause of
-more than about one basic frame can. A move that makes the downlink timing jump forward by *d*
+and is cleared. The waiting messages are written one every 8 core cycles
+from edge 2 of the write that sets ``DL_ENABLE`` again, so the last within
+about 60 core cycles at ``LINE_FIFO_DEPTH`` 6 and 130 at 16. Their positions
+whose windows ended during the pause are written after their sweeps and stay.
+That can happen once a pause lasts longer than about ``DL_OFFSET`` − 23 BF at
+depth 6 and ``DL_OFFSET`` − 25 BF at depth 16, the margin of the lower offset
+limit less those 60 or 130 cycles, so at the reset value of 40 pauses of up to
+16 BF (14 BF at depth 16) leave nothing behind, while at the lowest offset of
+24 a pause of more than about one basic frame can. A move that makes the downlink timing jump forward by *d*
 positions (a lower ``DL_OFFSET``, or a relock) never opens the windows of the
 *d* positions it jumps over, so their entries keep what they held. A relock
 whose load falls in the last core cycle of a basic frame also sweeps, in the
@@ -1041,9 +1043,11 @@ Shared resources
    * - uplink control-word buffer (two-port)
      - ``cpri_rx`` write of entry *j*, core read of entry *j*
      - cannot meet while ``cpri_rx_clk`` runs: the core reads 128 entries
-       behind the receiver, and the same assertion holds the window. After
-       the clock stops for more than about 112 BF with the receiver in sync,
-       records read in the next hyperframe may be mixed from two hyperframes.
+       behind the receiver, and the same assertion holds the window. Once
+       ``cpri_rx_clk`` has stopped for more than about 112 BF with the
+       receiver in sync, the records read until the end of the first
+       hyperframe after it runs again may be mixed from two hyperframes, or
+       repeat a record of the hyperframe before.
    * - uplink control-word buffer, after ``rst_n``
      - the clear through port B (core), ``cpri_rx`` writes through port A
      - cannot meet: the receiver writes only in sync, which takes more than
