@@ -714,8 +714,8 @@ cycles of the write and every one of their samples is still sent in its own
 basic frame, at least 20 basic frames after its message arrived.
 
 Every uplink entry is cleared at the end of its slot's read window, read or
-not, and a basic frame is not stored when its hyperframe is older than the
-one being read. Uplink entries also
+not, and every received basic frame is stored at its W, whatever the
+hyperframe being read. Uplink entries also
 carry the parity of their hyperframe, so a sample that was never sent goes
 out as zero one hyperframe later.
 
@@ -942,9 +942,8 @@ after its last byte is launched, and a basic frame at the fourth
 ``cpri_rx_clk`` edge after its byte 15. The core needs three core cycles to
 see a new entry. When ``SOFT_RESET.RP3_RX`` or ``SOFT_RESET.CPRI_RX`` is set,
 every message or basic frame that entered the FIFO before core edge 0 is
-delivered, and every later one is lost. A basic frame can also wait in the
-uplink FIFO for up to 13 core cycles while the uplink sample FIFOs are read or
-swept, and one that waits past edge 3 is lost as well. For example, a message that enters
+delivered, and every later one is lost. Messages that wait out a ``DL_ENABLE``
+pause (Enables) and are still in the FIFO at core edge 3 are lost as well. For example, a message that enters
 one core cycle after edge 0 is stored, but the core side is in reset from
 edge 3, before the message could be read. In silicon a synchronizer that
 resolves late can move this boundary by one core cycle.

@@ -283,18 +283,23 @@ it, an entry written before the RP3 transmitter's first mark was never read, so
 never zeroed, and went out one hyperframe late (the ``reset_cpri_rx`` bench run
 showed this). The parity cannot tell hyperframes two apart, so the builder
 also sweeps the four entries of each slot 13 cycles after its read window
-closes, on the free clock, and once the uplink is locked the unpacker's
-writes are kept only for a basic frame whose HFN is that of the hyperframe
-being read or one of the next two. The unpacker runs on the free core clock,
+closes, on the free clock. The unpacker stores every received basic frame,
+whatever the hyperframe being read, so the frames received between a change
+of the received timing and the uplink relock are at their positions when the
+reads restart ``UL_OFFSET`` BF behind the receiver. The unpacker runs on the free core clock,
 so it stores the received basic frames while ``UL_ENABLE`` is low too. No
 frame waits for the enable: at the lowest ``UL_OFFSET`` of 8 the first reads
 after the return come within about ten core cycles, for frames that would sit
 behind up to ten older ones in a crossing FIFO of depth 16, which gives one
-frame a cycle (``tests/ul_backlog`` runs that case). While basic frames wait
-in the crossing FIFO, the unpacker takes one in each core cycle in which no
-uplink sample FIFO is read or swept, in that cycle or the next, and every
-enabled uplink staging queue holds at most two writes. The four zero writes of a read or a sweep then find
-at most two writes queued, so the queue of six never overflows.
+frame a cycle (``tests/ul_backlog`` runs that case). The unpacker pops a basic
+frame as soon as the crossing FIFO shows it, so every frame that entered the
+FIFO before core edge 0 of a ``SOFT_RESET.CPRI_RX`` write has left it before
+the core side's reset at edge 3. It writes the frame in the first core cycle
+in which no uplink sample FIFO is read or swept, in that cycle or the next,
+and every enabled uplink staging queue holds at most two writes; until then,
+for up to 13 cycles, the frame waits in the unpacker's write register and the
+next one, 36 cycles behind, in the FIFO. The four zero writes of a read or a
+sweep then find at most two writes queued, so the queue of six never overflows.
 
 Each read is followed by a write of zero to the entry it read. A position that
 has received nothing since it was last sent therefore goes out as zero, and a

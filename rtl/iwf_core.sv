@@ -520,12 +520,12 @@ module iwf_core #(
   logic [3:0]   ul_sweep;
   logic [3:0]   ul_stage_low;
   logic         ul_access_next;
-  logic         ul_write_allow;
   logic [3:0]   ul_rd_valid;
   logic [127:0] ul_rd_data;
 
-  // The unpacker keeps the free clock while UL_ENABLE is low, so received basic frames never wait
-  // in the crossing FIFO: their reads can come within a few cycles of the enable's return.
+  // The unpacker keeps the free clock while UL_ENABLE is low and pops each basic frame as soon as
+  // the crossing FIFO shows it, so no received frame waits in the FIFO: its reads can come within a
+  // few cycles of the enable's return, and a CPRI_RX soft reset cannot empty it.
   ul_sample_unpack u_ul_sample_unpack (
     .clk               (core_clk),
     .rst_n             (core_path_rst_n),
@@ -551,7 +551,7 @@ module iwf_core #(
       .rd_valid  (ul_rd_valid[c]),
       .rd_data   (ul_rd_data[32*c +: 32]),
       .stage_low (ul_stage_low[c]),
-      .wr_en     (unpack_wr_en[c] & ul_write_allow & cfg_carrier_enable[4+c]),
+      .wr_en     (unpack_wr_en[c] & cfg_carrier_enable[4+c]),
       .wr_addr   (unpack_wr_addr),
       .wr_data   (unpack_wr_data[32*c +: 32])
     );
@@ -639,9 +639,6 @@ module iwf_core #(
     .fifo_rd_addr      (ul_rd_addr),
     .fifo_sweep        (ul_sweep),
     .fifo_access_next  (ul_access_next),
-    .frame_pop         (unpack_pop),
-    .frame_hfn         (cpri_rx_fifo_data[135:128]),
-    .frame_write_allow (ul_write_allow),
     .fifo_rd_valid     (ul_rd_valid),
     .fifo_rd_data      (ul_rd_data),
     .ctrl_valid        (ctrl_valid),

@@ -10,9 +10,8 @@
 // the request's group, slot and timing epoch back to the transmitter, which drops a message whose
 // epoch is not its own. The request detector and the pipeline control run on the free clock and
 // drop a build in any cycle with UL_ENABLE low, so a pause never finishes a build late. After
-// each slot's read window the builder also sweeps that slot's four entries, read or not, and
-// it stops the writes of a frame from a hyperframe that the reads have left, so that no sample
-// outlives its hyperframe.
+// each slot's read window the builder also sweeps that slot's four entries, read or not, so that
+// no sample outlives its hyperframe.
 module rp3_msg_builder (
   input  logic         clk,
   input  logic         free_clk,
@@ -29,9 +28,6 @@ module rp3_msg_builder (
   output logic [7:0]   fifo_rd_addr,
   output logic [3:0]   fifo_sweep,
   output logic         fifo_access_next,
-  input  logic         frame_pop,
-  input  logic [7:0]   frame_hfn,
-  output logic         frame_write_allow,
   input  logic [3:0]   fifo_rd_valid,
   input  logic [127:0] fifo_rd_data,
   input  logic         ctrl_valid,
@@ -222,32 +218,6 @@ module rp3_msg_builder (
     if (sched_ul_slot != slot_seen) begin
       sweep_quad    <= {sched_ul_group[3:0], 2'd0} + sched_ul_group[5:0] + {3'd0, closed_slot[4:2]};
       sweep_carrier <= (sched_ul_slot == 5'd20) ? 2'd0 : closed_slot[1:0];
-    end
-  end
-
-  // Late frames
-  // Frames lead the reads by UL_OFFSET, so a frame of the reads' hyperframe F or of F + 1 or
-  // F + 2 can still be read. All the positions of a frame from an earlier hyperframe are past,
-  // so its writes are stopped: two hyperframes behind, its HFN parity would match the reads'.
-  // F is 5 g / 64, one cycle late. The allowance is loaded as the unpacker pops the frame and
-  // used for its write in the next cycle. Loading it only at the pop keeps the crossing FIFO's
-  // word qualified.
-  logic [13:0] group_times_five;
-  logic [7:0]  frame_lead;
-
-  assign frame_lead = frame_hfn - group_times_five[13:6];
-
-  always_ff @(posedge free_clk) begin
-    group_times_five <= {1'b0, sched_ul_group, 2'd0} + {3'd0, sched_ul_group};
-  end
-
-  always_ff @(posedge free_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_write_allow <= 1'b1;
-    end else if (frame_pop) begin
-      // leads of 0 to 2 modulo 150
-      frame_write_allow <= !sched_ul_locked || frame_lead <= 8'd2 || frame_lead == 8'd107
-                           || frame_lead == 8'd108;
     end
   end
 

@@ -14,20 +14,28 @@ module ul_sample_unpack (
   output logic [127:0] sample_wr_data
 );
 
-  // The unpacker runs on the free clock, so basic frames are stored while UL_ENABLE is low too
-  // and none waits for the enable. A waiting basic frame is taken in every cycle in which no
-  // sample FIFO is read or swept, none will be in the next cycle, and every staging queue holds
-  // at most two writes, so the four zero writes of a read or sweep find at most two queued.
+  // The unpacker runs on the free clock, so basic frames are stored while UL_ENABLE is low too.
+  // A basic frame is popped as soon as the crossing FIFO shows it, so it leaves the FIFO before
+  // a receiver's soft reset can empty it. Its write goes out in the next cycle in which no sample
+  // FIFO is read or swept, none will be in the one after, and every staging queue holds at most
+  // two writes, so the four zero writes of a read or sweep find at most two queued. Until then the
+  // frame waits in the write register, for up to 13 cycles, well within the 36 cycles between
+  // two basic frames.
   logic pop;
+  logic held;
+  logic write;
 
-  assign pop = !fifo_empty && !sample_busy;
+  assign pop      = !fifo_empty && !held;
+  assign write    = (pop || held) && !sample_busy;
   assign fifo_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      held         <= 1'b0;
       sample_wr_en <= 4'd0;
     end else begin
-      sample_wr_en <= {4{pop}} & cfg_carrier_enable;
+      held         <= (pop || held) && sample_busy;
+      sample_wr_en <= {4{write}} & cfg_carrier_enable;
     end
   end
 

@@ -16,9 +16,6 @@ module rp3_msg_builder_tb;
   logic [3:0]   fifo_rd_en;
   logic [7:0]   fifo_rd_addr;
   logic [3:0]   fifo_sweep;
-  logic         frame_pop = 1'b0;
-  logic [7:0]   frame_hfn = '0;
-  logic         frame_write_allow;
   logic [3:0]   fifo_rd_valid;
   logic [127:0] fifo_rd_data;
   logic         ctrl_valid;
@@ -435,37 +432,6 @@ module rp3_msg_builder_tb;
     @(negedge clk);
     cfg_carrier_enable = 4'hF;
     matching(501, 2);
-
-    // Frame writes are allowed for the reads' hyperframe 5 g / 64 and the two after it, modulo 150
-    foreach (groups[j]) begin
-      for (int lead = -3; lead <= 4; lead++) begin
-        int read_hfn;
-        @(negedge clk);
-        sched_ul_group  = 11'(groups[j]);
-        sched_ul_locked = 1'b1;
-        read_hfn = 5 * groups[j] / 64;
-        @(negedge clk);
-        frame_hfn = 8'((read_hfn + lead + 150) % 150);
-        frame_pop = 1'b1;
-        @(negedge clk);
-        frame_pop = 1'b0;
-        frame_hfn = 8'($urandom);
-        repeat (2) @(negedge clk);
-        if (frame_write_allow !== (lead >= 0 && lead <= 2)) begin
-          $display("frame %0d hyperframes ahead in group %0d: write allowance %b", lead, groups[j], frame_write_allow);
-          errors++;
-        end
-        sched_ul_locked = 1'b0;
-        frame_pop = 1'b1;
-        @(negedge clk);
-        frame_pop = 1'b0;
-        repeat (2) @(negedge clk);
-        if (frame_write_allow !== 1'b1) begin
-          $display("frame of HFN %0d before the lock: write allowance %b", frame_hfn, frame_write_allow);
-          errors++;
-        end
-      end
-    end
 
     repeat (40) @(negedge clk);
     if (expect_queue.size() != 0) begin
