@@ -6,6 +6,34 @@ one flat level, ``bonobo_iwf``, inside a full pad ring. These notes keep its
 releases and the runs that made them, newest first. Each run named here has
 its record in ``runs/``, and the README gives the present state.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two uplink losses that release 1.4 brought in, in the RTL,
+and lays the level out again from synthesis with the release flow,
+constraints and limits.
+
+- Uplink frames received between a change of the received CPRI timing (a
+  jump of the received HFN, a ``CPRI_RX`` reset with the link back at another
+  phase, a stop of ``cpri_rx_clk``) and the uplink relock are stored again.
+  Release 1.4 kept a frame only when its HFN led the hyperframe of the reads,
+  which until the relock belonged to the old timing, so after the move those
+  positions went out as zero. The sweep at the end of each read window is
+  what keeps a sample from outliving its hyperframe.
+- A ``SOFT_RESET.CPRI_RX`` no longer loses a basic frame that entered the
+  receive FIFO before core edge 0 while the uplink sample FIFOs were read or
+  swept. The unpacker pops each frame as soon as the FIFO shows it and holds
+  it in its write register, for up to 13 core cycles, until the sample FIFOs
+  are free.
+- The global placement moves each synchronizer's first stage beside its
+  second and keeps the repair off the net between them, which the
+  timing-driven placer had buffered across 600 um on the mended netlist.
+
+The bench checks both cases at the pins (``+test=offsets`` ends with an HFN
+jump, ``+test=reset_rp3_tx`` with five CPRI receive resets just after a
+frame's entry and a link back 124 BF later), and ``tests/ul_sample_unpack``
+checks the unpacker's pop and write rule.
+
 Release 1.4
 -----------
 

@@ -85,6 +85,31 @@ foreach port [get_ports $::env(CAPTURE_PORTS)] {
   puts [format "global_place: %s captured by %s, %.0f um from its pad" [get_full_name $port] [$flop getName] $distance]
 }
 
+# synchronizer pairs
+# Each first stage must feed its second stage alone and close by. The timing-driven placer pulls the
+# first stage to its line-side driver and the second to its core-side loads, and its repair then
+# buffers the net between them (600 um apart, with a buffer, on 65a5731). So that net is held from
+# the repair during the placement, the first stage is then moved beside its second, and the detailed
+# placement legalizes it.
+set sync_pairs {}
+foreach inst [$block getInsts] {
+  if {![string match *.stage1_q* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "global_place: synchronizer first stage [$inst getName] feeds [llength $loads] flops, not one"
+  }
+  $net setDoNotTouch 1
+  lappend sync_pairs [list $inst [lindex $loads 0] $net]
+}
+
 set options [list -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_GLOBAL) -pad_right $::env(CELL_PAD_GLOBAL)]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
@@ -94,5 +119,21 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 global_connect
+
+set moved 0
+set farthest 0.0
+foreach pair $sync_pairs {
+  lassign $pair first second net
+  $net setDoNotTouch 0
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$block getDbUnitsPerMicron])}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {[$first getPlacementStatus] eq "PLACED"} {
+    $first setLocation [expr {$x2 + [[$second getMaster] getWidth]}] $y2
+    incr moved
+  }
+}
+puts [format "global_place: %d synchronizer first stages moved beside their second stages, the farthest from %.0f um" $moved $farthest]
 
 write_db $::env(OUTPUT)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The top-level bench's line_errors run, which ends with the uplink pauses at UL_OFFSET 8, on the RTL
-# built with LINE_FIFO_DEPTH 16, the largest legal depth, which the bench cannot set itself
-# because it keeps the design's parameters.
+# Top-level bench runs on the RTL built with LINE_FIFO_DEPTH 16, the largest legal depth, which the
+# bench cannot set itself because it keeps the design's parameters: line_errors, which ends with the
+# uplink pauses at UL_OFFSET 8, offsets, which ends with a jump of the received HFN, and reset_rp3_tx,
+# which ends with CPRI receive resets just after a basic frame's entry and a link back at another phase.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -39,10 +40,17 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --time
   > "$build/build.log" 2>&1 || { tail -n 20 "$build/build.log"; echo "ul_backlog test FAIL: build"; exit 1; }
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-status=0
-"$build/obj/bench" +verilator+seed+1 +test=line_errors "+line_fifo_depth=$depth" "+period_ns=$period" > "$build/run.log" 2>&1 || status=$?
-tail -n 15 "$build/run.log"
-if [[ $status -ne 0 ]] || grep -qE '%Error|Assertion failed|BENCH FAIL' "$build/run.log" || ! grep -q 'BENCH PASS' "$build/run.log"; then
+failed=0
+for test in line_errors offsets reset_rp3_tx; do
+  status=0
+  "$build/obj/bench" +verilator+seed+1 "+test=$test" "+line_fifo_depth=$depth" "+period_ns=$period" > "$build/$test.log" 2>&1 || status=$?
+  tail -n 6 "$build/$test.log"
+  if [[ $status -ne 0 ]] || grep -qE '%Error|Assertion failed|BENCH FAIL' "$build/$test.log" || ! grep -q 'BENCH PASS' "$build/$test.log"; then
+    echo "ul_backlog test: $test FAIL at depth $depth"
+    failed=1
+  fi
+done
+if [[ $failed -ne 0 ]]; then
   echo "ul_backlog test FAIL"
   exit 1
 fi

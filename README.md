@@ -91,7 +91,7 @@ The history of every release and run is in doc/release_notes.rst.
 Known weaknesses:
 
 - Setup at slow is +0.230 ns, against +0.386 ns in release 1.2. The worst path runs from the uplink crossing FIFO's read index into the unpacker's write data.
-- A basic frame that the uplink unpacker holds while the sample FIFOs are read or swept (up to 13 core cycles) can be lost at a `SOFT_RESET.CPRI_RX`, as *Bonobo-IWF interface*, Reset timing, now states.
+- Messages that wait out a `DL_ENABLE` pause in the downlink crossing FIFO, or are still queued for the parser just after it, are lost at a `SOFT_RESET.RP3_RX`, as *Bonobo-IWF interface*, Reset timing, states. With `DL_ENABLE` high the parser takes each message in the cycle that it sees it, since messages come at least 34 core cycles apart and a parse takes 8, so the reset's boundary at core edge 0 holds there.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
 - With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
 - A probe that ran `line_errors` with fourteen uplink pauses of 9 to 27 BF instead of seven (at depths 6 and 16, and on the RTL before the unpacker kept its clock alike) ended with `UL_CW_DROPS` at 2 while the bench found no record missing. The bench judges no record in those pauses, and the cause was not traced.
