@@ -34,6 +34,18 @@ jump, ``+test=reset_rp3_tx`` with five CPRI receive resets just after a
 frame's entry and a link back 124 BF later), and ``tests/ul_sample_unpack``
 checks the unpacker's pop and write rule.
 
+Release run on ce642fa
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` and ``make signoff`` ran on ce642fa (``runs/release_13.rst``).
+The whole run gave **SIGNOFF OPEN**, 28 passed, open only on routing's
+``top_layer`` tool row, as in every release. The ``rtl`` check passed inside
+the whole run and its stand-in passed alone, and every own check passed.
+Mutants are caught 26 of 30 and 16 of 20, and coverage is 99.79% of lines and
+99.30% of branches. Setup at slow is +0.264 ns and hold at fast +0.048 ns.
+The transmit output hold at fast is 0.149977 ns on ``rp3_tx_data[7]``, 0.02
+ps under the 0.15 ns planned, and stays listed as ``tx_output_hold``.
+
 Release 1.4
 -----------
 

@@ -81,3 +81,6 @@ release11_signoff,7885703,sign-off,0.025,,,,0.066,0,0,1226342,31472,53.3,level f
 release12_grt,bb9e59a,global route,0.045,4.722,7.272,,0.096,0,,,,53.3,release 1.4 level from synthesis with the uplink unpacker on the free clock; flow 51 min (synthesis 16 s global placement 94 s placement 31 s tree 101 s global routing 124 s)
 release12_eco,bb9e59a,eco,0.230,,,0.000,0.051,,0,,,,ECO stage: before setup +0.222 hold -0.074 (shift -0.074); after setup +0.230 hold +0.051 shift hold +0.051; 10 hold buffers; detailed routing 1115 s and ECO 1389 s on 12 threads; GDS 227 s
 release12_signoff,1824f97,sign-off,0.230,,,,0.051,0,0,1220779,31718,53.2,level from synthesis with the uplink unpacker on the free clock; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (5358 s) and in its stand-in (3772 s); mutants 26 of 30 and 17 of 20; power 84.65 mW; IR 0.295%; hold cells 4.19%; TX output hold at fast +0.147 ns (rp3_tx_k); every own check passed; 95 min
+release13_grt,ce642fa,global route,0.006,3.446,7.267,,0.059,0,,,,53.1,release 1.5 level from synthesis with every received uplink frame stored and the unpacker popping at once; synchronizer first stages moved beside their second stages (82); flow 53 min (synthesis 23 s global placement 104 s placement 33 s tree 100 s global routing 151 s)
+release13_eco,ce642fa,eco,0.264,,,0.000,0.048,,0,,,,ECO stage: before setup +0.029 hold +0.052 (shift -0.008); after setup +0.264 hold +0.048 shift hold +0.048; 1 hold buffer and 1 resize; detailed routing 1435 s and ECO 1075 s on 12 threads; GDS 258 s
+release13_signoff,ce642fa,sign-off,0.264,,,,0.048,0,0,1206400,31526,53.1,release 1.5 level; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (6417 s) and in its stand-in (3776 s); mutants 26 of 30 and 16 of 20; power 83.87 mW; IR 0.280%; hold cells 3.83%; TX output hold at fast 0.149977 ns (rp3_tx_data[7]); every own check passed; 115 min

@@ -12,47 +12,56 @@ and a scan shift mode.
 
 ## Targets and results
 
-Release 1.4 is the level laid out again from synthesis on the mended RTL. Its
-figures come from the run on 1824f97 (runs/release_12.rst): the flow on
-bb9e59a, whose RTL, flow and constraints 1824f97 keeps, and the whole
-sign-off with the own checks on 1824f97. Release 1.3, the metal fix on the
-release 1.2 die, is given for comparison from its run on 61f26e6
-(runs/release_10.rst).
+Release 1.5 is the level laid out again from synthesis on the RTL that stores
+every received uplink frame. Its figures come from the run on ce642fa
+(runs/release_13.rst): the flow and the whole sign-off with the own checks
+on that commit. Release 1.4 is given for comparison from its run on 1824f97
+(runs/release_12.rst).
 
-| Target | Release 1.4 (bonobo_iwf) | Release 1.3 ECO (bonobo_iwf_eco1) |
+| Target | Release 1.5 (bonobo_iwf) | Release 1.4 |
 | --- | --- | --- |
 | Core cycles per sample, at most 36 | 36 | 36 |
 | Bench on RTL and netlist, pass | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
-| Coverage, 90% of lines and branches | 99.79%, 99.30% | 99.343%, 98.952% |
-| Mutants, 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
-| Cells, about 32,000 | 31,718, buffers and ties aside | 31,355, no cell added |
-| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 241 um | 757 free |
+| Coverage, 90% of lines and branches | 99.79%, 99.30% | 99.79%, 99.30% |
+| Mutants, 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 |
+| Cells, about 32,000 | 31,526, buffers and ties aside | 31,718 |
+| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 246 um | 784 cells, farthest row 241 um |
 | Die, at most 5,803,300 um2 | 5,803,281 um2, 2,409 um square | the same die |
-| Utilization, 53% at the floorplan | 53.2% | 52.8% |
-| Setup at slow with OCV, met | +0.230 ns | +0.194 ns |
-| Setup at typical and fast, shift at slow, met | +2.840, +3.367 ns, shift +2.132 ns | +2.900, +3.352 ns, shift +2.274 ns |
-| Hold at slow, typical, fast, both modes, met | +0.126, +0.074, +0.051 ns | met, +0.035 ns at fast |
-| Transmit output hold at fast, met (0.15 ns planned) | +0.147 ns (RP3), `tx_output_hold` | +0.161 ns (RP3) |
-| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.435 / 0.461 ns | 2.546 / 0.559 ns |
-| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.726 / 0.248 ns, 0.724 ns at fast | 0.796 ns at fast |
-| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.361 / 0.217 ns, 0.573 ns at fast | 0.732 ns at fast |
-| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.322 / 0.155 ns, 1.604 / 0.276 ns | met |
-| Hold cells, under 8% of cell area | 4.19% | 3.70% |
-| Control-word buffer read, one cpri_tx cycle | +8.96 ns | +8.80 ns |
-| Core read path, at most 8 cycles, fixed | 5 cycles | not run on the patched RTL |
-| No unknown output after reset | pass on the RTL | not run on the patched RTL |
-| Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,142 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,007 flops |
+| Utilization, 53% at the floorplan | 53.1% | 53.2% |
+| Setup at slow with OCV, met | +0.264 ns | +0.230 ns |
+| Setup at typical and fast, shift at slow, met | +2.848, +3.343 ns, shift +2.325 ns | +2.840, +3.367 ns, shift +2.132 ns |
+| Hold at slow, typical, fast, both modes, met | +0.211, +0.110, +0.048 ns | +0.126, +0.074, +0.051 ns |
+| Transmit output hold at fast, met (0.15 ns planned) | 0.149977 ns (RP3), `tx_output_hold` | +0.147 ns (RP3) |
+| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.560 / 0.494 ns | 2.435 / 0.461 ns |
+| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.788 / 0.330 ns, 0.738 ns at fast | 1.726 / 0.248 ns, 0.724 ns at fast |
+| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.667 / 0.255 ns, 0.728 ns at fast | 1.361 / 0.217 ns, 0.573 ns at fast |
+| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.301 / 0.164 ns, 1.704 / 0.270 ns | 1.322 / 0.155 ns, 1.604 / 0.276 ns |
+| Hold cells, under 8% of cell area | 3.83% | 4.19% |
+| Control-word buffer read, one cpri_tx cycle | +8.86 ns | +8.96 ns |
+| Core read path, at most 8 cycles, fixed | 5 cycles | 5 cycles |
+| No unknown output after reset | pass on the RTL | pass on the RTL |
+| Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,142 flops, 16 lockups |
 | Slew, load, fanout, clocks, crossings, structure, equivalence, pass | pass | pass |
-| Netlist against RTL (`rtl`), pass | passed in the whole run and alone (tool rows stay) | pass |
+| Netlist against RTL (`rtl`), pass | passed in the whole run and alone (tool rows stay) | passed in the whole run and alone |
 | Routing, Metal1 to Metal5 | open, `top_layer` tool row | open, `top_layer` tool row |
 | DRC, LVS and antenna, clean | 0 markers, clean, clean | 0 markers, clean, clean |
-| Static IR drop, 3% per rail | 0.295% / 0.237% | 0.366% / 0.250% |
-| Grid current density, DC limits | met | met, highest use 31.3% |
-| Power on the workload at typical, no limit | 84.65 mW | 83.56 mW |
+| Static IR drop, 3% per rail | 0.280% / 0.224% | 0.295% / 0.237% |
+| Grid current density, DC limits | met | met |
+| Power on the workload at typical, no limit | 83.87 mW | 84.65 mW |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Releases
+
+Release 1.5 mends two uplink losses that release 1.4 brought in: frames
+received between a change of the received CPRI timing and the uplink relock
+are stored again, and a `SOFT_RESET.CPRI_RX` no longer loses a basic frame
+that entered the receive FIFO before core edge 0 while the uplink sample
+FIFOs were read or swept (doc/release_notes.rst). The level was laid out
+again from synthesis, with each synchronizer's first stage placed beside its
+second. The whole run on ce642fa gave **SIGNOFF OPEN**, 28 passed, open only on
+routing's `top_layer` tool row, as in every release, and every own check
+passed (runs/release_13.rst).
 
 Release 1.4 mends nine defects of release 1.3 that showed at the pins with
 legal input: relocks and a frame jump at soft resets, and lost or stale data
@@ -60,10 +69,8 @@ at enables, carrier switches and pointer changes (doc/release_notes.rst
 lists them). The release 1.3 RTL and bench are now `rtl/` and `tb/`, and the
 level was rebuilt from synthesis. The uplink sample unpacker runs on the free
 clock, so the frames received while `UL_ENABLE` is low are stored and none
-waits in the crossing FIFO. The whole run on 1824f97 gave **SIGNOFF OPEN**,
-28 passed, open only on routing's `top_layer` tool row, as in every release,
-and every own check passed (runs/release_12.rst). The earlier layout of the
-mended RTL, on 7885703 (runs/release_11.rst), is superseded.
+waits in the crossing FIFO. Its whole run on 1824f97 gave **SIGNOFF OPEN**
+on the `top_layer` tool row (runs/release_12.rst).
 
 Release 1.3 (commit 61f26e6, SIGNOFF OPEN on the `top_layer` tool row) made
 design review V4's fix in metal on the release 1.2 die. Its recipe,
@@ -82,29 +89,31 @@ The history of every release and run is in doc/release_notes.rst.
 ## What is open
 
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
-- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On 1824f97 it passed both inside the whole run (5,358 s) and in its stand-in, `scripts/rtl_standin.sh` (3,772 s), as on 7885703. The rows stay until a run shows the fault mended.
-- Mutants are caught 26 of 30 (the bar is 26). The four survivors cannot be seen at the pins, and `signoff/pending` gives each reason.
-- `tx_output_hold`: the transmit output hold at fast is +0.147 ns on `rp3_tx_k`, 3 ps under the 0.15 ns that the specification plans (TX output hold). Sign-off's -1.0 ns bar passes on every pin. A hold cell on the RP3 transmit paths at the ECO stage is the remedy not yet tried.
+- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On ce642fa it passed both inside the whole run (6,417 s) and in its stand-in, `scripts/rtl_standin.sh` (3,776 s), as on 1824f97 and 7885703. The rows stay until a run shows the fault mended.
+- Mutants are caught 26 of 30 (the bar is 26) and 16 of 20 in control logic (the bar is 14). The eight survivors cannot be seen at the pins, and `signoff/pending` gives each reason (`mutants_all`, `mutants_control`).
+- `tx_output_hold`: the transmit output hold at fast is 0.149977 ns on `rp3_tx_data[7]`, 0.02 ps under the 0.15 ns that the specification plans (TX output hold); `scripts/clock_report.py` rounds it to 0.150. Sign-off's -1.0 ns bar passes on every pin. A hold cell on the RP3 transmit paths at the ECO stage is the remedy not yet tried.
 - The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c.
 - The kit's extra DRC rules are left out (`decks.extra_rules = false`), because their first deck had not finished after the 180-minute time-out (runs/release_1.rst).
 
 Known weaknesses:
 
-- Setup at slow is +0.230 ns, against +0.386 ns in release 1.2. The worst path runs from the uplink crossing FIFO's read index into the unpacker's write data.
+- Setup at slow is +0.264 ns, against +0.386 ns in release 1.2. Before the ECO stage's repair the worst path ended at the uplink unpacker's write data.
 - Messages that wait out a `DL_ENABLE` pause in the downlink crossing FIFO, or are still queued for the parser just after it, are lost at a `SOFT_RESET.RP3_RX`, as *Bonobo-IWF interface*, Reset timing, states. With `DL_ENABLE` high the parser takes each message in the cycle that it sees it, since messages come at least 34 core cycles apart and a parse takes 8, so the reset's boundary at core edge 0 holds there.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
-- With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
+- With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (not tried on 1.5) (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
 - A probe that ran `line_errors` with fourteen uplink pauses of 9 to 27 BF instead of seven (at depths 6 and 16, and on the RTL before the unpacker kept its clock alike) ended with `UL_CW_DROPS` at 2 while the bench found no record missing. The bench judges no record in those pauses, and the cause was not traced.
 - `dl_cw_translator` and `cpri_tx_framer` read `CW_POINTER` live, so the first hyperframe after a write outside a soft reset can mix the two grids, as the interface allows.
 - The core's own reset release edge is checked only in unit tests, and no run resets the core with a receive link down (design review C8).
+- The bench has no stop of `cpri_rx_clk`, so the third input that relocked the uplink in release 1.4 and lost the frames before the relock (the clock stopped for 120 to 240 BF in sync, then resuming) is not run. Its cause, the builder's HFN filter, is gone, and the HFN jump and the link back at another phase are run.
+- The five CPRI receive resets of `+test=reset_rp3_tx` meet an uplink read or sweep by the phase that each W gives, with the clocks of that run; on the release 1.4 RTL one of the five (W = 255) lost its frame. `tests/ul_sample_unpack` checks the pop rule itself.
 - `+test=offsets` pauses its downlink control messages for 0.6 hyperframe after the realignment moves.
 - The `rtl` check's random cycles never moved the scheduler registers behind `[[retimed]]`.
 
 ## Test and release commands
 
 `make ci` is the test command, which `.ci/run` calls after installing pytest.
-It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`
-run at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
+It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`,
+`offsets` and `reset_rp3_tx` runs at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
 four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
 lock,design,bench,mutants,coverage`. On a clean clone of 1824f97 with an
@@ -113,8 +122,8 @@ empty HOME it passed in 678 s.
 `make signoff` rebuilds the level from an empty build folder to the GDS, runs
 the whole sign-off (`SIGNOFF_THREADS`, four by default) with the `rtl`
 stand-in beside it, and then the own checks on the final database. On
-bb9e59a and 1824f97 the flow took 51 minutes and the sign-off with its own
-checks 95 (runs/release_12.rst). `make handoff` builds the hand-off views from the final
+ce642fa the flow took 53 minutes and the sign-off with its own checks 115
+(runs/release_13.rst). `make handoff` builds the hand-off views from the final
 database and its sign-off's parasitics. `make CONFIG=small TARGET` runs any
 stage or check of the derivative.
 
