@@ -129,3 +129,12 @@ must: ``scripts/clock_report.py`` (all limits met), ``scripts/cw_read_slack.tcl`
 ``scripts/signal_layers.py``, ``scripts/list_lockups.py`` (16 latches, 0
 mismatches), ``scripts/scan_shift_sim.py`` (2,860 shift cycles) and
 ``scripts/check_floorplan.py``.
+
+Hand-off
+--------
+
+``make handoff BUILD=build/flow`` on 5f4f994, the commit that records this
+run, built every view from the final database and the run's parasitics into
+``build/flow/handoff/`` in 228 s, and its view check passed (``handoff: every
+view is in build/flow/handoff``). The pad map (``doc/pad_map.rst``) was
+written again from the final DEF; only the commit it names changed.
