@@ -321,26 +321,30 @@ clock pins, with 10 pF on every line output. The hand-off has constraints for
 ``func`` and ``shift`` only, and none for the capture cycle (``test_mode``
 high, ``scan_en`` low).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is the level laid out again from synthesis, with the same pad
-ring, pad order, die, supplies, clocks and timing budgets as release 1.2 and
-1.3, so every mask is new but nothing changes on the board. It mends nine
-defects of release 1.3 at soft resets, enables, carrier switches and pointer
-changes (release notes, Release 1.4). No register, field or reset value
-changes. What software and the system see differently is stated in the
-interface specification: the Reset timing table (a receive domain enters
-reset at an edge of its own clock), the first marks after ``rst_n`` and
-``CORE``, the Enables section (requests during a pause, control records, the
-uplink entry sweep, carrier switches, and the uplink storing its received
-samples while ``UL_ENABLE`` is low) and the received control words, which
-keep the ``CW_POINTER`` of their hyperframe.
+Release 1.5 is the level laid out again from synthesis, with the same pad
+ring, pad order, die, supplies, clocks and timing budgets as releases 1.2 to
+1.4, so every mask is new but nothing changes on the board. It mends two
+uplink losses of release 1.4 (release notes, Release 1.5). No register, field
+or reset value changes. What software and the system see differently is
+stated in the interface specification: the uplink stores every received
+basic frame, whatever the hyperframe being read (Enables), so the frames
+received between a change of the received timing and the relock go out at
+their positions after the move, and a ``CPRI_RX`` reset delivers every basic
+frame that entered the FIFO before core edge 0 (Reset timing).
 
-``make handoff`` builds the views below from the release 1.4 database. Its
-run on 1824f97 (``runs/release_12.rst``) is SIGNOFF OPEN, on routing's
+Release 1.4 mended nine defects of release 1.3 at soft resets, enables,
+carrier switches and pointer changes (release notes, Release 1.4), with the
+changes it brought stated in the same sections of the interface
+specification.
+
+``make handoff`` builds the views below from the release 1.5 database. Its
+run on ce642fa (``runs/release_13.rst``) is SIGNOFF OPEN, on routing's
 ``top_layer`` tool row alone, as in every release, so it is not signed off in
-the command's sense. The release 1.3 views are built at commit 61f26e6.
+the command's sense. The release 1.4 views are built at commit 8c1e379 and
+the release 1.3 views at commit 61f26e6.
 
 Hand-off views
 --------------
