@@ -998,9 +998,12 @@ carrier that is off during the reset is cleared when it is turned on again,
 as usual. The downlink locks at the first RP3 group start after the clears
 and the uplink at the first CPRI hyperframe start with HFN known, so within
 one group (5.2 us) and one hyperframe (66.7 us) when both links are
-aligned. The uplink control-word reader restarts at that hyperframe start,
-as after a sync acquisition, and a record that the reset cut is dropped
-without a count. The downlink timing comes back within one core cycle of
+aligned. The uplink control-word reader restarts at the first hyperframe
+start with HFN known after *C*, as after a sync acquisition, and a record
+that the reset cut is dropped without a count. When that start comes before
+the clears end, the records that the reader takes before the lock wait in
+the queue for the first slots 20 after it, and one that finds four waiting
+is dropped and counted. The downlink timing comes back within one core cycle of
 where it was, which the transmitters' two-byte-clock tolerance absorbs, so
 their frames do not move. A ``DL_OFFSET`` or ``UL_OFFSET`` written during the
 reset takes effect at this lock, and the frame moves at the next mark as for
