@@ -105,13 +105,15 @@ module bonobo_iwf #(
   assign cpri_tx_data_muxed = test_mode_in ? {cpri_tx_data_core[7:4], scan_out[7:4]} : cpri_tx_data_core;
 
   // transmit output delays
+  // The RP3 outputs take six cells: with five their output hold at fast came to 0.147 to 0.161 ns, against
+  // the 0.15 ns that the specification plans (TX output hold).
   logic [7:0] rp3_tx_data_delayed;
   logic       rp3_tx_k_delayed;
   logic [7:0] cpri_tx_data_delayed;
   logic       cpri_tx_k_delayed;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_tx_delay
-    output_delay u_rp3_tx_data (
+    output_delay #(.STAGES(6)) u_rp3_tx_data (
       .data_in (rp3_tx_data_muxed[bit_index]),
       .data_out(rp3_tx_data_delayed[bit_index])
     );
@@ -122,7 +124,7 @@ module bonobo_iwf #(
     );
   end
 
-  output_delay u_rp3_tx_k_delay (
+  output_delay #(.STAGES(6)) u_rp3_tx_k_delay (
     .data_in (rp3_tx_k_core),
     .data_out(rp3_tx_k_delayed)
   );

@@ -323,7 +323,7 @@ def main():
         far = max(launches, key=lambda item: item[2])
         lines.append(f"{line_name}: farthest launch flop {far[2]:.0f} um ({far[0]})")
 
-    lines += ["", "Transmit delay chains. Delay of each pin's five cells and the output hold with and without it:"]
+    lines += ["", "Transmit delay chains. Delay of each pin's cells (six on RP3, five on CPRI) and the output hold with and without it:"]
     lines.append(f"{'corner':18} {'chain delay':>16} {'worst hold':>11} {'without chains':>15}")
     for corner, full_name, _ in CORNERS:
         data = results[("func", corner)]

@@ -32,10 +32,16 @@ def spare_used(inst):
 CLOCKS = ("core_clk", "rp3_rx_clk", "cpri_rx_clk", "rp3_tx_clk", "cpri_tx_clk")
 RECEIVE_PORTS = {"rp3_rx_": "rp3_rx_clk", "cpri_rx_": "cpri_rx_clk"}
 
-# Transmit delay chains of rtl/output_delay.sv, five cells on each of the 18 transmit outputs
+# Transmit delay chains of rtl/output_delay.sv on the 18 transmit outputs: six cells on each RP3 output
+# and five on each CPRI output
 CHAIN_CELL = re.compile(r"^(g_tx_delay\\?\[\d+\\?\]\.u_(?:rp3|cpri)_tx_data|u_(?:rp3|cpri)_tx_k_delay)\.g_stage\\?\[(\d+)\\?\]\.u_cell$")
 CHAINS = 18
-CHAIN_STAGES = 5
+CHAIN_STAGES = {"rp3": 6, "cpri": 5}
+
+
+def chain_stages(chain):
+    """Cells in the named transmit delay chain."""
+    return CHAIN_STAGES["rp3" if "u_rp3_" in chain else "cpri"]
 
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -419,11 +425,11 @@ def main():
     if unexplained:
         fail(f"{len(unexplained)} delay cells are neither repair cells nor transmit chain cells, such as {unexplained[0]}")
     short = [f"{name} ({len(stages)})" for name, stages in sorted(chains.items())
-             if sorted(stages) != list(range(CHAIN_STAGES))]
+             if sorted(stages) != list(range(chain_stages(name)))]
     if len(chains) != CHAINS:
         fail(f"{len(chains)} transmit delay chains, not {CHAINS}")
     if short:
-        fail(f"transmit delay chains without exactly {CHAIN_STAGES} cells: {', '.join(short)}")
+        fail(f"transmit delay chains without exactly {CHAIN_STAGES['rp3']} (RP3) or {CHAIN_STAGES['cpri']} (CPRI) cells: {', '.join(short)}")
 
     # Classes
     count = Counter()
