@@ -1050,7 +1050,7 @@ before the rest of the logic is placed (``flow/global_place.tcl``). That puts
 it about 160 um from the pad cell's centre (the pad cell, the 50 um gap and the
 inset). In the release 1.2 run the farthest stood 162 um from its pad (hold
 report, ``runs/hold_report_release.txt``). The transmit launch
-flops need no such step, because the five delay cells of each output pin are
+flops need no such step, because the delay cells of each output pin are
 placed at the pad and pull their flop there. The farthest of them stood 232 um
 (RP3) and 316 um (CPRI) from its pad in the same run.
 
@@ -1438,9 +1438,11 @@ the chip is longer than the clock path by Δ, the data changes Δ − 0.50 after
 clock edge at the pins. With the natural Δ of about 0.95 ns this is 0.45 ns,
 0.6 ns short of 1.05 ns, on all 18 TX data and K pins. We need Δ ≥ 1.55 ns and
 plan 1.7 ns at fast, which leaves 0.15 ns. The extra delay comes from the tree
-and four or five placed delay cells per pin in the ``output_delay`` wrapper,
-about 80 cells in all. At slow the same Δ is about 4.4 ns (estimate), inside
-both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
+and placed delay cells in the ``output_delay`` wrapper: five on each CPRI pin
+and six on each RP3 pin, 99 in all. The sixth RP3 cell adds about 0.33 ns at
+fast and 0.73 ns at slow, because with five the RP3 slack sat at the plan's
+0.15 ns. At slow Δ is then about 4.4 ns (CPRI) and 5.1 ns (RP3) (estimate),
+inside both setup windows. The -1.0 ns output hold is thus met by design, and sign-off
 checks it on every TX pin. The release 1.2 run (commit ed25e3f,
 ``runs/release_7.rst``, hold report ``runs/hold_report_release.txt``) placed 90
 chain cells, five per pin, which took 1.257 to 1.284 ns at fast. The output
@@ -1672,7 +1674,7 @@ Receive and transmit pins
 Each receive capture flop stays fixed 10 um inside the core edge, level with its
 pad, so it now stands about 90 + 40 + 10 = 140 um from the pad cell's centre
 (162 um at most on the level, hold report of the release 1.2 run). The
-transmit delay chains stay at their pads, with the same five cells a pin. The
+transmit delay chains stay at their pads, with the level's cells on each pin. The
 output hold slack at fast was +0.161 ns (RP3) and +0.255 ns (CPRI) on the
 level, against the 0.15 ns planned, and its part outside the chains follows the
 transmit trees' arrival at the launch flops, so it is judged again on the

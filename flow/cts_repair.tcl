@@ -5,8 +5,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Hold exception on the transmit pins, for the repair only: their output hold comes from the five
-# delay cells per pin in output_delay, and they are timed against the forwarded clocks, which this
+# Hold exception on the transmit pins, for the repair only: their output hold comes from the
+# delay cells of each pin in output_delay, and they are timed against the forwarded clocks, which this
 # two-corner session reads with slow clock latency at fast too. The repair would add buffers for a miss
 # that sign-off, one corner at a time, does not see. Sign-off times these pins in full.
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]

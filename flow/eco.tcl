@@ -37,7 +37,7 @@ proc extract {name} {
 define_process_corner -ext_model_index 0 nominal
 
 # Setup and hold exceptions on the transmit pins, for the figures and the repair only: their output
-# hold comes from the five delay cells per pin in output_delay, and they are timed against the
+# hold comes from the delay cells of each pin in output_delay, and they are timed against the
 # forwarded clocks, which this two-corner session reads with the slow clock latency at fast too.
 # Sign-off times these pins in full, one corner at a time.
 set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
@@ -259,7 +259,10 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# The repair's cells may stand where the global grid is already full, as 47 shift hold cells at the
+# RP3 receive crossing FIFO once left one Metal2 edge over its capacity. Detailed routing clears such
+# an edge, and sign-off's drc judges the result.
+global_route -end_incremental -allow_congestion -verbose
 utl::teeFileEnd
 
 detailed_route \
