@@ -92,7 +92,7 @@ cts: place
 
 grt: cts
 	$(STAGE) grt --outputs $(BUILD)/7_grt.odb $(BUILD)/7_grt_slow.spef $(BUILD)/7_grt_fast.spef $(REPORTS)/7_grt_timing.txt $(REPORTS)/7_grt_congestion.txt \
-	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl flow/sram_hold.tcl \
+	  --inputs $(BUILD)/6_cts.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/grt.tcl flow/sram_hold.tcl flow/crossing_hold.tcl \
 	    flow/timing_report.tcl flow/gating_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) -- \
 	  env INPUT=$(BUILD)/6_cts.odb OUTPUT=$(BUILD)/7_grt.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) \
@@ -108,7 +108,7 @@ route: grt
 # The last repair on extracted parasitics, scripted on the routed database
 eco: route
 	$(STAGE) eco --outputs $(BUILD)/10_eco.odb $(REPORTS)/10_eco.txt $(REPORTS)/10_eco_after.txt \
-	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl \
+	  --inputs $(BUILD)/9_route.odb $(SDC_FILE) $(wildcard constraints/*.tcl) flow/supplies.tcl flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl flow/crossing_hold.tcl \
 	    flow/sram_hold.tcl flow/gating_report.tcl \
 	  --settings $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) -- sh -c '\
 	  INPUT=$(BUILD)/9_route.odb OUTPUT=$(BUILD)/10_eco.odb SDC_FILE=$(SDC_FILE) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \

@@ -51,23 +51,7 @@ set_false_path -setup -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 # three such paths. For hold, the two constraint files differ only in that case analysis and those nine
 # exceptions: their clocks' periods differ, but every clock rises at zero in both, so each hold check
 # between domains is made against the same edge. The session switches between the modes by them.
-proc crossing_hold_pairs {} {
-  set name [file join [file dirname $::env(SDC_FILE)] crossings.tcl]
-  set file [open $name]
-  set pairs {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*set_false_path\s+-hold\s+-from\s+\[get_clocks\s+(\S+)\]\s+-to\s+\[get_clocks\s+(\S+)\]\s*$} $line -> from to]} {
-      lappend pairs $from $to
-    } elseif {[regexp {^\s*set_false_path} $line]} {
-      error "eco: cannot read the exception in $name: $line"
-    }
-  }
-  close $file
-  if {[llength $pairs] == 0} {
-    error "eco: no hold exception between clocks in $name"
-  }
-  return $pairs
-}
+source flow/crossing_hold.tcl
 set crossing_hold [crossing_hold_pairs]
 puts "eco: [expr {[llength $crossing_hold] / 2}] hold exceptions between clocks in the functional mode"
 
@@ -84,18 +68,6 @@ proc to_shift {} {
 proc to_func {} {
   set_test_inputs 0
   close_crossing_hold
-}
-proc open_crossing_hold {} {
-  global crossing_hold
-  foreach {from to} $crossing_hold {
-    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
-}
-proc close_crossing_hold {} {
-  global crossing_hold
-  foreach {from to} $crossing_hold {
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
 }
 proc shift_figures {} {
   to_shift
@@ -259,10 +231,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-# The repair's cells may stand where the global grid is already full, as 47 shift hold cells at the
-# RP3 receive crossing FIFO once left one Metal2 edge over its capacity. Detailed routing clears such
-# an edge, and sign-off's drc judges the result.
-global_route -end_incremental -allow_congestion -verbose
+global_route -end_incremental
 utl::teeFileEnd
 
 detailed_route \

@@ -80,6 +80,17 @@ set_false_path -hold -to [get_ports $::env(DESIGNED_HOLD_PORTS)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_hold_at_srams -hold_margin $::env(GRT_HOLD_MARGIN)
+# Scan shift times hold on the paths between domains, which the tree's shift repair judged on placement
+# estimates only. On the routes those at the RP3 receive crossing FIFO came to -0.042 ns, and the 47
+# cells that the ECO stage then added there left the global grid over capacity. They are repaired here,
+# with the functional case analysis and only the crossings' hold checks added, so that each cell is
+# weighed against the path's functional setup, and are routed with the rest.
+source flow/crossing_hold.tcl
+set crossing_hold [crossing_hold_pairs]
+open_crossing_hold
+puts "grt: hold repair on the [expr {[llength $crossing_hold] / 2}] clock pairs between domains that shift times"
+repair_hold_at_srams -hold_margin $::env(GRT_HOLD_MARGIN)
+close_crossing_hold
 detailed_placement
 check_placement -verbose
 global_connect
