@@ -100,7 +100,8 @@ Known weaknesses:
 - Setup at slow is +0.264 ns, against +0.386 ns in release 1.2. Before the ECO stage's repair the worst path ended at the uplink unpacker's write data.
 - Messages that wait out a `DL_ENABLE` pause in the downlink crossing FIFO, or are still queued for the parser just after it, are lost at a `SOFT_RESET.RP3_RX`, as *Bonobo-IWF interface*, Reset timing, states. With `DL_ENABLE` high the parser takes each message in the cycle that it sees it, since messages come at least 34 core cycles apart and a parse takes 8, so the reset's boundary at core edge 0 holds there.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
-- With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (not tried on 1.5) (an empty message in slot 1 of an RP3 group, likely the uplink's first lock reloading the RP3 transmitter in place under another group number). The bench runs start the radio elsewhere, and the cause is not mended.
+- With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group). On the release 1.6 RTL a probe ran `+test=workload` with the radio started at W = 0, 20, ..., 240 and at five other W, four seeds each: all 72 runs passed once the bench expected the records below. The cause of the earlier failures was not found, so it is not known to be gone, and the bench runs still start the radio elsewhere.
+- The same probe found the bench wrong at W = 160, seed 1: a control message that waited out a short `DL_ENABLE` pause among the six kept gave its record, as *Bonobo-IWF interface*, Enables, states, and the bench expected none. The bench now expects it (optional for the sixth message). No run in the bench list puts a control message into such a pause, so the expectation has not been seen to fail on a wrong design.
 - A probe that ran `line_errors` with fourteen uplink pauses of 9 to 27 BF instead of seven (at depths 6 and 16, and on the RTL before the unpacker kept its clock alike) ended with `UL_CW_DROPS` at 2 while the bench found no record missing. The bench judges no record in those pauses, and the cause was not traced.
 - `dl_cw_translator` and `cpri_tx_framer` read `CW_POINTER` live, so the first hyperframe after a write outside a soft reset can mix the two grids, as the interface allows.
 - The core's own reset release edge is checked only in unit tests, and no run resets the core with a receive link down (design review C8).
