@@ -913,12 +913,14 @@ a row says so. The covering runs are those of the derivative's configuration,
        ns planned, and its part outside the delay chains follows the
        transmit trees, so a change of 0.011 ns brings it under the plan.
      - serious
-     - none before sign-off; the chain length stays five cells a pin, and a
-       sixth cell (about 0.25 ns at fast) is the remedy if sign-off reads
-       less than 0.15 ns
+     - each RP3 pin takes a sixth cell (about 0.33 ns at fast), since
+       sign-off read under 0.15 ns on the level too (+0.147 ns in release
+       1.4, 0.149977 ns in release 1.5); the CPRI pins keep five
      - sign-off hold at fast on the 18 transmit pins, and the hold report
-     - open, listed: +0.137 ns on ``rp3_tx_k`` in the first sign-off
-       (``small_tx_output_hold``)
+     - met on the level: +0.381 ns (RP3) and +0.253 ns (CPRI) in the
+       release 1.6 run (``runs/release_14.rst``); the derivative, +0.137 ns
+       on ``rp3_tx_k`` in its first sign-off, has not been rebuilt with the
+       sixth cell (``small_tx_output_hold``)
    * - S13
      - Spare groups pushed off the SRAMs could leave the channel middles up
        to about 340 um from a group (estimate).

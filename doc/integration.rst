@@ -218,10 +218,12 @@ its section on the dual-Dirac split).
 
 Transmit. Each reference clock leaves again as its forwarded clock through a
 short path, on the same 16 mA pad cell as its data. Every data and K output
-passes a chain of delay cells that makes its path about 1.7 ns longer than the
-clock path at fast, which meets the -1.0 ns output hold with 10 pF on clock
-and data alike. In the release 1.2 run the five cells of a chain took 1.257 to
-1.284 ns at fast.
+passes a chain of delay cells, six on each RP3 pin and five on each CPRI pin,
+that makes its path at least 1.7 ns longer than the clock path at fast, which
+meets the -1.0 ns output hold with 10 pF on clock and data alike. In the
+release 1.6 run the output hold at fast was +0.381 ns (RP3) and +0.253 ns
+(CPRI), and transmit setup at slow +1.061 ns (RP3) and +2.815 ns (CPRI)
+(``runs/release_14.rst``).
 
 .. list-table:: Line pins in the release 1.2 run (commit ed25e3f), worst slack (ns)
    :header-rows: 1
@@ -320,6 +322,20 @@ is timed against the receive clock pins and scan-out against the forwarded
 clock pins, with 10 pF on every line output. The hand-off has constraints for
 ``func`` and ``shift`` only, and none for the capture cycle (``test_mode``
 high, ``scan_en`` low).
+
+Release 1.6
+-----------
+
+Release 1.6 is the level laid out again from synthesis, with the same pad
+ring, pad order, die, supplies, clocks and timing budgets as releases 1.2 to
+1.5, so every mask is new but nothing changes on the board. Each RP3 transmit
+data and K pin has a sixth delay cell, so at the pins the RP3 data and K
+change about 0.3 ns later after the forwarded clock's edge at fast and about
+0.7 ns later at slow, inside the window that the interface specification
+gives. The CPRI transmit pins and the function are those of release 1.5. No
+register, field or reset value changes. The interface specification states
+more exactly, in Resets, where the uplink control-word reader restarts after
+a ``CORE`` reset.
 
 Release 1.5
 -----------

@@ -1446,7 +1446,10 @@ inside both setup windows. The -1.0 ns output hold is thus met by design, and si
 checks it on every TX pin. The release 1.2 run (commit ed25e3f,
 ``runs/release_7.rst``, hold report ``runs/hold_report_release.txt``) placed 90
 chain cells, five per pin, which took 1.257 to 1.284 ns at fast. The output
-hold slack there was +0.161 ns (RP3) and +0.255 ns (CPRI).
+hold slack there was +0.161 ns (RP3) and +0.255 ns (CPRI). With the sixth RP3
+cell the release 1.6 run (``runs/release_14.rst``) reads +0.381 ns (RP3,
+``rp3_tx_data[4]``) and +0.253 ns (CPRI) at fast, and transmit setup at slow
++1.061 ns (RP3) and +2.815 ns (CPRI).
 
 Hold budget
 -----------
