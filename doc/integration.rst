@@ -356,11 +356,12 @@ carrier switches and pointer changes (release notes, Release 1.4), with the
 changes it brought stated in the same sections of the interface
 specification.
 
-``make handoff`` builds the views below from the release 1.5 database. Its
-run on ce642fa (``runs/release_13.rst``) is SIGNOFF OPEN, on routing's
+``make handoff`` builds the views below from the release 1.6 database. Its
+run on 916ca5b (``runs/release_14.rst``) is SIGNOFF OPEN, on routing's
 ``top_layer`` tool row alone, as in every release, so it is not signed off in
-the command's sense. The release 1.4 views are built at commit 8c1e379 and
-the release 1.3 views at commit 61f26e6.
+the command's sense. The release 1.5 views are built at commit 5f4f994, the
+release 1.4 views at commit 8c1e379 and the release 1.3 views at commit
+61f26e6.
 
 Hand-off views
 --------------

@@ -6,6 +6,40 @@ one flat level, ``bonobo_iwf``, inside a full pad ring. These notes keep its
 releases and the runs that made them, newest first. Each run named here has
 its record in ``runs/``, and the README gives the present state.
 
+Release 1.6
+-----------
+
+Release 1.6 gives each RP3 transmit data and K pin a sixth delay cell, as
+design review S12 planned, and lays the level out again from synthesis with
+the release flow, constraints and limits. The function is that of release
+1.5.
+
+- The RP3 transmit output hold at fast, which had sat at the 0.15 ns that the
+  specification plans (TX output hold), rises to +0.381 ns; the CPRI pins keep
+  five cells and read +0.253 ns.
+- Global routing repairs hold on the paths between domains that scan shift
+  times, as the ECO stage does. On the six-cell level the routed database read
+  -0.042 ns there, at the RP3 receive crossing FIFO, and the 47 cells that the
+  ECO stage then added left the global grid over capacity.
+- The bench expects the record of a control message that waits out a short
+  ``DL_ENABLE`` pause among the six messages kept, as the interface
+  specification (Enables) states. A probe run with the radio started at W =
+  160 failed on it.
+- The interface specification (Resets) states where the uplink control-word
+  reader restarts after a ``CORE`` reset.
+
+Release run on 916ca5b
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` ran on 4652496 and ``make signoff`` on 916ca5b, which changes
+only documents (``runs/release_14.rst``). The whole run gave **SIGNOFF OPEN**,
+28 passed, open only on routing's ``top_layer`` tool row, as in every release.
+The ``rtl`` check passed inside the whole run and its stand-in passed alone,
+and every own check passed. Mutants are caught 26 of 30 and 16 of 20, and
+coverage is 99.79% of lines and 99.30% of branches. Setup at slow is +0.277
+ns and hold at fast +0.057 ns. The transmit output hold at fast is +0.381 ns
+(RP3) and +0.253 ns (CPRI), and ``tx_output_hold`` is no longer listed.
+
 Release 1.5
 -----------
 

@@ -84,3 +84,7 @@ release12_signoff,1824f97,sign-off,0.230,,,,0.051,0,0,1220779,31718,53.2,level f
 release13_grt,ce642fa,global route,0.006,3.446,7.267,,0.059,0,,,,53.1,release 1.5 level from synthesis with every received uplink frame stored and the unpacker popping at once; synchronizer first stages moved beside their second stages (82); flow 53 min (synthesis 23 s global placement 104 s placement 33 s tree 100 s global routing 151 s)
 release13_eco,ce642fa,eco,0.264,,,0.000,0.048,,0,,,,ECO stage: before setup +0.029 hold +0.052 (shift -0.008); after setup +0.264 hold +0.048 shift hold +0.048; 1 hold buffer and 1 resize; detailed routing 1435 s and ECO 1075 s on 12 threads; GDS 258 s
 release13_signoff,ce642fa,sign-off,0.264,,,,0.048,0,0,1206400,31526,53.1,release 1.5 level; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (6417 s) and in its stand-in (3776 s); mutants 26 of 30 and 16 of 20; power 83.87 mW; IR 0.280%; hold cells 3.83%; TX output hold at fast 0.149977 ns (rp3_tx_data[7]); every own check passed; 115 min
+release14_eco_trial,5586ede,eco,,,,,,,,,,,release 1.6 level (sixth delay cell on each RP3 transmit pin) from synthesis; the ECO stage read setup +0.222 hold +0.078 shift hold -0.042 (19 endpoints at the RP3 receive crossing FIFO into the message parser) and its 47 cells left one Metal2 edge over capacity in the incremental global route (GRT-0116); allowing that overflow (913761c) routed clean but the antenna round's detailed route refused the congested guides (DRT-0352) after 1150 s; superseded
+release14_grt,4652496,global route,0.013,4.050,4.753,,0.086,0,,,,53.0,release 1.6 level; global routing now also repairs hold on the paths between domains that shift times (54 endpoints at -0.058 ns before it); rp3 and cpri columns are the worst of each line's receive and transmit clocks; flow 34 min (synthesis 25 s global placement 147 s placement 43 s tree 148 s global routing 168 s)
+release14_eco,4652496,eco,0.277,,,0.000,0.079,,0,,,,ECO stage: setup +0.277 hold +0.079 shift hold +0.057 on the extracted routes; nothing to repair; routed database unchanged; detailed routing 1119 s on 12 threads; ECO 66 s; GDS 302 s
+release14_signoff,916ca5b,sign-off,0.277,,,,0.057,0,0,1208053,31405,53.0,release 1.6 level; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (6764 s) and in its stand-in (3784 s); mutants 26 of 30 and 16 of 20; power 83.84 mW; IR 0.290%; hold cells 4.17%; TX output hold at fast +0.381 ns RP3 (rp3_tx_data[4]) +0.253 ns CPRI; every own check passed; 126 min

@@ -12,46 +12,53 @@ and a scan shift mode.
 
 ## Targets and results
 
-Release 1.5 is the level laid out again from synthesis on the RTL that stores
-every received uplink frame. Its figures come from the run on ce642fa
-(runs/release_13.rst): the flow and the whole sign-off with the own checks
-on that commit. Release 1.4 is given for comparison from its run on 1824f97
-(runs/release_12.rst).
+Release 1.6 is the level laid out again from synthesis with a sixth delay
+cell on each RP3 transmit pin. Its figures come from its run
+(runs/release_14.rst): the flow on 4652496 and the whole sign-off with the
+own checks on 916ca5b, which changes only documents. Release 1.5 is given for
+comparison from its run on ce642fa (runs/release_13.rst).
 
-| Target | Release 1.5 (bonobo_iwf) | Release 1.4 |
+| Target | Release 1.6 (bonobo_iwf) | Release 1.5 |
 | --- | --- | --- |
 | Core cycles per sample, at most 36 | 36 | 36 |
 | Bench on RTL and netlist, pass | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
 | Coverage, 90% of lines and branches | 99.79%, 99.30% | 99.79%, 99.30% |
-| Mutants, 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 |
-| Cells, about 32,000 | 31,526, buffers and ties aside | 31,718 |
-| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 246 um | 784 cells, farthest row 241 um |
+| Mutants, 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| Cells, about 32,000 | 31,405, buffers and ties aside | 31,526 |
+| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 242 um | 784 cells, farthest row 246 um |
 | Die, at most 5,803,300 um2 | 5,803,281 um2, 2,409 um square | the same die |
-| Utilization, 53% at the floorplan | 53.1% | 53.2% |
-| Setup at slow with OCV, met | +0.264 ns | +0.230 ns |
-| Setup at typical and fast, shift at slow, met | +2.848, +3.343 ns, shift +2.325 ns | +2.840, +3.367 ns, shift +2.132 ns |
-| Hold at slow, typical, fast, both modes, met | +0.211, +0.110, +0.048 ns | +0.126, +0.074, +0.051 ns |
-| Transmit output hold at fast, met (0.15 ns planned) | 0.149977 ns (RP3), `tx_output_hold` | +0.147 ns (RP3) |
-| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.560 / 0.494 ns | 2.435 / 0.461 ns |
-| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.788 / 0.330 ns, 0.738 ns at fast | 1.726 / 0.248 ns, 0.724 ns at fast |
-| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.667 / 0.255 ns, 0.728 ns at fast | 1.361 / 0.217 ns, 0.573 ns at fast |
-| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.301 / 0.164 ns, 1.704 / 0.270 ns | 1.322 / 0.155 ns, 1.604 / 0.276 ns |
-| Hold cells, under 8% of cell area | 3.83% | 4.19% |
-| Control-word buffer read, one cpri_tx cycle | +8.86 ns | +8.96 ns |
+| Utilization, 53% at the floorplan | 53.0% | 53.1% |
+| Setup at slow with OCV, met | +0.277 ns | +0.264 ns |
+| Setup at typical and fast, shift at slow, met | +2.867, +3.391 ns, shift +2.453 ns | +2.848, +3.343 ns, shift +2.325 ns |
+| Hold at slow, typical, fast, both modes, met | +0.167, +0.096, +0.057 ns | +0.211, +0.110, +0.048 ns |
+| Transmit output hold at fast, met (0.15 ns planned) | +0.381 ns (RP3), +0.253 ns (CPRI) | 0.149977 ns (RP3), +0.266 ns (CPRI) |
+| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.411 / 0.441 ns | 2.560 / 0.494 ns |
+| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.697 / 0.347 ns, 0.743 ns at fast | 1.788 / 0.330 ns, 0.738 ns at fast |
+| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.554 / 0.226 ns, 0.644 ns at fast | 1.667 / 0.255 ns, 0.728 ns at fast |
+| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.318 / 0.163 ns, 1.752 / 0.305 ns | 1.301 / 0.164 ns, 1.704 / 0.270 ns |
+| Hold cells, under 8% of cell area | 4.17% | 3.83% |
+| Control-word buffer read, one cpri_tx cycle | +8.62 ns | +8.86 ns |
 | Core read path, at most 8 cycles, fixed | 5 cycles | 5 cycles |
 | No unknown output after reset | pass on the RTL | pass on the RTL |
-| Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,142 flops, 16 lockups |
+| Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches |
 | Slew, load, fanout, clocks, crossings, structure, equivalence, pass | pass | pass |
 | Netlist against RTL (`rtl`), pass | passed in the whole run and alone (tool rows stay) | passed in the whole run and alone |
 | Routing, Metal1 to Metal5 | open, `top_layer` tool row | open, `top_layer` tool row |
 | DRC, LVS and antenna, clean | 0 markers, clean, clean | 0 markers, clean, clean |
-| Static IR drop, 3% per rail | 0.280% / 0.224% | 0.295% / 0.237% |
+| Static IR drop, 3% per rail | 0.290% / 0.227% | 0.280% / 0.224% |
 | Grid current density, DC limits | met | met |
-| Power on the workload at typical, no limit | 83.87 mW | 84.65 mW |
+| Power on the workload at typical, no limit | 83.84 mW | 83.87 mW |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Releases
+
+Release 1.6 gives each RP3 transmit data and K pin a sixth delay cell, which
+lifts their output hold at fast from the 0.15 ns planned to +0.381 ns, and
+repairs hold on the paths between domains that scan shift times at global
+routing too. The function is that of release 1.5. The whole run on 916ca5b
+gave **SIGNOFF OPEN**, 28 passed, open only on routing's `top_layer` tool
+row, as in every release, and every own check passed (runs/release_14.rst).
 
 Release 1.5 mends two uplink losses that release 1.4 brought in: frames
 received between a change of the received CPRI timing and the uplink relock
@@ -91,13 +98,12 @@ The history of every release and run is in doc/release_notes.rst.
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
 - The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On ce642fa it passed both inside the whole run (6,417 s) and in its stand-in, `scripts/rtl_standin.sh` (3,776 s), as on 1824f97 and 7885703. The rows stay until a run shows the fault mended.
 - Mutants are caught 26 of 30 (the bar is 26) and 16 of 20 in control logic (the bar is 14). The eight survivors cannot be seen at the pins, and `signoff/pending` gives each reason (`mutants_all`, `mutants_control`).
-- `tx_output_hold`: the transmit output hold at fast is 0.149977 ns on `rp3_tx_data[7]`, 0.02 ps under the 0.15 ns that the specification plans (TX output hold); `scripts/clock_report.py` rounds it to 0.150. Sign-off's -1.0 ns bar passes on every pin. A hold cell on the RP3 transmit paths at the ECO stage is the remedy not yet tried.
-- The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c.
+- The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c. Its RTL now has the sixth RP3 delay cell too, but it has not been rebuilt.
 - The kit's extra DRC rules are left out (`decks.extra_rules = false`), because their first deck had not finished after the 180-minute time-out (runs/release_1.rst).
 
 Known weaknesses:
 
-- Setup at slow is +0.264 ns, against +0.386 ns in release 1.2. Before the ECO stage's repair the worst path ended at the uplink unpacker's write data.
+- Setup at slow is +0.277 ns, against +0.386 ns in release 1.2. Hold in shift at fast is +0.057 ns, on the paths from the RP3 receive crossing FIFO into the message parser, which global routing now repairs.
 - Messages that wait out a `DL_ENABLE` pause in the downlink crossing FIFO, or are still queued for the parser just after it, are lost at a `SOFT_RESET.RP3_RX`, as *Bonobo-IWF interface*, Reset timing, states. With `DL_ENABLE` high the parser takes each message in the cycle that it sees it, since messages come at least 34 core cycles apart and a parse takes 8, so the reset's boundary at core edge 0 holds there.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
 - With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group). On the release 1.6 RTL a probe ran `+test=workload` with the radio started at W = 0, 20, ..., 240 and at five other W, four seeds each: all 72 runs passed once the bench expected the records below. The cause of the earlier failures was not found, so it is not known to be gone, and the bench runs still start the radio elsewhere.
@@ -117,15 +123,16 @@ It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`
 `offsets` and `reset_rp3_tx` runs at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
 four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
-lock,design,bench,mutants,coverage`. On a clean clone of 3ef4318 with an
-empty HOME it passed in 1,463 s, most of it in the mutants, whose bench runs
-are longer since the HFN jump and the five receive resets were added.
+lock,design,bench,mutants,coverage`. On a clean clone of 916ca5b with an
+empty HOME it passed in 1,223 s, beside the release 1.6 flow's routing, most
+of it in the mutants, whose bench runs are longer since the HFN jump and the
+five receive resets were added.
 
 `make signoff` rebuilds the level from an empty build folder to the GDS, runs
 the whole sign-off (`SIGNOFF_THREADS`, four by default) with the `rtl`
-stand-in beside it, and then the own checks on the final database. On
-ce642fa the flow took 53 minutes and the sign-off with its own checks 115
-(runs/release_13.rst). `make handoff` builds the hand-off views from the final
+stand-in beside it, and then the own checks on the final database. For
+release 1.6 the flow took 34 minutes, global routing to the GDS on 4652496,
+and the sign-off with its own checks 126 on 916ca5b (runs/release_14.rst). `make handoff` builds the hand-off views from the final
 database and its sign-off's parasitics. `make CONFIG=small TARGET` runs any
 stage or check of the derivative.
 
