@@ -50,8 +50,9 @@ minutes.
 Before this run, on 913761c, ``signoff run --only
 lock,design,bench,mutants,coverage`` passed (26 of 30, 16 of 20) with the
 bench that expects the record of a control message kept through a short
-``DL_ENABLE`` pause, and CI on a clean clone of 916ca5b with an empty HOME
-passed in 1,223 s.
+``DL_ENABLE`` pause. Beside the sign-off, CI on a clean clone of 916ca5b
+with an empty HOME passed in 1,223 s, and after it on 20cd4ec, the commit that
+records this run, in 1,407 s.
 
 Figures
 -------
