@@ -930,8 +930,8 @@ a row says so. The covering runs are those of the derivative's configuration,
      - ``scripts/check_floorplan.py`` on the placed database
      - holds: 228 um at worst on the first trial's placement, against 250
    * - S14
-     - The 28 um core ring in the 40 um gap, and the grid's DC current
-       limits.
+     - The core ring in the 40 um gap (29 um deep, 28 um in the first
+       sign-off), and the grid's DC current limits.
      - holds
      - none
      - ``scripts/current_density.py`` and sign-off's grid check

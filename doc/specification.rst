@@ -1185,7 +1185,12 @@ Power
 -----
 
 Core power enters on TopMetal1 and TopMetal2 from a core ring fed by the four
-core supply pairs of the pad ring. Metal1 rails are strapped up to the top
+core supply pairs of the pad ring. The ring's VDD and VSS rails are 10 um wide
+and 5 um apart, the inner one 4 um from the core, with the horizontal sides on
+TopMetal2 and the vertical sides on TopMetal1. The kit's rule TM2.bR asks for 5
+um of space beside a TopMetal2 line wider than 5 um over a parallel run of more
+than 50 um, and the ring's sides run the whole core, so 5 um is the least
+space they can take. Metal1 rails are strapped up to the top
 metals through stacked vias, and Metal5 straps cross each SRAM's Metal4 supply
 pins. Signals use Metal1 to Metal5 only. The design is one flat level, so the
 whole static IR drop limit of 3% per rail (36 mV at the nominal 1.2 V) belongs
@@ -1538,8 +1543,8 @@ Outline
 We take the largest square under the goal, 2,285 um (5,221,225 um\ :sup:`2`).
 The pad ring keeps its depth of 320 um a side (pad cell, bond pad and seal
 offset), and the gap from the pad cells to the core drops from 50 to 40 um.
-The core ring needs 28 of them (4 um offset, two 10 um rings and a 4 um
-space), which leaves 12 um clear of the pad cells. The core side is then 2,285 −
+The core ring needs 29 of them (4 um offset, two 10 um rings and a 5 um
+space), which leaves 11 um clear of the pad cells. The core side is then 2,285 −
 2 x 360 = 1,565 um, rounded down to whole sites and rows.
 
 .. list-table:: Outline of the derivative against the level, read from the floorplan databases

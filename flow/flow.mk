@@ -58,7 +58,8 @@ MAX_ROUTING_LAYER = Metal5
 
 # power grid
 PDN_RING_WIDTH = 10
-PDN_RING_SPACING = 4
+# TopMetal2 wants 5 um beside a line wider than 5 um over a run of 50 um (TM2.bR)
+PDN_RING_SPACING = 5
 PDN_RING_OFFSET = 4
 PDN_STRAP_WIDTH = 4
 PDN_STRAP_PITCH = 75.6
