@@ -166,7 +166,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 # The lockup check must pass on the good case and fail on both bad ones.
-test-scripts: test-current-density test-density-map test-rtl-standin
+test-scripts: test-current-density test-density-map test-rtl-standin test-topmetal2-space
 	$(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist.v tests/cases/scan_lockups/chains_without_lockup.json
 	! $(PYTHON) scripts/list_lockups.py tests/cases/scan_lockups/netlist_capture_clock.v tests/cases/scan_lockups/chains.json
@@ -231,7 +231,7 @@ CURRENT_CASE = $(OPENROAD_PYTHON) scripts/current_density.py --lef $(CURRENT_CAS
 comma = ,
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; test $$status = 1 && echo "$$out" | grep -qF "$(2)"
 
-.PHONY: test-density-map signoff signoff-small signoff-run rtl-standin test-rtl-standin record cw-read-slack check-floorplan-final signal-layers clock-report-final hold-share current-density lockups-final scan-sim-final \
+.PHONY: test-density-map signoff signoff-small signoff-run rtl-standin test-rtl-standin record cw-read-slack check-floorplan-final signal-layers topmetal2-space test-topmetal2-space clock-report-final hold-share current-density lockups-final scan-sim-final \
         test-current-density test-hold-share
 
 # runs/signoff.csv holds the figures that sign-off's record check compares with; this writes it again.
@@ -297,6 +297,23 @@ test-density-map:
 	$(call expect_fail,$(DENSITY_CASE)/not_a_layout.txt,cannot read)
 	$(call expect_fail,$(DENSITY_CASE)/missing.txt,no layout at)
 
+# Sign-off's drc runs the kit's TM2.bR, which marks no space between two wide TopMetal2 lines, so this
+# check of the GDS stands in for it.
+TOPMETAL2_SPACE = $(KLAYOUT_PYTHON) scripts/topmetal2_wide_space.py
+topmetal2-space: $(CHECK_STAGE)
+	$(TOPMETAL2_SPACE) $(CHECK_FINAL)/$(DESIGN).gds --topcell $(DESIGN)
+
+# Each bad case must fail with its own reason.
+TOPMETAL2_CASES = tests/cases/topmetal2_space
+test-topmetal2-space:
+	$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/pass.txt > /dev/null
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/near_rails.txt,FAIL: 1 TM2.bR marker)
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/rail_beside_strap.txt,FAIL: 1 TM2.bR marker)
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/no_wide_line.txt,no TopMetal2 line wider than 5.0 um)
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/no_topmetal2.txt,no shapes on TopMetal2)
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/not_a_layout.txt,cannot read)
+	$(call expect_fail,$(TOPMETAL2_SPACE) $(TOPMETAL2_CASES)/missing.txt,no layout at)
+
 # Each bad case must fail with its own reason.
 test-current-density:
 	$(CURRENT_CASE) $(CURRENT_CASES)/pass
@@ -316,7 +333,7 @@ test-hold-share: $(CHECK_STAGE)
 
 # The command's verdict comes first; the own checks follow on its parasitics and grid files, each
 # reported before the target fails. signoff-one does so for the configuration of CONFIG.
-OWN_CHECKS = clock-report-final cw-read-slack hold-share current-density signal-layers lockups-final scan-sim-final \
+OWN_CHECKS = clock-report-final cw-read-slack hold-share current-density signal-layers topmetal2-space lockups-final scan-sim-final \
              check-floorplan-final test-hold-share test-hold-report
 SIGNOFF_BESIDE = signoff-run rtl-standin
 
