@@ -221,9 +221,9 @@ short path, on the same 16 mA pad cell as its data. Every data and K output
 passes a chain of delay cells, six on each RP3 pin and five on each CPRI pin,
 that makes its path at least 1.7 ns longer than the clock path at fast, which
 meets the -1.0 ns output hold with 10 pF on clock and data alike. In the
-release 1.6 run the output hold at fast was +0.381 ns (RP3) and +0.253 ns
-(CPRI), and transmit setup at slow +1.061 ns (RP3) and +2.815 ns (CPRI)
-(``runs/release_14.rst``).
+release 1.7 run the output hold at fast was +0.381 ns (RP3) and +0.253 ns
+(CPRI), and transmit setup at slow +1.061 ns (RP3) and +2.818 ns (CPRI)
+(``runs/release_15.rst``).
 
 .. list-table:: Line pins in the release 1.2 run (commit ed25e3f), worst slack (ns)
    :header-rows: 1
@@ -323,6 +323,16 @@ clock pins, with 10 pF on every line output. The hand-off has constraints for
 ``func`` and ``shift`` only, and none for the capture cycle (``test_mode``
 high, ``scan_en`` low).
 
+Release 1.7
+-----------
+
+Release 1.7 is the level laid out again from synthesis with the core ring's
+VDD rail 1 um further out, so that the ring's rails stand 5 um apart as the
+kit's TopMetal2 rule TM2.bR asks. The pad ring, pad order, die, supplies,
+clocks, timing budgets and function are those of release 1.6, and the
+figures at the pins move by a few picoseconds at most. The ring lies between
+the core and the pad cells, so nothing changes for the package or the board.
+
 Release 1.6
 -----------
 
@@ -356,10 +366,12 @@ carrier switches and pointer changes (release notes, Release 1.4), with the
 changes it brought stated in the same sections of the interface
 specification.
 
-``make handoff`` builds the views below from the release 1.6 database. Its
-run on 916ca5b (``runs/release_14.rst``) is SIGNOFF OPEN, on routing's
-``top_layer`` tool row alone, as in every release, so it is not signed off in
-the command's sense. The release 1.5 views are built at commit 5f4f994, the
+``make handoff`` builds the views below from the release 1.7 database. Its
+run on 486848b (``runs/release_15.rst``) is SIGNOFF OPEN, on routing's
+``top_layer`` tool row, as in every release, and on the ``rtl`` check's tool
+rows, whose stand-in passed, so it is not signed off in the command's sense.
+The release 1.6 views are built at commit 7041803, the release 1.5 views at
+commit 5f4f994, the
 release 1.4 views at commit 8c1e379 and the release 1.3 views at commit
 61f26e6.
 

@@ -6,6 +6,38 @@ one flat level, ``bonobo_iwf``, inside a full pad ring. These notes keep its
 releases and the runs that made them, newest first. Each run named here has
 its record in ``runs/``, and the README gives the present state.
 
+Release 1.7
+-----------
+
+Release 1.7 moves the core ring's VDD rail 1 um out, so that the two 10 um
+rails stand 5 um apart, and lays the level out again from synthesis with the
+release flow, constraints and limits. The function, the pads and the die are
+those of release 1.6.
+
+- In release 1.6 the ring's rails stood 4 um apart. Their south and north
+  sides are TopMetal2 lines 10 um wide that run 1,702 um side by side, and
+  the kit's rule TM2.bR asks for 5 um of space beside a TopMetal2 line wider
+  than 5 um over a parallel run of more than 50 um. The layout broke it
+  twice, at (1204.32, 354.44) and (1204.32, 2053.42).
+- Sign-off's drc runs the kit's rule and did not mark these. The rule
+  measures TopMetal2 against its own lines wider than 5 um, and KLayout's
+  shielding, on by default, lets the neighbour's own edge hide it when both
+  lines are wide. ``scripts/topmetal2_wide_space.py`` measures the rule
+  without shielding on the final GDS and is now one of the own checks.
+
+Release run on 486848b
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` ran on e1a4366 and ``make signoff`` on 486848b, which adds the
+own check and changes no stage's inputs (``runs/release_15.rst``). The whole
+run gave **SIGNOFF OPEN**, 27 passed, open on routing's ``top_layer`` tool
+row and on the ``rtl`` check's ``registers`` and ``macros`` tool rows. The
+``rtl`` check failed inside the whole run, as on the release 1.2 and 1.3
+databases, and its stand-in passed alone on the same database. Every own
+check passed, and ``scripts/topmetal2_wide_space.py`` found no TM2.bR marker,
+where it finds the two above on the release 1.6 ring. Setup at slow is +0.282
+ns and hold at fast +0.058 ns, within a few picoseconds of release 1.6.
+
 Release 1.6
 -----------
 

@@ -88,3 +88,6 @@ release14_eco_trial,5586ede,eco,,,,,,,,,,,release 1.6 level (sixth delay cell on
 release14_grt,4652496,global route,0.013,4.050,4.753,,0.086,0,,,,53.0,release 1.6 level; global routing now also repairs hold on the paths between domains that shift times (54 endpoints at -0.058 ns before it); rp3 and cpri columns are the worst of each line's receive and transmit clocks; flow 34 min (synthesis 25 s global placement 147 s placement 43 s tree 148 s global routing 168 s)
 release14_eco,4652496,eco,0.277,,,0.000,0.079,,0,,,,ECO stage: setup +0.277 hold +0.079 shift hold +0.057 on the extracted routes; nothing to repair; routed database unchanged; detailed routing 1119 s on 12 threads; ECO 66 s; GDS 302 s
 release14_signoff,916ca5b,sign-off,0.277,,,,0.057,0,0,1208053,31405,53.0,release 1.6 level; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (28 passed; routing open on its top_layer tool row); rtl passed in the whole run (6764 s) and in its stand-in (3784 s); mutants 26 of 30 and 16 of 20; power 83.84 mW; IR 0.290%; hold cells 4.17%; TX output hold at fast +0.381 ns RP3 (rp3_tx_data[4]) +0.253 ns CPRI; every own check passed; 126 min
+release15_grt,e1a4366,global route,0.013,4.050,4.753,,0.086,0,,,,53.0,release 1.7 level (core ring rails 5 um apart for TM2.bR); same slacks as release 1.6 at global route; flow 70 min beside CI (synthesis 43 s global placement 242 s placement 57 s tree 189 s global routing 416 s)
+release15_eco,e1a4366,eco,0.282,,,0.000,0.079,,0,,,,ECO stage: setup +0.282 hold +0.079 shift hold +0.058 on the extracted routes; nothing to repair; detailed routing 2569 s on 12 threads beside CI; ECO 85 s; GDS 594 s
+release15_signoff,486848b,sign-off,0.282,,,,0.058,0,0,1208113,31405,53.0,release 1.7 level; make signoff SIGNOFF_THREADS=8 with --record: SIGNOFF OPEN (27 passed; rtl open on its tool rows in the whole run (8193 s) with the stand-in passing (3988 s); routing open on its top_layer tool row); scripts/topmetal2_wide_space.py 0 TM2.bR markers (2 on the release 1.6 ring drawn back in); mutants 26 of 30 and 16 of 20; power 83.84 mW; IR 0.291%; every own check passed; 148 min

@@ -1,18 +1,18 @@
 name,figure,value
 bonobo_iwf,bench_core_cycles_per_sample,36
-bonobo_iwf,cell_area_um2,1.20805e+06
+bonobo_iwf,cell_area_um2,1.20811e+06
 bonobo_iwf,core_area_um2,2.78132e+06
 bonobo_iwf,die_area_um2,5.80328e+06
 bonobo_iwf,excepted_endpoints,8886
 bonobo_iwf,exceptions,25
-bonobo_iwf,hold_slack_ns,0.056902
+bonobo_iwf,hold_slack_ns,0.058224
 bonobo_iwf,max_delays_ns,88.5098
 bonobo_iwf,period_ns,7.2338
-bonobo_iwf,power_mw,83.8387
-bonobo_iwf,setup_slack_ns,0.277495
+bonobo_iwf,power_mw,83.8372
+bonobo_iwf,setup_slack_ns,0.281971
 bonobo_iwf,synth_cells,41945
 bonobo_iwf,timed_endpoints,52965
-bonobo_iwf,wire_length_um,3.27088e+06
+bonobo_iwf,wire_length_um,3.2708e+06
 bonobo_iwf_eco1,bench_core_cycles_per_sample,36
 bonobo_iwf_eco1,cell_area_um2,1.2004e+06
 bonobo_iwf_eco1,core_area_um2,2.78132e+06

@@ -12,46 +12,56 @@ and a scan shift mode.
 
 ## Targets and results
 
-Release 1.6 is the level laid out again from synthesis with a sixth delay
-cell on each RP3 transmit pin. Its figures come from its run
-(runs/release_14.rst): the flow on 4652496 and the whole sign-off with the
-own checks on 916ca5b, which changes only documents. Release 1.5 is given for
-comparison from its run on ce642fa (runs/release_13.rst).
+Release 1.7 is the level laid out again from synthesis with the core ring's
+rails 5 um apart. Its figures come from its run (runs/release_15.rst): the
+flow on e1a4366 and the whole sign-off with the own checks on 486848b, which
+adds an own check and changes no stage's inputs. Release 1.6 is given for
+comparison from its run on 916ca5b (runs/release_14.rst).
 
-| Target | Release 1.6 (bonobo_iwf) | Release 1.5 |
+| Target | Release 1.7 (bonobo_iwf) | Release 1.6 |
 | --- | --- | --- |
 | Core cycles per sample, at most 36 | 36 | 36 |
 | Bench on RTL and netlist, pass | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
 | Coverage, 90% of lines and branches | 99.79%, 99.30% | 99.79%, 99.30% |
 | Mutants, 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
-| Cells, about 32,000 | 31,405, buffers and ties aside | 31,526 |
-| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 242 um | 784 cells, farthest row 246 um |
+| Cells, about 32,000 | 31,405, buffers and ties aside | 31,405 |
+| Spares, about 1% of cell area, every row within 250 um | 784 cells, farthest row 242 um | 784 cells, farthest row 242 um |
 | Die, at most 5,803,300 um2 | 5,803,281 um2, 2,409 um square | the same die |
-| Utilization, 53% at the floorplan | 53.0% | 53.1% |
-| Setup at slow with OCV, met | +0.277 ns | +0.264 ns |
-| Setup at typical and fast, shift at slow, met | +2.867, +3.391 ns, shift +2.453 ns | +2.848, +3.343 ns, shift +2.325 ns |
-| Hold at slow, typical, fast, both modes, met | +0.167, +0.096, +0.057 ns | +0.211, +0.110, +0.048 ns |
-| Transmit output hold at fast, met (0.15 ns planned) | +0.381 ns (RP3), +0.253 ns (CPRI) | 0.149977 ns (RP3), +0.266 ns (CPRI) |
-| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.411 / 0.441 ns | 2.560 / 0.494 ns |
-| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.697 / 0.347 ns, 0.743 ns at fast | 1.788 / 0.330 ns, 0.738 ns at fast |
-| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.554 / 0.226 ns, 0.644 ns at fast | 1.667 / 0.255 ns, 0.728 ns at fast |
-| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.318 / 0.163 ns, 1.752 / 0.305 ns | 1.301 / 0.164 ns, 1.704 / 0.270 ns |
-| Hold cells, under 8% of cell area | 4.17% | 3.83% |
-| Control-word buffer read, one cpri_tx cycle | +8.62 ns | +8.86 ns |
+| Utilization, 53% at the floorplan | 53.0% | 53.0% |
+| Setup at slow with OCV, met | +0.282 ns | +0.277 ns |
+| Setup at typical and fast, shift at slow, met | +2.868, +3.389 ns, shift +2.452 ns | +2.867, +3.391 ns, shift +2.453 ns |
+| Hold at slow, typical, fast, both modes, met | +0.168, +0.097, +0.058 ns | +0.167, +0.096, +0.057 ns |
+| Transmit output hold at fast, met (0.15 ns planned) | +0.381 ns (RP3), +0.253 ns (CPRI) | +0.381 ns (RP3), +0.253 ns (CPRI) |
+| core_clk tree at slow, 3.5 ns insertion, 0.6 ns skew | 2.413 / 0.442 ns | 2.411 / 0.441 ns |
+| rp3_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.696 / 0.348 ns, 0.743 ns at fast | 1.697 / 0.347 ns, 0.743 ns at fast |
+| cpri_rx_clk tree, 3.5 / 0.5 ns, 0.85 ns at fast | 1.557 / 0.227 ns, 0.646 ns at fast | 1.554 / 0.226 ns, 0.644 ns at fast |
+| rp3_tx_clk and cpri_tx_clk trees, 3.5 / 0.5 ns | 1.319 / 0.164 ns, 1.749 / 0.304 ns | 1.318 / 0.163 ns, 1.752 / 0.305 ns |
+| Hold cells, under 8% of cell area | 4.17% | 4.17% |
+| Control-word buffer read, one cpri_tx cycle | +8.78 ns | +8.62 ns |
 | Core read path, at most 8 cycles, fixed | 5 cycles | 5 cycles |
 | No unknown output after reset | pass on the RTL | pass on the RTL |
 | Scan shift through every chain, lockup list matches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches | 8 of 8 chains, 11,085 flops, 16 lockups, 0 mismatches |
 | Slew, load, fanout, clocks, crossings, structure, equivalence, pass | pass | pass |
-| Netlist against RTL (`rtl`), pass | passed in the whole run and alone (tool rows stay) | passed in the whole run and alone |
+| Netlist against RTL (`rtl`), pass | failed in the whole run on its tool rows, passed alone | passed in the whole run and alone |
 | Routing, Metal1 to Metal5 | open, `top_layer` tool row | open, `top_layer` tool row |
 | DRC, LVS and antenna, clean | 0 markers, clean, clean | 0 markers, clean, clean |
-| Static IR drop, 3% per rail | 0.290% / 0.227% | 0.280% / 0.224% |
+| TopMetal2 beside wide lines (TM2.bR), own check | 0 markers | 2 markers on the ring |
+| Static IR drop, 3% per rail | 0.291% / 0.227% | 0.290% / 0.227% |
 | Grid current density, DC limits | met | met |
-| Power on the workload at typical, no limit | 83.84 mW | 83.87 mW |
+| Power on the workload at typical, no limit | 83.84 mW | 83.84 mW |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Releases
+
+Release 1.7 moves the core ring's VDD rail 1 um out, so that its rails stand
+5 um apart as the kit's TopMetal2 rule TM2.bR asks beside lines wider than 5
+um. Release 1.6 broke that rule twice, on the ring's south and north sides,
+and sign-off's drc did not mark it, so `scripts/topmetal2_wide_space.py` now
+checks it on the final GDS. The function, the pads and the die are those of
+release 1.6. The whole run on 486848b gave **SIGNOFF OPEN**, 27 passed, open
+on routing's `top_layer` tool row and on the `rtl` check's tool rows, whose
+stand-in passed, and every own check passed (runs/release_15.rst).
 
 Release 1.6 gives each RP3 transmit data and K pin a sixth delay cell, which
 lifts their output hold at fast from the 0.15 ns planned to +0.381 ns, and
@@ -96,14 +106,15 @@ The history of every release and run is in doc/release_notes.rst.
 ## What is open
 
 - Routing's `top_layer` item counts the pins of the bond pads, which carry every signal port on TopMetal2. It is a `tool:` row, and `scripts/signal_layers.py` stands in, finding no signal wire above Metal5.
-- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). On ce642fa it passed both inside the whole run (6,417 s) and in its stand-in, `scripts/rtl_standin.sh` (3,776 s), as on 1824f97 and 7885703. The rows stay until a run shows the fault mended.
+- The `rtl` check's `registers` and `macros` items are `tool:` rows. The check failed in whole runs on the release 1.2 database (1f363b3, 61f26e6) while it passed alone on the same database, for a cause not known (runs/release_9.rst, runs/release_10.rst). It passed both inside the whole run and in its stand-in, `scripts/rtl_standin.sh`, on 1824f97, 7885703, ce642fa and 916ca5b. In the release 1.7 run on 486848b it failed inside the whole run again (63 of 9,501 registers and 10 of 1,592 macro inputs, 8,193 s) while the stand-in passed beside it (3,988 s), so the fault is not mended and the rows stay.
 - Mutants are caught 26 of 30 (the bar is 26) and 16 of 20 in control logic (the bar is 14). The eight survivors cannot be seen at the pins, and `signoff/pending` gives each reason (`mutants_all`, `mutants_control`).
-- The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c. Its RTL now has the sixth RP3 delay cell too, but it has not been rebuilt.
+- Sign-off's drc runs the kit's TopMetal2 rule TM2.bR (5 um beside a line wider than 5 um over a run of more than 50 um) but cannot mark two wide lines, since the kit's deck measures TopMetal2 against its own wide lines and KLayout's shielding lets the neighbour's own edge hide them. On the release 1.7 GDS with the release 1.6 ring's VDD sides put back, the kit's TopMetal2 table found nothing where the rule is broken twice. `scripts/topmetal2_wide_space.py` stands in among the own checks (`make topmetal2-space`) and finds those two markers there, and none on release 1.7. No pending row is kept, since the command does not fail on the rule.
+- The derivative's `small_start_utilization` and `small_tx_output_hold` stay listed from its run on 63dbf9c. Its RTL now has the sixth RP3 delay cell too, and its flow the 5 um ring space, but it has not been rebuilt. Its last layout has the 4 um ring space, so it breaks TM2.bR on its ring's south and north sides as release 1.6 did (by the same geometry, not measured on its GDS).
 - The kit's extra DRC rules are left out (`decks.extra_rules = false`), because their first deck had not finished after the 180-minute time-out (runs/release_1.rst).
 
 Known weaknesses:
 
-- Setup at slow is +0.277 ns, against +0.386 ns in release 1.2. Hold in shift at fast is +0.057 ns, on the paths from the RP3 receive crossing FIFO into the message parser, which global routing now repairs.
+- Setup at slow is +0.282 ns, against +0.386 ns in release 1.2. Hold in shift at fast is +0.058 ns, on the paths from the RP3 receive crossing FIFO into the message parser, which global routing now repairs.
 - Messages that wait out a `DL_ENABLE` pause in the downlink crossing FIFO, or are still queued for the parser just after it, are lost at a `SOFT_RESET.RP3_RX`, as *Bonobo-IWF interface*, Reset timing, states. With `DL_ENABLE` high the parser takes each message in the cycle that it sees it, since messages come at least 34 core cycles apart and a parse takes 8, so the reset's boundary at core edge 0 holds there.
 - Under `CORE`, the line side of a transmit FIFO enters reset one to two line cycles after its core side, and in that gap its reader can see a write pointer caught in mid-reset. A word read then is stale and fails the transmitter's tag check, unless the core was writing at that moment and the tag happens to match.
 - With the radio's start W a multiple of 20, the bench's bring-up failed at 3 of 12 seeds on release 1.3 and 1.4 alike (an empty message in slot 1 of an RP3 group). On the release 1.6 RTL a probe ran `+test=workload` with the radio started at W = 0, 20, ..., 240 and at five other W, four seeds each: all 72 runs passed once the bench expected the records below. The cause of the earlier failures was not found, so it is not known to be gone, and the bench runs still start the radio elsewhere.
@@ -131,8 +142,9 @@ five receive resets were added.
 `make signoff` rebuilds the level from an empty build folder to the GDS, runs
 the whole sign-off (`SIGNOFF_THREADS`, four by default) with the `rtl`
 stand-in beside it, and then the own checks on the final database. For
-release 1.6 the flow took 34 minutes, global routing to the GDS on 4652496,
-and the sign-off with its own checks 126 on 916ca5b (runs/release_14.rst). `make handoff` builds the hand-off views from the final
+release 1.7 the flow took 70 minutes from synthesis on e1a4366, 43 of them
+in detailed routing beside a CI run, and the sign-off with its own checks 148
+on 486848b (runs/release_15.rst). `make handoff` builds the hand-off views from the final
 database and its sign-off's parasitics. `make CONFIG=small TARGET` runs any
 stage or check of the derivative.
 
