@@ -366,7 +366,8 @@ carrier switches and pointer changes (release notes, Release 1.4), with the
 changes it brought stated in the same sections of the interface
 specification.
 
-``make handoff`` builds the views below from the release 1.7 database. Its
+``make handoff`` builds the views below from the release 1.7 database, at
+commit edb50b6. Its
 run on 486848b (``runs/release_15.rst``) is SIGNOFF OPEN, on routing's
 ``top_layer`` tool row, as in every release, and on the ``rtl`` check's tool
 rows, whose stand-in passed, so it is not signed off in the command's sense.

@@ -146,6 +146,16 @@ markers), ``scripts/list_lockups.py`` (16 latches, 0 mismatches),
 ``scripts/scan_shift_sim.py`` (2,854 shift cycles) and
 ``scripts/check_floorplan.py``.
 
+Hand-off
+--------
+
+``make handoff BUILD=build/flow`` on edb50b6, which changes only documents
+after 486848b, built every view from the final database and the run's
+parasitics into ``build/flow/handoff/``, and its view check passed
+(``handoff: every view is in build/flow/handoff``) in 395 s. The pad map
+(``doc/pad_map.rst``) was written again from the final DEF; only the commit it
+names changed.
+
 Left unchecked
 --------------
 
