@@ -156,6 +156,10 @@ parasitics into ``build/flow/handoff/``, and its view check passed
 (``doc/pad_map.rst``) was written again from the final DEF; only the commit it
 names changed.
 
+CI on a clean clone of 431d770, the commit that records this run, with an
+empty HOME passed in 1,985 s with nothing else running, above the 20-minute
+aim; CI on e1a4366 had passed beside the flow.
+
 Left unchecked
 --------------
 

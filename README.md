@@ -134,9 +134,9 @@ It runs the unit tests (`tests/ul_backlog` among them, the bench's `line_errors`
 `offsets` and `reset_rp3_tx` runs at `LINE_FIFO_DEPTH` 16) and model tests, the own scripts on their cases, the
 four-state reset simulation, the flow through global placement with its
 checks, `signoff run --early` on the placed database, and `signoff run --only
-lock,design,bench,mutants,coverage`. On a clean clone of 20cd4ec with an
-empty HOME it passed in 1,407 s (916ca5b in 1,223 s, beside the release 1.6
-sign-off), most of it in the mutants, whose bench runs are longer since the HFN jump and the
+lock,design,bench,mutants,coverage`. On a clean clone of 431d770 with an
+empty HOME it passed in 1,985 s with nothing else running (20cd4ec in 1,407 s),
+most of it in the mutants, whose bench runs are longer since the HFN jump and the
 five receive resets were added.
 
 `make signoff` rebuilds the level from an empty build folder to the GDS, runs
